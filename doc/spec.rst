@@ -1,0 +1,464 @@
+NPML front end: specification
+=============================
+
+The ``npml`` block is the two-reader noise-predictive front end of a TDMR read
+channel. It takes two 6-bit reader streams from the AFE, aligns them, equalizes
+each with an adaptive FIR, combines them, and computes sixteen 10-bit branch
+metrics per cycle for the soft detector of an 8-state trellis. A tentative
+Viterbi detector feeds timing recovery and the adaptation engine, which keeps
+pattern statistics for firmware and adapts the FIR taps and the noise
+predictors. The block is one flat level on ASAP7 at 1.1 GHz (SS, 0.63 V,
+100 C) with 14 SRAMs.
+
+The ports, the register map and the ring protocol are in the interface
+document (NPML front end: interface). This document defines the function, the
+timing of every observable event, the floorplan and the clocking.
+
+Numbers and notation
+--------------------
+
+All values are two's complement unless marked unsigned. ``sat_N(v)`` clamps
+``v`` to the range of an N-bit signed value, ``satu_N(v)`` to ``[0, 2^N - 1]``.
+``>>>`` is an arithmetic shift right. ``sgn(v)`` is +1 for ``v > 0``, -1 for
+``v < 0`` and 0 for ``v = 0``. A bit ``b`` stands for the level
+``a(b) = +1`` when ``b = 1`` and ``a(b) = -1`` when ``b = 0``.
+
+A cycle is the interval after a rising edge of ``clk``. A value written by a
+register "in cycle t" is visible at its output during cycle t and after. An
+input sampled "in cycle t" is the value present on the pin during cycle t,
+captured by the edge that ends it.
+
+Data path
+---------
+
+Widths
+~~~~~~
+
+========================= ======== ======================================
+quantity                  width    scale
+========================= ======== ======================================
+sample ``x_r``            6        AFE code
+FIR tap ``h_r,k``         10       1.0 = 128
+FIR output ``y_r``        8        target units
+target ``t0, t1, t2``     8 each   target units
+ideal ``s(v)``            8        target units
+gain ``g_a, g_b``         9 each   1.0 = 128
+combined ``z``            9        target units
+combined ideal ``zs(v)``  9        target units
+residuals ``e_r, e'_r``   9        target units
+combined residual ``e_z`` 10       target units
+predictor ``p_a, p_b``    8 each   1.0 = 64
+mean ``mu``               8        target units
+inverse variance ``k``    8        unsigned
+log-variance offset ``c`` 10       unsigned, metric units
+metric shift              4        unsigned
+metric ``m``              10       unsigned
+========================= ======== ======================================
+
+Aligner
+~~~~~~~
+
+Reader ``r`` (``a`` or ``b``) is delayed by its own ``skew_r`` cycles, 0 to
+1,024 (programmed values above 1,024 act as 1,024). The valid strobe travels
+with each reader's delayed sample. A pair is valid when both delayed strobes
+are high. Each reader's delay line holds 1,024 samples in one two-port
+128x64 SRAM (eight samples a word). Delays below 16 use a register line, so
+the latency is exact for every skew. A skew takes effect when the high byte of
+its register is written. The aligned stream is undefined for the 1,040 cycles
+after a skew change, and ``bm_valid`` is not lowered for it.
+
+FIR
+~~~
+
+Each reader has ``FIR_TAPS`` taps (planned 6, allowed 5 to 8). With ``x_r[n]``
+the newest delayed sample of reader r,
+
+    y_r[n] = sat_8( (sum_k h_r,k * x_r[n-k] + 64) >>> 7 ),  k = 0 .. FIR_TAPS-1
+
+The FIR history advances only on that reader's valid delayed samples. After a
+reset the history holds zeros.
+
+Target and ideal values
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trellis state is the last three bits. A 3-bit pattern ``v`` holds
+``v[0] = b[n]``, ``v[1] = b[n-1]``, ``v[2] = b[n-2]``. Its ideal reader output is
+
+    s(v) = sat_8( t0 * a(v[0]) + t1 * a(v[1]) + t2 * a(v[2]) )
+
+Combiner
+~~~~~~~~
+
+    z[n]  = sat_9( (g_a * y_a[n] + g_b * y_b[n] + 64) >>> 7 )
+    G     = g_a + g_b                              (10 bits)
+    zs(v) = sat_9( (G * s(v) + 64) >>> 7 )
+
+Metric
+~~~~~~
+
+Branch ``j`` (0 to 15) is the 4-bit pattern ``j[3:0] = {b[n-3], b[n-2],
+b[n-1], b[n]}``. It leaves state ``j[3:1]`` and enters state ``j[2:0]``. With
+``c = j[2:0]`` and ``l = j[3:1]``:
+
+    e_z(j)  = z[n] - zs(c)                          (10 bits, exact)
+    e'_r(j) = y_r[n-1] - s(l)                       (9 bits, exact)
+    pred(j) = (p_a,j * e'_a(j) + p_b,j * e'_b(j) + 32) >>> 6
+    w(j)    = sat_10( e_z(j) - pred(j) - mu_j )
+    m_j     = satu_10( ((k_j * w(j)^2) >> shift) + c_j )
+
+``y_r[n-1]`` is the reader's output for the previous valid pair. The current
+term uses the combined residual, so a reader with a zero gain has no effect on
+any metric through its current sample. The lagged terms stay per reader, so
+the predictor whitens noise that the two readers share. ``c_j`` is added after
+the scale, so a noisy pattern does not win through its smaller ``k``.
+
+Viterbi detector
+~~~~~~~~~~~~~~~~
+
+Path metrics are 13-bit and wrap modulo 2^13. Metric ``A`` is better than
+``B`` when the 13-bit difference ``A - B`` is negative. For each valid pair the
+add-compare-select for state ``q`` is
+
+    PM'(q) = min( PM({0, q[2:1]}) + m_{q}, PM({1, q[2:1]}) + m_{8+q} )
+
+with a tie going to the branch with ``j[3] = 0``. Survivors are 16 bits,
+kept by register exchange: the new survivor of state q is the chosen
+predecessor's survivor shifted left with ``q[0]`` entering as bit 0. The
+decision for pair n is bit 15 of the survivor of the best state after the
+add-compare-select of pair n+15. The best state is the one with the smallest
+path metric by the comparison above, ties to the lower state number. After a
+reset all path metrics and survivors are zero.
+
+The detector advances only on valid pairs. The decided pattern of pair n is
+``P[n] = {d[n-3], d[n-2], d[n-1], d[n]}``, with decisions from before the last
+reset taken as zero.
+
+Timing-recovery outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each decided pair the block drives ``tr_bit = d[n]``,
+``tr_sample_a = y_a[n]``, ``tr_sample_b = y_b[n]``, ``tr_combined = z[n]`` and
+``tr_ideal = sat_8(zs(P[n][2:0]))`` with ``tr_valid`` high for one cycle.
+
+Adaptation
+----------
+
+Adaptation acts on each decided pair, using the decided pattern ``p = P[n]``,
+``c = p[2:0]``, ``l = p[3:1]``, the pair's own ``y_a[n]``, ``y_b[n]``,
+``y_a[n-1]``, ``y_b[n-1]`` and ``z[n]``, and the reader samples that formed
+``y_r[n]``. Three updates are made, each enabled by its bit of the control
+register. An update that is skipped (see below) is skipped for all three.
+
+Residuals for a decided pair:
+
+    e_r   = y_r[n] - s(c)        e'_r = y_r[n-1] - s(l)        (9 bits each)
+    e_z   = z[n] - zs(c)
+    w     = sat_10( e_z - ((p_a,p * e'_a + p_b,p * e'_b + 32) >>> 6) - mu_p )
+
+``w`` uses the working coefficients of pattern p visible in cycle D+1, where
+D is the cycle in which the decision is visible (see Timing).
+
+Pattern statistics
+~~~~~~~~~~~~~~~~~~
+
+For each decided pair the statistics of entry ``{window, p}`` (the active
+window) gain one count and the fourteen sums below. Sum ``2i`` is held in bits
+22:0 and sum ``2i+1`` in bits 45:23 of statistics SRAM ``i``.
+
+===== ============== ===== ==============
+sum   term           sum   term
+===== ============== ===== ==============
+0     e_a            7     e'_b * e'_b
+1     e_b            8     e_a * e_b
+2     e'_a           9     e_a * e'_a
+3     e'_b           10    e_a * e'_b
+4     e_a * e_a      11    e_b * e'_a
+5     e_b * e_b      12    e_b * e'_b
+6     e'_a * e'_a    13    e'_a * e'_b
+===== ============== ===== ==============
+
+Sums are 23-bit signed and counts 16-bit unsigned. Before any sum of an entry
+would leave the 23-bit range, or its count would pass 65,535, the entry stops:
+that update and every later one leave all its sums and its count unchanged
+until the entry is cleared, and the entry's overflow flag is set. Firmware
+then still reads consistent sums and count, and sees the flag.
+
+One window accumulates while the other is frozen for firmware. A window swap
+makes the frozen window the accumulating one and clears its counts, sums and
+flags (by valid bits, without writing the SRAMs). An update goes to the window
+that is active in its decision cycle D. Firmware reads of the frozen window
+return final values from 8 cycles after the swap.
+
+Predictor LMS
+~~~~~~~~~~~~~
+
+The LMS state of each ``{bank, pattern}`` is three 20-bit accumulators. The
+working coefficient is bits 19:12 of its accumulator. The bank is bits 1:0 of
+the zone last loaded. For a decided pair with pattern p:
+
+    acc_pa' = sat_20( acc_pa + sgn(w) * sgn(e'_a) * 2^step_p )
+    acc_pb' = sat_20( acc_pb + sgn(w) * sgn(e'_b) * 2^step_p )
+    acc_mu' = sat_20( acc_mu + sgn(w) * 2^step_mu )
+
+and ``p_a,p``, ``p_b,p`` and ``mu_p`` take the new bits 19:12. An entry marked
+stale reads as ``{working coefficient, 12'b0}`` for each accumulator, and the
+update clears the mark. Updates of one pattern on consecutive pairs see each
+other's results exactly, as if each completed before the next began.
+
+FIR LMS
+~~~~~~~
+
+Each tap has a 16-bit accumulator whose bits 15:6 are the tap. For a decided
+pair and each tap k of reader r,
+
+    acc' = sat_16( acc + sgn(e_r) * sgn(x_r[n-k]) * 2^step_f )
+
+where ``x_r[n-k]`` are the samples that formed ``y_r[n]``. A zone load or a
+firmware write sets the accumulator to ``{tap, 6'b0}``.
+
+Skipped updates
+~~~~~~~~~~~~~~~
+
+* A zone load that becomes active in cycle L skips every update of a pair
+  whose metrics left in cycles L-21 to L+31. Those pairs' metrics were made,
+  wholly or in part, with the earlier coefficients, or their updates would
+  land while the working registers are being loaded. Each skipped pair adds one
+  to SKIP_LOAD.
+* A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
+  port for one cycle. The update of the pair whose read falls in that cycle,
+  if there is one, is skipped whole and adds one to SKIP_READ.
+* A firmware write of branch j's coefficients in cycle X drops every predictor
+  update of pattern j that would land in cycles X to X+3, and adds one to
+  SKIP_FW for each. The statistics and FIR updates of those pairs go ahead.
+  A firmware write of an FIR tap wins over an FIR update landing in the same
+  cycle.
+
+Coefficients and zones
+----------------------
+
+The working coefficients are registers: for each branch j ``p_a,j``,
+``p_b,j``, ``mu_j``, ``k_j`` and ``c_j``, the taps ``h_a,k`` and ``h_b,k``, the
+gains, the targets and the metric shift. After a reset they are all zero.
+
+Four 256x64 single-port SRAMs hold coefficient sets for 32 zones, eight words a
+zone in each SRAM, at address ``{zone, word}``. A zone load reads the eight
+words of the zone from each SRAM in parallel and writes them to the working
+registers, then marks the 16 LMS entries of bank ``zone[1:0]`` stale, so each
+pattern's next update starts from the loaded value.
+
+==== ====== ===========================================================
+SRAM word   bits
+==== ====== ===========================================================
+0    w      branch w: p_a 7:0, p_b 15:8, mu 23:16, k 31:24, c 41:32
+1    w      branch 8+w, as SRAM 0
+2    k      h_a,k 9:0, h_b,k 25:16 (words at or above FIR_TAPS unused)
+3    0      g_a 8:0, g_b 24:16, t0 39:32, t1 47:40, t2 55:48, shift 59:56
+3    1..7   unused
+==== ====== ===========================================================
+
+Unused bits read back as written and have no effect.
+
+Timing
+------
+
+Pipeline
+~~~~~~~~
+
+With both skews zero, a pair sampled at the pins in cycle C has its metrics on
+``bm_metric`` in cycle C+16 with ``bm_valid`` high. With skews, the latency is
+16 cycles plus the larger skew for the later reader's sample. Call O the cycle
+in which a pair's metrics are visible. The stages are
+
+===== ================ ===================================================
+stage unit             cycles
+===== ================ ===================================================
+1     input register   1
+2     aligner          2 + skew
+3     FIR              2
+4     combiner         2
+5     metric array     8
+6     output register  1
+===== ================ ===================================================
+
+Coefficient use
+~~~~~~~~~~~~~~~
+
+A working coefficient is used by a pair when its value visible in the cycle
+below is the one that the pair's computation reads. A change visible from
+cycle t on therefore first affects the pair whose O is t plus the offset.
+
+====================================== ========
+coefficients                           cycle
+====================================== ========
+FIR taps                               O - 13
+gains (``z``)                          O - 11
+``p_a``, ``p_b``, ``mu``               O - 8
+``k``, ``c``, metric shift             O - 4
+====================================== ========
+
+The ideal tables ``s(v)`` and ``zs(v)`` follow the targets and gains within 4
+cycles. Targets and gains change only by a zone load. Metrics that leave in
+cycles L to L+31 of a zone load may use any mix of old and new coefficients.
+Metrics from L+32 on use the loaded zone alone.
+
+Decisions and updates
+~~~~~~~~~~~~~~~~~~~~~
+
+In continuous traffic the decision for the pair whose metrics left in cycle O
+is visible in cycle D = O+17. In general D is two cycles after the
+add-compare-select of pair n+15 is visible. The timing-recovery outputs of
+that pair are driven in cycle D+1.
+
+================================= =======================
+update                            visible from cycle
+================================= =======================
+FIR taps                          D+2  (O+19)
+``p_a``, ``p_b``, ``mu``          D+4  (O+21)
+statistics                        firmware reads, exact
+================================= =======================
+
+A sample's metrics to the coefficients updated by its decision therefore take
+21 cycles against the limit of 27, and the update first affects metrics that
+leave in cycle O+29.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. Flops have no reset pin. They clear on clock
+edges while the synchronized reset is low, and every clock-gate enable is ORed
+with the domain's reset so gated units clear too. ``test_mode`` holds both
+synchronizers released.
+
+A reset of ``clk`` alone clears the data path, the detector, the adaptation
+engine, the counts and valid bits, the working coefficients and every core
+register, and marks every LMS entry stale. SRAM contents are kept, but the
+statistics read as cleared. ``bm_valid`` and ``tr_valid`` are low during the
+reset and until new pairs reach the outputs. The ring node answers BUSY to
+every write and read while it knows the core is in reset.
+
+A reset of ``ring_clk`` alone clears the ring node and its holding register.
+While it is asserted ``ring_out_frame`` is low and frames are dropped. The core
+runs on, and its registers keep their values. A write that the core had
+already taken completes. One that it had not taken does not happen.
+
+Each domain learns of the other's reset through a ready flag, registered in
+its own domain and passed through two flops of the receiving clock for both
+edges. The ring node raises a request only while it sees the core ready. The
+core acts only on a request that it has seen low since it last saw the ring
+ready, so a request from before either reset is never taken. The address,
+data and direction of a request are held by flops outside the ring reset, so
+they stay stable until the core has seen the request fall.
+
+Both resets must be held for at least 32 ns. That is three ``ring_clk``
+periods, which lets the far domain see the ready flag fall through its
+synchronizer, plus two ``clk`` cycles for the near domain's own synchronizer,
+rounded up. A ring frame may start in the first ``ring_clk`` cycle after
+``ring_rst_n`` is released, and a sample pair in the first ``clk`` cycle after
+``rst_n`` is released.
+
+Clocks
+------
+
+=========== ========= ==============================================
+clock       period    drives
+=========== ========= ==============================================
+``clk``     909 ps    everything but the ring node
+``ring_clk`` 8 ns     the ring node, asynchronous to ``clk``
+=========== ========= ==============================================
+
+In shift mode both clock ports run at 10 ns in phase from one tester clock.
+Clock gates (ICG cells, test enable on ``scan_en``) sit on the adaptation
+engine, the statistics pipeline, the FIR LMS and the zone loader.
+
+The only crossings are the register handshake and the two ready flags. A
+register access crosses as a four-phase request and acknowledge, each through a
+two-flop synchronizer, with the address, data and direction held stable while
+the request is high. Read data returns in a core register that is held while
+the acknowledge is high.
+
+Period budget
+~~~~~~~~~~~~~
+
+=================================================== ======
+item                                                ps
+=================================================== ======
+period                                              909
+setup uncertainty                                   27
+scan flop clock-to-Q and setup at SS with derate    115
+skew between launch and capture                     25
+5% derate on clock branches after the common point  15
+logic per stage after derate                        727
+logic per stage before derate (23 gate levels)      690
+=================================================== ======
+
+The add-compare-select closes in one cycle. An 8 x 9 product and its sum take
+two stages, as does each square and scale in the metric array.
+
+Floorplan
+---------
+
+The core is sized at 52% utilization from the synthesized cell area with every
+flop counted as a scan flop, plus the 14 macros (4,320 um2). The outline is a
+rectangle at 1.6:1 with the long side east-west and a 2 um margin to the die.
+Macro positions are offsets from the core edges, so they follow the outline.
+
+* The two aligner SRAMs sit on the west edge, one in the lower third and one
+  in the upper third, mirrored so their pins face east. The sample, clock and
+  timing-recovery pins sit between them.
+* The zone SRAMs sit along the north edge from 20 um east of the west edge, in
+  two back-to-back pairs whose pin edges share a 12 um channel.
+* The statistics and LMS-state SRAMs sit along the south edge, ending 20 um
+  from the east edge, in pairs sharing 10 um pin channels, under the
+  adaptation logic.
+* The metric array takes the east third, against the 160 metric pins. The
+  detector sits west of it, the FIRs and combiner between the aligner and the
+  array, and the ring node and register file in the south-west corner by the
+  ring pins.
+* Macros are flush with the core edge with 2 um halos and soft blockages at
+  channel mouths. Each pin channel gets an M9 strap over its centre or is
+  blocked to standard cells, so no row segment is left without a supply.
+
+Manufacturability rules
+-----------------------
+
+Three rules restrict the kit for every block of the SoC. Each is generated at
+build time by a script that queries the kit's LEFs and the database, and each
+is counted on the routed database by the compliance report with the same
+query.
+
+* Clock trunk. Every net from each clock port through clock gates and buffers
+  to the inputs of the last buffer level before the flops and SRAM clock pins
+  routes on M6 and M7 only, apart from via stacks at pins. Leaf nets route on
+  M2 to M5.
+* Cell padding. Every kit cell whose count of signal pins is at least its
+  width in sites keeps one empty site on each side. Each ASAP7 cell spends one
+  site on its two half-site boundaries, so read literally the rule selects no
+  cell. The width is counted less that site, which selects the compact
+  multi-input gates and the small inverters at which the rule is aimed. This
+  reading is stricter than the literal one, so both are met. Cells with no
+  signal pin are not selected.
+* Reserved tracks. One M6 track and one M7 track in four, over the whole
+  outline, carry routing blockages, and no shape of the block lies on them.
+
+Power
+-----
+
+Signals use M1 to M7 and supplies M8 and M9. The M1 rails are stapled by M9
+straps through via stacks, and M8 straps form a mesh with M9. The rail pitch
+(270 nm) slides against the period of the reserved M6 tracks, so about one
+rail in four lies on or beside a reserved track. Those stacks land on M6 in the
+free gap and reach the rail through a short M5 jog. The SRAMs' M4 supply pins
+have a grid of their own. The static drop limit is 3% per rail, with SRAMs
+modelled at 1.6, 1.3, 0.9 and 0.6 mW for the 256x64, 128x64, 64x64 and 32x46
+macros.
+
+Scan and test
+-------------
+
+Every flop but the synchronizers' is swapped to a scan flop after the
+floorplan and stitched by location into 16 chains of equal length (within one
+flop) after global placement. The ring-domain flops head one chain behind a
+lockup latch. ``scan_en`` and ``test_mode`` are free in the flow's constraints
+and held by case analysis in each sign-off mode.
