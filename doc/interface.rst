@@ -200,7 +200,7 @@ two-port SRAM in one cycle               pipelines forward the last two writes, 
                                          address, so consecutive updates of one entry add up exactly
 firmware read of a statistics or LMS     the firmware read takes the port. The update that needed it
 SRAM against an update                   in that cycle is skipped whole and counted in SKIP_READ
-zone load against adaptation updates     updates of pairs whose metrics left in cycles L-21 to L+31
+zone load against adaptation updates     updates of pairs whose metrics left in cycles L-18 to L+31
                                          are skipped and counted in SKIP_LOAD. Later updates start
                                          from the loaded values
 window swap against accumulation         an update goes to the window active in its decision cycle.

@@ -220,10 +220,13 @@ Skipped updates
 ~~~~~~~~~~~~~~~
 
 * A zone load that becomes active in cycle L skips every update of a pair
-  whose metrics left in cycles L-21 to L+31. Those pairs' metrics were made,
-  wholly or in part, with the earlier coefficients, or their updates would
-  land while the working registers are being loaded. Each skipped pair adds one
-  to SKIP_LOAD.
+  whose metrics left in cycles L-18 to L+31, 50 pairs in continuous traffic.
+  Those pairs' metrics were made, wholly or in part, with the earlier
+  coefficients, or their updates would land while the working registers are
+  being loaded. Each skipped pair adds one to SKIP_LOAD. The pair at L-18 is
+  the first whose FIR update (O+19) can still be stopped by the load's start.
+  Updates of earlier pairs land before L and are overwritten by the load, and
+  the bank's stale marks discard their LMS state.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
   port for one cycle. The update of the pair whose read falls in that cycle,
   if there is one, is skipped whole and adds one to SKIP_READ.
@@ -297,7 +300,10 @@ gains (``z``)                          O - 11
 ====================================== ========
 
 The ideal tables ``s(v)`` and ``zs(v)`` follow the targets and gains within 4
-cycles. Targets and gains change only by a zone load. Metrics that leave in
+cycles. A zone load that starts in cycle L writes the FIR taps in cycles L-1
+to L+14, one tap a cycle from the highest, writes the other working registers
+in cycles L+7 to L+14, and marks the bank stale in cycle L+15. ``L`` is four
+cycles after the core takes the COMMAND write. Targets and gains change only by a zone load. Metrics that leave in
 cycles L to L+31 of a zone load may use any mix of old and new coefficients.
 Metrics from L+32 on use the loaded zone alone.
 

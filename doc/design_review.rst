@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the
+requirements and the plan. Each finding below gives the case that fails, its
+severity, the fix now in the specification (or why there is none) and the test
+or run that covers it. Testbench runs are named by their ``+test`` plusarg.
+Rows R17 to R20 come from the second round.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The metric summed both readers' residuals with equal weight. With
+       reader b four times noisier the SNR was 0.80 against 1.25 for the
+       weighted sum, and with ``g_b = 0`` reader b still entered every metric.
+     - high
+     - The current term is the combined residual ``z - zs``. Only the lagged
+       terms stay per reader.
+     - run ``r1_gain``
+   * - R2
+     - With no log-variance term a wrong branch of variance 4 (metric 1.21)
+       beat a right one of variance 1 (metric 1.44).
+     - high
+     - Offset ``c_j`` is added after the scale and before saturation.
+     - run ``r2_variance``
+   * - R3
+     - The statistics had no lagged means, so a lagged mean of 3 with
+       variance 25 read as a second moment of 34.
+     - medium
+     - Counts move to flops, and the 14 sums include both lagged sums.
+     - run ``window`` (read-back of all 14 sums against the model)
+   * - R4
+     - Forwarding compared the pattern only, so a hit across a window swap
+       carried the old window's sum into the new one.
+     - medium
+     - Forwarding compares the full address, and cleared or stale entries
+       override it.
+     - runs ``window`` and ``zone_traffic``
+   * - R5
+     - The combiner had one cycle for two 8 x 9 products and their sum.
+     - medium
+     - Two combiner stages. The latency is 16 cycles plus the larger skew.
+     - run ``workload`` (figure ``sample_to_metric_cycles``), placed timing
+   * - R6
+     - The 270 nm rails slide against the 256 nm period of the reserved M6
+       tracks, so about one rail in four could not take a via stack.
+     - high
+     - Stacks land on M6 in the free gap and jog to the rail on M5. The grid
+       script counts rails without a stack and fails on any.
+     - grid script, signoff ``grid``, ``ir``, ``lvs`` on the routed database
+   * - R7
+     - The ring accepted a frame while the core was in reset, and no reset
+       length was given.
+     - high
+     - Ready flags per domain, busy while the far side is in reset, a
+       request is taken only after it was seen low, minimum reset 32 ns.
+     - runs ``reset_core`` and ``reset_ring``
+   * - R8
+     - Flops behind a closed clock gate missed the synchronous reset and
+       wrote old state after reset.
+     - medium
+     - Every gate enable is ORed with its domain's reset.
+     - run ``reset_core`` (reset with adaptation disabled and updates in
+       flight), four-state reset simulation
+   * - R9
+     - An update in flight overwrote a zone load.
+     - medium
+     - Updates of pairs whose metrics left in cycles L-18 to L+31 are
+       skipped and counted.
+     - run ``zone_traffic`` (skip count exact in continuous traffic)
+   * - R10
+     - The clock-trunk rule left out port nets, ``ring_clk`` and the nets
+       below clock gates.
+     - medium
+     - Trunk nets are selected by one query from each clock port through the
+       gates to the last buffer level, used by routing and by the report.
+     - compliance report on the routed database
+   * - R11
+     - The outline assumed 0.09 um2 a cell, which gave 60% utilization.
+     - high
+     - The core is sized from the first synthesis with every flop counted as
+       a scan flop.
+     - first synthesis record in ``runs/``, floorplan check in CI
+   * - R12
+     - The period budget left out skew and clock-branch derate.
+     - medium
+     - 690 ps of logic per stage before derate.
+     - placed timing at SS, then signoff timing
+   * - R13
+     - Rows in the SRAM pin channels had no supply.
+     - medium
+     - An M9 strap over each channel or a hard blockage.
+     - grid script, signoff ``grid`` and ``ir``
+   * - R14
+     - The locked cell count was read as covering both SoC instances.
+     - none
+     - Not accepted. The count is a ceiling of twice the estimate. The size is
+       held by the synthesis count and ``FIR_TAPS``.
+     - first synthesis record in ``runs/``
+   * - R15
+     - A goal on signoff's clock latency would miss the SRAM clock pins.
+     - none
+     - Not accepted. An own script measures insertion delay to every sink at
+       each corner.
+     - insertion-delay script on the routed database
+   * - R16
+     - Read literally, the padding rule selects no ASAP7 cell.
+     - medium
+     - Width counted less its boundary site, which is stricter.
+     - rule script listing, compliance report
+   * - R17
+     - A reset flag fell asynchronously into running logic of the other
+       domain, so one clock edge could see it high in some flops and low in
+       others, and a half-cleared ring request could be written.
+     - high
+     - Each ready flag is a register of its own domain, passed through two
+       flops of the receiving clock for both edges. Address, data and
+       direction are outside the ring reset and hold until the core sees the
+       request fall.
+     - runs ``reset_core`` and ``reset_ring`` (reset in each cycle of a
+       transfer), signoff ``crossings``
+   * - R18
+     - Updates restarted before a zone load ended and wrote the old zone's
+       predictor into the new zone.
+     - medium
+     - The skip window runs from 18 cycles before the load to 31 after it,
+       by the pair's metric cycle, so no pair whose metrics used the earlier
+       coefficients updates the new ones.
+     - run ``zone_traffic``
+   * - R19
+     - Two instances on one ring both decoded a plain register address.
+     - high
+     - Frames carry a hop count that each node decrements, and only the node
+       that receives zero acts.
+     - run ``ring`` (frames for another node), ``tests/run_ring_chain.sh``
+       (two chained instances)
+   * - R20
+     - The 23-bit sums wrapped silently, after about 0.5 ms at an RMS
+       residual of 16.
+     - medium
+     - An entry stops whole before any sum or its count would overflow, and
+       its flag is readable.
+     - run ``overflow``
