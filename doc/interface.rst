@@ -82,7 +82,7 @@ node that is HOP places down the ring, and a frame that has passed its node
 arrives back with HOP at 255 or below. Two instances on one ring therefore
 never both act on one frame.
 
-The addressed node sets the status bits of the COMMAND byte it passes on:
+The addressed node replaces bits 5:4 of the COMMAND byte it passes on:
 
 * WRITE or READ: ACK when the request is taken, BUSY when it is refused
   because an earlier request has not finished or the core is in reset. A
@@ -90,7 +90,10 @@ The addressed node sets the status bits of the COMMAND byte it passes on:
 * FETCH: ACK with DATA when the posted read has finished, BUSY while it is
   pending. With no read posted since the ring reset, neither bit is set and
   DATA passes unchanged.
-* NOP: no status.
+* NOP: both bits clear.
+
+A READ whose core access is lost to a core reset leaves FETCH answering BUSY
+until a later READ completes.
 
 A taken write is done in the core unless ``rst_n`` asserts before the core
 acknowledges it. Reads are posted: a READ loads the address and starts the
@@ -121,7 +124,7 @@ address name          kind fields
 0x07    SKEW_B_HI     RW   2:0 skew bits 10:8. Writing it applies the skew.
 0x08    ZONE          RW   4:0 zone for the next load
 0x09    COMMAND       WO   strobes, see below
-0x0A    STATUS        RO   0 zone load busy, 1 active window, 2 SRAM access busy
+0x0A    STATUS        RO   0 zone load busy, 1 active window, 2 firmware read or SRAM access pending
 0x0B    SKIP_LOAD_LO  RO   updates skipped by zone loads, bits 7:0 (16 bits, saturating)
 0x0C    SKIP_LOAD_HI  RO   bits 15:8
 0x0D    SKIP_READ_LO  RO   updates skipped by firmware SRAM reads, bits 7:0
@@ -157,7 +160,11 @@ bit name               action
 7   READ_LMS           read LMS state word LMS_ADDRESS into READ_DATA
 === ================== =====================================================================
 
-Strobes written together act in the order of their bit numbers. The write of
+Strobes written together act in the order of their bit numbers. A strobe
+that fills READ_DATA, and a zone load, wait for an earlier firmware read to
+finish, so READ_DATA always holds the last one in order. READ_STATS waits 8
+cycles after a SWAP_WINDOW. Unlisted field bits read as zero, and the 16-bit
+counters are read a byte at a time with no snapshot. The write of
 COMMAND is acknowledged on the ring only when its actions have been started,
 and an SRAM access or a zone load that cannot start yet holds the acknowledge.
 

@@ -360,9 +360,11 @@ they stay stable until the core has seen the request fall.
 Both resets must be held for at least 32 ns. That is three ``ring_clk``
 periods, which lets the far domain see the ready flag fall through its
 synchronizer, plus two ``clk`` cycles for the near domain's own synchronizer,
-rounded up. A ring frame may start in the first ``ring_clk`` cycle after
-``ring_rst_n`` is released, and a sample pair in the first ``clk`` cycle after
-``rst_n`` is released.
+rounded up. A reset ends at the second rising edge of its domain's clock
+after the pin is released, when the synchronizer lets go. A ring frame may
+start in the first ``ring_clk`` cycle after that edge, and a sample pair in the
+first ``clk`` cycle after it. A frame that was under way at the release is
+dropped whole, so the next node never reads a frame without its HOP byte.
 
 Clocks
 ------
