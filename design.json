@@ -62,7 +62,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=skew +seed=1",
+      "+test=zone_traffic +seed=1",
+      "+test=window +seed=1",
+      "+test=r1_gain +seed=1",
+      "+test=r2_variance +seed=1",
+      "+test=overflow +seed=1",
+      "+test=coef_race +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_ring +seed=1",
+      "+test=ring +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

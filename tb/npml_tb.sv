@@ -1,0 +1,1615 @@
+`timescale 1ns/1ps
+
+module npml_tb;
+
+  import npml_model_pkg::*;
+
+  localparam logic [1:0] OP_NOP = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_READ = 2'd2;
+  localparam logic [1:0] OP_FETCH = 2'd3;
+  localparam int MAX_CANDIDATES = 800;
+
+  // REGISTER ADDRESSES
+  localparam int A_ID = 8'h00;
+  localparam int A_CONTROL = 8'h01;
+  localparam int A_STEP_PRED = 8'h02;
+  localparam int A_STEP_FIR = 8'h03;
+  localparam int A_SKEW_A_LO = 8'h04;
+  localparam int A_SKEW_A_HI = 8'h05;
+  localparam int A_SKEW_B_LO = 8'h06;
+  localparam int A_SKEW_B_HI = 8'h07;
+  localparam int A_ZONE = 8'h08;
+  localparam int A_COMMAND = 8'h09;
+  localparam int A_STATUS = 8'h0a;
+  localparam int A_SKIP_LOAD_LO = 8'h0b;
+  localparam int A_SKIP_READ_LO = 8'h0d;
+  localparam int A_SKIP_FW = 8'h0f;
+  localparam int A_COEF_SELECT = 8'h10;
+  localparam int A_ZONE_SRAM = 8'h11;
+  localparam int A_ZONE_ADDRESS = 8'h12;
+  localparam int A_STATS_ADDRESS = 8'h13;
+  localparam int A_LMS_ADDRESS = 8'h14;
+  localparam int A_OVERFLOW_LO = 8'h15;
+  localparam int A_WRITE_DATA = 8'h18;
+  localparam int A_READ_DATA = 8'h20;
+
+  // DUT PINS
+  logic         clk;
+  logic         rst_n;
+  logic         afe_valid;
+  logic [5:0]   afe_sample_a;
+  logic [5:0]   afe_sample_b;
+  logic         tr_valid;
+  logic         tr_bit;
+  logic [7:0]   tr_sample_a;
+  logic [7:0]   tr_sample_b;
+  logic [7:0]   tr_ideal;
+  logic [8:0]   tr_combined;
+  logic         bm_valid;
+  logic [159:0] bm_metric;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [7:0]   ring_in;
+  logic         ring_in_frame;
+  logic [7:0]   ring_out;
+  logic         ring_out_frame;
+  logic [15:0]  scan_out;
+
+  npml dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .afe_valid      (afe_valid),
+    .afe_sample_a   (afe_sample_a),
+    .afe_sample_b   (afe_sample_b),
+    .tr_valid       (tr_valid),
+    .tr_bit         (tr_bit),
+    .tr_sample_a    (tr_sample_a),
+    .tr_sample_b    (tr_sample_b),
+    .tr_ideal       (tr_ideal),
+    .tr_combined    (tr_combined),
+    .bm_valid       (bm_valid),
+    .bm_metric      (bm_metric),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in        (ring_in),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out       (ring_out),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // RUN OPTIONS
+  string test;
+  int seed;
+  real period_ns;
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #3.1416;
+    forever #4.0 ring_clk = ~ring_clk;
+  end
+
+  // RANDOM NUMBERS
+  int unsigned rng_state;
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int lo, int hi);
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  // Unit normal times 16, from a sum of twelve uniforms.
+  function automatic int gauss16();
+    int s;
+    s = 0;
+    for (int i = 0; i < 12; i++)
+      s += int'(rnd() & 255);
+    return (s - 1530) / 16;
+  endfunction
+
+  // FAILURE AND COUNTS
+  int n_metric;
+  int n_tr;
+  int n_reg;
+  int n_hold;
+  int n_ring;
+
+  task automatic fail(string msg);
+    $display("BENCH FAIL cycle %0d: %s", cyc, msg);
+    $finish;
+  endtask
+
+  // STIMULUS STATE
+  int  cyc;
+  bit  traffic;
+  int  gap_pct;
+  bit  const_mode;
+  int  const_a;
+  int  const_b;
+  int  sigma_a;
+  int  sigma_b;
+  bit  ones_mode;
+  bit  pattern_noise;
+  int  isi_pct;
+  int  bits_hist;
+  int  s_prev;
+  int  pair_index;
+  bit  alter_b;
+  int  alter_period;
+  int  alter_phase;
+
+  bit  drv_valid;
+  int  drv_a;
+  int  drv_b;
+
+  // OBSERVED OUTPUTS OF THE CYCLE
+  bit           o_bm_valid;
+  logic [159:0] o_bm_metric;
+  bit           o_tr_valid;
+  bit           o_tr_bit;
+  logic [7:0]   o_tr_sa;
+  logic [7:0]   o_tr_sb;
+  logic [8:0]   o_tr_z;
+  logic [7:0]   o_tr_ideal;
+  logic [159:0] last_bm_metric;
+  logic [33:0]  last_tr;
+  bit           bm_seen;
+  bit           tr_seen;
+
+  // CHANNEL
+  function automatic int channel_level(int b, int i);
+    return ((b >> i) & 1) != 0 ? 1 : -1;
+  endfunction
+
+  function automatic int clamp6(int v16);
+    int x;
+    x = v16 >= 0 ? (v16 + 8) / 16 : -((-v16 + 8) / 16);
+    if (x > 31)
+      x = 31;
+    if (x < -32)
+      x = -32;
+    return x;
+  endfunction
+
+  task automatic next_pair(output int xa, output int xb);
+    int b;
+    int s;
+    int na;
+    int nb;
+    int scale;
+    if (const_mode) begin
+      xa = const_a;
+      xb = const_b;
+    end
+    else begin
+      b = ones_mode ? 1 : int'(rnd() & 1);
+      bits_hist = ((bits_hist << 1) | b) & 15;
+      s = 16 * channel_level(bits_hist, 0) + 32 * channel_level(bits_hist, 1) + 16 * channel_level(bits_hist, 2);
+      scale = 16;
+      if (pattern_noise && (bits_hist & 8) != 0)
+        scale = 48;
+      na = gauss16() * sigma_a * scale / 256;
+      nb = gauss16() * sigma_b * scale / 256;
+      xa = clamp6(s * 6 + s_prev * 6 * isi_pct / 100 + na);
+      xb = clamp6(s * 6 + s_prev * 6 * isi_pct / 100 + nb);
+      s_prev = s;
+    end
+    if (alter_b && pair_index % alter_period == alter_phase)
+      xb = xb >= 0 ? xb - 9 : xb + 9;
+    pair_index++;
+  endtask
+
+  // DRIVE AND SAMPLE AT THE FALLING EDGE
+  always @(negedge clk) begin
+    o_bm_valid = bm_valid;
+    o_bm_metric = bm_metric;
+    o_tr_valid = tr_valid;
+    o_tr_bit = tr_bit;
+    o_tr_sa = tr_sample_a;
+    o_tr_sb = tr_sample_b;
+    o_tr_z = tr_combined;
+    o_tr_ideal = tr_ideal;
+
+    if (traffic && int'(rnd() % 100) >= gap_pct) begin
+      next_pair(drv_a, drv_b);
+      drv_valid = 1;
+    end
+    else begin
+      drv_valid = 0;
+      drv_a = int'(rnd() % 64) - 32;
+      drv_b = int'(rnd() % 64) - 32;
+    end
+    afe_valid = drv_valid;
+    afe_sample_a = drv_a[5:0];
+    afe_sample_b = drv_b[5:0];
+  end
+
+  // RESET SEEN IN THE CYCLE
+  // The core reset ends at the second clock edge after the pin is released, so the cycle after the one
+  // in which the pin rises is still a reset cycle.
+  bit rst_cycle;
+  bit rst_pin_cycle;
+  bit judging;
+
+  always @(negedge rst_n) begin
+    rst_cycle = 1;
+    rst_pin_cycle = 1;
+  end
+
+  // MODEL CANDIDATES
+  npml_model cands[$];
+  string     last_mismatch;
+
+  function automatic string compare(npml_model m, output int nm, output int nt);
+    nm = 0;
+    nt = 0;
+    if (m.lost != "")
+      return m.lost;
+    if (m.exp_bm_check) begin
+      if (o_bm_valid !== m.exp_bm_valid)
+        return $sformatf("bm_valid %0d, model %0d", o_bm_valid, m.exp_bm_valid);
+      nm++;
+      if (m.exp_bm_valid)
+        for (int j = 0; j < 16; j++)
+          if (m.exp_bm_known[j]) begin
+            if (o_bm_metric[10 * j +: 10] !== m.exp_bm_metric[10 * j +: 10])
+              return $sformatf("metric %0d is %0d, model %0d", j, o_bm_metric[10 * j +: 10], m.exp_bm_metric[10 * j +: 10]);
+            nm++;
+          end
+    end
+    if (o_tr_valid !== m.exp_tr_valid)
+      return $sformatf("tr_valid %0d, model %0d", o_tr_valid, m.exp_tr_valid);
+    nt++;
+    if (m.exp_tr_valid) begin
+      if (o_tr_bit !== m.exp_tr_bit)
+        return $sformatf("tr_bit %0d, model %0d", o_tr_bit, m.exp_tr_bit);
+      nt++;
+      if (m.exp_tr_known) begin
+        if (o_tr_sa !== m.exp_tr_sa[7:0] || o_tr_sb !== m.exp_tr_sb[7:0] || o_tr_z !== m.exp_tr_z[8:0])
+          return $sformatf("tr samples %0d %0d %0d, model %0d %0d %0d", $signed(o_tr_sa), $signed(o_tr_sb),
+                           $signed(o_tr_z), m.exp_tr_sa, m.exp_tr_sb, m.exp_tr_z);
+        nt += 3;
+      end
+      if (m.exp_tr_ideal_known) begin
+        if (o_tr_ideal !== m.exp_tr_ideal[7:0])
+          return $sformatf("tr_ideal %0d, model %0d", $signed(o_tr_ideal), m.exp_tr_ideal);
+        nt++;
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic model_cycle();
+    npml_model keep[$];
+    string first;
+    int nm;
+    int nt;
+    int cm;
+    int ct;
+    bit rst;
+    rst = rst_cycle;
+    first = "";
+    cm = 0;
+    ct = 0;
+    foreach (cands[i]) begin
+      string msg;
+      cands[i].step(rst, drv_valid, drv_a, drv_b, o_bm_valid, o_bm_metric);
+      if (judging)
+        msg = compare(cands[i], nm, nt);
+      else
+        msg = "";
+      if (msg == "") begin
+        if (keep.size() == 0) begin
+          cm = nm;
+          ct = nt;
+        end
+        keep.push_back(cands[i]);
+      end
+      else if (first == "")
+        first = msg;
+    end
+    if (keep.size() == 0)
+      fail($sformatf("%s (%0d model candidates)", first, cands.size()));
+    cands = keep;
+    n_metric += cm;
+    n_tr += ct;
+    if (rst)
+      judging = 1;
+  endtask
+
+  // HOLD OF OUTPUTS WHILE NOT VALID
+  task automatic hold_check(bit rst);
+    if (judging && !rst) begin
+      if (!o_bm_valid && bm_seen) begin
+        if (o_bm_metric !== last_bm_metric)
+          fail("bm_metric changed while bm_valid was low");
+        n_hold++;
+      end
+      if (!o_tr_valid && tr_seen) begin
+        if ({o_tr_bit, o_tr_sa, o_tr_sb, o_tr_z, o_tr_ideal} !== last_tr)
+          fail($sformatf("tr outputs changed while tr_valid was low: bit,a,b,z,ideal %h, before %h",
+                         {o_tr_bit, o_tr_sa, o_tr_sb, o_tr_z, o_tr_ideal}, last_tr));
+        n_hold++;
+      end
+    end
+    if (o_bm_valid)
+      bm_seen = 1;
+    if (o_tr_valid)
+      tr_seen = 1;
+    if (rst) begin
+      bm_seen = 0;
+      tr_seen = 0;
+    end
+    last_bm_metric = o_bm_metric;
+    last_tr = {o_tr_bit, o_tr_sa, o_tr_sb, o_tr_z, o_tr_ideal};
+  endtask
+
+  // FIGURES MEASURED AT THE PORTS
+  int  afe_fifo[$];
+  int  latency_worst;
+  int  skew_max;
+  bit  measure;
+  int  window_first;
+  int  window_last;
+  int  window_count;
+  bit  probe;
+  int  probe_o[$];
+  logic [159:0] probe_m[$];
+  int  probe_d[$];
+
+  always @(posedge clk) begin
+    bit rst;
+    rst = rst_cycle;
+    hold_check(rst);
+    model_cycle();
+    if (rst)
+      afe_fifo.delete();
+    else if (drv_valid)
+      afe_fifo.push_back(cyc);
+    if (o_bm_valid && !rst && judging) begin
+      if (afe_fifo.size() > 0 && measure) begin
+        if (cyc - afe_fifo[0] - skew_max > latency_worst)
+          latency_worst = cyc - afe_fifo[0] - skew_max;
+      end
+      if (afe_fifo.size() > 0)
+        void'(afe_fifo.pop_front());
+      if (measure) begin
+        if (window_count == 0)
+          window_first = cyc;
+        window_last = cyc;
+        window_count++;
+      end
+      if (probe) begin
+        probe_o.push_back(cyc);
+        probe_m.push_back(o_bm_metric);
+      end
+    end
+    if (o_tr_valid && probe)
+      probe_d.push_back(o_tr_bit);
+    cyc++;
+    rst_cycle = !rst_n || (rst_pin_cycle && rst_n);
+    rst_pin_cycle = !rst_n;
+  end
+
+  // CANDIDATE FORKS FOR EVENTS WHOSE CORE CYCLE IS NOT KNOWN
+  task automatic fork_event(event_kind_t kind, int lo, int hi, int arg, logic [63:0] data);
+    npml_model next[$];
+    foreach (cands[i])
+      for (int c = lo; c <= hi; c++) begin
+        npml_model m;
+        if (c < cands[i].t)
+          continue;
+        m = cands[i].clone();
+        m.schedule(kind, c, arg, data);
+        next.push_back(m);
+      end
+    if (next.size() > MAX_CANDIDATES)
+      fail($sformatf("%0d model candidates, too many to follow", next.size()));
+    cands = next;
+  endtask
+
+  // Drops every candidate but one after a reset that cleared what they differed in. Their LMS SRAM words
+  // may still differ, so those are marked unknown.
+  task automatic collapse();
+    npml_model m;
+    m = cands[0];
+    for (int e = 0; e < 64; e++)
+      m.lms_known[e] = 0;
+    cands.delete();
+    cands.push_back(m);
+  endtask
+
+  int ring_gap;
+  logic [63:0] zone_words[4][8];
+
+  // RING PINS
+  // The test steps set the next byte before the rising edge, and this process drives it at the falling edge,
+  // so the pins change in a module process and not inside a class method.
+  logic [7:0] ring_next;
+  bit         ring_next_frame;
+  logic [7:0] ring_out_sample;
+  bit         ring_out_frame_sample;
+
+  always @(negedge ring_clk) begin
+    ring_out_sample = ring_out;
+    ring_out_frame_sample = ring_out_frame;
+    ring_in = ring_next;
+    ring_in_frame = ring_next_frame;
+  end
+
+  task automatic apply_write(int addr, logic [7:0] data);
+    foreach (cands[i])
+      cands[i].write_reg(addr, data);
+  endtask
+
+  // Test steps are class methods, so the simulator keeps each as one routine instead of copying it into every caller.
+  class driver;
+
+    // RING DRIVER AND TESTS
+    task agent_frame(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] b2, input logic [7:0] b3,
+                     output logic [7:0] r0, output logic [7:0] r1, output logic [7:0] r2,
+                     output logic [7:0] r3, output bit seen);
+      logic [7:0] tx[4];
+      logic [7:0] rx[4];
+      tx[0] = b0;
+      tx[1] = b1;
+      tx[2] = b2;
+      tx[3] = b3;
+      seen = 1;
+      for (int i = 0; i < 6; i++) begin
+        @(posedge ring_clk);
+        if (i >= 2) begin
+          rx[i - 2] = ring_out_sample;
+          if (ring_out_frame_sample !== 1'b1)
+            seen = 0;
+        end
+        ring_next_frame = i < 4;
+        ring_next = i < 4 ? tx[i] : 8'(rnd());
+      end
+      r0 = rx[0];
+      r1 = rx[1];
+      r2 = rx[2];
+      r3 = rx[3];
+      repeat (ring_gap)
+        @(posedge ring_clk);
+    endtask
+
+    task agent_op(input logic [1:0] op, input logic [7:0] addr, input logic [7:0] data,
+                            output bit ack, output bit busy, output logic [7:0] rdata);
+      logic [7:0] r0;
+      logic [7:0] r1;
+      logic [7:0] r2;
+      logic [7:0] r3;
+      bit seen;
+      agent_frame(8'd0, {6'd0, op}, addr, data, r0, r1, r2, r3, seen);
+      if (!seen)
+        fail("addressed frame did not come back on ring_out");
+      if (r0 !== 8'd255 || r2 !== addr || r1[1:0] !== op || r1[7:6] !== 2'b00 || r1[3:2] !== 2'b00)
+        fail($sformatf("returned frame %h %h %h %h for op %0d address %h", r0, r1, r2, r3, op, addr));
+      if (op != OP_FETCH && r3 !== data)
+        fail("DATA changed in a frame that was not a FETCH");
+      ack = r1[4];
+      busy = r1[5];
+      if (ack && busy)
+        fail("ACK and BUSY together");
+      rdata = r3;
+      n_ring++;
+    endtask
+
+    task agent_write(input int addr, input logic [7:0] data);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      for (int tries = 0; tries < 400; tries++) begin
+        agent_op(OP_WRITE, addr[7:0], data, ack, busy, r);
+        if (ack)
+          return;
+        if (!busy)
+          fail("WRITE answered with neither ACK nor BUSY");
+      end
+      fail($sformatf("WRITE of %h refused 400 times", addr));
+    endtask
+
+    task agent_read(input int addr, output logic [7:0] data);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int tries;
+      tries = 0;
+      do begin
+        agent_op(OP_READ, addr[7:0], 8'(rnd()), ack, busy, r);
+        if (!ack && !busy)
+          fail("READ answered with neither ACK nor BUSY");
+        tries++;
+        if (tries > 400)
+          fail("READ refused 400 times");
+      end while (!ack);
+      tries = 0;
+      do begin
+        agent_op(OP_FETCH, 8'(rnd()), 8'(rnd()), ack, busy, data);
+        if (!ack && !busy)
+          fail("FETCH of a posted read answered with neither ACK nor BUSY");
+        tries++;
+        if (tries > 400)
+          fail("FETCH pending 400 times");
+      end while (!ack);
+    endtask
+
+    task ring_frame(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] b2, input logic [7:0] b3,
+                              output logic [7:0] r0, output logic [7:0] r1, output logic [7:0] r2,
+                              output logic [7:0] r3, output bit seen);
+      agent_frame(b0, b1, b2, b3, r0, r1, r2, r3, seen);
+    endtask
+
+    task ring_op(input logic [1:0] op, input logic [7:0] addr, input logic [7:0] data,
+                           output bit ack, output bit busy, output logic [7:0] rdata);
+      agent_op(op, addr, data, ack, busy, rdata);
+    endtask
+
+    task rwrite(input int addr, input logic [7:0] data);
+      agent_write(addr, data);
+      apply_write(addr, data);
+    endtask
+
+    task rread(input int addr, output logic [7:0] data);
+      agent_read(addr, data);
+    endtask
+
+    // Reads a register and keeps the model candidates that predict it.
+    task check_reg(input int addr);
+      logic [7:0] d;
+      npml_model keep[$];
+      logic [7:0] v0;
+      logic [7:0] m0;
+      rread(addr, d);
+      foreach (cands[i]) begin
+        logic [7:0] v;
+        logic [7:0] m;
+        cands[i].read_reg(addr, v, m);
+        if (i == 0) begin
+          v0 = v;
+          m0 = m;
+        end
+        if (((d ^ v) & m) == 0)
+          keep.push_back(cands[i]);
+      end
+      if (keep.size() == 0)
+        fail($sformatf("register %h reads %h, model %h (mask %h, %0d candidates)", addr, d, v0, m0, cands.size()));
+      cands = keep;
+      if (m0 != 0)
+        n_reg++;
+    endtask
+
+    task check_read_data(int bytes);
+      for (int i = 0; i < bytes; i++)
+        check_reg(A_READ_DATA + i);
+    endtask
+
+    task wait_cycles(int n);
+      repeat (n)
+        @(posedge clk);
+    endtask
+
+    task ring_sync();
+      logic [7:0] d;
+      rread(A_ID, d);
+      if (d !== 8'ha7)
+        fail($sformatf("ID reads %h", d));
+    endtask
+
+    // COMMAND WRITE INSIDE TRAFFIC: candidates for each core cycle in the window
+    task event_write(int addr, logic [7:0] data, event_kind_t kind, int width, int arg, logic [63:0] evdata);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int lo;
+      ring_sync();
+      @(negedge ring_clk);
+      lo = cyc + 20;
+      fork_event(kind, lo, lo + width, arg, evdata);
+      ring_op(OP_WRITE, addr[7:0], data, ack, busy, r);
+      if (!ack)
+        fail("event write was not taken");
+    endtask
+
+    // ZONE SRAM AND ZONE LOADS
+    task write_zone_word(int sram, int address, logic [63:0] word);
+      logic [7:0] v;
+      logic [7:0] m;
+      cands[0].read_reg(A_ZONE_SRAM, v, m);
+      if (v[1:0] != sram[1:0])
+        rwrite(A_ZONE_SRAM, sram[7:0]);
+      rwrite(A_ZONE_ADDRESS, address[7:0]);
+      for (int i = 0; i < 8; i++)
+        if (cands[0].regs[A_WRITE_DATA + i] !== word[8 * i +: 8])
+          rwrite(A_WRITE_DATA + i, word[8 * i +: 8]);
+      rwrite(A_COMMAND, 8'h10);
+    endtask
+
+    task program_zone(int zone);
+      for (int w = 0; w < 8; w++) begin
+        write_zone_word(0, zone * 8 + w, zone_words[0][w]);
+        write_zone_word(1, zone * 8 + w, zone_words[1][w]);
+      end
+      for (int k = 0; k < FIR_TAPS; k++)
+        write_zone_word(2, zone * 8 + k, zone_words[2][k]);
+      write_zone_word(3, zone * 8, zone_words[3][0]);
+    endtask
+
+    task wait_status_idle();
+      logic [7:0] d;
+      for (int i = 0; i < 100; i++) begin
+        rread(A_STATUS, d);
+        if (d[0] == 0 && d[2] == 0)
+          return;
+      end
+      fail("STATUS stays busy");
+    endtask
+
+    task load_zone(int zone);
+      rwrite(A_ZONE, zone[7:0]);
+      rwrite(A_COMMAND, 8'h01);
+      wait_status_idle();
+      check_reg(A_STATUS);
+      wait_cycles(80);
+    endtask
+
+    function logic [63:0] branch_word(int pa, int pb, int mu, int k, int c);
+      logic [63:0] w;
+      w = 0;
+      w[7:0] = pa[7:0];
+      w[15:8] = pb[7:0];
+      w[23:16] = mu[7:0];
+      w[31:24] = k[7:0];
+      w[41:32] = c[9:0];
+      return w;
+    endfunction
+
+    function logic [63:0] gain_word(int ga, int gb, int t0, int t1, int t2, int shift);
+      logic [63:0] w;
+      w = 0;
+      w[8:0] = ga[8:0];
+      w[24:16] = gb[8:0];
+      w[39:32] = t0[7:0];
+      w[47:40] = t1[7:0];
+      w[55:48] = t2[7:0];
+      w[59:56] = shift[3:0];
+      return w;
+    endfunction
+
+    task set_taps(int ha[MAX_TAPS], int hb[MAX_TAPS]);
+      for (int k = 0; k < 8; k++) begin
+        zone_words[2][k] = 0;
+        zone_words[2][k][9:0] = ha[k][9:0];
+        zone_words[2][k][25:16] = hb[k][9:0];
+      end
+    endtask
+
+    // Realistic set for the channel above: the main tap undoes the 3/8 AFE scale, the second the 10% ISI.
+    task make_zone_real(int ga, int gb, bit variance_terms);
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 341 : k == 1 ? -34 : rnd_range(-4, 4);
+        hb[k] = k == 0 ? 341 : k == 1 ? -34 : rnd_range(-4, 4);
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(ga, gb, 16, 32, 16, 4);
+      for (int j = 0; j < 16; j++) begin
+        int k;
+        int c;
+        k = rnd_range(40, 88);
+        c = rnd_range(0, 40);
+        if (variance_terms) begin
+          if (j >= 8) begin
+            k = 8;
+            c = 60;
+          end
+          else begin
+            k = 72;
+            c = 0;
+          end
+        end
+        if (j < 8)
+          zone_words[0][j] = branch_word(rnd_range(2, 8), rnd_range(1, 4), rnd_range(-2, 2), k, c);
+        else
+          zone_words[1][j - 8] = branch_word(rnd_range(2, 8), rnd_range(1, 4), rnd_range(-2, 2), k, c);
+      end
+    endtask
+
+    // Probe set: identity taps and a large mean, so every first update of a branch lowers its mean by one.
+    task make_zone_probe();
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 128 : 0;
+        hb[k] = k == 0 ? 128 : 0;
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(64, 64, 8, 4, 2, 4);
+      for (int w = 0; w < 8; w++) begin
+        zone_words[0][w] = branch_word(0, 0, 100, 1, 0);
+        zone_words[1][w] = branch_word(0, 0, 100, 1, 0);
+      end
+    endtask
+
+    // Large taps and a small target, so the residuals are large and the sums overflow quickly.
+    task make_zone_overflow();
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 511 : 0;
+        hb[k] = k == 0 ? 480 : 0;
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(64, 64, 4, 2, 1, 8);
+      for (int w = 0; w < 8; w++) begin
+        zone_words[0][w] = branch_word(3, 2, 1, 1, 5);
+        zone_words[1][w] = branch_word(3, 2, 1, 1, 5);
+      end
+    endtask
+
+    // RESETS
+    task core_reset(real length_ns);
+      rst_n = 1'b0;
+      #(length_ns);
+      rst_n = 1'b1;
+      $display("core reset of %0.1f ns released in cycle %0d", length_ns, cyc);
+    endtask
+
+    task both_reset(real length_ns);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #(length_ns);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    endtask
+
+    // Random activity, then both resets at a random phase at their minimum length.
+    task start();
+      traffic = 1;
+      gap_pct = 30;
+      repeat (rnd_range(5, 40))
+        @(negedge clk);
+      #(real'(rnd() % 1000) / 137.0);
+      both_reset(32.0);
+      traffic = 0;
+      wait_cycles(8);
+      repeat (30)
+        @(negedge ring_clk);
+    endtask
+
+    task stop_traffic();
+      traffic = 0;
+      wait_cycles(60);
+    endtask
+
+    task set_skews(int a, int b);
+      rwrite(A_SKEW_A_LO, a[7:0]);
+      rwrite(A_SKEW_A_HI, {5'd0, a[10:8]});
+      rwrite(A_SKEW_B_LO, b[7:0]);
+      rwrite(A_SKEW_B_HI, {5'd0, b[10:8]});
+      ring_sync();
+    endtask
+
+    task set_adaptation(int control, int step_p, int step_mu, int step_f);
+      rwrite(A_STEP_PRED, {step_mu[3:0], step_p[3:0]});
+      rwrite(A_STEP_FIR, step_f[7:0]);
+      rwrite(A_CONTROL, control[7:0]);
+      ring_sync();
+    endtask
+
+    // STATISTICS READ-BACK
+    task read_stats(int pattern, int sram);
+      rwrite(A_STATS_ADDRESS, {1'b0, sram[2:0], pattern[3:0]});
+      rwrite(A_COMMAND, 8'h40);
+      check_read_data(8);
+    endtask
+
+    task read_lms(int entry);
+      rwrite(A_LMS_ADDRESS, entry[7:0]);
+      rwrite(A_COMMAND, 8'h80);
+      check_read_data(8);
+    endtask
+
+    task read_coef(int item);
+      rwrite(A_COEF_SELECT, item[7:0]);
+      rwrite(A_COMMAND, 8'h04);
+      check_read_data(6);
+    endtask
+
+    task check_counters();
+      for (int a = A_SKIP_LOAD_LO; a <= A_SKIP_FW; a++)
+        check_reg(a);
+      check_reg(A_OVERFLOW_LO);
+      check_reg(A_OVERFLOW_LO + 1);
+      check_reg(A_STATUS);
+      $display("skip counts: load %0d, read %0d, coefficient write %0d", cands[0].skip_load, cands[0].skip_read,
+               cands[0].skip_fw);
+    endtask
+
+    task swap_idle();
+      rwrite(A_COMMAND, 8'h02);
+      ring_sync();
+      wait_cycles(10);
+    endtask
+
+    // TESTS
+
+    task test_workload();
+      int latency_update;
+      make_zone_probe();
+      program_zone(1);
+      make_zone_real(90, 38, 0);
+      program_zone(6);
+
+      // Probe for the metric-to-update delay. Every pair has the same samples and identity taps, so a branch's
+      // metric stays constant until the first predictor update of that branch lands. For branch j the first
+      // pair n decided as pattern j is found from tr_bit, and the first later pair n' whose metric j differs is
+      // found from bm_metric. The update became visible when pair n' read its coefficients, at O(n') - 8, so
+      // O(n') - 8 - O(n) is the delay from the pair's metrics to its update.
+      load_zone(1);
+      set_adaptation(1, 0, 11, 0);
+      const_mode = 1;
+      const_a = 10;
+      const_b = 10;
+      probe = 1;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(90);
+      stop_traffic();
+      probe = 0;
+      latency_update = -1;
+      for (int j = 0; j < 16; j++) begin
+        int n;
+        int pattern;
+        n = -1;
+        pattern = 0;
+        for (int i = 0; i < probe_d.size() && n < 0; i++) begin
+          pattern = ((pattern << 1) | probe_d[i]) & 15;
+          if (pattern == j)
+            n = i;
+        end
+        if (n < 0)
+          continue;
+        for (int i = n + 1; i < probe_m.size(); i++)
+          if (probe_m[i][10 * j +: 10] != probe_m[n][10 * j +: 10]) begin
+            if (probe_o[i] - 8 - probe_o[n] > latency_update)
+              latency_update = probe_o[i] - 8 - probe_o[n];
+            break;
+          end
+      end
+      if (latency_update < 0)
+        fail("the probe saw no metric change from a predictor update");
+
+      // Sustained workload
+      load_zone(6);
+      set_adaptation(7, 9, 9, 3);
+      const_mode = 0;
+      sigma_a = 24;
+      sigma_b = 40;
+      isi_pct = 10;
+      gap_pct = 0;
+      measure = 1;
+      $display("FIGURE sustained_start_ns %0d", int'($realtime));
+      traffic = 1;
+      wait_cycles(4000);
+      traffic = 0;
+      $display("FIGURE sustained_end_ns %0d", int'($realtime));
+      wait_cycles(40);
+      measure = 0;
+      wait_cycles(30);
+
+      // Read-back of the adapted state and the statistics
+      for (int j = 0; j < 16; j++)
+        read_coef(j);
+      for (int i = 16; i < 30; i++)
+        read_coef(i);
+      read_coef(32);
+      read_coef(33);
+      for (int p = 0; p < 16; p += 5)
+        read_lms(32 + p);
+      swap_idle();
+      for (int p = 0; p < 16; p++)
+        read_stats(p, 0);
+      for (int s = 1; s < 7; s++) begin
+        read_stats(6, s);
+        read_stats(9, s);
+      end
+      check_counters();
+
+      if (window_count == 0)
+        fail("no metrics in the sustained window");
+      $display("FIGURE metrics_per_cycle %0.3f", real'(window_count) / real'(window_last - window_first + 1));
+      $display("FIGURE sample_to_metric_cycles %0d", latency_worst);
+      $display("FIGURE metric_to_update_cycles %0d", latency_update);
+      if (latency_update > 27)
+        fail("metric-to-update delay above the limit of 27 cycles");
+    endtask
+
+    task test_skew();
+      int phases[10][2] = '{'{15, 0}, '{16, 0}, '{1023, 0}, '{1024, 0}, '{0, 15}, '{0, 16}, '{0, 1023},
+                            '{0, 1024}, '{1023, 1024}, '{2000, 16}};
+      make_zone_real(80, 48, 0);
+      program_zone(3);
+      load_zone(3);
+      const_mode = 0;
+      sigma_a = 16;
+      sigma_b = 16;
+      isi_pct = 10;
+      foreach (phases[i]) begin
+        $display("skews %0d and %0d from cycle %0d", phases[i][0], phases[i][1], cyc);
+        set_skews(phases[i][0], phases[i][1]);
+        wait_cycles(1140);
+        gap_pct = i % 2 == 0 ? 0 : 25;
+        traffic = 1;
+
+        // Pairs form only where both readers' delayed streams overlap, so the burst outlasts the skew difference
+        wait_cycles(300 + (phases[i][0] > phases[i][1] ? phases[i][0] - phases[i][1] : phases[i][1] - phases[i][0]));
+        traffic = 0;
+        wait_cycles(1100);
+        check_reg(A_SKEW_A_LO);
+        check_reg(A_SKEW_A_HI);
+        check_reg(A_SKEW_B_LO);
+        check_reg(A_SKEW_B_HI);
+      end
+    endtask
+
+    task test_zone_traffic();
+      make_zone_real(90, 38, 0);
+      program_zone(5);
+      make_zone_real(70, 58, 0);
+      program_zone(10);
+      make_zone_real(100, 28, 0);
+      program_zone(9);
+      load_zone(5);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(500);
+      rwrite(A_ZONE, 8'd10);
+      ones_mode = 1;
+      event_write(A_COMMAND, 8'h01, EV_LOAD, 110, 10, 0);
+      wait_cycles(120);
+      ones_mode = 0;
+      wait_cycles(500);
+      rwrite(A_ZONE, 8'd9);
+      event_write(A_COMMAND, 8'h01, EV_LOAD, 110, 9, 0);
+      wait_cycles(600);
+      stop_traffic();
+      check_counters();
+      for (int j = 0; j < 16; j++)
+        read_coef(j);
+      read_coef(16);
+      read_coef(24);
+      read_coef(32);
+      read_coef(33);
+      read_lms(16 + 15);
+      read_lms(32 + 15);
+      swap_idle();
+      for (int p = 0; p < 16; p++)
+        read_stats(p, 0);
+      read_stats(15, 1);
+      read_stats(15, 3);
+    endtask
+
+    task test_window();
+      make_zone_real(90, 38, 0);
+      program_zone(7);
+      load_zone(7);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(600);
+
+      // Swap inside a run of ones, so pattern 15 is hit on every pair across the swap
+      ones_mode = 1;
+      wait_cycles(30);
+      event_write(A_COMMAND, 8'h02, EV_SWAP, 80, 0, 0);
+      wait_cycles(90);
+      ones_mode = 0;
+      wait_cycles(300);
+      stop_traffic();
+      for (int p = 0; p < 16; p++)
+        read_stats(p, 0);
+      for (int s = 1; s < 7; s++) begin
+        read_stats(15, s);
+        read_stats(3, s);
+      end
+      check_counters();
+      $display("window swap in traffic: %0d model candidates after the read-back", cands.size());
+
+      // Firmware read of a statistics SRAM against the updates
+      rwrite(A_STATS_ADDRESS, 8'h2f);
+      traffic = 1;
+      wait_cycles(200);
+      event_write(A_COMMAND, 8'h40, EV_READ_SKIP, 80, 0, 0);
+      foreach (cands[i])
+        cands[i].read_stats();
+      wait_cycles(200);
+      stop_traffic();
+      check_read_data(8);
+      check_counters();
+      swap_idle();
+      for (int p = 0; p < 16; p++)
+        read_stats(p, 0);
+      read_stats(15, 1);
+      read_stats(15, 6);
+      check_counters();
+
+      // Statistics read as cleared after a reset of the core
+      core_reset(40.0);
+      wait_cycles(20);
+      read_stats(15, 0);
+      swap_idle();
+      read_stats(15, 0);
+      check_counters();
+    endtask
+
+    task test_r1_gain();
+      logic [159:0] first_pass[$];
+      int index[$];
+      make_zone_real(128, 0, 0);
+      program_zone(2);
+      sigma_a = 16;
+      sigma_b = 64;
+      isi_pct = 10;
+      for (int pass = 0; pass < 2; pass++) begin
+        int unsigned saved;
+        int n;
+        core_reset(32.0);
+        wait_cycles(4);
+        load_zone(2);
+        set_adaptation(4, 0, 0, 0);
+        saved = 32'h1234_5678 + seed;
+        rng_state = saved;
+        bits_hist = 0;
+        s_prev = 0;
+        pair_index = 0;
+        alter_b = pass == 1;
+        alter_period = 17;
+        alter_phase = 9;
+        gap_pct = 0;
+        measure = 0;
+        n = 0;
+        probe_m.delete();
+        probe_o.delete();
+        probe = 1;
+        @(posedge clk);
+        saved = 32'h1234_5678 + seed;
+        rng_state = saved;
+        traffic = 1;
+        wait_cycles(1200);
+        stop_traffic();
+        probe = 0;
+        if (pass == 0)
+          first_pass = probe_m;
+        else begin
+          int same;
+          int changed;
+          same = 0;
+          changed = 0;
+          if (probe_m.size() != first_pass.size())
+            fail($sformatf("the two passes have different pair counts, %0d and %0d", first_pass.size(), probe_m.size()));
+          for (int i = 0; i < probe_m.size(); i++) begin
+            if (i % 17 == 9) begin
+              if (probe_m[i] !== first_pass[i])
+                fail($sformatf("pair %0d: metrics depend on reader b's current sample with g_b = 0", i));
+              same++;
+            end
+            if (i % 17 == 10 && probe_m[i] !== first_pass[i])
+              changed++;
+          end
+          if (same == 0 || changed == 0)
+            fail("reader b changes had no visible effect on the lagged term");
+          $display("pairs with reader b changed: %0d equal, %0d following pairs changed", same, changed);
+        end
+      end
+      alter_b = 0;
+      swap_idle();
+      for (int p = 0; p < 16; p += 3)
+        read_stats(p, 0);
+      check_counters();
+    endtask
+
+    task test_r2_variance();
+      make_zone_real(90, 38, 1);
+      program_zone(4);
+      load_zone(4);
+      set_adaptation(4, 0, 0, 0);
+      pattern_noise = 1;
+      sigma_a = 40;
+      sigma_b = 48;
+      isi_pct = 10;
+      gap_pct = 10;
+      traffic = 1;
+      wait_cycles(1500);
+      stop_traffic();
+      if (cands[0].c_offset_decided == 0)
+        fail("no survivor choice was decided by the offset c");
+      $display("survivor choices decided by c: %0d of %0d", cands[0].c_offset_decided, cands[0].c_choices);
+      swap_idle();
+      for (int p = 0; p < 16; p++)
+        read_stats(p, 0);
+    endtask
+
+    task test_overflow();
+      make_zone_overflow();
+      program_zone(11);
+      load_zone(11);
+      set_adaptation(7, 6, 6, 2);
+      const_mode = 1;
+      const_a = 31;
+      const_b = 30;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(700);
+      const_mode = 0;
+      sigma_a = 24;
+      sigma_b = 24;
+      isi_pct = 0;
+      wait_cycles(300);
+      stop_traffic();
+      swap_idle();
+      check_counters();
+      for (int s = 0; s < 7; s++)
+        read_stats(15, s);
+      for (int p = 0; p < 15; p += 2)
+        read_stats(p, 2);
+      if (!cands[0].flag[1 - cands[0].active][15])
+        fail("the run did not overflow the statistics of pattern 15");
+    endtask
+
+    task test_coef_race();
+      logic [63:0] d;
+      make_zone_real(90, 38, 0);
+      program_zone(13);
+      load_zone(13);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      ones_mode = 1;
+      d = branch_word(-20, 15, 6, 50, 30);
+      for (int i = 0; i < 6; i++)
+        rwrite(A_WRITE_DATA + i, d[8 * i +: 8]);
+      rwrite(A_COEF_SELECT, 8'd15);
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(300);
+      event_write(A_COMMAND, 8'h08, EV_COEF, 80, 15, d);
+      wait_cycles(300);
+      stop_traffic();
+      check_counters();
+      read_lms(16 + 15);
+      read_coef(15);
+
+      // FIR tap write against FIR updates
+      d = 0;
+      d[9:0] = 10'd300;
+      rwrite(A_WRITE_DATA, d[7:0]);
+      rwrite(A_WRITE_DATA + 1, d[15:8]);
+      rwrite(A_COEF_SELECT, 8'd16);
+      ones_mode = 0;
+      traffic = 1;
+      wait_cycles(200);
+      event_write(A_COMMAND, 8'h08, EV_COEF, 80, 16, d);
+      wait_cycles(300);
+      stop_traffic();
+      read_coef(16);
+      read_coef(17);
+      read_coef(15);
+      check_counters();
+    endtask
+
+    task test_reset_core();
+      logic [7:0] d;
+      bit ack;
+      bit busy;
+      make_zone_real(90, 38, 0);
+      program_zone(8);
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 5;
+      traffic = 1;
+      wait_cycles(400);
+
+      // Core reset alone in traffic, at the minimum length; samples go on from the first cycle after it
+      #(real'(rnd() % 1000) / 311.0);
+      core_reset(32.0);
+      wait_cycles(300);
+      check_reg(A_CONTROL);
+      check_reg(A_ZONE);
+      stop_traffic();
+
+      // Every clock gate closed at the reset: adaptation switched off with updates in flight
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      traffic = 1;
+      gap_pct = 0;
+      wait_cycles(300);
+      event_write(A_CONTROL, 8'h00, EV_REG, 80, A_CONTROL, 0);
+      wait_cycles(120);
+      core_reset(32.0);
+      wait_cycles(4);
+      collapse();
+      wait_cycles(200);
+      stop_traffic();
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      traffic = 1;
+      wait_cycles(600);
+      stop_traffic();
+      for (int j = 0; j < 16; j += 3)
+        read_coef(j);
+      read_coef(17);
+      swap_idle();
+      for (int p = 0; p < 16; p++)
+        read_stats(p, 0);
+
+      // Ring requests while the core is in reset are refused
+      rst_n = 1'b0;
+      wait_cycles(60);
+      for (int i = 0; i < 3; i++) begin
+        ring_op(OP_WRITE, A_ZONE, 8'h13, ack, busy, d);
+        if (!busy || ack)
+          fail("WRITE taken while the core was in reset");
+        ring_op(OP_READ, A_ID, 8'h00, ack, busy, d);
+        if (!busy || ack)
+          fail("READ taken while the core was in reset");
+      end
+      rst_n = 1'b1;
+      check_reg(A_ZONE);
+
+      // Core reset in each cycle of a ring-to-core write
+      for (int k = 0; k < 48; k++) begin
+        rwrite(A_ZONE, 8'h00);
+        ring_sync();
+        @(negedge ring_clk);
+        fork
+          ring_op(OP_WRITE, A_ZONE, 8'h15, ack, busy, d);
+          begin
+            @(posedge ring_clk);
+            @(posedge ring_clk);
+            @(posedge ring_clk);
+            #(real'(k) * 0.909 + 0.23);
+            core_reset(32.0);
+          end
+        join
+        if (ack)
+          apply_write(A_ZONE, 8'h15);
+        foreach (cands[i])
+          cands[i].write_reg(A_ZONE, 8'h00);
+        check_reg(A_ZONE);
+      end
+    endtask
+
+    task test_reset_ring();
+      logic [7:0] d;
+      logic [7:0] r0;
+      logic [7:0] r1;
+      logic [7:0] r2;
+      logic [7:0] r3;
+      bit seen;
+      bit ack;
+      bit busy;
+      int taken;
+      make_zone_real(90, 38, 0);
+      program_zone(12);
+      load_zone(12);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 5;
+      traffic = 1;
+      wait_cycles(300);
+
+      // Ring reset alone in traffic, a frame during it, and a frame in the first ring cycle after the reset ends
+      @(negedge ring_clk);
+      #1.37;
+      ring_rst_n = 1'b0;
+      ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, 8'h1d, r0, r1, r2, r3, seen);
+      if (seen)
+        fail("a frame passed the node during the ring reset");
+      if (ring_out_frame !== 1'b0)
+        fail("ring_out_frame high during the ring reset");
+      @(posedge ring_clk);
+      #0.5;
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_gap = 0;
+      ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, 8'h0c, r0, r1, r2, r3, seen);
+      ring_gap = 4;
+      if (!seen || r0 !== 8'd255 || (r1[5:4] != 2'b01 && r1[5:4] != 2'b10))
+        fail($sformatf("first frame after the ring reset not acted on: %h %h %h %h", r0, r1, r2, r3));
+      if (r1[4])
+        apply_write(A_ZONE, 8'h0c);
+      repeat (4)
+        @(negedge ring_clk);
+      ring_op(OP_FETCH, 8'h00, 8'h5a, ack, busy, d);
+      if (ack || busy || d !== 8'h5a)
+        fail("FETCH with no read posted since the ring reset changed the frame");
+      wait_cycles(200);
+      stop_traffic();
+      check_reg(A_ZONE);
+      check_reg(A_CONTROL);
+      check_reg(A_STEP_PRED);
+      for (int j = 0; j < 16; j += 5)
+        read_coef(j);
+
+      // Ring reset in each cycle of a ring-to-core write
+      taken = 0;
+      for (int k = 0; k < 48; k++) begin
+        logic [7:0] value;
+        logic [7:0] previous;
+        value = 8'(k + 1);
+        rread(A_ZONE, previous);
+        @(negedge ring_clk);
+        fork
+          ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, value, r0, r1, r2, r3, seen);
+          begin
+            @(posedge ring_clk);
+            @(posedge ring_clk);
+            @(posedge ring_clk);
+            #(real'(k) * 0.909 + 0.41);
+            ring_rst_n = 1'b0;
+            #32.0;
+            ring_rst_n = 1'b1;
+          end
+        join
+        repeat (4)
+          @(negedge ring_clk);
+        rread(A_ZONE, d);
+        if (d[4:0] != value[4:0] && d[4:0] != previous[4:0])
+          fail($sformatf("ZONE reads %h after a ring reset during its write of %h (was %h)", d, value, previous));
+        if (d[4:0] == value[4:0] && value[4:0] != previous[4:0]) begin
+          apply_write(A_ZONE, value);
+          taken++;
+        end
+        check_reg(A_ZONE);
+      end
+      $display("ring resets during a write: %0d of 48 writes completed", taken);
+
+      // Both resets together in each cycle of a ring-to-core write
+      for (int k = 0; k < 24; k++) begin
+        rwrite(A_ZONE, 8'h00);
+        ring_sync();
+        @(negedge ring_clk);
+        fork
+          ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, 8'h17, r0, r1, r2, r3, seen);
+          begin
+            @(posedge ring_clk);
+            @(posedge ring_clk);
+            @(posedge ring_clk);
+            #(real'(k) * 1.818 + 0.57);
+            both_reset(32.0);
+          end
+        join
+        foreach (cands[i])
+          cands[i].write_reg(A_ZONE, 8'h00);
+        repeat (4)
+          @(negedge ring_clk);
+        check_reg(A_ZONE);
+      end
+    endtask
+
+    task test_ring();
+      logic [7:0] r0;
+      logic [7:0] r1;
+      logic [7:0] r2;
+      logic [7:0] r3;
+      logic [7:0] d;
+      bit seen;
+      bit ack;
+      bit busy;
+      int busy_seen;
+      int hops[5] = '{1, 2, 7, 128, 255};
+
+      // FETCH with no read posted since the ring reset
+      ring_op(OP_FETCH, 8'h00, 8'h5a, ack, busy, d);
+      if (ack || busy || d !== 8'h5a)
+        fail("FETCH with no read posted changed the frame");
+
+      // Frames for other nodes pass unchanged but for HOP
+      rwrite(A_ZONE, 8'h03);
+      foreach (hops[i]) begin
+        ring_frame(8'(hops[i]), {6'd0, OP_WRITE}, A_ZONE, 8'h1e, r0, r1, r2, r3, seen);
+        if (!seen || r0 !== 8'(hops[i] - 1) || r1 !== {6'd0, OP_WRITE} || r2 !== A_ZONE || r3 !== 8'h1e)
+          fail($sformatf("frame with HOP %0d came back as %h %h %h %h", hops[i], r0, r1, r2, r3));
+        ring_frame(8'(hops[i]), 8'hc0 | {6'd0, OP_READ}, A_ID, 8'h44, r0, r1, r2, r3, seen);
+        if (!seen || r0 !== 8'(hops[i] - 1) || r1 !== (8'hc0 | {6'd0, OP_READ}) || r3 !== 8'h44)
+          fail($sformatf("READ with HOP %0d came back as %h %h %h %h", hops[i], r0, r1, r2, r3));
+      end
+      ring_frame(8'd0, {6'd0, OP_NOP}, A_ZONE, 8'h1e, r0, r1, r2, r3, seen);
+      if (!seen || r0 !== 8'd255 || r1 !== 8'h00 || r3 !== 8'h1e)
+        fail("NOP came back changed");
+      check_reg(A_ZONE);
+
+      // Command bits other than the operation and status pass through the addressed node
+      ring_frame(8'd0, 8'hc0 | {6'd0, OP_WRITE}, A_ZONE, 8'h06, r0, r1, r2, r3, seen);
+      if (!seen || r1[7:6] !== 2'b11 || r1[3:0] !== {2'b00, OP_WRITE})
+        fail($sformatf("COMMAND byte %h came back as %h", 8'hc0 | OP_WRITE, r1));
+      if (r1[4])
+        apply_write(A_ZONE, 8'h06);
+      ring_sync();
+      check_reg(A_ZONE);
+
+      // A second request while one is pending is refused
+      ring_gap = 1;
+      busy_seen = 0;
+      ring_sync();
+      ring_op(OP_WRITE, A_ZONE, 8'h09, ack, busy, d);
+      if (!ack)
+        fail("write on an idle ring was not taken");
+      apply_write(A_ZONE, 8'h09);
+      ring_op(OP_WRITE, A_ZONE, 8'h0a, ack, busy, d);
+      if (!busy)
+        fail("second WRITE while the first was pending was not refused");
+      ring_op(OP_READ, A_ID, 8'h00, ack, busy, d);
+      if (ack)
+        ring_op(OP_FETCH, 8'h00, 8'h00, ack, busy, d);
+      else
+        fail("READ after a finished write was not taken");
+      if (!busy && !(ack && d === 8'ha7))
+        fail("FETCH right after its READ neither BUSY nor the read's data");
+      ring_gap = 4;
+      check_reg(A_ZONE);
+      for (int i = 0; i < 2; i++) begin
+        ring_op(OP_FETCH, 8'h00, 8'h00, ack, busy, d);
+        if (!ack || d !== 8'h09)
+          fail("FETCH does not return the holding register again");
+      end
+
+      // Register map
+      for (int a = 0; a < 48; a++)
+        if (a != A_COMMAND && a != A_SKEW_A_HI && a != A_SKEW_B_HI) begin
+          rwrite(a, 8'(rnd()));
+          check_reg(a);
+        end
+      for (int a = 0; a < 48; a++)
+        check_reg(a);
+      rwrite(8'h80, 8'h55);
+      check_reg(8'h80);
+      check_reg(8'hff);
+      check_reg(A_COMMAND);
+
+      // Zone SRAM words with unused bits, and every coefficient item
+      for (int i = 0; i < 6; i++) begin
+        logic [63:0] w;
+        w = {rnd(), rnd()};
+        write_zone_word(i % 4, rnd_range(0, 255), w);
+        rwrite(A_COMMAND, 8'h20);
+        check_read_data(8);
+      end
+      make_zone_real(90, 38, 0);
+      zone_words[0][3][63:42] = 22'h2a5a5;
+      program_zone(20);
+      load_zone(20);
+      rwrite(A_ZONE_ADDRESS, 8'(20 * 8 + 3));
+      rwrite(A_ZONE_SRAM, 8'd0);
+      rwrite(A_COMMAND, 8'h20);
+      check_read_data(8);
+      for (int item = 0; item < 40; item++)
+        read_coef(item);
+      for (int item = 0; item < 36; item++) begin
+        for (int i = 0; i < 6; i++)
+          rwrite(A_WRITE_DATA + i, 8'(rnd()));
+        rwrite(A_COEF_SELECT, item[7:0]);
+        rwrite(A_COMMAND, 8'h0c);
+        check_read_data(6);
+      end
+      check_counters();
+    endtask
+
+  endclass
+
+  // WATCHDOG
+  initial begin
+    #3_000_000;
+    fail("watchdog");
+  end
+
+  // MAIN
+  initial begin
+    npml_model m;
+    driver drive;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 7);
+    m = new();
+    cands.push_back(m);
+    cyc = 0;
+    judging = 0;
+    rst_cycle = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    ring_in = 0;
+    ring_in_frame = 0;
+    ring_next = 0;
+    ring_next_frame = 0;
+    afe_valid = 0;
+    afe_sample_a = 0;
+    afe_sample_b = 0;
+    traffic = 0;
+    gap_pct = 0;
+    const_mode = 0;
+    ones_mode = 0;
+    pattern_noise = 0;
+    isi_pct = 0;
+    sigma_a = 16;
+    sigma_b = 16;
+    bits_hist = 0;
+    s_prev = 0;
+    pair_index = 0;
+    alter_b = 0;
+    alter_period = 1;
+    alter_phase = 0;
+    ring_gap = 4;
+    latency_worst = 0;
+    skew_max = 0;
+    measure = 0;
+    probe = 0;
+    window_count = 0;
+    n_metric = 0;
+    n_tr = 0;
+    n_reg = 0;
+    n_hold = 0;
+    n_ring = 0;
+
+    drive = new();
+    drive.start();
+    case (test)
+      "workload": drive.test_workload();
+      "skew": drive.test_skew();
+      "zone_traffic": drive.test_zone_traffic();
+      "window": drive.test_window();
+      "r1_gain": drive.test_r1_gain();
+      "r2_variance": drive.test_r2_variance();
+      "overflow": drive.test_overflow();
+      "coef_race": drive.test_coef_race();
+      "reset_core": drive.test_reset_core();
+      "reset_ring": drive.test_reset_ring();
+      "ring": drive.test_ring();
+      default: fail({"unknown test ", test});
+    endcase
+    drive.wait_cycles(20);
+
+    $display("compared: %0d metric values, %0d tr values, %0d register reads, %0d holds, %0d ring frames, %0d model candidates left",
+             n_metric, n_tr, n_reg, n_hold, n_ring, cands.size());
+    if (n_metric + n_tr == 0 || n_reg == 0)
+      fail("the run compared nothing");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
