@@ -1,0 +1,115 @@
+FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+NUM_CORES ?= 4
+PROJECT := $(abspath .)
+WORK_HOME ?= $(PROJECT)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/npml/base
+REPORTS := $(WORK_HOME)/reports/asap7/npml/base
+LOGS := $(WORK_HOME)/logs/asap7/npml/base
+STAMPS := $(WORK_HOME)/stamps
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+
+# The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is barred from the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = flow/config.mk $(addprefix flow/scripts/,floorplan.tcl scan_common.tcl scan_swap.tcl pins.tcl \
+  reserved_tracks.tcl macro_place.tcl macro_halos.tcl pdn.tcl pdn_stacks.tcl stage_checks.tcl)
+PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,cell_padding.tcl scan_common.tcl clock_trunk.tcl \
+  scan_stitch.tcl stage_checks.tcl)
+
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan lint FORCE
+all: check-floorplan
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs changes: each .sum holds a digest of them and is rewritten
+# only when the digest differs, so its date moves only then.
+define content_sum
+	@mkdir -p $(STAMPS)
+	@cat $(1) | sha256sum > $@.new
+	@echo '$(VERILOG_FILES) $(DONT_USE_CELLS)' | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_sum,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
+	$(call content_sum,$(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v)
+
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
+	$(call content_sum,$(PLACE_INPUTS) $(STAMPS)/floorplan.sum)
+
+# SYNTHESIS
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E 'cells$$|Chip area' $(REPORTS)/synth_stat.txt
+	@touch $@
+
+synth: $(STAMPS)/synth.done
+
+# FLOORPLAN
+# Core size, scan swap and pins, macros and halos, taps, then the grid with its stacks and the reserved tracks.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	rm -f $@
+	$(ORFS) do-floorplan
+	$(call stage_checks,floorplan,$(RESULTS)/2_floorplan.odb)
+	@touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# PLACEMENT
+# Through global placement, with the chains stitched after it.
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	rm -f $@
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_checks,place,$(RESULTS)/3_3_place_gp.odb)
+	@cat $(REPORTS)/npml_place_timing.txt
+	@touch $@
+
+place: $(STAMPS)/place.done
+
+# STAGE CHECKS
+# Unconstrained endpoints, SDC names that match nothing, illegal macros or placement and unconnected supplies fail
+# the stage. The flow's run target is used for its environment, and the verdict file carries the outcome.
+define stage_checks
+	rm -f $(REPORTS)/npml_checks_$(1).txt
+	-$(ORFS) NPML_CHECK_STAGE=$(1) NPML_CHECK_ODB=$(2) RUN_SCRIPT=$(PROJECT)/flow/scripts/stage_checks.tcl \
+	  RUN_LOG_NAME_STEM=npml_checks_$(1) run > /dev/null
+	@cat $(REPORTS)/npml_checks_$(1).txt
+	@grep -qx pass $(REPORTS)/npml_checks_$(1).txt
+endef
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(STAMPS)/place.done
+	NPML_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	  NPML_CONFIG=$(PROJECT)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed database with a metric pin moved to the west edge.
+test-check-floorplan: $(STAMPS)/place.done
+	@mkdir -p $(WORK_HOME)/tests
+	echo 'read_db $(RESULTS)/3_3_place_gp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
+	echo 'source tests/cases/pin_moved.tcl' >> $(WORK_HOME)/tests/pin_moved_build.tcl
+	echo 'write_db $(WORK_HOME)/tests/pin_moved.odb' >> $(WORK_HOME)/tests/pin_moved_build.tcl
+	$(OPENROAD) $(WORK_HOME)/tests/pin_moved_build.tcl
+	if NPML_PLACED_ODB=$(WORK_HOME)/tests/pin_moved.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	    NPML_CONFIG=$(PROJECT)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl > $(WORK_HOME)/tests/pin_moved.log 2>&1; then \
+	  echo "check-floorplan passed a moved pin"; exit 1; fi
+	grep 'MISS: port bm_valid is on the west edge, expected east' $(WORK_HOME)/tests/pin_moved.log
+
+# WRAPPERS
+# The clock gate's kit cell is read from the installed kit, whose own warnings are waived by flow/verilator_kit.vlt.
+KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+WRAPPERS = $(wildcard rtl/npml_sram_*.sv) rtl/npml_clock_gate.sv rtl/npml_reset_sync.sv rtl/npml_sync.sv
+
+lint:
+	for wrapper in $(WRAPPERS); do \
+	  verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module $$(basename $$wrapper .sv) \
+	    flow/verilator_kit.vlt $$wrapper tb/models/*.v $(KIT_SEQ_MODEL) || exit 1; \
+	  iverilog -g2012 -o /dev/null -s $$(basename $$wrapper .sv) $$wrapper tb/models/*.v $(KIT_SEQ_MODEL) 2>&1 \
+	    | grep -v 'sorry: ifnone'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done

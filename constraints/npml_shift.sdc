@@ -1,0 +1,18 @@
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# TEST CONTROLS
+# Shift mode: scan enable high, so every scan flop takes its scan input and every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: test mode high, which holds both reset synchronizers released.
+set_case_analysis 1 [get_ports test_mode]
+
+# CLOCKS AND BUDGETS
+# The tester drives both clock ports in phase from one 10 ns clock, so the two domains are timed as synchronous.
+set clk_period 10000
+set ring_clk_period 10000
+set sample_input_delay 4000
+set metric_output_delay 4000
+set recovery_output_delay 4000
+set scan_input_delay 4000
+set scan_output_delay 4000
+source [file join $constraints_dir npml_common.sdc]
