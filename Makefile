@@ -113,3 +113,31 @@ lint:
 	  iverilog -g2012 -o /dev/null -s $$(basename $$wrapper .sv) $$wrapper tb/models/*.v $(KIT_SEQ_MODEL) 2>&1 \
 	    | grep -v 'sorry: ifnone'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# CONTINUOUS INTEGRATION
+# Function checks by signoff, the flow through global placement with its stage checks, the floorplan and scan
+# targets, signoff's early run on the placed database, and the two-instance ring test.
+SIGNOFF_JOBS ?= 8
+PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+TEST_STEPS = test-function place check-floorplan test-check-floorplan test-early test-ring-chain
+
+test-function:
+	signoff lock
+	signoff run signoff/npml.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+test-early: $(STAMPS)/place.done
+	signoff run signoff/npml.toml --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+test-ring-chain:
+	sh tests/run_ring_chain.sh
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: test test-function test-early test-ring-chain

@@ -75,7 +75,7 @@ Findings
    * - R9
      - An update in flight overwrote a zone load.
      - medium
-     - Updates of pairs whose metrics left in cycles L-18 to L+31 are
+     - Updates of pairs whose metrics left in cycles L-21 to L+31 are
        skipped and counted.
      - run ``zone_traffic`` (skip count exact in continuous traffic)
    * - R10
@@ -133,7 +133,7 @@ Findings
      - Updates restarted before a zone load ended and wrote the old zone's
        predictor into the new zone.
      - medium
-     - The skip window runs from 18 cycles before the load to 31 after it,
+     - The skip window runs from 21 cycles before the load to 31 after it,
        by the pair's metric cycle, so no pair whose metrics used the earlier
        coefficients updates the new ones.
      - run ``zone_traffic``

@@ -203,11 +203,11 @@ The outcome wherever two requests can meet on one address or resource:
 case                                     outcome
 ======================================== ===========================================================
 read and write of one address of a       the read returns the old word. The read-modify-write
-two-port SRAM in one cycle               pipelines forward the last two writes, compared on the full
+two-port SRAM in one cycle               pipelines forward the writes still in flight, compared on the full
                                          address, so consecutive updates of one entry add up exactly
 firmware read of a statistics or LMS     the firmware read takes the port. The update that needed it
 SRAM against an update                   in that cycle is skipped whole and counted in SKIP_READ
-zone load against adaptation updates     updates of pairs whose metrics left in cycles L-18 to L+31
+zone load against adaptation updates     updates of pairs whose metrics left in cycles L-21 to L+31
                                          are skipped and counted in SKIP_LOAD. Later updates start
                                          from the loaded values
 window swap against accumulation         an update goes to the window active in its decision cycle.

@@ -70,8 +70,9 @@ after a skew change, and ``bm_valid`` is not lowered for it.
 FIR
 ~~~
 
-Each reader has ``FIR_TAPS`` taps (planned 6, allowed 5 to 8). With ``x_r[n]``
-the newest delayed sample of reader r,
+Each reader has ``FIR_TAPS`` taps, allowed 5 to 8. The block is built with 5,
+the count that comes nearest the planned size (see the run records). With
+``x_r[n]`` the newest delayed sample of reader r,
 
     y_r[n] = sat_8( (sum_k h_r,k * x_r[n-k] + 64) >>> 7 ),  k = 0 .. FIR_TAPS-1
 
@@ -219,14 +220,15 @@ firmware write sets the accumulator to ``{tap, 6'b0}``.
 Skipped updates
 ~~~~~~~~~~~~~~~
 
-* A zone load that becomes active in cycle L skips every update of a pair
-  whose metrics left in cycles L-18 to L+31, 50 pairs in continuous traffic.
-  Those pairs' metrics were made, wholly or in part, with the earlier
-  coefficients, or their updates would land while the working registers are
-  being loaded. Each skipped pair adds one to SKIP_LOAD. The pair at L-18 is
-  the first whose FIR update (O+19) can still be stopped by the load's start.
-  Updates of earlier pairs land before L and are overwritten by the load, and
-  the bank's stale marks discard their LMS state.
+* A zone load that becomes active in cycle L skips the update of every pair
+  whose metrics left in cycles L-21 to L+31, 53 pairs in continuous traffic,
+  and adds one to SKIP_LOAD for each. Those pairs' metrics were made, wholly or
+  in part, with the earlier coefficients, or their updates would land while
+  the working registers are being loaded. Their statistics and LMS-state
+  updates are dropped. Pairs L-21 to L-19 are decided before the load starts,
+  so their FIR tap updates, and the predictor write of pair L-21, still land
+  in cycles L-2 to L. The load overwrites those registers afterwards, and the
+  bank's stale marks discard their LMS state, so no effect of them remains.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
   port for one cycle. The update of the pair whose read falls in that cycle,
   if there is one, is skipped whole and adds one to SKIP_READ.

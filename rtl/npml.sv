@@ -1,6 +1,6 @@
 // Two-reader noise-predictive combiner and branch-metric front end.
 module npml #(
-  parameter int FIR_TAPS = 6
+  parameter int FIR_TAPS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -30,6 +30,18 @@ module npml_aligner (
     end
   end
 
+  // VALID LINE
+  // Both readers see the same input strobe, so one line of valid bits serves both.
+  logic [LINE_DEPTH-1:0] line_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[LINE_DEPTH-2:0], in_valid};
+    end
+  end
+
   // READERS
   logic [10:0]          skew [READERS];
   logic [5:0]           in_sample [READERS];
@@ -59,16 +71,7 @@ module npml_aligner (
     assign use_memory[r] = from_memory;
 
     // Register line
-    logic [LINE_DEPTH-1:0]      line_valid;
     logic [LINE_DEPTH-1:0][5:0] line_sample;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        line_valid <= '0;
-      end else begin
-        line_valid <= {line_valid[LINE_DEPTH-2:0], in_valid};
-      end
-    end
 
     always_ff @(posedge clk) begin
       line_sample <= {line_sample[LINE_DEPTH-2:0], in_sample[r]};

@@ -10,10 +10,11 @@ module npml_branch_unit (
   input  logic [7:0] scale,
   input  logic [9:0] offset,
   input  logic [3:0] metric_shift,
-  input  logic [3:0] metric_shift_m7,
+  input  logic [3:0] metric_shift_m8,
   output logic [9:0] metric
 );
 
+  // ARITHMETIC HELPERS
   function automatic logic [35:0] compress_18(input logic [17:0] x, input logic [17:0] y, input logic [17:0] z);
     return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
@@ -172,20 +173,16 @@ module npml_branch_unit (
   end
 
   // M7 SCALE SUM
-  // Each branch keeps its own copy of the shift for M8, which spares a shared net of some
-  // 1,600 loads.
   logic [26:0] scaled_q;
-  logic [3:0]  shift_q;
 
   always_ff @(posedge clk) begin
     scaled_q <= scale_sum_q + scale_carry_q;
-    shift_q <= metric_shift_m7;
   end
 
   // M8 SHIFT AND SATURATION
   logic [26:0] shifted;
 
-  assign shifted = scaled_q >> shift_q;
+  assign shifted = scaled_q >> metric_shift_m8;
 
   always_ff @(posedge clk) begin
     metric <= (shifted[26:10] != 17'd0) ? 10'h3ff : shifted[9:0];

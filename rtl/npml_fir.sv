@@ -2,13 +2,13 @@
 module npml_fir #(
   parameter int FIR_TAPS = 6
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  sample_valid,
-  input  logic [5:0]            sample,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   sample_valid,
+  input  logic [5:0]             sample,
   input  logic [10*FIR_TAPS-1:0] taps,
-  output logic [7:0]            result,
-  output logic [2*FIR_TAPS-1:0] window_signs
+  output logic [7:0]             result,
+  output logic [2*FIR_TAPS-1:0]  window_signs
 );
 
   // HISTORY

@@ -75,6 +75,7 @@ module npml_lms (
 
   // STAGE 1: COEFFICIENTS AND PRODUCTS
   logic [5:0]        stage1_address;
+  logic [15:0]       stage1_select;  // pattern, one-hot
   logic signed [8:0] stage1_last_a;
   logic signed [8:0] stage1_last_b;
   logic signed [9:0] stage1_combined;
@@ -89,21 +90,27 @@ module npml_lms (
 
   always_ff @(posedge gated_clk) begin
     stage1_address <= address;
+    stage1_select <= 16'd1 << address[3:0];
     stage1_last_a <= error_last_a;
     stage1_last_b <= error_last_b;
     stage1_combined <= error_combined;
   end
 
-  logic [3:0]         stage1_pattern;
   logic [7:0]         coef_pa;
   logic [7:0]         coef_pb;
   logic [7:0]         coef_mu;
   logic [HISTORY-1:0] match;
 
-  assign stage1_pattern = stage1_address[3:0];
-  assign coef_pa = pred_a[8*stage1_pattern +: 8];
-  assign coef_pb = pred_b[8*stage1_pattern +: 8];
-  assign coef_mu = mean[8*stage1_pattern +: 8];
+  always_comb begin
+    coef_pa = '0;
+    coef_pb = '0;
+    coef_mu = '0;
+    for (int branch = 0; branch < 16; branch++) begin
+      coef_pa = coef_pa | (pred_a[8*branch +: 8] & {8{stage1_select[branch]}});
+      coef_pb = coef_pb | (pred_b[8*branch +: 8] & {8{stage1_select[branch]}});
+      coef_mu = coef_mu | (mean[8*branch +: 8] & {8{stage1_select[branch]}});
+    end
+  end
 
   // SIGN OF W
   // The sign of w is read from T = 64 (e_z - mu) - 32 - (p_a e'_a + p_b e'_b), because w > 0 exactly when T > 0
@@ -183,14 +190,18 @@ module npml_lms (
   logic [7:0]         stage2_mu;
   logic [19:0]        stage2_increment_p;
   logic [19:0]        stage2_increment_mu;
-  logic [HISTORY-1:0] stage2_match;
   logic               stage2_stale;
+  logic [HISTORY-1:0] stage2_source;  // forwarded entry, one-hot
+  logic               stage2_memory;
 
-  // Forwarding compares and the stale lookup, one stage early. The lookup takes in the mark and the clear that
-  // land at the end of this cycle.
-  logic        mark_now;
-  logic [63:0] stale;
-  logic        commit;
+  // Forwarding select and the stale lookup, one stage early, with the state the write history and the stale bits
+  // will have next cycle. A stale entry overrides forwarding.
+  logic               mark_now;
+  logic [63:0]        stale;
+  logic               stale_next;
+  logic               commit;
+  logic [HISTORY-1:0] live_next;
+  logic [HISTORY-1:0] hit_next;
 
   assign mark_now = (stale_bank_valid & (stage1_address[5:4] == stale_bank))
                   | (coef_mark & (stage1_address == {bank, coef_write_item[3:0]}));
@@ -198,6 +209,9 @@ module npml_lms (
   for (genvar index = 1; index < HISTORY; index++) begin : gen_match
     assign match[index] = (stage1_address == history_address[index-1]);
   end
+  assign live_next = {history_live[2], history_live[1] & ~cancel[4], history_live[0] & ~cancel[3], commit};
+  assign hit_next = match & live_next;
+  assign stale_next = mark_now | (stale[stage1_address] & ~(commit & match[0]));
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -219,44 +233,55 @@ module npml_lms (
     stage2_mu <= coef_mu;
     stage2_increment_p <= 20'd1 << step_p;
     stage2_increment_mu <= 20'd1 << step_mu;
-    stage2_match <= match;
-    stage2_stale <= mark_now | (stale[stage1_address] & ~(commit & match[0]));
+    stage2_stale <= stale_next;
+    stage2_source[0] <= ~stale_next & hit_next[0];
+    stage2_source[1] <= ~stale_next & hit_next[1] & ~hit_next[0];
+    stage2_source[2] <= ~stale_next & hit_next[2] & ~hit_next[1] & ~hit_next[0];
+    stage2_source[3] <= ~stale_next & hit_next[3] & ~hit_next[2] & ~hit_next[1] & ~hit_next[0];
+    stage2_memory <= ~stale_next & ~(|hit_next);
   end
 
-  // Forwarding, newest write first
-  logic [HISTORY-1:0] hit;
-  logic [59:0]        forwarded;
-  logic [59:0]        base;
-
-  assign hit = stage2_match & history_live;
+  // Base of the update: a stale entry starts from the working coefficients
+  logic [59:0] base;
 
   always_comb begin
-    forwarded = memory_word[59:0];
-    for (int index = HISTORY - 1; index >= 0; index--) begin
-      if (hit[index]) begin
-        forwarded = history_word[index];
-      end
+    base = memory_word[59:0] & {60{stage2_memory}};
+    base = base | ({stage2_mu, 12'b0, stage2_pb, 12'b0, stage2_pa, 12'b0} & {60{stage2_stale}});
+    for (int index = 0; index < HISTORY; index++) begin
+      base = base | (history_word[index] & {60{stage2_source[index]}});
     end
   end
 
-  // A stale entry starts from the working coefficients
-  assign base = stage2_stale ? {stage2_mu, 12'b0, stage2_pb, 12'b0, stage2_pa, 12'b0} : forwarded;
+  // Sign of w from the last rows of T: w > 0 when T - 1 >= 0, w < 0 when T + 63 < 0. Only the sign of each sum
+  // is needed, so it is taken from a parallel-prefix carry into the top bit.
+  function automatic logic negative_sum(input logic [18:0] first, input logic [18:0] second);
+    logic [17:0] carry_out;
+    logic [17:0] carry_through;
+    carry_out = first[17:0] & second[17:0];
+    carry_through = first[17:0] ^ second[17:0];
+    for (int span = 1; span < 18; span = span * 2) begin
+      for (int bit_index = 17; bit_index >= span; bit_index--) begin
+        carry_out[bit_index] = carry_out[bit_index] | (carry_through[bit_index] & carry_out[bit_index-span]);
+        carry_through[bit_index] = carry_through[bit_index] & carry_through[bit_index-span];
+      end
+    end
+    return first[18] ^ second[18] ^ carry_out[17];
+  endfunction
 
-  // Sign of w from the last rows of T: w > 0 when T - 1 >= 0, w < 0 when T + 63 < 0
   logic [18:0] tree5 [3];
   logic [18:0] tree6 [2];
-  logic [18:0] above;
-  logic [18:0] below;
+  logic [18:0] above [2];
+  logic [18:0] below [2];
   logic        rise;
   logic        fall;
 
   assign {tree5[1], tree5[0]} = compress(stage2_rows[0], stage2_rows[1], stage2_rows[2]);
   assign tree5[2] = stage2_rows[3];
   assign {tree6[1], tree6[0]} = compress(tree5[0], tree5[1], tree5[2]);
-  assign above = tree6[0] + tree6[1] + 19'h7ffff;
-  assign below = tree6[0] + tree6[1] + 19'd63;
-  assign rise = ($signed(above) >= 19'sd0);
-  assign fall = ($signed(below) < 19'sd0);
+  assign {above[1], above[0]} = compress(tree6[0], tree6[1], 19'h7ffff);
+  assign {below[1], below[0]} = compress(tree6[0], tree6[1], 19'd63);
+  assign rise = ~negative_sum(above[0], above[1]);
+  assign fall = negative_sum(below[0], below[1]);
 
   function automatic logic [19:0] stepped(input logic [19:0] value, input logic [19:0] increment, input logic down);
     logic [20:0] sum;
@@ -301,19 +326,22 @@ module npml_lms (
   assign commit = stage2_live & ~cancel[2];
 
   // STALE ENTRIES
-  // A mark set in the cycle of an update wins over the update's clear.
+  // A mark set in the cycle of an update wins over the update's clear. Each entry is written by a constant-index
+  // loop, since a variable part-select is simulated wrongly once Yosys has written it back as Verilog.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       stale <= '1;
     end else begin
-      if (commit) begin
-        stale[stage2_address] <= 1'b0;
-      end
-      if (stale_bank_valid) begin
-        stale[{stale_bank, 4'b0000} +: 16] <= '1;
-      end
-      if (coef_mark) begin
-        stale[{bank, coef_write_item[3:0]}] <= 1'b1;
+      for (int entry = 0; entry < 64; entry++) begin
+        if (commit && stage2_address == 6'(entry)) begin
+          stale[entry] <= 1'b0;
+        end
+        if (stale_bank_valid && stale_bank == 2'(entry / 16)) begin
+          stale[entry] <= 1'b1;
+        end
+        if (coef_mark && {bank, coef_write_item[3:0]} == 6'(entry)) begin
+          stale[entry] <= 1'b1;
+        end
       end
     end
   end

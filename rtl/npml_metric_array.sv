@@ -46,9 +46,11 @@ module npml_metric_array (
   end
 
   // VALID AND SHIFT
-  // The shift is read in M6 for the offset row and again in M8 for the final shift.
+  // The shift is read in M6 for the offset row and again in M8 for the final shift. Each bit
+  // of the M8 copy drives about 400 shifter inputs, which the layout has to buffer.
   logic [STAGES-1:0] valid_pipe;
   logic [3:0]        metric_shift_m7;
+  logic [3:0]        metric_shift_m8;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,6 +62,7 @@ module npml_metric_array (
 
   always_ff @(posedge clk) begin
     metric_shift_m7 <= metric_shift;
+    metric_shift_m8 <= metric_shift_m7;
   end
 
   assign out_valid = valid_pipe[STAGES-1];
@@ -68,18 +71,18 @@ module npml_metric_array (
   // Branch j continues pattern j[2:0] now and pattern j[3:1] one pair back.
   for (genvar j = 0; j < BRANCHES; j++) begin : gen_branch
     npml_branch_unit u_branch (
-      .clk          (clk),
-      .residual     (residual_q[j % PATTERNS]),
-      .lagged_a     (lagged_a_q[j / 2]),
-      .lagged_b     (lagged_b_q[j / 2]),
-      .pred_a       (pred_a[8*j +: 8]),
-      .pred_b       (pred_b[8*j +: 8]),
-      .mean         (mean[8*j +: 8]),
-      .scale        (scale[8*j +: 8]),
-      .offset       (offset[10*j +: 10]),
+      .clk             (clk),
+      .residual        (residual_q[j % PATTERNS]),
+      .lagged_a        (lagged_a_q[j / 2]),
+      .lagged_b        (lagged_b_q[j / 2]),
+      .pred_a          (pred_a[8*j +: 8]),
+      .pred_b          (pred_b[8*j +: 8]),
+      .mean            (mean[8*j +: 8]),
+      .scale           (scale[8*j +: 8]),
+      .offset          (offset[10*j +: 10]),
       .metric_shift    (metric_shift),
-      .metric_shift_m7 (metric_shift_m7),
-      .metric       (metrics[10*j +: 10])
+      .metric_shift_m8 (metric_shift_m8),
+      .metric          (metrics[10*j +: 10])
     );
   end
 

@@ -162,8 +162,12 @@ module npml_regfile #(
         ADDRESS_STATS_ADDRESS: stats_address <= access_data[6:0];
         ADDRESS_LMS_ADDRESS: lms_address <= access_data[5:0];
         default: begin
-          if (access_address[7:3] == ADDRESS_WRITE_DATA) begin
-            write_data[8*access_address[2:0] +: 8] <= access_data;
+          // Byte lanes are written by a constant-index loop, since a part-select with a variable base is
+          // simulated wrongly once Yosys has written it back as Verilog.
+          for (int lane = 0; lane < 8; lane++) begin
+            if (access_address[7:3] == ADDRESS_WRITE_DATA && access_address[2:0] == 3'(lane)) begin
+              write_data[8*lane +: 8] <= access_data;
+            end
           end
         end
       endcase

@@ -1,6 +1,6 @@
 package npml_model_pkg;
 
-  localparam int FIR_TAPS = 6;
+  localparam int FIR_TAPS = 5;
   localparam int MAX_TAPS = 8;
   localparam int PIN_DEPTH = 2048;
 
