@@ -63,11 +63,11 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 floorplan: $(STAMPS)/floorplan.done
 
 # PLACEMENT
-# Through global placement, with the chains stitched after it.
+# Global placement with the chains stitched after it, then electrical repair and detailed placement.
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	rm -f $@
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call stage_checks,place,$(RESULTS)/3_3_place_gp.odb)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	$(call stage_checks,place,$(RESULTS)/3_5_place_dp.odb)
 	@cat $(REPORTS)/npml_place_timing.txt
 	@touch $@
 
@@ -86,13 +86,13 @@ endef
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(STAMPS)/place.done
-	NPML_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	NPML_PLACED_ODB=$(RESULTS)/3_5_place_dp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  NPML_CONFIG=$(PROJECT)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a metric pin moved to the west edge.
 test-check-floorplan: $(STAMPS)/place.done
 	@mkdir -p $(WORK_HOME)/tests
-	echo 'read_db $(RESULTS)/3_3_place_gp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
+	echo 'read_db $(RESULTS)/3_5_place_dp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
 	echo 'source tests/cases/pin_moved.tcl' >> $(WORK_HOME)/tests/pin_moved_build.tcl
 	echo 'write_db $(WORK_HOME)/tests/pin_moved.odb' >> $(WORK_HOME)/tests/pin_moved_build.tcl
 	$(OPENROAD) $(WORK_HOME)/tests/pin_moved_build.tcl
@@ -118,7 +118,7 @@ lint:
 # Function checks by signoff, the flow through global placement with its stage checks, the floorplan and scan
 # targets, signoff's early run on the placed database, and the two-instance ring test.
 SIGNOFF_JOBS ?= 8
-PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 TEST_STEPS = test-function place check-floorplan test-check-floorplan test-early test-ring-chain
 
 test-function:
