@@ -20,7 +20,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk $(addprefix flow/scripts/,floorplan.tcl scan_common.tcl scan_swap.tcl pins.tcl \
   reserved_tracks.tcl macro_place.tcl macro_halos.tcl pdn.tcl pdn_stacks.tcl stage_checks.tcl)
 PLACE_INPUTS = flow/config.mk $(addprefix flow/scripts/,cell_padding.tcl scan_common.tcl clock_trunk.tcl \
-  scan_stitch.tcl stage_checks.tcl)
+  scan_stitch.tcl supply_connect.tcl stage_checks.tcl)
 
 .PHONY: all synth floorplan place check-floorplan test-check-floorplan lint FORCE
 all: check-floorplan
@@ -135,7 +135,7 @@ test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
-	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; break; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

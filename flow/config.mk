@@ -53,6 +53,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NPML_SCRIPTS)/cell_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(NPML_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(NPML_SCRIPTS)/cell_padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(NPML_SCRIPTS)/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(NPML_SCRIPTS)/supply_connect.tcl
 export PRE_RESIZE_TCL = $(NPML_SCRIPTS)/cell_padding.tcl
 export PRE_CTS_TCL = $(NPML_SCRIPTS)/cell_padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(NPML_SCRIPTS)/cell_padding.tcl

@@ -373,6 +373,11 @@ module npml_tb;
   int  probe_o[$];
   logic [159:0] probe_m[$];
   int  probe_d[$];
+  bit  drv_history[4096];
+  bit  bm_history[4096];
+  int  first_pair_cycle;
+  int  z_high;
+  int  z_low;
 
   always @(posedge clk) begin
     bit rst;
@@ -403,9 +408,19 @@ module npml_tb;
     end
     if (o_tr_valid && probe)
       probe_d.push_back(o_tr_bit);
+    if (o_tr_valid && judging && !rst) begin
+      if (o_tr_z === 9'h0ff)
+        z_high++;
+      if (o_tr_z === 9'h100)
+        z_low++;
+    end
+    drv_history[cyc & 4095] = drv_valid;
+    bm_history[cyc & 4095] = o_bm_valid;
     cyc++;
     rst_cycle = !rst_n || (rst_pin_cycle && rst_n);
     rst_pin_cycle = !rst_n;
+    if (rst && !rst_cycle)
+      first_pair_cycle = cyc;
   end
 
   // CANDIDATE FORKS FOR EVENTS WHOSE CORE CYCLE IS NOT KNOWN
@@ -446,10 +461,13 @@ module npml_tb;
   bit         ring_next_frame;
   logic [7:0] ring_out_sample;
   bit         ring_out_frame_sample;
+  int         ring_out_bytes;
 
   always @(negedge ring_clk) begin
     ring_out_sample = ring_out;
     ring_out_frame_sample = ring_out_frame;
+    if (ring_out_frame === 1'b1)
+      ring_out_bytes++;
     ring_in = ring_next;
     ring_in_frame = ring_next_frame;
   end
@@ -763,6 +781,53 @@ module npml_tb;
       for (int w = 0; w < 8; w++) begin
         zone_words[0][w] = branch_word(3, 2, 1, 1, 5);
         zone_words[1][w] = branch_word(3, 2, 1, 1, 5);
+      end
+    endtask
+
+    // Taps well above unity and full-scale gains, so y and z reach their rails and the residuals span 10 bits.
+    task make_zone_loud(int ga, int gb, int tap_b, int target, int shift, int k_low, int k_high, int c_low, int c_high);
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 511 : k == 1 ? 160 : 0;
+        hb[k] = k == 0 ? tap_b : k == 1 ? (tap_b < 0 ? -160 : 160) : 0;
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(ga, gb, target, target / 2, target + target / 4, shift);
+      for (int j = 0; j < 16; j++) begin
+        logic [63:0] w;
+        w = branch_word(rnd_range(-6, 6), rnd_range(-6, 6), rnd_range(-20, 20), rnd_range(k_low, k_high),
+                        rnd_range(c_low, c_high));
+        if (j < 8)
+          zone_words[0][j] = w;
+        else
+          zone_words[1][j - 8] = w;
+      end
+    endtask
+
+    // Identity taps and offsets that force the detector onto the alternating path, so pattern 5 is decided on
+    // every other pair with a residual that the predictor cannot cancel.
+    task make_zone_rails(int sign);
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 128 : 0;
+        hb[k] = k == 0 ? 128 : 0;
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(255, 255, 2 * sign, 30 * sign, 2 * sign, 6);
+      for (int j = 0; j < 16; j++) begin
+        logic [63:0] w;
+        if (j == 5)
+          w = branch_word(0, 0, 0, 1, 0);
+        else if (j == 10)
+          w = branch_word(0, 0, 3, 1, 0);
+        else
+          w = branch_word(0, 0, 0, 0, 1023);
+        if (j < 8)
+          zone_words[0][j] = w;
+        else
+          zone_words[1][j - 8] = w;
       end
     endtask
 
@@ -1133,9 +1198,34 @@ module npml_tb;
       for (int p = 0; p < 16; p += 3)
         read_stats(p, 0);
       check_counters();
+
+      // Combiner at both rails, with equal gains and with gains of opposite sign on inverted taps
+      make_zone_loud(255, 255, 511, 8, 10, 1, 3, 0, 40);
+      program_zone(14);
+      make_zone_loud(255, -256, -511, 8, 10, 1, 3, 0, 40);
+      program_zone(15);
+      sigma_a = 24;
+      sigma_b = 24;
+      for (int zone = 14; zone < 16; zone++) begin
+        z_high = 0;
+        z_low = 0;
+        load_zone(zone);
+        set_adaptation(0, 0, 0, 0);
+        gap_pct = 0;
+        traffic = 1;
+        wait_cycles(500);
+        stop_traffic();
+        read_coef(32);
+        if (z_high == 0 || z_low == 0)
+          fail($sformatf("zone %0d: tr_combined reached 255 %0d times and -256 %0d times", zone, z_high, z_low));
+        $display("zone %0d: tr_combined at 255 %0d times, at -256 %0d times", zone, z_high, z_low);
+      end
     endtask
 
     task test_r2_variance();
+      int scale_shifts[4] = '{15, 15, 13, 12};
+      int offset_low[4] = '{0, 512, 0, 0};
+      int offset_high[4] = '{1023, 1023, 40, 40};
       make_zone_real(90, 38, 1);
       program_zone(4);
       load_zone(4);
@@ -1154,6 +1244,47 @@ module npml_tb;
       swap_idle();
       for (int p = 0; p < 16; p++)
         read_stats(p, 0);
+
+      // Scale k * w^2 from 2^20 to 2^26 with the largest shifts. An unsaturated metric at shift s that is at least
+      // 2^(20-s) above its offset has a product of at least 2^20.
+      pattern_noise = 0;
+      sigma_a = 40;
+      sigma_b = 40;
+      gap_pct = 0;
+      foreach (scale_shifts[i]) begin
+        int shift;
+        int exact;
+        int top;
+        shift = scale_shifts[i];
+        make_zone_loud(255, 255, 511, 40, shift, 240, 255, offset_low[i], offset_high[i]);
+        program_zone(21 + i);
+        load_zone(21 + i);
+        set_adaptation(0, 0, 0, 0);
+        probe_m.delete();
+        probe_o.delete();
+        probe_d.delete();
+        probe = 1;
+        traffic = 1;
+        wait_cycles(600);
+        stop_traffic();
+        probe = 0;
+        exact = 0;
+        top = 0;
+        foreach (probe_m[n])
+          for (int j = 0; j < 16; j++) begin
+            int m;
+            int c;
+            m = probe_m[n][10 * j +: 10];
+            c = j < 8 ? int'(zone_words[0][j][41:32]) : int'(zone_words[1][j - 8][41:32]);
+            if (m == 1023)
+              top++;
+            else if (m - c >= (1 << (20 - shift)))
+              exact++;
+          end
+        if (exact == 0 || top == 0)
+          fail($sformatf("shift %0d: %0d metrics from products of 2^20 or more, %0d saturated", shift, exact, top));
+        $display("shift %0d: %0d metrics from products of 2^20 or more, %0d saturated", shift, exact, top);
+      end
     endtask
 
     task test_overflow();
@@ -1181,6 +1312,33 @@ module npml_tb;
         read_stats(p, 2);
       if (!cands[0].flag[1 - cands[0].active][15])
         fail("the run did not overflow the statistics of pattern 15");
+
+      // Predictor accumulators of pattern 5 driven to both rails at the largest steps, with w of each sign
+      for (int sign = 1; sign >= -1; sign -= 2) begin
+        int rail;
+        make_zone_rails(sign);
+        program_zone(17);
+        load_zone(17);
+        set_adaptation(1, 11, 11, 0);
+        const_mode = 1;
+        const_a = sign > 0 ? 28 : -24;
+        const_b = sign > 0 ? 24 : -28;
+        gap_pct = 0;
+        traffic = 1;
+        wait_cycles(900);
+        stop_traffic();
+        const_mode = 0;
+        read_lms(16 + 5);
+        read_lms(16 + 10);
+        read_coef(5);
+        read_coef(10);
+        check_counters();
+        rail = sign > 0 ? 32'h7ffff : -32'h80000;
+        if (cands[0].lms_acc[16 + 5][0] != rail || cands[0].lms_acc[16 + 5][1] != -1 - rail
+            || cands[0].lms_acc[16 + 5][2] != rail)
+          fail($sformatf("pattern 5 accumulators %h %h %h, not at the rails", cands[0].lms_acc[16 + 5][0],
+                         cands[0].lms_acc[16 + 5][1], cands[0].lms_acc[16 + 5][2]));
+      end
     endtask
 
     task test_coef_race();
@@ -1247,6 +1405,58 @@ module npml_tb;
       check_reg(A_CONTROL);
       check_reg(A_ZONE);
       stop_traffic();
+
+      // Pairs at the end of a core reset in traffic with adaptation on. The reset ends at the second clk edge
+      // after the release, so the pair presented in the cycle before that edge is ignored and the pair in the
+      // cycle after it has metrics 16 cycles later.
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(300);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (36)
+        @(negedge clk);
+      #0.2;
+      rst_n = 1'b1;
+      wait_cycles(40);
+      if (first_pair_cycle < 0 || !drv_history[(first_pair_cycle - 1) & 4095] || !drv_history[first_pair_cycle & 4095])
+        fail("no pairs presented at the end of the core reset");
+      if (bm_history[(first_pair_cycle + 15) & 4095])
+        fail("bm_valid for the pair presented in the last cycle of the core reset");
+      if (!bm_history[(first_pair_cycle + 16) & 4095])
+        fail("no bm_valid for the pair presented in the first cycle after the core reset");
+      wait_cycles(260);
+      check_reg(A_CONTROL);
+      stop_traffic();
+      swap_idle();
+      for (int p = 0; p < 16; p += 5)
+        read_stats(p, 0);
+
+      // Core reset with pairs in flight and no pair after it, then a zone load and adaptation from the first pair
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      traffic = 1;
+      wait_cycles(300);
+      @(negedge clk);
+      rst_n = 1'b0;
+      traffic = 0;
+      repeat (36)
+        @(negedge clk);
+      #0.2;
+      rst_n = 1'b1;
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      check_counters();
+      read_lms(5);
+      read_lms(10);
+      swap_idle();
+      for (int p = 0; p < 16; p += 3)
+        read_stats(p, 0);
 
       // Every clock gate closed at the reset: adaptation switched off with updates in flight
       load_zone(8);
@@ -1364,6 +1574,36 @@ module npml_tb;
       check_reg(A_STEP_PRED);
       for (int j = 0; j < 16; j += 5)
         read_coef(j);
+
+      // Frames at the end of a ring reset. The reset ends at the second ring_clk edge after the release, so a
+      // frame whose first byte is sampled at that edge was under way and is dropped whole, and a frame whose
+      // first byte comes one cycle later is acted on.
+      for (int late = 0; late < 2; late++) begin
+        int bytes;
+        rwrite(A_ZONE, 8'h02);
+        ring_sync();
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (5)
+          @(posedge ring_clk);
+        #0.5;
+        ring_rst_n = 1'b1;
+        if (late == 1)
+          @(posedge ring_clk);
+        bytes = ring_out_bytes;
+        ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, 8'h11, r0, r1, r2, r3, seen);
+        if (late == 0 && ring_out_bytes != bytes)
+          fail($sformatf("%0d bytes passed on of a frame under way at the end of the ring reset", ring_out_bytes - bytes));
+        if (late == 1) begin
+          if (!seen || r0 !== 8'd255 || (r1[5:4] != 2'b01 && r1[5:4] != 2'b10))
+            fail($sformatf("frame in the first cycle after the ring reset not acted on: %h %h %h %h", r0, r1, r2, r3));
+          if (r1[4])
+            apply_write(A_ZONE, 8'h11);
+        end
+        repeat (4)
+          @(negedge ring_clk);
+        check_reg(A_ZONE);
+      end
 
       // Ring reset in each cycle of a ring-to-core write
       taken = 0;
@@ -1585,6 +1825,10 @@ module npml_tb;
     n_reg = 0;
     n_hold = 0;
     n_ring = 0;
+    ring_out_bytes = 0;
+    first_pair_cycle = -1;
+    z_high = 0;
+    z_low = 0;
 
     drive = new();
     drive.start();
