@@ -85,14 +85,15 @@ define stage_checks
 endef
 
 # FLOORPLAN AND SCAN TARGETS
+# The chains are traced on the global placement, before repair buffers their nets.
 check-floorplan: $(STAMPS)/place.done
-	NPML_PLACED_ODB=$(RESULTS)/3_5_place_dp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	NPML_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  NPML_CONFIG=$(PROJECT)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a metric pin moved to the west edge.
 test-check-floorplan: $(STAMPS)/place.done
 	@mkdir -p $(WORK_HOME)/tests
-	echo 'read_db $(RESULTS)/3_5_place_dp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
+	echo 'read_db $(RESULTS)/3_3_place_gp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
 	echo 'source tests/cases/pin_moved.tcl' >> $(WORK_HOME)/tests/pin_moved_build.tcl
 	echo 'write_db $(WORK_HOME)/tests/pin_moved.odb' >> $(WORK_HOME)/tests/pin_moved_build.tcl
 	$(OPENROAD) $(WORK_HOME)/tests/pin_moved_build.tcl

@@ -57,7 +57,8 @@ Findings
      - high
      - Stacks land on M6 in the free gap and jog to the rail on M5. The grid
        script counts rails without a stack and fails on any.
-     - grid script, signoff ``grid``, ``ir``, ``lvs`` on the routed database
+     - grid script count (0 rails without a stack in run P2). Signoff
+       ``grid``, ``ir`` and ``lvs`` on a routed database are not run yet
    * - R7
      - The ring accepted a frame while the core was in reset, and no reset
        length was given.
@@ -71,7 +72,7 @@ Findings
      - medium
      - Every gate enable is ORed with its domain's reset.
      - run ``reset_core`` (reset with adaptation disabled and updates in
-       flight), four-state reset simulation
+       flight). The four-state reset simulation is not written yet
    * - R9
      - An update in flight overwrote a zone load.
      - medium
@@ -84,23 +85,23 @@ Findings
      - medium
      - Trunk nets are selected by one query from each clock port through the
        gates to the last buffer level, used by routing and by the report.
-     - compliance report on the routed database
+     - compliance report on the routed database, not written yet
    * - R11
      - The outline assumed 0.09 um2 a cell, which gave 60% utilization.
      - high
      - The core is sized from the first synthesis with every flop counted as
        a scan flop.
-     - first synthesis record in ``runs/``, floorplan check in CI
+     - first synthesis record in ``runs/``, floorplan check in CI (52.0%)
    * - R12
      - The period budget left out skew and clock-branch derate.
      - medium
      - 690 ps of logic per stage before derate.
-     - placed timing at SS, then signoff timing
+     - placed timing at SS (+7.9 ps in run P2). Signoff timing is not run yet
    * - R13
      - Rows in the SRAM pin channels had no supply.
      - medium
      - An M9 strap over each channel or a hard blockage.
-     - grid script, signoff ``grid`` and ``ir``
+     - grid script count. Signoff ``grid`` and ``ir`` are not run yet
    * - R14
      - The locked cell count was read as covering both SoC instances.
      - none
@@ -112,12 +113,13 @@ Findings
      - none
      - Not accepted. An own script measures insertion delay to every sink at
        each corner.
-     - insertion-delay script on the routed database
+     - insertion-delay script on the routed database, not written yet
    * - R16
      - Read literally, the padding rule selects no ASAP7 cell.
      - medium
      - Width counted less its boundary site, which is stricter.
-     - rule script listing, compliance report
+     - rule script listing (0 literal, 132 stricter). The compliance report
+       is not written yet
    * - R17
      - A reset flag fell asynchronously into running logic of the other
        domain, so one clock edge could see it high in some flops and low in
@@ -128,7 +130,7 @@ Findings
        direction are outside the ring reset and hold until the core sees the
        request fall.
      - runs ``reset_core`` and ``reset_ring`` (reset in each cycle of a
-       transfer), signoff ``crossings``
+       transfer). Signoff ``crossings`` is not run yet
    * - R18
      - Updates restarted before a zone load ended and wrote the old zone's
        predictor into the new zone.
