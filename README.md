@@ -16,22 +16,22 @@ Each figure names its run; the runs are listed in `runs/runs.rst`. Timing figure
 |---|---|---|---|
 | core clock | 909 ps at SS | WNS +7.9 ps, TNS 0 after placement | P2, e0ccaac |
 | hold at SS and FF | 0 ps | -8.5 ps at FF before hold repair, open | P2, e0ccaac |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | early run, e0ccaac |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | in the SDC against the mean clock arrival; signoff `sdc` and `constrained` pass | early run, e0ccaac |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | CI early run, d951d9e |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | in the SDC against the mean clock arrival; signoff `sdc` and `constrained` pass | CI early run, d951d9e |
 | clock insertion delay | 350 ps | not measured, no clock tree yet | |
 | SLVT share | 35% | 13.3% of placed cells | P2, e0ccaac |
 | outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um, 52.0% | P2, e0ccaac |
-| pin edges, macro orientation, chains | plan | floorplan check passes | CI, 5a607ff |
+| pin edges, macro orientation, chains | plan | floorplan check passes | CI, d951d9e |
 | scan | 16 balanced chains | 16 chains of 696 or 697 flops | P2, e0ccaac |
 | layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
 | static IR drop | 3% per rail | not run | |
-| sample to metric | 17 cycles plus skew | 16 | bench `workload`, 5a607ff |
-| metric to update | 27 cycles | 21 | bench `workload`, 5a607ff |
-| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, 5a607ff |
+| sample to metric | 17 cycles plus skew | 16 | bench `workload`, d951d9e |
+| metric to update | 27 cycles | 21 | bench `workload`, d951d9e |
+| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, d951d9e |
 | manufacturability rules | zero violations | rules generated (132 padded cells, 575 M6 and 910 M7 reserved tracks, 0 supply shapes on them); no routed database to count on | P2, e0ccaac |
 | planned size | about 48,000 cells | 92,716 synthesized, 90,030 placed | S2 and P2, e0ccaac |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, control passed | CI, 5a607ff |
-| coverage | 90% of lines and branches | passes | CI, 5a607ff |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, control passed | CI, d951d9e |
+| coverage | 90% of lines and branches | passes | CI, d951d9e |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown: the metric array alone is 42,000 cells at five taps.
 
