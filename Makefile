@@ -373,12 +373,12 @@ lint:
 # SIGN-OFF
 # The whole flow to GDS, the signoff command on the routed database in both modes, and the project's own checks of
 # what the command does not measure. Every step runs, and the target fails if any of them failed. The signoff run
-# writes its figures to runs/signoff.csv.
+# applies the release bars, so an open item fails it, and writes its figures to runs/signoff.csv.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
   check-scan-shift test-check-scan-shift check-reset-x test-check-reset-x
 
 signoff-run: $(STAMPS)/eco.done
-	signoff run signoff/npml.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/npml
+	signoff run signoff/npml.toml --release -j $(SIGNOFF_JOBS) --record --out build/signoff/npml
 
 signoff: $(STAMPS)/eco.done
 	@failed=""; \
