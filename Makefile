@@ -373,12 +373,16 @@ lint:
 # SIGN-OFF
 # The whole flow to GDS, the signoff command on the routed database in both modes, and the project's own checks of
 # what the command does not measure. Every step runs, and the target fails if any of them failed. The signoff run
-# applies the release bars, so an open item fails it, and writes its figures to runs/signoff.csv.
+# applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
+# that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
   check-scan-shift test-check-scan-shift check-reset-x test-check-reset-x
 
 signoff-run: $(STAMPS)/eco.done
-	signoff run signoff/npml.toml --release -j $(SIGNOFF_JOBS) --record --out build/signoff/npml
+	signoff run signoff/npml.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
+
+signoff-record: $(STAMPS)/eco.done
+	signoff run signoff/npml.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/record
 
 signoff: $(STAMPS)/eco.done
 	@failed=""; \
@@ -388,7 +392,7 @@ signoff: $(STAMPS)/eco.done
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
 	echo "signoff steps passed: $(SIGNOFF_STEPS)"
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-record
 
 # CONTINUOUS INTEGRATION
 # Function checks by signoff, the flow through global placement with its stage checks, the floorplan and scan
