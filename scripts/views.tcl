@@ -140,8 +140,183 @@ if {"sdc" in $outputs} {
   write_sdc -no_timestamp [file join $views_dir npml_$mode.sdc]
 }
 
+# ABSTRACT
+# The stock abstract covers M6 and M7 whole, which would keep the SoC off the tracks reserved for it. Each is rewritten
+# as strips over the block's own tracks, leaving every reserved track and its spacing on both sides free.
+proc npml_lef_obstructions {lef_file} {
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  set obstructions {}
+  set inside 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {![dict exists $obstructions $layer]} {
+        dict set obstructions $layer {}
+      }
+    } elseif {$inside && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      dict lappend obstructions $layer [list $x1 $y1 $x2 $y2]
+    } elseif {$inside && [string trim $line] ne ""} {
+      error "views: unparsed line in the obstructions of $lef_file: $line"
+    }
+  }
+  return $obstructions
+}
+
+# Counts, on one layer, the reserved tracks that an obstruction comes within spacing of, and the block's own tracks
+# that the obstructions leave open anywhere along the die.
+proc npml_lef_track_faults {lef_file layer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {$horizontal} {
+    set tracks [$grid getGridY]
+    set length [list [$die xMin] [$die xMax]]
+  } else {
+    set tracks [$grid getGridX]
+    set length [list [$die yMin] [$die yMax]]
+  }
+  set reserved [npml_reserved_tracks $layer_name]
+  set clear [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set half [expr {[$layer getWidth] / 2}]
+
+  set strips {}
+  foreach rect [dict get [npml_lef_obstructions $lef_file] $layer_name] {
+    lassign [lmap value $rect {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    if {$horizontal} {
+      lappend strips [list $y1 $y2 $x1 $x2]
+    } else {
+      lappend strips [list $x1 $x2 $y1 $y2]
+    }
+  }
+
+  set blocked 0
+  set is_reserved {}
+  foreach track $reserved {
+    dict set is_reserved $track 1
+    foreach strip $strips {
+      lassign $strip low high
+      if {$low < $track + $clear && $high > $track - $clear} {
+        incr blocked
+        break
+      }
+    }
+  }
+
+  # Only strips along the whole die cover a track, and the tracks and strips are walked in order.
+  set full {}
+  foreach strip $strips {
+    lassign $strip low high start end
+    if {$start <= [lindex $length 0] && $end >= [lindex $length 1]} {
+      lappend full [list $low $high]
+    }
+  }
+  set full [lsort -integer -index 0 $full]
+  set open 0
+  set index 0
+  foreach track [lsort -integer $tracks] {
+    if {[dict exists $is_reserved $track]} continue
+    while {$index < [llength $full] && [lindex $full $index 1] < $track + $half} {
+      incr index
+    }
+    if {$index == [llength $full] || [lindex $full $index 0] > $track - $half} {
+      incr open
+    }
+  }
+  return [list $blocked $open]
+}
+
 if {"lef" in $outputs} {
-  write_abstract_lef -bloat_occupied_layers [file join $views_dir npml.lef]
+  source [file join $::env(NPML_ROOT) flow scripts reserved_tracks.tcl]
+  set stock_lef [file join $views_dir npml_stock.lef]
+  set lef_file [file join $views_dir npml.lef]
+  write_abstract_lef -bloat_occupied_layers $stock_lef
+
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set strips {}
+  foreach layer_name {M6 M7} {
+    set layer [[$db getTech] findLayer $layer_name]
+    set clear [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set low [$die yMin]
+      set high [$die yMax]
+    } else {
+      set low [$die xMin]
+      set high [$die xMax]
+    }
+    set edges [list $low]
+    foreach track [npml_reserved_tracks $layer_name] {
+      lappend edges [expr {$track - $clear}] [expr {$track + $clear}]
+    }
+    lappend edges $high
+    set rects {}
+    foreach {start end} $edges {
+      set start [expr {max($start, $low)}]
+      set end [expr {min($end, $high)}]
+      if {$end <= $start} continue
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lappend rects [list [$die xMin] $start [$die xMax] $end]
+      } else {
+        lappend rects [list $start [$die yMin] $end [$die yMax]]
+      }
+    }
+    dict set strips $layer_name $rects
+  }
+
+  set stream [open $stock_lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set written {}
+  set inside 0
+  set layer ""
+  set replaced {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {[dict exists $strips $layer]} {
+        lappend written $line
+        foreach rect [dict get $strips $layer] {
+          lappend written [format "     RECT  %s ;" [join [lmap value $rect {format %.3f [expr {$value / double($dbu)}]}] " "]]
+        }
+        lappend replaced $layer
+        continue
+      }
+    } elseif {$inside && [dict exists $strips $layer] && [regexp {^\s*RECT\s} $line]} {
+      continue
+    }
+    lappend written $line
+  }
+  if {[lsort $replaced] ne {M6 M7}} {
+    error "views: the stock abstract has obstructions on [lsort $replaced], expected M6 and M7"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream [join $written \n]
+  close $stream
+
+  foreach layer_name {M6 M7} {
+    lassign [npml_lef_track_faults $lef_file $layer_name] blocked open
+    if {$blocked || $open} {
+      error "views: in $lef_file, $blocked reserved $layer_name tracks are obstructed and $open own tracks are open"
+    }
+    lassign [npml_lef_track_faults $stock_lef $layer_name] blocked open
+    if {!$blocked} {
+      error "views: the track check finds no obstructed reserved $layer_name track in the stock abstract"
+    }
+    puts "views: $layer_name has [llength [npml_reserved_tracks $layer_name]] reserved tracks free in the abstract,\
+      and the check finds $blocked of them obstructed in the stock one"
+  }
+  file delete $stock_lef
 }
 
 # Fill, tap and decap cells have no signal pin and stay out of the netlist.
