@@ -1,0 +1,148 @@
+NPML front end: integration notes
+=================================
+
+``npml`` is delivered as one flat hard block of 232.848 x 147.150 um, and the
+SoC carries two of them, one for each actuator. These notes give what chip
+integration needs to place, connect, time and test the block. The ports and
+their protocols are in the interface document (NPML front end: interface), and
+the figures below come from the views of run V2 on the routed database of ECO
+run E9 (``runs/views.rst``). Timing through the SRAMs rests on their
+typical-only views, so every timing figure here is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into
+``build/views/``. The GDS is the ECO stage's own
+(``build/flow/results/asap7/npml/eco/6_final.gds``), streamed with the
+platform's layer map.
+
+==================== ===============================================================
+file                 content
+==================== ===============================================================
+``npml.lef``         abstract: pins, supply straps, obstructions (see below)
+``npml_slow.lib``    timing model at SS, 0.63 V, 100 C, ``func`` mode
+``npml_fast.lib``    timing model at the fast corner, ``func`` mode
+``npml.v``           netlist, without fill, tap and decap cells
+``npml_slow.spef``   parasitics of the routed block
+``npml_fast.spef``   the same, extracted in the fast corner's session
+``npml_func.sdc``    functional constraints as the timer holds them after the tree
+``npml_shift.sdc``   scan shift constraints, the same way
+==================== ===============================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because with both loaded the fast model takes the slow clock-to-output. The
+models are written without ``set_driving_cell`` and ``set_load``, so that the
+port's driving cell and load are not counted into every arc. They carry no
+derate, so the SoC applies its own. The platform has one set of extraction
+rules, so both SPEF files hold the same resistances and capacitances.
+
+Placement and pins
+------------------
+
+The block is placed unrotated (R0). Its pins lie on the edges in the plan's
+groups.
+
+====== ====== ==============================================================
+edge   layer  ports
+====== ====== ==============================================================
+west   M4     ``rst_n``, ``afe_valid``, ``afe_sample_a``, ``afe_sample_b``, ``tr_*``
+west   M6     ``clk``, at y = 73.552 um
+east   M4     ``bm_valid``, ``bm_metric``
+south  M5     ``ring_rst_n``, ``ring_in``, ``ring_in_frame``, ``ring_out``, ``ring_out_frame``
+south  M7     ``ring_clk``, at x = 47.824 um
+north  M5     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+====== ====== ==============================================================
+
+Every fourth track of M6 and M7 is reserved for the SoC's own routing over the
+block. In block coordinates the reserved M6 tracks lie at y = 0.016 + 0.256 k
+um (575 tracks) and the reserved M7 tracks at x = 0.016 + 0.256 k um (910
+tracks). The block must be placed so that these fall on the SoC's reserved
+tracks. No shape of the block lies on them (compliance report on E9). The
+stock abstract would obstruct M6 and M7 over the whole outline, so
+``npml.lef`` obstructs them in strips over the block's own tracks and leaves
+each reserved track free, with one spacing of 32 nm on both sides. M1 to M5,
+M8 and M9 are obstructed over the whole outline.
+
+The abstract was checked against the block's track grid when it was written.
+It has not yet been read into an SoC floorplan or routed over.
+
+Supplies
+--------
+
+VDD and VSS are M9 straps, 0.8 um wide, over the height of the core,
+with 5.12 um between straps of one net. The SoC connects to these straps from
+above. The block's own static drop is 1.81% (12.7 mV), from signoff run SO8
+with every M9 strap taken as a source, and it is an estimate because the SRAM
+powers are the specified models. The SoC's drop up to the straps adds to it,
+so the share of the 3% rail limit that the SoC keeps for its own grid must
+leave the block 1.81%.
+
+Clocks and port timing
+----------------------
+
+``clk`` runs at 909 ps and ``ring_clk`` at 8 ns, asynchronous to it. The
+timing models give the insertion delay from each clock pin to the block's
+registers. The SoC balances its own clock tree against these figures.
+
+=================================== ============= =============
+figure (timing model, ps)           slow          fast
+=================================== ============= =============
+``clk`` insertion, latest           241 to 252    173 to 184
+``clk`` insertion, earliest         187 to 195    128 to 132
+``ring_clk`` insertion              36 to 44      25 to 31
+``afe_*`` setup                     -83 to -52    -88 to -77
+``afe_*`` hold                      92 to 117     94 to 112
+``bm_*`` clock to output            318 to 364    205 to 228
+``tr_*`` clock to output            323 to 410    209 to 250
+``ring_in*`` setup                  165 to 437    73 to 205
+``ring_out*`` clock to output       140 to 182    80 to 101
+=================================== ============= =============
+
+Ranges are over the pins of a group and the first column of each table,
+which for an output is its smallest load. The
+sample inputs need about 117 ps of hold after the ``clk`` edge at the pin,
+because the edge reaches the capture registers about 190 ps after the pin.
+The AFE's launching registers must therefore be clocked late by about the
+block's insertion delay, as a balanced SoC tree does. Unbalanced, the samples
+fail hold.
+
+The block's own constraints budget 410 ps of input delay on the samples,
+455 ps of output delay on the metrics, 500 ps on the timing-recovery outputs
+and 4.0 ns on the ring ports, each against a BUFx4 driver and a 10 fF load.
+The SoC's paths to and from the block must fit in what is left of the period.
+The project's check of insertion delay to every sink, SRAM clock pins too,
+read 289.4 ps at SS and 193.8 ps at the fast corner on E9, with the SDC's
+derates and the port's driving cell counted.
+
+Two instances
+-------------
+
+The two instances share one register ring. ``ring_out`` and
+``ring_out_frame`` of the first drive ``ring_in`` and ``ring_in_frame`` of the
+second, and firmware addresses them by the HOP byte, 0 for the first node and
+1 for the second. The two-instance test (``tests/run_ring_chain.sh``, part of
+``make test``) connects two copies of the RTL this way and checks that each
+access reaches only its own instance, and that a frame for a third node passes
+both. The test clocks both instances from one ``clk``. In the SoC each instance
+may have its own ``clk`` and ``rst_n``, since the ring reaches each core
+through the block's own synchronizers, and ``ring_clk`` and ``ring_rst_n`` are
+common to the ring.
+
+Resets
+------
+
+Both resets assert asynchronously and must be held for at least 32 ns. The
+specification's reset section gives what a reset of one domain alone does.
+
+Scan
+----
+
+The block has 16 scan chains of 696 or 697 flops, from ``scan_in[i]`` to
+``scan_out[i]``, stitched after placement. ``scan_en`` and ``test_mode`` must
+be 0 in functional use. In shift mode both clocks run at 10 ns in phase from
+one tester clock. Chain 0 starts with the ring-domain flops behind a lockup
+latch. The kit's scan flop has only an inverted output, so a chain of 697
+flops (chains 0 to 8) inverts the data it shifts and a chain of 696 (chains
+9 to 15) does not. The chain order is written by the flow to
+``build/flow/results/asap7/npml/base/npml_scan_chains.txt``.
