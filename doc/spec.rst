@@ -415,7 +415,10 @@ windows open, cut apart where two windows of one net meet. A pass takes only
 nets whose windows lie 2 um apart, since nets routed together can still drop
 into each other's windows (``runs/routing.rst``). The tree builder's tree
 took the place of the first plan's fishbone for ``clk`` (an M6 spine with M7
-ribs), and this section was reviewed again after that change. Leaf nets route on M2 to M7 like
+ribs), and this section was reviewed again after that change. A fishbone
+would need a builder of our own and hand balancing of the four gated trees
+against the ungated leaves, which the tree builder does itself, and its tree
+meets the insertion cap at both corners. Leaf nets route on M2 to M7 like
 signals. Insertion delay to every flop, latch and SRAM clock pin must be at
 most 350 ps at each corner, with 280 ps as the aim.
 

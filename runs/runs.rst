@@ -50,6 +50,9 @@ E8  7a88b5b ECO on R4, stopped
 E9  ceb25fb ECO on R4                 0.0            -2.0    0        0
 SO7 ceb25fb signoff on E9             +4.7   0       +3.1    0        0       12,972 (94,282)
 SO8 7dca5d4 signoff on E9, PASS       +4.7   0       +3.1    0        0       12,972 (94,282)
+V1  eadf4f8 hand-off views of E9
+V2  2524e0b hand-off views of E9
+SO9 0a9a7f2 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
 === ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -89,7 +92,9 @@ only the scan hop step on E8's shift-mode database. E8 was stopped in its
 trunk pass. E9 is the ECO stage of commit ceb25fb on R4, in the second
 clean clone, and its figures are what the ECO read before repair. SO7 is the
 signoff run on it. SO8 is the signoff command alone on E9 once the pending
-rows were removed.
+rows were removed. V1 and V2 are ``make views`` on E9, before and after the
+abstract's reserved tracks were left free (``views.rst``). SO9 is ``make
+signoff`` as one command on E9, with the release bars.
 
 Records of the runs that decided something:
 
@@ -100,3 +105,4 @@ Records of the runs that decided something:
 * ``clock_tree.rst``: the first clock trees and the SRAM leaf buffers.
 * ``routing.rst``: the first routes.
 * ``signoff.rst``: the signoff runs and what each changed.
+* ``views.rst``: the hand-off views.

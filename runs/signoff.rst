@@ -339,3 +339,43 @@ again for SO8, since the database is SO7's and they passed there. The DRC
 deck read 72 of the die's 360 windows, as in every earlier run, and the SRAM
 views are typical only, so timing through the SRAMs, IR drop and power are
 estimates.
+
+Release run by ``make signoff`` (SO9)
+-------------------------------------
+
+SO9 ran ``make signoff`` as one command in the second clean clone, at commit
+0a9a7f2, whose ``signoff-run`` step now applies the release bars. The
+content stamps of every stage matched, so no stage ran again and the command
+and the own checks read E9. The first attempt stopped at once, because the
+command refuses ``--record`` in a release run::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The release step therefore holds the figures to the committed
+``runs/signoff.csv`` (SO8's), and a separate ``make signoff-record`` writes
+the file after a change that moves them. The second attempt passed every
+step in 68 minutes with eight threads::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff steps passed: signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets check-scan-shift test-check-scan-shift check-reset-x test-check-reset-x
+
+The lock check found the limits equal to their locked copy, and the record
+check found all 20 figures within 2% of SO8's. Every figure of
+the report equals SO8's: setup +4.7 ps at SS, hold +3.1 ps at FF and +22.8 ps
+at SS in both modes, clock slew 27.6 ps, skew 30.7 ps, port skew 12.3 ps,
+IR drop 1.81%, power 50.7 mW, 0 DRC markers on 72 of 360 windows, 28 of 30
+and 20 of 20 mutants, 99.4% of lines and 99.2% of branches. The own checks
+read the same as on SO7: 0 violations of each rule, insertion delay 289.4 ps
+at SS and 193.8 ps at FF (an SRAM clock pin in both), SLVT 13.7% of 94,282
+cells, utilization 53.4%, 0 of 267 ports misplaced, 0 of 1,414 rail segments
+without a via stack, 16 chains shifting, and the four-state reset run clean
+from an unknown start and with every clock gate closed. Each failing case
+failed as it should.
+
+SO9 did not rebuild the stages. They come from R4 (stages to the detailed
+route, clean clone of 2c47ef3) and E9 (the ECO stage, clean clone of
+ceb25fb), and their inputs are unchanged since, which the matching content
+stamps show. A rebuild of every stage from an empty build folder (about
+seven hours on eight threads) was not run at this commit.

@@ -6,41 +6,41 @@
 
 The picture is the routed block of ECO run E9 (zone SRAMs north, statistics and LMS-state SRAMs south, aligner SRAMs west, metric pins east).
 
-**The block is signed off.** Signoff run SO8, on ECO run E9 (commit `ceb25fb`, built by `make` in clean clones), ends in SIGNOFF PASS with 28 checks passed and none pending, and the project's own checks pass with their failing cases. The compliance report counts 0 violations of each manufacturability rule on E9. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. SO8 ran the command alone on E9 after SO7, which ran the command and the own checks of `make signoff` side by side and failed only on two pending rows that had no miss left.
+**The block is signed off.** `make signoff`, run as one command on ECO run E9 (run SO9, commit `0a9a7f2`), ends in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check of the project passes with its failing case. The compliance report counts 0 violations of each manufacturability rule on E9. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
 
-E9's database was built by `make` in clean clones: the stages up to the detailed route by run R4 (commit `2c47ef3`, whose stage inputs are those of later commits), and the ECO stage by `make eco` in a clean clone of commit `ceb25fb`. The `clk` tree is the tree builder's, not the fishbone of the first plan. The specification's clock section was reviewed again after that change (rows R21 to R25 of `doc/design_review.rst`).
+E9's database was built by `make` in clean clones: the stages up to the detailed route by run R4 (commit `2c47ef3`, whose stage inputs are those of later commits), and the ECO stage by `make eco` in a clean clone of commit `ceb25fb`. SO9 found every stage's content stamp current and rebuilt none, so no single run has yet gone from an empty build folder to SIGNOFF PASS at one commit. The `clk` tree is the tree builder's, not the fishbone of the first plan. The specification's clock section was reviewed again after that change (rows R21 to R25 of `doc/design_review.rst`).
 
 ## Targets
 
-Each figure names its run; the runs are listed in `runs/runs.rst`. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
+Each figure names its run, and `runs/runs.rst` lists the runs with their commits. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | +4.7 ps (func SS), every endpoint | SO8 on E9, ceb25fb |
-| hold at SS and FF | 0 ps | +3.1 ps at FF, +22.8 ps at SS, func and shift | SO8 on E9, ceb25fb |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO8 |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 12.3 ps | SO8 |
-| clock insertion delay | 350 ps | 289.4 ps at SS, 193.8 ps at FF, every flop, latch and SRAM clock pin | `make check-targets` on E9 |
-| clock slew and skew | 60 ps slew at TT | 27.6 ps slew, 30.7 ps skew | SO8 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode | SO8 |
-| SLVT share | 35% | 13.7% of 94,282 cells | `make check-targets` on E9 |
+| core clock, setup | 909 ps at SS | +4.7 ps (func SS), every endpoint | SO9 on E9 |
+| hold at SS and FF | 0 ps | +3.1 ps at FF, +22.8 ps at SS, func and shift | SO9 on E9 |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO9 |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 12.3 ps | SO9 |
+| clock insertion delay | 350 ps | 289.4 ps at SS, 193.8 ps at FF, every flop, latch and SRAM clock pin | `make check-targets` in SO9 |
+| clock slew and skew | 60 ps slew at TT | 27.6 ps slew, 30.7 ps skew | SO9 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode | SO9 |
+| SLVT share | 35% | 13.7% of 94,282 cells | `make check-targets` in SO9 |
 | outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um, 52.0% at the start, 53.4% routed | P2, E9 |
-| pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | CI, `make check-targets` on E9 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 696 or 697 flops; every chain shifts in the gate-level simulation | `make check-scan-shift` on E9 |
-| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO8 |
-| static IR drop | 3% per rail | 1.81% (12.7 mV), estimate | SO8 |
-| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO8 |
-| metric to update | 27 cycles | 21 | bench `workload`, SO8 |
-| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO8 |
-| rule: clock trunk on M6 and M7 | 0 violations | 0 (17 on E7, 142 on E6) | `make check-compliance` on E9 |
-| rule: cell padding | 0 violations | 0 (132 padded masters by the stricter reading, 0 by the literal one) | `make check-compliance` on E9 |
-| rule: reserved tracks | 0 violations | 0 | `make check-compliance` on E9 |
-| DRC | no class beyond a stock block's | 0 markers | SO8 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | SO8 |
-| planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO8 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | SO8 |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | SO8 |
-| power | no limit | 50.7 mW at TT, estimate | SO8 |
+| pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | CI, `make check-targets` in SO9 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 696 or 697 flops; every chain shifts in the gate-level simulation | `make check-scan-shift` in SO9 |
+| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO9 |
+| static IR drop | 3% per rail | 1.81% (12.7 mV), estimate | SO9 |
+| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO9 |
+| metric to update | 27 cycles | 21 | bench `workload`, SO9 |
+| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO9 |
+| rule: clock trunk on M6 and M7 | 0 violations | 0 (17 on E7, 142 on E6) | `make check-compliance` in SO9 |
+| rule: cell padding | 0 violations | 0 (132 padded masters by the stricter reading, 0 by the literal one) | `make check-compliance` in SO9 |
+| rule: reserved tracks | 0 violations | 0 | `make check-compliance` in SO9 |
+| DRC | no class beyond a stock block's | 0 markers | SO9 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | SO9 |
+| planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO9 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | SO9 |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | SO9 |
+| power | no limit | 50.7 mW at TT, estimate | SO9 |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown: the metric array alone is 42,000 cells at five taps.
 
@@ -57,8 +57,9 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through detailed placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the placed database; the scan shift simulation on the placed database; the two-instance ring test |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each rerun only when its inputs' content changes |
 | `make eco` | the last repair on the routed block with buffers on long scan hops, the block routed again with the clock trunk first and its stray nets again in up to four passes, fill, a last detailed pass with the trunk released, the final database and the GDS (`build/flow/results/asap7/npml/eco/`) |
-| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml` in both modes (writing `runs/signoff.csv`), and the project's own checks with their failing cases; its steps ran as SO7 and SO8 on E9, in a clean clone of commit `ceb25fb` on the stages of R4 |
-| `make views` | abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` |
+| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), and the project's own checks with their failing cases; run as SO9 on E9 in a clean clone of commit `0a9a7f2` on the stages of R4 and E9 |
+| `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
+| `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` (run V2) |
 | `make check-compliance` | counts the violations of each manufacturability rule on the routed database |
 | `make check-targets` | utilization, SLVT share, pin sides, rails without a via stack, and insertion delay to every sink at each corner |
 | `make check-scan-shift` | traces the 16 chains and shifts data through each in a gate-level simulation |
@@ -81,7 +82,7 @@ signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop and t
 | `flow/` | ORFS configuration, settings by stage, and Tcl hooks: floorplan, pins, macros, power grid, rule scripts, scan, clock tree, routing, ECO |
 | `scripts/` | own checks, hand-off views, layout picture |
 | `signoff/` | signoff configuration and the locked limits (no open item is left, so there is no `signoff/pending`) |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, signoff record |
 
 ## Notes
