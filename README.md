@@ -71,7 +71,7 @@ CI runs `.ci/run`, which checks the tools and runs `make test`.
 
 signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop and the bench. The project's own scripts cover the rest, and each has a failing case in `tests/cases/`: the rule compliance report (`scripts/compliance_report.tcl`), the targets report (`scripts/targets_report.tcl`), the scan shift simulation (`scripts/scan_shift.sh`) and the four-state reset simulation (`scripts/reset_x_sim.sh`).
 
-The hand-off views are checked where they are written (`scripts/views.tcl`): the abstract must leave every reserved M6 and M7 track free and cover every other track, and the same check must find the stock abstract's tracks obstructed; the timing models must come from constraints without driving cells or loads, and a mode file that sets them must be refused (`tests/cases/views_root_sdc.sdc`).
+The hand-off views are checked where they are written (`scripts/views.tcl`). The abstract must leave every reserved M6 and M7 track free and cover every other track, and the same check must find the tracks of the stock abstract obstructed. The timing models must come from constraints without driving cells or loads, and a mode file that sets them must be refused (`tests/cases/views_root_sdc.sdc`).
 
 ## Layout of the repository
 
