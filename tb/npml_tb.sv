@@ -1833,6 +1833,12 @@ module npml_tb;
         rwrite(A_COMMAND, 8'h20);
         check_read_data(8);
       end
+
+      // READ_DATA keeps the last read across zone SRAM writes
+      for (int sram = 0; sram < 4; sram++) begin
+        write_zone_word(sram, rnd_range(0, 255), {rnd(), rnd()});
+        check_read_data(8);
+      end
       make_zone_real(90, 38, 0);
       zone_words[0][3][63:42] = 22'h2a5a5;
       program_zone(20);
