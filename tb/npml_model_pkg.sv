@@ -195,6 +195,7 @@ package npml_model_pkg;
     // STATISTICS OF THE RUN
     int c_choices;
     int c_offset_decided;
+    int rounding_edges;
 
     function new();
       t = 0;
@@ -209,6 +210,7 @@ package npml_model_pkg;
         lms_known[e] = 0;
       c_choices = 0;
       c_offset_decided = 0;
+      rounding_edges = 0;
       reset_state();
     endfunction
 
@@ -835,15 +837,19 @@ package npml_model_pkg;
     // CYCLE D+1: residual sign with the coefficients visible now, and the timing-recovery outputs
     function void residual_sign(inout action_t act);
       longint ez;
+      longint product;
       longint pred;
       longint w;
       int p;
       p = act.p;
       ez = act.pr.z - combined_ideal(cur, p & 7);
-      pred = (sext(cur.pa[p], 8) * (act.pr.ypa - ideal(cur, p >> 1))
-            + sext(cur.pb[p], 8) * (act.pr.ypb - ideal(cur, p >> 1)) + 32) >>> 6;
+      product = sext(cur.pa[p], 8) * (act.pr.ypa - ideal(cur, p >> 1))
+              + sext(cur.pb[p], 8) * (act.pr.ypb - ideal(cur, p >> 1));
+      pred = (product + 32) >>> 6;
       w = sat(ez - pred - sext(cur.mu[p], 8), 10);
       act.wsign = sgn(w);
+      if (!act.skip && act.en_pred && ((product + 32) & 63) == 63 && (w == 0 || w == 1))
+        rounding_edges++;
       act.ea = act.pr.ya - ideal(cur, p & 7);
       act.eb = act.pr.yb - ideal(cur, p & 7);
       act.epa = act.pr.ypa - ideal(cur, p >> 1);

@@ -838,6 +838,23 @@ module npml_tb;
       end
     endtask
 
+    // Identity taps, no gain on reader a, zero targets and every branch but 15 at the largest offset, so a constant
+    // input is decided as all ones with fixed residuals
+    task make_zone_edge();
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 128 : 0;
+        hb[k] = k == 0 ? 128 : 0;
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(0, 255, 0, 0, 0, 0);
+      for (int w = 0; w < 8; w++) begin
+        zone_words[0][w] = branch_word(0, 0, 0, 0, 1023);
+        zone_words[1][w] = w == 7 ? branch_word(65, 0, 0, 64, 0) : branch_word(0, 0, 0, 0, 1023);
+      end
+    endtask
+
     // The realistic channel with one branch word for every pattern, p_b = -0.75, so p_b * e'_b is positive
     // whenever the lagged residual is negative.
     task make_zone_negative();
@@ -1093,6 +1110,7 @@ module npml_tb;
         read_stats(p, 0);
       read_stats(15, 1);
       read_stats(15, 3);
+
     endtask
 
     task test_window();
@@ -1347,6 +1365,8 @@ module npml_tb;
     endtask
 
     task test_overflow();
+      logic [63:0] d;
+      int edges;
       make_zone_overflow();
       program_zone(11);
       load_zone(11);
@@ -1423,6 +1443,57 @@ module npml_tb;
       for (int j = 0; j < 16; j++)
         if (!cands[0].cur.pb[j][7])
           fail($sformatf("p_b of pattern %0d rose to %0d, out of the negative range this run is for", j, $signed(cands[0].cur.pb[j])));
+
+      // Predictor term one below a rounding step
+      // p_a = 65 against e'_a = 31 makes p_a * e'_a + 32 = 2047, and e_z = 32, so w is 1 with the loaded mean of 0.
+      // At step 0 each update raises the accumulators by one and leaves the coefficients as loaded.
+      make_zone_edge();
+      program_zone(19);
+      load_zone(19);
+      set_adaptation(1, 0, 0, 0);
+      const_mode = 1;
+      const_a = 31;
+      const_b = 16;
+      gap_pct = 0;
+      edges = cands[0].rounding_edges;
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      read_lms(48 + 15);
+      if (cands[0].rounding_edges - edges < 200)
+        fail($sformatf("%0d updates with w on a rounding step, too few", cands[0].rounding_edges - edges));
+
+      // SKIP_FW past 128 and into saturation
+      // Every pair is pattern 15 and the write leaves branch 15 as it is, so each write drops exactly four updates
+      // whatever its core cycle, and the model may take it when the ring answers.
+      d = branch_word(65, 0, 0, 64, 0);
+      for (int i = 0; i < 6; i++)
+        rwrite(A_WRITE_DATA + i, d[8 * i +: 8]);
+      rwrite(A_COEF_SELECT, 8'd15);
+      for (int block = 0; block < 2; block++) begin
+        traffic = 1;
+        wait_cycles(40);
+        repeat (33)
+          rwrite(A_COMMAND, 8'h08);
+        stop_traffic();
+        check_reg(A_SKIP_FW);
+      end
+      if (cands[0].skip_fw != 255)
+        fail($sformatf("SKIP_FW model count %0d after 66 dropping writes", cands[0].skip_fw));
+
+      // The same pairs with a mean of 1, so w is 0 on the rounding step and nothing may move
+      d = branch_word(65, 0, 1, 64, 0);
+      rwrite(A_WRITE_DATA + 2, d[23:16]);
+      rwrite(A_COMMAND, 8'h08);
+      edges = cands[0].rounding_edges;
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      read_lms(48 + 15);
+      read_coef(15);
+      if (cands[0].rounding_edges - edges < 200)
+        fail($sformatf("%0d updates with w on a rounding step, too few", cands[0].rounding_edges - edges));
+      const_mode = 0;
     endtask
 
     task test_coef_race();
