@@ -196,6 +196,7 @@ package npml_model_pkg;
     int c_choices;
     int c_offset_decided;
     int rounding_edges;
+    int load_elders;
 
     function new();
       t = 0;
@@ -211,6 +212,7 @@ package npml_model_pkg;
       c_choices = 0;
       c_offset_decided = 0;
       rounding_edges = 0;
+      load_elders = 0;
       reset_state();
     endfunction
 
@@ -774,6 +776,9 @@ package npml_model_pkg;
       act.epa = act.pr.ypa - ideal(cur, l);
       act.epb = act.pr.ypb - ideal(cur, l);
       act.skip = 0;
+      foreach (loads[i])
+        if (act.pr.o >= loads[i] - 29 && act.pr.o <= loads[i] - 22 && t > loads[i])
+          load_elders++;
       if (in_load_window(act.pr.o, -21, 31)) begin
         act.skip = 1;
         if (skip_load < 65535)

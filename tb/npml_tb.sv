@@ -140,6 +140,8 @@ module npml_tb;
   int  cyc;
   bit  traffic;
   int  gap_pct;
+  int  pace_pairs;
+  int  pace_cycles;
   bit  const_mode;
   int  const_a;
   int  const_b;
@@ -230,7 +232,7 @@ module npml_tb;
     o_tr_z = tr_combined;
     o_tr_ideal = tr_ideal;
 
-    if (traffic && int'(rnd() % 100) >= gap_pct) begin
+    if (traffic && (pace_cycles == 0 || cyc * pace_pairs % pace_cycles < pace_pairs) && int'(rnd() % 100) >= gap_pct) begin
       next_pair(drv_a, drv_b);
       drv_valid = 1;
     end
@@ -1111,6 +1113,41 @@ module npml_tb;
       read_stats(15, 1);
       read_stats(15, 3);
 
+      // Zone loads with pairs spread evenly at 4 in 9 cycles
+      // The detector then holds pairs that are 22 to 29 cycles old at any load cycle, and their updates must still
+      // be made. Zone 10 takes zone 9's taps first, because the first pair after a load window can have its lagged
+      // sample from a pair made while the taps were being loaded. Only the statistics adapt, so the targets alone,
+      // which the two zones share, set every update.
+      for (int k = 0; k < FIR_TAPS; k++)
+        write_zone_word(2, 10 * 8 + k, zone_words[2][k]);
+      load_zone(9);
+      set_adaptation(4, 9, 9, 3);
+      pace_pairs = 4;
+      pace_cycles = 9;
+      for (int pass = 0; pass < 2; pass++) begin
+        int zone;
+        zone = pass == 0 ? 10 : 9;
+        foreach (cands[i])
+          cands[i].load_elders = 0;
+        traffic = 1;
+        wait_cycles(300);
+        rwrite(A_ZONE, zone[7:0]);
+        event_write(A_COMMAND, 8'h01, EV_LOAD, 110, zone, 0);
+        wait_cycles(300);
+        stop_traffic();
+        check_counters();
+        swap_idle();
+        for (int p = 0; p < 16; p++)
+          read_stats(p, 0);
+        foreach (cands[i])
+          if (cands[i].load_elders == 0)
+            fail("no pair older than the load window was still undecided at the load");
+
+        // The candidates left differ only in sums that are never read, so one is kept for the next load
+        collapse();
+      end
+      pace_pairs = 0;
+      pace_cycles = 0;
     endtask
 
     task test_window();
@@ -1963,6 +2000,8 @@ module npml_tb;
     afe_sample_b = 0;
     traffic = 0;
     gap_pct = 0;
+    pace_pairs = 0;
+    pace_cycles = 0;
     const_mode = 0;
     ones_mode = 0;
     pattern_noise = 0;
