@@ -217,3 +217,27 @@ Findings
        written in the rule's section of the specification.
      - ``make check-compliance`` and its failing case with a trunk wire on
        M3
+   * - R26
+     - With gaps in traffic, the first pair after a zone load's window can
+       take its lagged sample from a pair that was filtered while the taps
+       were being loaded, so its metrics mix old and new taps although they
+       leave after L+31.
+     - low
+     - None to the RTL, which was frozen before this finding. The
+       specification now states the exception.
+     - not covered. The ``zone_traffic`` paced-load phase first loads the
+       same taps, so it does not exercise the mix.
+   * - R27
+     - With gaps in traffic a pair is decided only once 15 later pairs have
+       passed, so a pair whose metrics left before L-21 can be decided after
+       the load starts. Its FIR update then steps the loaded taps, and a
+       predictor write that lands after its branch's load word and before
+       the stale mark at L+15 replaces the loaded ``p_a``, ``p_b`` and ``mu``
+       with a value from the earlier LMS state.
+     - medium
+     - None to the RTL, which was frozen before this finding. The
+       specification states the outcome, and firmware avoids it by loading
+       a zone only after 64 cycles of continuous traffic or with adaptation
+       off.
+     - not covered. The ``zone_traffic`` paced-load phase adapts only the
+       statistics, so it does not exercise it.

@@ -209,7 +209,12 @@ firmware read of a statistics or LMS     the firmware read takes the port. The u
 SRAM against an update                   in that cycle is skipped whole and counted in SKIP_READ
 zone load against adaptation updates     updates of pairs whose metrics left in cycles L-21 to L+31
                                          are skipped and counted in SKIP_LOAD. Later updates start
-                                         from the loaded values
+                                         from the loaded values. With gaps in traffic, an earlier
+                                         pair decided after the load starts is not skipped. A load
+                                         word wins over its update in the same cycle, a later FIR
+                                         update steps the loaded tap, and a predictor write between
+                                         its branch's load word and L+15 leaves a value from the
+                                         earlier LMS state
 window swap against accumulation         an update goes to the window active in its decision cycle.
                                          Cleared or stale entries override forwarding, so no sum
                                          crosses into the new window

@@ -229,6 +229,15 @@ Skipped updates
   so their FIR tap updates, and the predictor write of pair L-21, still land
   in cycles L-2 to L. The load overwrites those registers afterwards, and the
   bank's stale marks discard their LMS state, so no effect of them remains.
+  This holds in continuous traffic. With gaps, a pair is decided only once 15
+  later pairs have passed, so a pair whose metrics left before L-21 can be
+  decided after the load starts, and its update is not skipped. Its FIR
+  update then steps the loaded taps (a load word wins only in its own
+  cycle). A predictor write that lands after the load word of its branch and
+  before the stale mark in cycle L+15 replaces the loaded ``p_a``, ``p_b``
+  and ``mu`` of that pattern with a value from the earlier LMS state. Firmware
+  avoids both by loading a zone only after 64 cycles of continuous traffic, or
+  with adaptation off.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
   port for one cycle. The update of the pair whose read falls in that cycle,
   if there is one, is skipped whole and adds one to SKIP_READ.
@@ -307,7 +316,10 @@ to L+14, one tap a cycle from the highest, writes the other working registers
 in cycles L+7 to L+14, and marks the bank stale in cycle L+15. ``L`` is four
 cycles after the core takes the COMMAND write. Targets and gains change only by a zone load. Metrics that leave in
 cycles L to L+31 of a zone load may use any mix of old and new coefficients.
-Metrics from L+32 on use the loaded zone alone.
+Metrics from L+32 on use the loaded zone alone, with one exception when
+traffic has gaps. The lagged sample ``y[n-1]`` of the first pair after the
+window comes from the pair before it, which may have been filtered while the
+taps were being loaded.
 
 Decisions and updates
 ~~~~~~~~~~~~~~~~~~~~~

@@ -124,3 +124,75 @@ after the LMS phase (28 of 30):
 The window step relies on the model's counts to stand for the valid bits. That
 is exact here, but an entry whose first update overflows would be valid with a
 count of zero.
+
+Second draw (seed 2)
+--------------------
+
+signoff's ``--seed 2`` draws another 30 mutants over all modules and 20 in
+control logic. On the bench of SO9 it passed both bars, with 27 of 30 and
+15 of 20 caught, and left eight survivors. Checks written from the
+specification now catch four of them. Each fails on a copy of the RTL with
+the mutant applied by hand, at the same cycle as in signoff's own mutant run.
+
+======== ============================================== ============================================
+mutant   change                                         answer
+======== ============================================== ============================================
+5        bit 3 of one line age stuck at 0 in its        ``zone_traffic``: two zone loads with pairs
+         increment                                      paced at 4 in 9 cycles, so pairs 22 to 29
+                                                        cycles older than the load are still in the
+                                                        detector, then SKIP_LOAD and every pattern's
+                                                        statistics; fails at cycle 108,316 (SKIP_LOAD_LO
+                                                        83, model 82)
+11       one bit of the firmware source inverted in     ``ring``: a zone SRAM write to each SRAM, then
+         the READ_DATA hold                             all eight READ_DATA bytes; fails at cycle
+                                                        39,639 (byte 0 reads 00, model 72)
+28       one input bit of the predictor LMS sign count  ``overflow``: a predictor term one below a
+         stuck at 0                                     rounding step (p_a = 65, e'_a = 31), with a
+                                                        mean of 0 and then 1; fails at cycle 89,406
+                                                        (an LMS word reads 00, model 1b)
+94       bit 7 of SKIP_FW stuck at 0                    ``overflow``: 66 dropping coefficient writes,
+                                                        SKIP_FW read at 132 and 255; fails at cycle
+                                                        94,417 (04, model 132)
+======== ============================================== ============================================
+
+The other four change nothing that a test from the ports can see:
+
+* 104, the core's copy of the ring's ready flag stuck at 1. The ring node
+  clears its request and its ready flag on the same edge and raises the
+  request only on an edge where it is ready, and both cross through
+  identical two-flop synchronizers, so the core never sees a request without
+  the ready flag. After a ring reset the flag is back three ``ring_clk``
+  edges after the release and the first new request three edges later,
+  which leaves about 26 ``clk`` cycles in which the real design arms again.
+  A difference needs a ``clk`` period over 24 ns. The existing ring reset
+  sweeps (48 cycles of a write, and both resets in 24) pass on the mutant.
+* 93, the statistics' read flag without its reset. It is cleared from the
+  second reset edge by its own fetch flag, which resets, and a reset of the
+  specified length gives at least 35 edges.
+* 98, the predictor LMS clock gate held open by its reset term. Every
+  register behind the gate loads only under a condition already in the
+  enable, or is read only behind a valid flag, like the earlier test-enable
+  survivor.
+* 105, the detector's track ages without their reset. Each stage reloads on
+  every edge from a register that does reset, so all read 31 from the fifth
+  reset edge, and they are read only with a zone load, which cannot start in
+  the first four cycles after a reset.
+
+None of the four was proved equivalent by a tool. The arguments above are
+written from the RTL and were checked only by running every bench run on a
+hand-made copy of each mutant, all of which passed.
+
+============================ ============ ============
+figure                       before       after
+============================ ============ ============
+seed 2, all                  27 of 30     30 of 30
+seed 2, control              15 of 20     16 of 20
+default draw, all            28 of 30     28 of 30
+default draw, control        20 of 20     20 of 20
+lines and branches           99.4, 99.2%  99.4, 99.2%
+bench, 11 runs, simulated    920 us       1,000 us
+bench, 11 runs, wall time    --           15.4 s
+============================ ============ ============
+
+Building the paced-load phase showed two cases that the specification does
+not settle (``doc/design_review.rst``, R26 and R27).
