@@ -22,7 +22,7 @@ file                 content
 ==================== ===============================================================
 ``npml.lef``         abstract: pins, supply straps, obstructions (see below)
 ``npml_slow.lib``    timing model at SS, 0.63 V, 100 C, ``func`` mode
-``npml_fast.lib``    timing model at the fast corner, ``func`` mode
+``npml_fast.lib``    timing model at FF, 0.77 V, 0 C, ``func`` mode
 ``npml.v``           netlist, without fill, tap and decap cells
 ``npml_slow.spef``   parasitics of the routed block
 ``npml_fast.spef``   the same, extracted in the fast corner's session
