@@ -7,53 +7,54 @@ parasitics, clock-tree rows placement parasitics with the built tree, and the
 signoff row extracted parasitics. The SRAM views are typical-only, so every
 slack here is an estimate.
 
-=== ======= ========================= ====== ======= ======= ======== ======= ===========================
-run commit  stage reached             WNS ps TNS ps  hold ps overflow DRC     cell area um2 (cells)
-=== ======= ========================= ====== ======= ======= ======== ======= ===========================
-S1  58aa774 synthesis, 6 taps                                                 16,989 with macros (95,071)
-S2  58aa774 synthesis, 5 taps                                                 16,021 with macros (93,421)
-P1  58aa774 global placement          -89.4  -44,340 -8.1    not run  not run 12,870 (94,342)
-P1  58aa774 detailed placement        -85.6  -41,665 -8.1    not run  not run
-P2  e0ccaac global placement          -151.3 -1,011  -8.4    not run  not run 12,488 (89,989)
-P2  e0ccaac detailed placement        +7.9   0       -8.5    not run  not run 12,498 (90,030)
-C1  28cd897 clock tree                +3.3   0       +5.7    not run  not run
-C2  e6ef9fa clock tree                +5.6   0       +9.8    not run  not run
-R1  28cd897 detailed route, 1st                              0        27,814
-R2  e6ef9fa detailed route            +0.3   0               0        0
-SO1 e6ef9fa signoff on R2             -3.5   -3.5    -110.7  0        5,195   12,935 (93,785)
-R3  b9b333f detailed route            +0.3   0       +9.5    0        0
-E1  b9b333f ECO on R3, failed         0.0            -2.0             0
-SO2 b9b333f signoff on R3             +0.04  0       -2.0    0        4       12,947 (93,952)
-E2  fd49282 ECO on R3                 0.0            -2.0             0
-SO3 9cdeb2d signoff on E2             +6.7   0       -0.04   0        6       12,970 (94,259)
-T1  scratch trunk pass alone                                          0
-T2  scratch trunk pass, no NDR                                        0
-T3  45b67ac trunk pass, M6 blocked                                    0
-T4  b0a8454 trunk pass, M2-M5 blocked                                 0
-E3  scratch ECO on R3, failed         0.0            -2.0    0
-E4  b0a8454 ECO on R3                 0.0            -2.0    0        0
-SO4 b0a8454 signoff on E4             -7.3   -7.3    +5.0    0        6       12,971 (94,268)
-R4  2c47ef3 detailed route, clean     +0.3   0       +9.5    0        0
-T6  scratch trunk pass, tight windows                                 117
-E5  2403f3b ECO on R4, not finished
-E6  2403f3b ECO on R4                 0.0            -2.0    0        0
-SO5 2403f3b signoff on E6             +3.7   0       +1.9    0        1       12,972 (94,278)
-E7  13c43d6 ECO on R4                 0.0            -2.0    0        0
-SO6 13c43d6 signoff on E7             +3.0   0       +0.9    0        0       12,972 (94,278)
-T8  scratch trunk pass, cut windows                                   102
-T9  scratch stray trunk nets again                                    0
-T10 7a88b5b stray nets, 2nd pass                                      0
-T12 scratch slew repair, 90 um wires
-T13 scratch slew repair after route                                   >1.1M
-T14 ceb25fb scan hop buffers only
-E8  7a88b5b ECO on R4, stopped
-E9  ceb25fb ECO on R4                 0.0            -2.0    0        0
-SO7 ceb25fb signoff on E9             +4.7   0       +3.1    0        0       12,972 (94,282)
-SO8 7dca5d4 signoff on E9, PASS       +4.7   0       +3.1    0        0       12,972 (94,282)
-V1  eadf4f8 hand-off views of E9
-V2  2524e0b hand-off views of E9
-SO9 0a9a7f2 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
-=== ======= ========================= ====== ======= ======= ======== ======= ===========================
+==== ======= ========================= ====== ======= ======= ======== ======= ===========================
+run  commit  stage reached             WNS ps TNS ps  hold ps overflow DRC     cell area um2 (cells)
+==== ======= ========================= ====== ======= ======= ======== ======= ===========================
+S1   58aa774 synthesis, 6 taps                                                 16,989 with macros (95,071)
+S2   58aa774 synthesis, 5 taps                                                 16,021 with macros (93,421)
+P1   58aa774 global placement          -89.4  -44,340 -8.1    not run  not run 12,870 (94,342)
+P1   58aa774 detailed placement        -85.6  -41,665 -8.1    not run  not run
+P2   e0ccaac global placement          -151.3 -1,011  -8.4    not run  not run 12,488 (89,989)
+P2   e0ccaac detailed placement        +7.9   0       -8.5    not run  not run 12,498 (90,030)
+C1   28cd897 clock tree                +3.3   0       +5.7    not run  not run
+C2   e6ef9fa clock tree                +5.6   0       +9.8    not run  not run
+R1   28cd897 detailed route, 1st                              0        27,814
+R2   e6ef9fa detailed route            +0.3   0               0        0
+SO1  e6ef9fa signoff on R2             -3.5   -3.5    -110.7  0        5,195   12,935 (93,785)
+R3   b9b333f detailed route            +0.3   0       +9.5    0        0
+E1   b9b333f ECO on R3, failed         0.0            -2.0             0
+SO2  b9b333f signoff on R3             +0.04  0       -2.0    0        4       12,947 (93,952)
+E2   fd49282 ECO on R3                 0.0            -2.0             0
+SO3  9cdeb2d signoff on E2             +6.7   0       -0.04   0        6       12,970 (94,259)
+T1   scratch trunk pass alone                                          0
+T2   scratch trunk pass, no NDR                                        0
+T3   45b67ac trunk pass, M6 blocked                                    0
+T4   b0a8454 trunk pass, M2-M5 blocked                                 0
+E3   scratch ECO on R3, failed         0.0            -2.0    0
+E4   b0a8454 ECO on R3                 0.0            -2.0    0        0
+SO4  b0a8454 signoff on E4             -7.3   -7.3    +5.0    0        6       12,971 (94,268)
+R4   2c47ef3 detailed route, clean     +0.3   0       +9.5    0        0
+T6   scratch trunk pass, tight windows                                 117
+E5   2403f3b ECO on R4, not finished
+E6   2403f3b ECO on R4                 0.0            -2.0    0        0
+SO5  2403f3b signoff on E6             +3.7   0       +1.9    0        1       12,972 (94,278)
+E7   13c43d6 ECO on R4                 0.0            -2.0    0        0
+SO6  13c43d6 signoff on E7             +3.0   0       +0.9    0        0       12,972 (94,278)
+T8   scratch trunk pass, cut windows                                   102
+T9   scratch stray trunk nets again                                    0
+T10  7a88b5b stray nets, 2nd pass                                      0
+T12  scratch slew repair, 90 um wires
+T13  scratch slew repair after route                                   >1.1M
+T14  ceb25fb scan hop buffers only
+E8   7a88b5b ECO on R4, stopped
+E9   ceb25fb ECO on R4                 0.0            -2.0    0        0
+SO7  ceb25fb signoff on E9             +4.7   0       +3.1    0        0       12,972 (94,282)
+SO8  7dca5d4 signoff on E9, PASS       +4.7   0       +3.1    0        0       12,972 (94,282)
+V1   eadf4f8 hand-off views of E9
+V2   2524e0b hand-off views of E9
+SO9  0a9a7f2 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
+SO10 1d3fcd6 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
+==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
 after repair at global routing, and R3's hold is shift mode at FF after the
@@ -94,7 +95,8 @@ clean clone, and its figures are what the ECO read before repair. SO7 is the
 signoff run on it. SO8 is the signoff command alone on E9 once the pending
 rows were removed. V1 and V2 are ``make views`` on E9, before and after the
 abstract's reserved tracks were left free (``views.rst``). SO9 is ``make
-signoff`` as one command on E9, with the release bars.
+signoff`` as one command on E9, with the release bars. SO10 is the release
+signoff run again on E9 after the bench phases of the second mutant draw.
 
 Records of the runs that decided something:
 

@@ -379,3 +379,23 @@ route, clean clone of 2c47ef3) and E9 (the ECO stage, clean clone of
 ceb25fb), and their inputs are unchanged since, which the matching content
 stamps show. A rebuild of every stage from an empty build folder (about
 seven hours on eight threads) was not run at this commit.
+
+Release run after the bench phases (SO10)
+-----------------------------------------
+
+The bench phases added for the second mutant draw (``mutants.rst``) change the
+bench that signoff runs on the RTL and on both netlists, so SO10 ran ``make
+signoff-run`` again on E9 at commit 1d3fcd6, in the same clone, with the
+release bars::
+
+   PASS  bench        15 of 15 items passed, 126 s
+   PASS  gatesim      22 of 22 items passed, 1519 s
+   PASS  mutants      2 of 2 items passed, 1616 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every gate-level run of the longer bench passed on both netlists from three
+random starts and from all ones. The RTL runs took 12.9 s against 11.6 s in
+SO9. Every other figure equals SO9's, and the default mutant draw is
+unchanged (28 of 30, 20 of 20). The own checks of ``make signoff`` do not read
+the bench and were not run again.

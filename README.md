@@ -6,7 +6,7 @@
 
 The picture is the routed block of ECO run E9 (zone SRAMs north, statistics and LMS-state SRAMs south, aligner SRAMs west, metric pins east).
 
-**The block is signed off.** `make signoff`, run as one command on ECO run E9 (run SO9, commit `0a9a7f2`), ends in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check of the project passes with its failing case. The compliance report counts 0 violations of each manufacturability rule on E9. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
+**The block is signed off.** `make signoff`, run as one command on ECO run E9 (run SO9, commit `0a9a7f2`), ends in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check of the project passes with its failing case. The bench then gained phases for a second mutant draw, and the release signoff run on E9 passed again with it (SO10, commit `1d3fcd6`). The compliance report counts 0 violations of each manufacturability rule on E9. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
 
 E9's database was built by `make` in clean clones: the stages up to the detailed route by run R4 (commit `2c47ef3`, whose stage inputs are those of later commits), and the ECO stage by `make eco` in a clean clone of commit `ceb25fb`. SO9 found every stage's content stamp current and rebuilt none, so no single run has yet gone from an empty build folder to SIGNOFF PASS at one commit. The `clk` tree is the tree builder's, not the fishbone of the first plan. The specification's clock section was reviewed again after that change (rows R21 to R25 of `doc/design_review.rst`).
 
@@ -38,7 +38,7 @@ Each figure names its run, and `runs/runs.rst` lists the runs with their commits
 | DRC | no class beyond a stock block's | 0 markers | SO9 |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | SO9 |
 | planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO9 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | SO9 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 16 of 20 | SO10 |
 | coverage | 90% of lines and branches | 99.4% and 99.2% | SO9 |
 | power | no limit | 50.7 mW at TT, estimate | SO9 |
 
