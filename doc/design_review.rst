@@ -236,8 +236,7 @@ Findings
        with a value from the earlier LMS state.
      - medium
      - None to the RTL, which was frozen before this finding. The
-       specification states the outcome, and firmware avoids it by loading
-       a zone only after 64 cycles of continuous traffic or with adaptation
-       off.
+       specification states the outcome and a firmware rule that avoids
+       it, derived from the pipeline timing.
      - not covered. The ``zone_traffic`` paced-load phase adapts only the
        statistics, so it does not exercise it.

@@ -236,8 +236,10 @@ Skipped updates
   cycle). A predictor write that lands after the load word of its branch and
   before the stale mark in cycle L+15 replaces the loaded ``p_a``, ``p_b``
   and ``mu`` of that pattern with a value from the earlier LMS state. Firmware
-  avoids both by loading a zone only after 64 cycles of continuous traffic, or
-  with adaptation off.
+  avoids both by loading a zone only when ``afe_valid`` has been high for the
+  64 cycles before the load, or with adaptation off until 16 pairs after the
+  load window. That rule follows from the pipeline timing above and has not
+  been run on the bench.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
   port for one cycle. The update of the pair whose read falls in that cycle,
   if there is one, is skipped whole and adds one to SKIP_READ.
