@@ -236,9 +236,9 @@ Skipped updates
   cycle). A predictor write that lands after the load word of its branch and
   before the stale mark in cycle L+15 replaces the loaded ``p_a``, ``p_b``
   and ``mu`` of that pattern with a value from the earlier LMS state. Firmware
-  avoids both by loading a zone only when ``afe_valid`` has been high for the
-  64 cycles before the load, or with adaptation off until 16 pairs after the
-  load window. That rule follows from the pipeline timing above and has not
+  avoids both by loading a zone only when ``afe_valid`` has been high in every
+  cycle from L-64 less the larger skew to L, or with adaptation off until 16
+  pairs after the load window. That rule follows from the pipeline timing above and has not
   been run on the bench.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
   port for one cycle. The update of the pair whose read falls in that cycle,
