@@ -196,3 +196,22 @@ bench, 11 runs, wall time    --           15.4 s
 
 Building the paced-load phase showed two cases that the specification does
 not settle (``doc/design_review.rst``, R26 and R27).
+
+Third draw (seed 3) could not run
+---------------------------------
+
+A third draw, ``--only mutants --seed 3`` at commit e6b8500, stopped before
+any mutant, because the first run with no mutant on failed on the mutated
+build::
+
+   error run: with no mutant on, run test=workload,seed=1 of npml_tb does not pass on the RTL as Yosys reads it: BENCH FAIL cycle 28: bm_valid 1, model 0 (1 model candidates)
+
+The core reset falls 0.64 ns before the edge of cycle 27, so the reset
+synchronizer is cleared well ahead of it and ``bm_valid`` must be 0 after
+that edge. The same mutated netlist and bench, built by the same Verilator
+command in a scratch folder with ``--public-flat-rw`` added, passes the whole
+run, and signoff's own binary still fails it. The result therefore depends on
+how Verilator optimizes this netlist, which points to an evaluation-order
+fault in the simulator or a zero-delay race that only this netlist's shape
+exposes. Neither was found. The draw's mutants were not judged, and signoff's
+own draw and the seed-2 draw are not affected (CI at e6b8500 and SO10).
