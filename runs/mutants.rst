@@ -214,4 +214,5 @@ run, and signoff's own binary still fails it. The result therefore depends on
 how Verilator optimizes this netlist, which points to an evaluation-order
 fault in the simulator or a zero-delay race that only this netlist's shape
 exposes. Neither was found. The draw's mutants were not judged, and signoff's
-own draw and the seed-2 draw are not affected (CI at e6b8500 and SO10).
+own draw (CI at e6b8500, SO10) and the seed-2 draw (at 1d3fcd6) ran as
+usual.
