@@ -54,6 +54,7 @@ V1   eadf4f8 hand-off views of E9
 V2   2524e0b hand-off views of E9
 SO9  0a9a7f2 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
 SO10 1d3fcd6 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
+D1   1d3fcd6 DRC on 17 window draws                                    0
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -96,7 +97,9 @@ signoff run on it. SO8 is the signoff command alone on E9 once the pending
 rows were removed. V1 and V2 are ``make views`` on E9, before and after the
 abstract's reserved tracks were left free (``views.rst``). SO9 is ``make
 signoff`` as one command on E9, with the release bars. SO10 is the release
-signoff run again on E9 after the bench phases of the second mutant draw.
+signoff run again on E9 after the bench phases of the second mutant draw. D1
+is signoff's DRC alone on E9 with 17 more window draws, of which the commit
+column gives the last.
 
 Records of the runs that decided something:
 

@@ -399,3 +399,45 @@ random starts and from all ones. The RTL runs took 12.9 s against 11.6 s in
 SO9. Every other figure equals SO9's, and the default mutant draw is
 unchanged (28 of 30, 20 of 20). The own checks of ``make signoff`` do not read
 the bench and were not run again.
+
+DRC on further windows (D1)
+---------------------------
+
+signoff's DRC deck reads 72 of the die's 360 windows of about 9.7 x 9.8 um,
+and ``--seed`` draws others. D1 ran ``signoff run --only drc --seed N`` on
+E9's GDS for N = 2 to 18, seven threads each, one after another, at commits
+0a9a7f2 to 1d3fcd6 (the GDS and the deck settings are the same in all). Every
+draw passed with 0 markers judged, in 9 to 14 minutes::
+
+   PASS  drc          3 of 3 items passed, 722 s
+         note: the deck ran on 72 of the die's 360 windows; --seed draws others
+         note: 33369 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Each draw's windows were located from the via shapes in the window files that
+signoff wrote, by a scratch script that is not kept. With the default draw of
+SO9, the 18 draws read 284 distinct windows. The map gives the die with north
+up: ``#`` a window read in some draw, ``M`` a window not read that lies mostly
+over an SRAM, ``o`` any other window not read::
+
+   MoMMo#MM#oM##########ooo
+   MoMMoMMMMoMM##########o#
+   M#MM#MMMMoMM############
+   M#MM#MMMM#M#############
+   #####o#Moo##############
+   ########################
+   ########################
+   ########################
+   ########################
+   ########################
+   ##o#####################
+   M##o####################
+   M####################M#o
+   M#############MoMMoM#M#o
+   M#oooo#######oMoMooM##oo
+
+Of the 76 windows never read, 46 lie mostly over an SRAM, whose layout is a
+black box here, and 15 partly. The other 15 lie mostly along the south and
+east edges. Later draws added few new windows (3 in the last four), so the
+draw seems to favour windows with many shapes, and more seeds would not
+reach the rest soon. The stock markers, which signoff does not judge, came
+to between 32,278 and 34,414 a draw.

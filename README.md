@@ -35,7 +35,7 @@ Each figure names its run, and `runs/runs.rst` lists the runs with their commits
 | rule: clock trunk on M6 and M7 | 0 violations | 0 (17 on E7, 142 on E6) | `make check-compliance` in SO9 |
 | rule: cell padding | 0 violations | 0 (132 padded masters by the stricter reading, 0 by the literal one) | `make check-compliance` in SO9 |
 | rule: reserved tracks | 0 violations | 0 | `make check-compliance` in SO9 |
-| DRC | no class beyond a stock block's | 0 markers | SO9 |
+| DRC | no class beyond a stock block's | 0 markers; 0 in each of 17 more window draws, 284 of the 360 windows read in all | SO10, D1 |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | SO9 |
 | planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO9 |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 16 of 20 | SO10 |
