@@ -1,6 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
-NUM_CORES ?= 4
+# Runs repeat exactly only at one thread count. Twelve of the machine's fifteen cores leave room for the shell and a
+# monitor, and the detailed router's peak (about 25 GB) and the signoff jobs fit in its 48 GB, since a release run
+# runs alone.
+NUM_CORES ?= 12
+SIGNOFF_JOBS ?= $(NUM_CORES)
 PROJECT := $(abspath .)
 WORK_HOME ?= $(PROJECT)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/npml/base
@@ -23,11 +27,13 @@ PLACE_INPUTS = flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,c
   scan_stitch.tcl supply_connect.tcl stage_checks.tcl)
 CTS_INPUTS = flow/config.mk flow/settings/cts.mk $(addprefix flow/scripts/,cell_padding.tcl cts_prepare.tcl cts_finish.tcl)
 ROUTE_INPUTS = flow/config.mk flow/settings/route.mk constraints/npml_shift.sdc $(addprefix flow/scripts/,cell_padding.tcl \
-  clock_trunk.tcl grt_prepare.tcl grt_shift.tcl eco_common.tcl port_buffers.tcl)
+  clock_trunk.tcl grt_prepare.tcl grt_shift.tcl eco_common.tcl port_buffers.tcl route_repair.tcl trunk_route.tcl \
+  eco_trunk_clean.tcl eco_detail.tcl)
 FINISH_INPUTS = flow/config.mk flow/settings/finish.mk flow/scripts/final_prepare.tcl
 ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
-  $(addprefix flow/scripts/,eco_common.tcl eco_shift.tcl eco_route.tcl eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl port_buffers.tcl \
-  final_prepare.tcl trunk_route.tcl clock_trunk.tcl grt_prepare.tcl cell_padding.tcl)
+  $(addprefix flow/scripts/,eco_common.tcl eco_shift.tcl eco_func.tcl eco_incremental.tcl eco_route.tcl eco_trunk_clean.tcl \
+  eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl grt_prepare.tcl \
+  cell_padding.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
 
 .PHONY: all synth floorplan place cts route finish eco check-floorplan test-check-floorplan lint FORCE
@@ -39,7 +45,7 @@ all: check-floorplan
 define content_sum
 	@mkdir -p $(STAMPS)
 	@cat $(1) | sha256sum > $@.new
-	@echo '$(VERILOG_FILES) $(DONT_USE_CELLS)' | sha256sum >> $@.new
+	@echo '$(strip $(VERILOG_FILES) $(DONT_USE_CELLS) $(2))' | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -56,13 +62,13 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
 	$(call content_sum,$(CTS_INPUTS) $(STAMPS)/place.sum)
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
-	$(call content_sum,$(ROUTE_INPUTS) $(STAMPS)/cts.sum)
+	$(call content_sum,$(ROUTE_INPUTS) $(STAMPS)/cts.sum,route form $(ROUTE_FORM))
 
 $(STAMPS)/finish.sum: $(STAMPS)/route.done FORCE
 	$(call content_sum,$(FINISH_INPUTS) $(STAMPS)/route.sum)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
-	$(call content_sum,$(ECO_INPUTS) $(STAMPS)/route.sum)
+	$(call content_sum,$(ECO_INPUTS) $(STAMPS)/route.sum,route form $(ROUTE_FORM))
 
 # SYNTHESIS
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -106,14 +112,39 @@ cts: $(STAMPS)/cts.done
 
 # ROUTING
 # Global routing with the trunk on M6 and M7 must end without overflow before detailed routing starts. Between
-# the two, the block is timed in shift mode alone for hold and its ports are buffered.
+# the two, the block is timed in shift mode alone for hold and its ports are buffered. The block is then repaired on
+# its global route, with buffers on long scan hops, and routed once: the clock trunk first, its stray nets again
+# in up to four passes, then every other net around the held trunk, and fill. ROUTE_FORM = twice keeps the earlier
+# form, in which the flow's own detailed route came first and the ECO stage repaired and routed the block again.
+ROUTE_FORM ?= once
+TRUNK_PASSES = 1 2 3 4
+
+define trunk_passes
+	for pass in $(TRUNK_PASSES); do \
+	  $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_trunk_clean.tcl NPML_TRUNK_PASS=$$pass \
+	    NPML_TRUNK_IN=$(2)_$$((pass - 1)).odb NPML_TRUNK_OUT=$(2)_$$pass.odb NPML_ROUTE_SDC=$(3) \
+	    RUN_LOG_NAME_STEM=$(4)_$$pass run > /dev/null; \
+	  test -f $(5)/$(2)_$$pass.odb || exit 1; \
+	done
+endef
+
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	rm -f $@ $(RESULTS)/5_1_grt_shift.odb
+	rm -f $@ $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_2_trunk_*.odb $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_1_grt
 	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift run > /dev/null
 	test -f $(RESULTS)/5_1_grt_shift.odb
+ifeq ($(ROUTE_FORM),twice)
 	cp $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+else
+	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair_trunk run > /dev/null
+	test -f $(RESULTS)/5_2_trunk_0.odb
+	$(call trunk_passes,base,5_2_trunk,5_1_grt.sdc,5_2_trunk_clean,$(RESULTS))
+	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=5_2_trunk_$(lastword $(TRUNK_PASSES)).odb \
+	  NPML_DETAIL_OUT=5_3_fillcell.odb NPML_ROUTE_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_3_detail run > /dev/null
+	test -f $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
+endif
 	@touch $@
 
 route: $(STAMPS)/route.done
@@ -129,11 +160,10 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sum
 finish: $(STAMPS)/finish.done
 
 # ECO
-# The last repair on the routed block, as a flow variant of its own: hold in shift mode, port buffers and
-# functional setup and hold, each cell placed without moving the others, then the block routed again with the
-# clock trunk first and its stray nets again in up to four passes, fill, a repair pass with the trunk released, the
+# The last repair on the routed block, on its extracted parasitics: hold in shift mode, then slew, setup and hold in
+# the flow's constraints, each cell placed without moving the others. Only the nets on changed cells are routed
+# again, and the same detailed pass clears what the router finds left near the held trunk's pins. Then fill, the
 # final database and the GDS. A step that writes no database stops the target.
-TRUNK_PASSES = 1 2 3 4
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	rm -f $@
 	rm -rf $(ECO_RESULTS)
@@ -142,19 +172,22 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=eco_1_shift run > /dev/null
 	test -f $(ECO_RESULTS)/eco_shift.odb
+ifeq ($(ROUTE_FORM),twice)
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route run > /dev/null
 	test -f $(ECO_RESULTS)/eco_trunk.odb
 	cp $(ECO_RESULTS)/eco_trunk.odb $(ECO_RESULTS)/eco_trunk_clean_0.odb
-	for pass in $(TRUNK_PASSES); do \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_trunk_clean.tcl NPML_TRUNK_PASS=$$pass \
-	    NPML_TRUNK_IN=eco_trunk_clean_$$((pass - 1)).odb NPML_TRUNK_OUT=eco_trunk_clean_$$pass.odb \
-	    RUN_LOG_NAME_STEM=eco_2_clean_$$pass run > /dev/null; \
-	  test -f $(ECO_RESULTS)/eco_trunk_clean_$$pass.odb || exit 1; \
-	done
+	$(call trunk_passes,eco,eco_trunk_clean,5_route.sdc,eco_2_clean,$(ECO_RESULTS))
 	cp $(ECO_RESULTS)/eco_trunk_clean_$(lastword $(TRUNK_PASSES)).odb $(ECO_RESULTS)/eco_trunk_clean.odb
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=eco_3_detail run > /dev/null
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=eco_trunk_clean.odb \
+	  NPML_DETAIL_OUT=eco_routed.odb NPML_ROUTE_SDC=5_route.sdc RUN_LOG_NAME_STEM=eco_3_detail run > /dev/null
 	test -f $(ECO_RESULTS)/eco_routed.odb
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair run > /dev/null
+else
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_func.tcl RUN_LOG_NAME_STEM=eco_2_func run > /dev/null
+	test -f $(ECO_RESULTS)/eco_func.odb
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_incremental.tcl RUN_LOG_NAME_STEM=eco_3_route \
+	  run > /dev/null
+endif
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -232,7 +265,7 @@ COMPLIANCE_STAGE ?= routed
 TARGETS_ODB ?= $(ROUTED_ODB)
 TARGETS_SPEF_SLOW ?= $(ECO_RESULTS)/6_final.spef
 TARGETS_SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
-LAYOUT_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+LAYOUT_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 LAYOUT_ENV = NPML_SCRIPTS=$(PROJECT)/flow/scripts \
   SC_LEF='$(call orfs_value,SC_LEF)' ADDITIONAL_LEFS='$(call orfs_value,ADDITIONAL_LEFS)'
@@ -397,7 +430,6 @@ signoff: $(STAMPS)/eco.done
 # CONTINUOUS INTEGRATION
 # Function checks by signoff, the flow through global placement with its stage checks, the floorplan and scan
 # targets, signoff's early run on the placed database, and the two-instance ring test.
-SIGNOFF_JOBS ?= 8
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 TEST_STEPS = test-function check-reset-x test-check-reset-x place check-floorplan test-check-floorplan test-early \
   test-scan-shift test-ring-chain

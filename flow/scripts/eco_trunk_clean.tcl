@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NPML_SCRIPTS)/clock_trunk.tcl
 source $::env(NPML_SCRIPTS)/trunk_route.tcl
 set ::clock_tree_built 1
-load_design $::env(NPML_TRUNK_IN) 5_route.sdc
+load_design $::env(NPML_TRUNK_IN) $::env(NPML_ROUTE_SDC)
 set stem [file rootname $::env(NPML_TRUNK_OUT)]
 
 # STRAY TRUNK NETS
