@@ -27,6 +27,17 @@ set core_height [expr {$core_y1 - $core_y0}]
 if {![near [expr {$core_width / $core_height}] 1.6 0.02]} {
   miss [format "core aspect %.3f, expected 1.6 with the long side east-west" [expr {$core_width / $core_height}]]
 }
+set settings_file [file join [file dirname $::env(NPML_CONFIG)] settings floorplan.mk]
+set stream [open $settings_file]
+set settings [read $stream]
+close $stream
+foreach {variable measured} [list NPML_CORE_WIDTH $core_width NPML_CORE_HEIGHT $core_height] {
+  if {![regexp -line "^export $variable\\s*=\\s*(\\S+)\\s*$" $settings -> frozen]} {
+    miss "$variable is not set in $settings_file"
+  } elseif {![near $measured $frozen 0.001]} {
+    miss [format "core %s %.3f um, frozen at %s um" [string tolower [string range $variable 10 end]] $measured $frozen]
+  }
+}
 foreach margin [list $core_x0 $core_y0 [expr {[$die xMax] / $dbu - $core_x1}] [expr {[$die yMax] / $dbu - $core_y1}]] {
   if {$margin < 2.0} {
     miss [format "die margin %.3f um, expected at least 2 um" $margin]

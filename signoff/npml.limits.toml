@@ -89,3 +89,7 @@ max = 17
 [[goal]]
 figure = "bench_metric_to_update_cycles"
 max = 27
+
+[[goal]]
+figure = "die_area_um2"
+max = 34264

@@ -1,6 +1,6 @@
 source $::env(NPML_SCRIPTS)/scan_common.tcl
 
-# CORE SIZE
+# CELL AREA
 # Every flop that will be swapped is counted at its scan twin's area, and macros count over the core.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -35,10 +35,15 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_target [expr {($cell_area + $macro_area) / $::env(NPML_UTILIZATION)}]
-set core_height [expr {sqrt($core_target / $::env(NPML_ASPECT))}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+# The outline is fixed, so it must be a whole number of rows and sites.
+set core_width $::env(NPML_CORE_WIDTH)
+set core_height $::env(NPML_CORE_HEIGHT)
+foreach {name length pitch} [list width $core_width $site_width height $core_height $row_height] {
+  set count [expr {$length / $pitch}]
+  if {abs($count - round($count)) > 1e-6} {
+    error "npml core size: core $name $length um is not a whole number of $pitch um steps"
+  }
+}
 
 # The margin is a whole number of rows and sites so that rows and the M2 track pattern stay in phase.
 set margin $::env(NPML_DIE_MARGIN)

@@ -1,7 +1,8 @@
 # FLOORPLAN
-# The core size comes from the synthesized netlist in floorplan.tcl, so no CORE_UTILIZATION is given here.
-export NPML_UTILIZATION = 0.52
-export NPML_ASPECT = 1.6
+# The outline was fixed at RTL freeze and is derived in the specification. An RTL change moves the utilization,
+# which floorplan.tcl reports, and never the outline.
+export NPML_CORE_WIDTH = 228.528
+export NPML_CORE_HEIGHT = 142.830
 export NPML_DIE_MARGIN = 2.16
 export NPML_MACRO_HALO = 2.0
 export PRE_FLOORPLAN_TCL = $(NPML_SCRIPTS)/floorplan.tcl
