@@ -337,6 +337,43 @@ test-check-targets: $(TARGETS_ODB)
 
 .PHONY: check-compliance check-targets test-check-compliance test-check-targets
 
+# PICTURES
+# The floorplan picture colours the cells of a placed or routed database by unit, from a table of its cells and
+# nets that OpenROAD writes. The routed picture is drawn by the layout viewer, which needs a display, so it runs
+# under xvfb-run when there is none.
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_PNG ?= runs/npml_floorplan.png
+PICTURE_ROUTED_PNG ?= runs/npml_routed.png
+PICTURE_WORK = $(WORK_HOME)/picture
+PYTHON_EXE ?= python3
+
+define picture_table
+	@mkdir -p $(PICTURE_WORK)
+	NPML_PICTURE_ODB=$(PICTURE_ODB) NPML_PICTURE_TABLE=$(PICTURE_WORK)/cells.txt \
+	  $(OPENROAD) scripts/floorplan_table.tcl > $(PICTURE_WORK)/table.log
+endef
+
+picture: $(PICTURE_ODB)
+	$(picture_table)
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(PICTURE_WORK)/cells.txt $(PICTURE_PNG)
+
+picture-routed: $(PICTURE_ODB)
+	NPML_PICTURE_ODB=$(PICTURE_ODB) NPML_PICTURE_PNG=$(PICTURE_ROUTED_PNG) \
+	  $(if $(DISPLAY),,xvfb-run -a) $(OPENROAD) scripts/layout_picture.tcl
+
+# The picture must be refused for a database whose instance paths use another separator.
+test-picture: $(PICTURE_ODB)
+	$(picture_table)
+	sed -f tests/cases/picture_separator.sed $(PICTURE_WORK)/cells.txt > $(PICTURE_WORK)/separator.txt
+	rm -f $(PICTURE_WORK)/separator.png
+	if $(PYTHON_EXE) scripts/floorplan_picture.py $(PICTURE_WORK)/separator.txt $(PICTURE_WORK)/separator.png \
+	    > $(PICTURE_WORK)/separator.log 2>&1; then \
+	  echo "floorplan picture drew a database with other instance paths"; exit 1; fi
+	grep "^floorplan picture: units without registers \['FIRs', 'combiner'" $(PICTURE_WORK)/separator.log
+	test ! -e $(PICTURE_WORK)/separator.png
+
+.PHONY: picture picture-routed test-picture
+
 # SCAN SHIFT
 # Each chain is traced in the database's netlist, then shifted through in a gate-level simulation at 100 MHz.
 NPML_SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
