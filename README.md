@@ -2,9 +2,9 @@
 
 `npml` is the two-reader noise-predictive combiner and branch-metric front end of a TDMR hard-disk read channel, on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C). It aligns two 6-bit reader streams by up to 1,024 samples, equalizes each with an adaptive 5-tap FIR, combines them and leaves sixteen 10-bit branch metrics per cycle for the soft detector of an 8-state trellis. A tentative Viterbi detector feeds timing recovery and an adaptation engine that keeps pattern statistics and adapts the FIR taps and noise predictors. Firmware reaches it over an 8-bit register ring. It holds 14 SRAMs and is one flat level.
 
-![routed layout](runs/npml_routed.png)
+![cells by unit](runs/npml_floorplan.png)
 
-The picture is the routed block of ECO run E9 (zone SRAMs north, statistics and LMS-state SRAMs south, aligner SRAMs west, metric pins east).
+The standard cells of ECO run E9 are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
 
 **The block is signed off.** `make signoff`, run as one command on ECO run E9 (run SO9, commit `0a9a7f2`), ends in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check of the project passes with its failing case. The bench then gained phases for a second mutant draw, and the release signoff run on E9 passed again with it (SO10, commit `1d3fcd6`). The compliance report counts 0 violations of each manufacturability rule on E9. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
 
@@ -50,7 +50,7 @@ The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a r
 
 ## Use
 
-Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and the installed ASAP7 kit. `build/` may be a link to a cache folder.
+Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and the installed ASAP7 kit. The pictures need KLayout's Python module (`$PYTHON_EXE`) and, without a display, `xvfb-run`. `build/` may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
@@ -64,6 +64,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-targets` | utilization, SLVT share, pin sides, rails without a via stack, and insertion delay to every sink at each corner |
 | `make check-scan-shift` | traces the 16 chains and shifts data through each in a gate-level simulation |
 | `make check-reset-x` | the four-state reset simulation in Icarus |
+| `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
 CI runs `.ci/run`, which checks the tools and runs `make test`.
 
@@ -82,7 +83,7 @@ The hand-off views are checked where they are written (`scripts/views.tcl`). The
 | `tests/` | two-instance ring test, scan shift and reset testbenches, test inputs in `tests/cases/` |
 | `constraints/` | SDC for the flow and for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, settings by stage, and Tcl hooks: floorplan, pins, macros, power grid, rule scripts, scan, clock tree, routing, ECO |
-| `scripts/` | own checks, hand-off views, layout picture |
+| `scripts/` | own checks, hand-off views, layout pictures |
 | `signoff/` | signoff configuration and the locked limits (no open item is left, so there is no `signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, signoff record |
