@@ -71,7 +71,7 @@ FIR
 ~~~
 
 Each reader has ``FIR_TAPS`` taps, allowed 5 to 8. The block is built with 5,
-the count that comes nearest the planned size (see the run records). With
+the count that comes nearest the planned size (see Size). With
 ``x_r[n]`` the newest delayed sample of reader r,
 
     y_r[n] = sat_8( (sum_k h_r,k * x_r[n-k] + 64) >>> 7 ),  k = 0 .. FIR_TAPS-1
@@ -458,6 +458,54 @@ held to the period by the timed route, not by this table.
 
 The add-compare-select closes in one cycle. An 8 x 9 product and its sum take
 two stages, as does each square and scale in the metric array.
+
+Size
+----
+
+The block is planned at about 93,000 cells and 11,100 flops with five FIR
+taps, against the plan's estimate of about 48,000 cells. Run S2 synthesized
+it to 93,421 cells and 11,139 flops, and the RTL at freeze gave 92,716 cells
+and 11,153 flops in run R4 (run records First synthesis and First routes).
+signoff's size check counts 85,359 of R4's cells, buffers and ties aside,
+against its bar of 1.5 times the locked 96,000.
+
+The synthesis report has no breakdown of the flat netlist, so we counted R4's
+netlist by unit. A register or SRAM belongs to the unit in its instance name,
+and every other cell to the unit of the nearest register or SRAM that it
+feeds. The 57 cells that drive only output ports go with the register that
+drives them. Cells include the SRAMs.
+
+========================================== ======= =======
+unit                                       cells   flops
+========================================== ======= =======
+metric array                               41,453  3,088
+statistics (7 SRAMs)                       14,196  2,610
+working coefficients (4 zone SRAMs)        8,409   1,019
+zone loader                                658     347
+predictor LMS (1 SRAM)                     4,848   652
+FIR LMS                                    2,948   180
+adaptation engine, other                   4,773   1,341
+pair pipes to the adaptation engine        1,149   528
+FIR (two)                                  3,458   176
+detector                                   3,411   267
+ring node, handshake, register file        4,040   337
+aligner (2 SRAMs)                          1,422   344
+combiner                                   1,019   88
+input and output registers                 932     176
+total                                      92,716  11,153
+========================================== ======= =======
+
+The estimate was low in three places:
+
+* The metric array alone is close to the whole estimate. Each of its 16
+  branches holds two 8 x 9 products, a 10-bit square and an 8 x 19 scale,
+  each split over two stages in carry-save form to meet 909 ps, which comes
+  to about 2,600 cells a branch.
+* The estimate counted about 2,900 flops. It left out the pipeline registers
+  of the metric array and the statistics unit's three forwarding records of
+  14 sums of 23 bits.
+* Synthesis leaves about 7,300 buffers in the netlist (7,341 in R4), which
+  the estimate did not count.
 
 Floorplan
 ---------
