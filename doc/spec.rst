@@ -510,10 +510,33 @@ The estimate was low in three places:
 Floorplan
 ---------
 
-The core is sized at 52% utilization from the synthesized cell area with every
-flop counted as a scan flop, plus the 14 macros (4,320 um2). The outline is a
-rectangle at 1.6:1 with the long side east-west and a 2 um margin to the die.
-Macro positions are offsets from the core edges, so they follow the outline.
+The outline was derived once, at RTL freeze, from the synthesized netlist of
+run R4, and the flow takes it as fixed numbers. The core is sized at 52%
+utilization of the cell area plus the SRAMs, as a rectangle at 1.6:1 with the
+long side east-west, rounded up to whole rows and sites. Every flop but the
+synchronizers' is counted at the area of its scan twin, since it is swapped to
+one after the floorplan.
+
+========================================== ===================================
+step                                       result
+========================================== ===================================
+cells, 11,145 flops at their scan twins    12,652.3 um2
+14 SRAMs                                   4,319.8 um2
+core area at 52%                           32,638.7 um2
+height at 1.6:1, in rows of 0.270 um       529 rows, 142.830 um
+width, in sites of 0.054 um                4,232 sites, 228.528 um
+core                                       228.528 x 142.830 um (32,641 um2)
+die margin, 8 rows and 40 sites            2.16 um on each side
+die                                        232.848 x 147.150 um (34,264 um2)
+========================================== ===================================
+
+The die area of 34,264 um2 is the limit on the block's area. The margin is a
+whole number of rows and sites so that the rows and the M2 track pattern stay
+in phase with the die. An RTL change now moves the utilization and never the
+outline. The targets report gives the utilization of the routed block and
+fails it above 55% (53.4% on E9).
+
+Macro positions are given as offsets from the core edges.
 
 * The two aligner SRAMs sit on the west edge, one in the lower third and one
   in the upper third, mirrored so their pins face east. The sample, clock and
@@ -593,6 +616,5 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``a44a9a7``. Later RTL changes need a reason from
-a report, a review or a failing test. At freeze, 52% starting utilization gives
-a die of 232.848 x 147.150 um (34,264 um2) and a core of 228.528 x 142.830 um
-(32,641 um2).
+a report, a review or a failing test. The outline was derived from the netlist
+at freeze (see Floorplan).
