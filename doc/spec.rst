@@ -451,13 +451,53 @@ logic per stage after derate                        710
 logic per stage before derate (22 gate levels)      676
 =================================================== ======
 
-The derate is taken on both branches of a path whose branches part at the
-root, launched at the 350 ps cap and captured at 280 ps. The RTL was
-pipelined for 23 levels against an earlier line of 15 ps, and its stages are
-held to the period by the timed route, not by this table.
+The setup uncertainty and a hold uncertainty of 8 ps apply to every clock.
+Both are the figures of the locked limits, which signoff's ``sdc`` check holds
+the constraints to. The derate is signoff's bar for on-chip variation. It
+applies early and late to cell and net delays, and at 10% to the SRAMs' own
+arcs because their views are typical only. In the budget it is taken on both
+branches of a path whose branches part at the root, launched at the 350 ps cap
+and captured at 280 ps. The RTL was pipelined for 23 levels against an earlier
+line of 15 ps, and its stages are held to the period by the timed route, not
+by this table. So is the skew, which signoff measured at 30.7 ps on E9
+(SO10).
 
 The add-compare-select closes in one cycle. An 8 x 9 product and its sum take
 two stages, as does each square and scale in the metric array.
+
+Each port's budget is the SoC's part of the path, as the locked limits set
+it, and the block has the rest of the period. Ports are timed against the
+clock pin of a register at the mean arrival of its clock, with a BUFx4
+driver, a 10 fF load and no minimum delay.
+
+====================================== =====================================
+ports                                  delay outside the block
+====================================== =====================================
+``afe_*``                              410 ps
+``bm_*``                               455 ps
+``tr_*``                               500 ps
+``ring_*``                             4.0 ns
+``scan_*``, ``scan_en``, ``test_mode`` 410 ps in, 455 ps out, 4.0 ns in shift mode
+====================================== =====================================
+
+Repair in the flow works to these margins:
+
+* After the clock tree and in the flow's own repair on the global route, hold
+  is repaired to 10 ps (``HOLD_SLACK_MARGIN``) and setup to 0 ps, since the
+  route stage repairs setup again with a margin of its own. The two shift-mode
+  hold repairs, on the global route and on the extracted route, use the same
+  10 ps. It covers what the detailed route took from shift-mode hold on R3,
+  5.5 ps at FF (+9.5 ps on the global route, +4.0 ps extracted).
+* The route stage repairs the globally routed block to 10 ps of setup, 20 ps
+  of hold, and 15% short of the slew and capacitance limits
+  (``NPML_ROUTE_*_MARGIN``). R4's repair held functional hold to 10 ps and
+  its extracted route read -2.0 ps at FF, hence 20 ps. Setup read the same
+  both ways (+0.3 and 0.0 ps), and 10 ps leaves the ECO stage few paths. A new
+  route raised the worst slew by 13% in E4.
+* The ECO stage repairs the extracted route to 5 ps of setup and hold, and 5%
+  short of the slew and capacitance limits (``NPML_FINAL_*_MARGIN``). Its
+  parasitics are the routed block's own, and only the nets on changed cells
+  are routed again, so small margins serve.
 
 Size
 ----
