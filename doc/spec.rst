@@ -419,7 +419,7 @@ at the slow and fast corners.
 Every clock net that drives a buffer or a gate is a trunk net. The global
 router keeps these nets on M6 and M7, so a trunk net must never clock a
 register directly, and the flow stops if one does. The detailed router has no
-per-net layer range, so the ECO stage routes the trunk first and alone, with
+per-net layer range, so the flow routes the trunk first and alone, with
 M2 to M5 blocked except within 0.45 um of each trunk pin, and then holds it as
 fixed metal while every other net is routed. In that pass a trunk net can
 still drop below M6 inside another net's pin window, or join two of its own
@@ -427,13 +427,13 @@ pins below M6. The trunk nets with such a shape are then routed again in up
 to four more passes, with the rest of the trunk held and only their own pin
 windows open, cut apart where two windows of one net meet. A pass takes only
 nets whose windows lie 2 um apart, since nets routed together can still drop
-into each other's windows (``runs/routing.rst``). The tree builder's tree
-took the place of the first plan's fishbone for ``clk`` (an M6 spine with M7
-ribs), and this section was reviewed again after that change. A fishbone
-would need a builder of our own and hand balancing of the four gated trees
-against the ungated leaves, which the tree builder does itself, and its tree
-meets the insertion cap at both corners. Leaf nets route on M2 to M7 like
-signals. Insertion delay to every flop, latch and SRAM clock pin must be at
+into each other's windows (First routes, Stray-net passes in the stage). The
+tree builder's tree took the place of the first plan's fishbone for ``clk``
+(an M6 spine with M7 ribs), and this section was reviewed again after that
+change. A fishbone would need a builder of our own and hand balancing of the
+four gated trees against the ungated leaves, which the tree builder does
+itself, and its tree meets the insertion cap at both corners. Leaf nets route
+on M2 to M7 like signals. Insertion delay to every flop, latch and SRAM clock pin must be at
 most 350 ps at each corner, with 280 ps as the aim.
 
 Period budget
@@ -645,12 +645,13 @@ and held by case analysis in each sign-off mode.
 In shift mode both clocks run in phase from one tester clock, so the
 functional paths from the ring node to the register handshake need hold
 there, against a ``ring_clk`` tree about 180 ps shorter than the ``clk`` tree.
-The ECO stage repairs them with the shift-mode constraints loaded alone.
+The flow repairs them with the shift-mode constraints loaded alone, on the
+global route and again on the extracted route.
 
 A scan hop that a flop or the lockup latch drives over more than 60 um gets a
-buffer beside the register in the ECO stage, before the block is routed again.
-A register's own output stage is small, and the new route can lengthen such a
-hop well past the slew margin of the repair.
+buffer beside the register in the repair before the detailed route. A
+register's own output stage is small, and the detailed route can lengthen such
+a hop well past the slew margin of the repair.
 
 RTL freeze
 ----------
