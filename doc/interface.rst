@@ -92,13 +92,10 @@ The addressed node replaces bits 5:4 of the COMMAND byte it passes on:
   DATA passes unchanged.
 * NOP: both bits clear.
 
-A READ whose core access is lost to a core reset leaves FETCH answering BUSY
-until a later READ completes.
-
-A taken write is done in the core unless ``rst_n`` asserts before the core
-acknowledges it. Reads are posted: a READ loads the address and starts the
-read, and a later FETCH returns the data. A read of the holding register by
-FETCH does not clear it.
+Reads are posted: a READ loads the address and starts the read, and a later
+FETCH returns the data. A read of the holding register by FETCH does not clear
+it. What a reset does to a request in flight is given under Requests that
+meet.
 
 During ``ring_rst_n`` the node drives ``ring_out_frame`` low and drops the
 frames it receives. After the release it acts on the first frame whose first
@@ -160,13 +157,11 @@ bit name               action
 7   READ_LMS           read LMS state word LMS_ADDRESS into READ_DATA
 === ================== =====================================================================
 
-Strobes written together act in the order of their bit numbers. A strobe
-that fills READ_DATA, and a zone load, wait for an earlier firmware read to
-finish, so READ_DATA always holds the last one in order. READ_STATS waits 8
-cycles after a SWAP_WINDOW. Unlisted field bits read as zero, and the 16-bit
-counters are read a byte at a time with no snapshot. The write of
-COMMAND is acknowledged on the ring only when its actions have been started,
-and an SRAM access or a zone load that cannot start yet holds the acknowledge.
+Strobes written together start one at a time in the order of their bit
+numbers, each once its resource is free (see Requests that meet for the
+waits). The write of COMMAND is acknowledged on the ring only when its last
+strobe has started. Unlisted field bits read as zero, and the 16-bit counters
+are read a byte at a time with no snapshot.
 
 Coefficient items
 ~~~~~~~~~~~~~~~~~
@@ -218,12 +213,51 @@ zone load against adaptation updates     updates of pairs whose metrics left in 
 window swap against accumulation         an update goes to the window active in its decision cycle.
                                          Cleared or stale entries override forwarding, so no sum
                                          crosses into the new window
+window swap and statistics read in one   the swap acts first. READ_STATS waits until 8 cycles after
+COMMAND write                            it and then returns the final values of the window that the
+                                         swap froze. A read finishes within 5 cycles of its strobe,
+                                         long before the ring can bring another COMMAND write, so a
+                                         later swap never meets a read in flight
+firmware read of an LMS state entry      the read returns the word that the SRAM holds in the cycle
+with updates of it in flight             it takes the port. Reads are not forwarded, so the updates
+                                         of that entry by pairs decided in the 4 cycles before are
+                                         not in it
 coefficient write against a predictor    the write wins. Predictor updates of that pattern landing
 update                                   in the next four cycles are dropped and counted in SKIP_FW,
                                          and the next one starts from the written value
 coefficient write of an FIR tap against  the write wins in that cycle. The next update starts from
 an FIR update                            the written value
+CONTROL, STEP_PRED or STEP_FIR write     an update takes the enable bits of its decision cycle D and
+against updates in flight                the step sizes of cycle D+1. An update already enabled
+                                         completes
+WRITE_COEF or READ_COEF against a zone   waits until the load has ended, after its stale mark at
+load                                     L+15, and holds the COMMAND acknowledge. A write then
+                                         replaces the loaded value, and a read returns it
+ZONE write during a zone load            the load keeps the zone it started with
+two zone loads                           the second waits until the first has ended. Each is a whole
+                                         load with its own skipped updates, and a pair skipped by
+                                         both is counted once in SKIP_LOAD
 firmware zone SRAM access during a load  held until the load ends
+skew write against traffic               the skew applies when its high byte is written. That
+                                         reader's aligned stream is undefined for a time
+                                         (specification, Aligner), and ``bm_valid`` is not lowered
 two strobes in one COMMAND write         done in the order of their bit numbers
-ring request while a request is pending  refused with BUSY, no effect
+strobe after a firmware SRAM access      LOAD_ZONE, READ_COEF and every SRAM access wait for it to
+still in flight                          finish, so READ_DATA holds the last read in bit order.
+                                         SWAP_WINDOW and WRITE_COEF do not wait for it
+ring request while a request is pending  refused with BUSY, no effect. A COMMAND write stays pending
+                                         until its last strobe has started, so every strobe uses the
+                                         registers as they were written before the COMMAND write
+ring request against a core reset        the node answers BUSY to WRITE and READ while it sees the
+                                         core in reset. A taken write is done unless ``rst_n``
+                                         asserts before the core acknowledges it. A READ whose core
+                                         access is lost leaves FETCH answering BUSY until a later
+                                         READ completes, and strobes not yet started are dropped
+ring request against a ring reset        a write that the core has taken completes without an
+                                         acknowledge, and one that it has not taken does not happen.
+                                         The posted read and the holding register are cleared. A
+                                         request from before either reset is never taken
+core reset against a zone load, an SRAM  each stops and does not resume. A zone SRAM write that has
+access or an update in flight            not reached its SRAM is lost. What is cleared and what is
+                                         kept is given in the specification's Resets section
 ======================================== ===========================================================
