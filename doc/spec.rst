@@ -510,10 +510,10 @@ signoff's size check counts 85,359 of R4's cells, buffers and ties aside,
 against its bar of 1.5 times the locked 96,000.
 
 The synthesis report has no breakdown of the flat netlist, so we counted R4's
-netlist by unit. A register or SRAM belongs to the unit in its instance name,
-and every other cell to the unit of the nearest register or SRAM that it
-feeds. The 57 cells that drive only output ports go with the register that
-drives them. Cells include the SRAMs.
+netlist by unit with a scratch script that is not kept. A register or SRAM
+belongs to the unit in its instance name, and every other cell to the unit of
+the nearest register or SRAM that it feeds. The 57 cells between a register
+and an output port go with that register. Cells include the SRAMs.
 
 ========================================== ======= =======
 unit                                       cells   flops
@@ -528,7 +528,7 @@ adaptation engine, other                   4,773   1,341
 pair pipes to the adaptation engine        1,149   528
 FIR (two)                                  3,458   176
 detector                                   3,411   267
-ring node, handshake, register file        4,040   337
+register ring and reset synchronizers      4,040   337
 aligner (2 SRAMs)                          1,422   344
 combiner                                   1,019   88
 input and output registers                 932     176
