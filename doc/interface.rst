@@ -245,9 +245,9 @@ two strobes in one COMMAND write         done in the order of their bit numbers
 strobe after a firmware SRAM access      LOAD_ZONE, READ_COEF and every SRAM access wait for it to
 still in flight                          finish, so READ_DATA holds the last read in bit order.
                                          SWAP_WINDOW and WRITE_COEF do not wait for it
-ring request while a request is pending  refused with BUSY, no effect. A COMMAND write stays pending
-                                         until its last strobe has started, so every strobe uses the
-                                         registers as they were written before the COMMAND write
+ring request while a request is pending  refused with BUSY, no effect. Since a COMMAND write is
+                                         pending until its last strobe has started, every strobe
+                                         uses the registers as they were written before it
 ring request against a core reset        the node answers BUSY to WRITE and READ while it sees the
                                          core in reset. A taken write is done unless ``rst_n``
                                          asserts before the core acknowledges it. A READ whose core
