@@ -232,10 +232,12 @@ Findings
        were being loaded, so its metrics mix old and new taps although they
        leave after L+31.
      - low
-     - None to the RTL, which was frozen before this finding. The
-       specification now states the exception.
-     - not covered. The ``zone_traffic`` paced-load phase first loads the
-       same taps, so it does not exercise the mix.
+     - The update of that pair is skipped and counted in SKIP_LOAD, while
+       its metrics may still mix. A flag that goes with the sample behind
+       ``y[n-1]`` is cleared when a load becomes active, and a pair whose
+       own sample was filtered after the tap writes sets it again. A pair
+       that reaches the adaptation engine with the flag clear is skipped.
+     - bench runs to be named
    * - R27
      - With gaps in traffic a pair is decided only once 15 later pairs have
        passed, so a pair whose metrics left before L-21 can be decided after
@@ -244,8 +246,8 @@ Findings
        the stale mark at L+15 replaces the loaded ``p_a``, ``p_b`` and ``mu``
        with a value from the earlier LMS state.
      - medium
-     - None to the RTL, which was frozen before this finding. The
-       specification states the outcome and a firmware rule that avoids
-       it, derived from the pipeline timing.
-     - not covered. The ``zone_traffic`` paced-load phase adapts only the
-       statistics, so it does not exercise it.
+     - Every pair still in the adaptation engine when a load becomes active
+       is marked skipped, whatever its age, so none of its writes lands in
+       cycle L or later and it counts once in SKIP_LOAD. The firmware rule
+       is withdrawn.
+     - bench runs to be named

@@ -203,13 +203,12 @@ two-port SRAM in one cycle               pipelines forward the writes still in f
 firmware read of a statistics or LMS     the firmware read takes the port. The update that needed it
 SRAM against an update                   in that cycle is skipped whole and counted in SKIP_READ
 zone load against adaptation updates     updates of pairs whose metrics left in cycles L-21 to L+31
-                                         are skipped and counted in SKIP_LOAD. Later updates start
-                                         from the loaded values. With gaps in traffic, an earlier
-                                         pair decided after the load starts is not skipped. A load
-                                         word wins over its update in the same cycle, a later FIR
-                                         update steps the loaded tap, and a predictor write between
-                                         its branch's load word and L+15 leaves a value from the
-                                         earlier LMS state
+                                         are skipped and counted in SKIP_LOAD. With gaps in traffic,
+                                         so are those of earlier pairs decided in L-4 or later, and
+                                         of a later pair whose ``y[n-1]`` was filtered by L+14. Writes
+                                         of a skipped pair made before L are overwritten by the load,
+                                         none is made from L on, and later updates start from the
+                                         loaded values
 window swap against accumulation         an update goes to the window active in its decision cycle.
                                          Cleared or stale entries override forwarding, so no sum
                                          crosses into the new window

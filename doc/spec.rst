@@ -220,26 +220,37 @@ firmware write sets the accumulator to ``{tap, 6'b0}``.
 Skipped updates
 ~~~~~~~~~~~~~~~
 
+The update of a pair decided in cycle D writes the FIR taps in cycle D+1,
+the working ``p_a``, ``p_b`` and ``mu`` in D+3, and the statistics and the LMS
+state in D+4. A write lands in the cycle in which it is made and is visible
+from the next. The skip counters below count a pair in cycle D+4, so the count
+is visible from D+5. A pair skipped for more than one reason counts once, in
+SKIP_LOAD before SKIP_READ before SKIP_FW. A pair that waits in the detector
+is counted only when it is decided.
+
 * A zone load that becomes active in cycle L skips the update of every pair
-  whose metrics left in cycles L-21 to L+31, 53 pairs in continuous traffic,
-  and adds one to SKIP_LOAD for each. Those pairs' metrics were made, wholly or
-  in part, with the earlier coefficients, or their updates would land while
-  the working registers are being loaded. Their statistics and LMS-state
-  updates are dropped. Pairs L-21 to L-19 are decided before the load starts,
-  so their FIR tap updates, and the predictor write of pair L-21, still land
-  in cycles L-2 to L. The load overwrites those registers afterwards, and the
-  bank's stale marks discard their LMS state, so no effect of them remains.
-  This holds in continuous traffic. With gaps, a pair is decided only once 15
-  later pairs have passed, so a pair whose metrics left before L-21 can be
-  decided after the load starts, and its update is not skipped. Its FIR
-  update then steps the loaded taps (a load word wins only in its own
-  cycle). A predictor write that lands after the load word of its branch and
-  before the stale mark in cycle L+15 replaces the loaded ``p_a``, ``p_b``
-  and ``mu`` of that pattern with a value from the earlier LMS state. Firmware
-  avoids both by loading a zone only when ``afe_valid`` has been high in every
-  cycle from L-64 less the larger skew to L, or with adaptation off until 16
-  pairs after the load window. That rule follows from the pipeline timing above and has not
-  been run on the bench.
+  whose metrics leave in cycles L-21 to L+31, 53 pairs in continuous traffic.
+  Those pairs' metrics were made, wholly or in part, with the earlier
+  coefficients, or their updates would land while the working registers are
+  being loaded.
+* With gaps in traffic the same load skips two more kinds of pair, neither of
+  which occurs in continuous traffic. The first is every pair whose metrics
+  left before L-21 and whose decision is visible in cycle L-4 or later. A pair
+  is decided only once 15 later pairs have passed, so with gaps it can wait in
+  the detector across the load, and both its samples were filtered with the
+  earlier taps. The second is every pair whose metrics leave after L+31 while
+  those of the valid pair before it, which supplies ``y[n-1]``, left in L+27
+  or earlier. A pair's samples are filtered in cycle O-13, so that ``y[n-1]``
+  was filtered in L+14 or earlier, with the earlier taps or while the taps
+  were being written. For the first pair after a reset, ``y[n-1]`` is the
+  reset's zero, and a load that becomes active after the reset and before that
+  pair's metrics leave counts the same way.
+* Every pair skipped by a load adds one to SKIP_LOAD, and none of its writes
+  lands in cycle L or later. Only pairs decided in L-4 to L-1 have earlier
+  writes that still land: the FIR taps of those decided in L-4 to L-2 and the
+  predictor write of one decided in L-4, all in cycles L-3 to L-1. The load
+  overwrites those registers afterwards. The statistics and LMS-state writes
+  come in D+4, so a skipped pair never makes one.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
   port for one cycle. The update of the pair whose read falls in that cycle,
   if there is one, is skipped whole and adds one to SKIP_READ.
@@ -320,8 +331,9 @@ cycles after the core takes the COMMAND write. Targets and gains change only by 
 cycles L to L+31 of a zone load may use any mix of old and new coefficients.
 Metrics from L+32 on use the loaded zone alone, with one exception when
 traffic has gaps. The lagged sample ``y[n-1]`` of the first pair after the
-window comes from the pair before it, which may have been filtered while the
-taps were being loaded.
+window comes from the pair before it, which may have been filtered with the
+earlier taps or while the taps were being loaded. The metrics of that pair may
+then mix old and new taps, and its update is skipped (see Skipped updates).
 
 Decisions and updates
 ~~~~~~~~~~~~~~~~~~~~~
