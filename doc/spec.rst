@@ -242,9 +242,8 @@ is counted only when it is decided.
   those of the valid pair before it, which supplies ``y[n-1]``, left in L+27
   or earlier. A pair's samples are filtered in cycle O-13, so that ``y[n-1]``
   was filtered in L+14 or earlier, with the earlier taps or while the taps
-  were being written. For the first pair after a reset, ``y[n-1]`` is the
-  reset's zero, and a load that becomes active after the reset and before that
-  pair's metrics leave counts the same way.
+  were being written. The first pair after a reset takes the reset's zero as
+  ``y[n-1]``, which was never filtered, so the second kind never includes it.
 * Every pair skipped by a load adds one to SKIP_LOAD, and none of its writes
   lands in cycle L or later. Only pairs decided in L-4 to L-1 have earlier
   writes that still land: the FIR taps of those decided in L-4 to L-2 and the
