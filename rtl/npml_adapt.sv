@@ -67,12 +67,8 @@ module npml_adapt #(
   localparam int SIGN_BITS = 2 * FIR_TAPS;
   localparam int PAIR_BITS = 41 + 2 * SIGN_BITS;
   localparam int DEPTH = 16;
-  localparam logic [4:0] AGE_LIMIT = 5'd21;  // oldest pair a zone load still skips, by cycles since its metrics
   localparam logic [4:0] LOAD_HOLD = 5'd30;  // later pairs skipped on entry, with the load cycle itself
-
-  function automatic logic [4:0] older(input logic [4:0] age);
-    return (age == 5'd31) ? age : age + 5'd1;
-  endfunction
+  localparam logic [4:0] TAP_HOLD = 5'd26;   // later pairs whose own sample came before the last tap write
 
   function automatic logic [7:0] saturate_8(input logic [8:0] value);
     if (value[8] != value[7]) begin
@@ -84,6 +80,9 @@ module npml_adapt #(
   // ZONE LOAD WINDOW
   logic [4:0] load_timer;
   logic       load_recent;
+  logic       sample_stale;
+  logic       lagged_current;  // the sample behind the next pair's y[n-1] was filtered with the present taps
+  logic       lagged_reset;    // the next pair's y[n-1] is still the zero left by the reset
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,24 +95,33 @@ module npml_adapt #(
   end
 
   assign load_recent = load_start | (load_timer != 5'd0);
+  assign sample_stale = load_start | (load_timer > LOAD_HOLD - TAP_HOLD);
+
+  // LAGGED SAMPLE
+  // The next pair takes y[n-1] from the last valid pair, however long the gap, so a load clears the flag until then.
+  // The zero that a reset leaves there was never filtered, so no load makes it stale.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lagged_current <= 1'b1;
+      lagged_reset <= 1'b1;
+    end else if (pair_valid) begin
+      lagged_current <= ~sample_stale;
+      lagged_reset <= 1'b0;
+    end else if (load_start && !lagged_reset) begin
+      lagged_current <= 1'b0;
+    end
+  end
 
   // PAIR ALIGNMENT
   // The line advances on pair_valid like the detector, so stage 15 holds pair n when the detector takes pair n+15.
-  // Every pair carries its age since its metrics left, so a zone load can skip the pairs already in flight.
+  // A zone load marks every pair already in flight, however old, because all of them were filtered with the
+  // earlier taps.
   logic [PAIR_BITS-1:0] line_data [DEPTH];
-  logic [4:0]           line_age [DEPTH];
   logic [DEPTH-1:0]     line_skip;
-  logic [DEPTH-1:0]     line_kill;
   logic [PAIR_BITS-1:0] late_data;
-  logic [4:0]           late_age;
   logic                 late_skip;
   logic [PAIR_BITS-1:0] decided_data;
-  logic [4:0]           decided_age;
   logic                 decided_skip;
-
-  for (genvar stage = 0; stage < DEPTH; stage++) begin : gen_kill
-    assign line_kill[stage] = load_start & (line_age[stage] <= AGE_LIMIT);
-  end
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin
@@ -128,32 +136,22 @@ module npml_adapt #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < DEPTH; stage++) begin
-        line_age[stage] <= 5'd31;
-      end
       line_skip <= '0;
-      late_age <= 5'd31;
       late_skip <= 1'b0;
-      decided_age <= 5'd31;
       decided_skip <= 1'b0;
     end else begin
       if (pair_valid) begin
-        line_age[0] <= 5'd0;
-        line_skip[0] <= load_recent;
+        line_skip[0] <= load_recent | ~lagged_current;
         for (int stage = 1; stage < DEPTH; stage++) begin
-          line_age[stage] <= older(line_age[stage-1]);
-          line_skip[stage] <= line_skip[stage-1] | line_kill[stage-1];
+          line_skip[stage] <= line_skip[stage-1] | load_start;
         end
       end else begin
         for (int stage = 0; stage < DEPTH; stage++) begin
-          line_age[stage] <= older(line_age[stage]);
-          line_skip[stage] <= line_skip[stage] | line_kill[stage];
+          line_skip[stage] <= line_skip[stage] | load_start;
         end
       end
-      late_age <= older(line_age[DEPTH-1]);
-      late_skip <= line_skip[DEPTH-1] | line_kill[DEPTH-1];
-      decided_age <= older(late_age);
-      decided_skip <= late_skip | (load_start & (late_age <= AGE_LIMIT));
+      late_skip <= line_skip[DEPTH-1] | load_start;
+      decided_skip <= late_skip | load_start;
     end
   end
 
@@ -232,10 +230,9 @@ module npml_adapt #(
   end
 
   // SKIP CONTROL
-  // Stage k of the tracking pipeline holds the pair decided k cycles ago. A zone load skips every pair still young
-  // enough, a firmware read skips the pair whose read it displaces, and a coefficient write drops the predictor
+  // Stage k of the tracking pipeline holds the pair decided k cycles ago. A zone load skips every pair still in
+  // flight, a firmware read skips the pair whose read it displaces, and a coefficient write drops the predictor
   // updates of its pattern that would land in the next four cycles.
-  logic       kill_now;
   logic       drop_now;
   logic       alive_now;
   logic       lms_collide;
@@ -243,7 +240,6 @@ module npml_adapt #(
   logic       stats_capture;
   logic       fir_capture;
   logic [4:1] track_decided;
-  logic [4:0] track_age [1:4];
   logic [3:0] track_pattern [1:4];
   logic [4:1] track_load;
   logic [4:1] track_read;
@@ -251,20 +247,14 @@ module npml_adapt #(
   logic [4:1] track_pred;
   logic [4:1] track_stats;
   logic [4:1] track_fir;
-  logic [4:1] kill;
   logic [3:1] drop;
 
-  assign kill_now = load_start & (decided_age <= AGE_LIMIT);
   assign drop_now = coef_write_valid & (coef_write_item == {2'b00, pattern});
-  assign alive_now = decision_valid & ~decided_skip & ~kill_now;
+  assign alive_now = decision_valid & ~decided_skip & ~load_start;
   assign lms_collide = alive_now & pred_enable & lms_read_request;
   assign lms_capture = alive_now & pred_enable & ~lms_read_request & ~drop_now;
   assign stats_capture = alive_now & stats_enable & ~lms_collide;
   assign fir_capture = alive_now & fir_enable & ~lms_collide;
-
-  for (genvar stage = 1; stage <= 4; stage++) begin : gen_track
-    assign kill[stage] = load_start & (track_age[stage] <= AGE_LIMIT);
-  end
 
   for (genvar stage = 1; stage <= 3; stage++) begin : gen_drop
     assign drop[stage] = coef_write_valid & (coef_write_item == {2'b00, track_pattern[stage]});
@@ -274,28 +264,21 @@ module npml_adapt #(
   logic stats_collide;
   logic fir_update;
 
-  assign alive_first = track_decided[1] & ~track_load[1] & ~track_read[1] & ~kill[1];
+  assign alive_first = track_decided[1] & ~track_load[1] & ~track_read[1] & ~load_start;
   assign stats_collide = alive_first & track_stats[1] & stats_read_request;
   assign fir_update = alive_first & track_fir[1] & ~stats_collide;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       track_decided <= '0;
-      for (int stage = 1; stage <= 4; stage++) begin
-        track_age[stage] <= 5'd31;
-      end
     end else begin
       track_decided <= {track_decided[3:1], decision_valid};
-      track_age[1] <= older(decided_age);
-      for (int stage = 2; stage <= 4; stage++) begin
-        track_age[stage] <= older(track_age[stage-1]);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     track_pattern[1] <= pattern;
-    track_load[1] <= decided_skip | kill_now;
+    track_load[1] <= decided_skip | load_start;
     track_read[1] <= lms_collide;
     track_drop[1] <= drop_now;
     track_pred[1] <= pred_enable;
@@ -303,7 +286,7 @@ module npml_adapt #(
     track_fir[1] <= fir_enable;
     for (int stage = 2; stage <= 4; stage++) begin
       track_pattern[stage] <= track_pattern[stage-1];
-      track_load[stage] <= track_load[stage-1] | kill[stage-1];
+      track_load[stage] <= track_load[stage-1] | load_start;
       track_pred[stage] <= track_pred[stage-1];
       track_stats[stage] <= track_stats[stage-1];
       track_fir[stage] <= track_fir[stage-1];
@@ -323,7 +306,7 @@ module npml_adapt #(
   logic count_read;
   logic count_fw;
 
-  assign load_final = track_load[4] | kill[4];
+  assign load_final = track_load[4] | load_start;
   assign count_load = track_decided[4] & load_final;
   assign count_read = track_decided[4] & ~load_final & track_read[4];
   assign count_fw = track_decided[4] & ~load_final & ~track_read[4] & track_pred[4] & track_drop[4];
@@ -360,7 +343,7 @@ module npml_adapt #(
     .error_b        (error_b),
     .error_last_a   (error_last_a),
     .error_last_b   (error_last_b),
-    .cancel         ({kill[4], kill[3], kill[2], kill[1] | stats_read_request}),
+    .cancel         ({{3{load_start}}, load_start | stats_read_request}),
     .window_swap    (window_swap),
     .active_window  (active_window),
     .read_request   (stats_read_request),
@@ -382,7 +365,8 @@ module npml_adapt #(
     .error_last_a       (error_last_a),
     .error_last_b       (error_last_b),
     .error_combined     (error_combined),
-    .cancel             ({kill[4], kill[3] | drop[3], kill[2] | drop[2], kill[1] | drop[1] | stats_collide}),
+    .cancel             ({load_start, load_start | drop[3], load_start | drop[2],
+                          load_start | drop[1] | stats_collide}),
     .pred_a             (pred_a),
     .pred_b             (pred_b),
     .mean               (mean),

@@ -90,7 +90,7 @@ The hand-off views are checked where they are written (`scripts/views.tcl`). The
 
 ## Notes
 
-- Two cases of a zone load in traffic with gaps are not settled by a fix (design review R26 and R27). The first pair after the load window can take its lagged sample from half-loaded taps, and an earlier pair decided after the load starts can still step the loaded FIR taps or write back an earlier predictor value. The specification and the interface give the outcome and the firmware rule that avoids it, and no bench run exercises either case.
+- A zone load now skips, besides the pairs of its window, every pair still waiting for its decision when the load becomes active and a later pair whose lagged sample was filtered before the tap writes ended (design review R26 and R27, specification section "Skipped updates"). A load between two bursts is such a case, since the detector still holds 15 pairs. The bench model still makes those updates, so the runs `workload`, `zone_traffic`, `window`, `overflow` and `reset_core` fail on this RTL until the model takes the new rule. The other six runs pass.
 - A write through a part-select with a variable base is simulated wrongly once Yosys has written it back as Verilog, which signoff's mutant check does. Such writes are written as constant-index loops (`runs/mutants.rst`).
 - The flow's constraints leave `scan_en` and `test_mode` free for hold repair and carry a setup false path from them, because both sign-off modes hold them by case analysis (`runs/placement.rst`).
 - In shift mode both clocks come from one tester clock, so the ring-to-core paths need hold there. The flow times the globally routed block in shift mode alone and repairs them before detailed routing (`runs/signoff.rst`).
