@@ -24,6 +24,9 @@ package npml_model_pkg;
   // PAIR AND DECISION RECORDS
   typedef struct {
     int o;
+    int lag_o;                     // metric cycle of the pair behind y[n-1]
+    bit lag_reset;                 // y[n-1] is the zero of a reset
+    bit lag_known;
     int ya;
     int yb;
     int ypa;
@@ -40,6 +43,9 @@ package npml_model_pkg;
     int p;
     int d;
     bit skip;
+    bit by_load;
+    bit by_read;
+    int load_first;                // earliest load that skips the pair
     bit en_pred;
     bit en_fir;
     bit en_stats;
@@ -162,6 +168,8 @@ package npml_model_pkg;
     int unk_b;
     int yp_a;
     int yp_b;
+    int yp_o;
+    bit yp_reset;
     bit yp_known;
     int npairs;
     pair_t pairs[32];
@@ -197,6 +205,8 @@ package npml_model_pkg;
     int c_offset_decided;
     int rounding_edges;
     int load_elders;
+    int late_decisions;
+    int mixed_lags;
 
     function new();
       t = 0;
@@ -213,6 +223,8 @@ package npml_model_pkg;
       c_offset_decided = 0;
       rounding_edges = 0;
       load_elders = 0;
+      late_decisions = 0;
+      mixed_lags = 0;
       reset_state();
     endfunction
 
@@ -261,6 +273,8 @@ package npml_model_pkg;
       unk_b = 0;
       yp_a = 0;
       yp_b = 0;
+      yp_o = 0;
+      yp_reset = 1;
       yp_known = 1;
       npairs = 0;
       for (int q = 0; q < 8; q++) begin
@@ -566,8 +580,10 @@ package npml_model_pkg;
       apply_events();
 
       foreach (inflight[i])
-        if (inflight[i].a + 6 == t)
+        if (inflight[i].a + 6 == t) begin
+          count_skip(inflight[i]);
           land_pred(inflight[i]);
+        end
       foreach (inflight[i])
         if (inflight[i].a + 4 == t)
           land_fir(inflight[i]);
@@ -677,15 +693,22 @@ package npml_model_pkg;
       end
       pr.ypa = yp_a;
       pr.ypb = yp_b;
-      pr.known = defined && unk_a == 0 && unk_b == 0 && yp_known && !in_load_window(t, 0, 31);
+      pr.lag_o = yp_o;
+      pr.lag_reset = yp_reset;
+      pr.lag_known = yp_known;
+      pr.known = defined && unk_a == 0 && unk_b == 0 && !in_load_window(t, 0, 31);
       for (int k = 0; k < MAX_TAPS; k++) begin
         pr.xa[k] = fh_a[k];
         pr.xb[k] = fh_b[k];
       end
-      mknown = pr.known;
+      mknown = pr.known && pr.lag_known;
       yp_a = pr.ya;
       yp_b = pr.yb;
-      yp_known = defined && unk_a == 0 && unk_b == 0;
+      yp_o = t;
+      yp_reset = 0;
+
+      // Taps written from L-1 to L+14 mix in an order that the model does not follow
+      yp_known = defined && unk_a == 0 && unk_b == 0 && !in_load_window(t - 13, -1, 14);
 
       for (int v = 0; v < 8; v++) begin
         s_tab[v] = ideal(cf_gain, v);
@@ -775,25 +798,41 @@ package npml_model_pkg;
       act.eb = act.pr.yb - ideal(cur, c);
       act.epa = act.pr.ypa - ideal(cur, l);
       act.epb = act.pr.ypb - ideal(cur, l);
-      act.skip = 0;
-      foreach (loads[i])
-        if (act.pr.o >= loads[i] - 29 && act.pr.o <= loads[i] - 22 && t > loads[i])
+      act.by_load = 0;
+      act.by_read = 0;
+      act.load_first = 0;
+      foreach (loads[i]) begin
+        int l;
+        bit window;
+        bit waited;
+        bit lagged;
+        l = loads[i];
+        if (act.pr.o >= l - 29 && act.pr.o <= l - 22 && t > l)
           load_elders++;
-      if (in_load_window(act.pr.o, -21, 31)) begin
-        act.skip = 1;
-        if (skip_load < 65535)
-          skip_load++;
+        window = act.pr.o >= l - 21 && act.pr.o <= l + 31;
+        waited = act.pr.o < l - 21 && t >= l - 4;
+        lagged = act.pr.o > l + 31 && (act.pr.lag_reset || act.pr.lag_o <= l + 27);
+        if (window || waited || lagged) begin
+          if (!act.by_load || l < act.load_first)
+            act.load_first = l;
+          act.by_load = 1;
+        end
+
+        // Cases that the frozen rule let through: a late FIR step of the loaded taps with a predictor write
+        // between the branch's load word and the stale mark, and a lagged sample filtered in L-1 to L+14
+        if (waited && t >= l && act.en_fir && act.en_pred && t + 4 >= l + 8 + (act.p & 7) && t + 4 <= l + 14)
+          late_decisions++;
+        if (lagged && !act.pr.lag_reset && act.pr.lag_o >= l + 12 && (act.en_pred || act.en_fir || act.en_stats))
+          mixed_lags++;
       end
-      else
+      if (!act.by_load)
         foreach (read_skip[i])
-          if (read_skip[i] == t) begin
-            act.skip = 1;
-            if (skip_read < 65535)
-              skip_read++;
-          end
+          if (read_skip[i] == t)
+            act.by_read = 1;
+      act.skip = act.by_load || act.by_read;
       if (act.skip)
         return;
-      if (!act.pr.known && (act.en_pred || act.en_fir || act.en_stats)) begin
+      if ((!act.pr.known || !act.pr.lag_known) && (act.en_pred || act.en_fir || act.en_stats)) begin
         if (lost == "")
           $sformat(lost, "cycle %0d: update of a pair whose values the model does not know", t);
         return;
@@ -870,10 +909,26 @@ package npml_model_pkg;
       exp_tr_ideal_known = !in_load_window(t, -4, 36);
     endfunction
 
+    // CYCLE D+4: skip counters
+    function void count_skip(action_t act);
+      if (act.by_load && skip_load < 65535)
+        skip_load++;
+      if (act.by_read && skip_read < 65535)
+        skip_read++;
+    endfunction
+
     // CYCLE D+2: FIR taps
+    // A pair skipped by a load and decided in L-4 or L-3 still steps the taps seen in L-2 and L-1. The load
+    // overwrites them, but a lagged sample filtered then keeps the step. The step of a pair decided in L-2 is
+    // seen only from L on, where the model does not follow the taps.
     function void land_fir(action_t act);
-      if (act.skip || !act.en_fir || !act.pr.known)
+      if (!act.en_fir || act.by_read || (act.by_load && t >= act.load_first))
         return;
+      if (!act.pr.known) begin
+        if (act.by_load && lost == "")
+          $sformat(lost, "cycle %0d: tap step before a load of a pair whose values the model does not know", t);
+        return;
+      end
       for (int k = 0; k < FIR_TAPS; k++) begin
         bit held_a;
         bit held_b;
