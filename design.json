@@ -65,6 +65,7 @@
       "+test=workload +seed=1",
       "+test=skew +seed=1",
       "+test=zone_traffic +seed=1",
+      "+test=zone_gaps +seed=1",
       "+test=window +seed=1",
       "+test=r1_gain +seed=1",
       "+test=r2_variance +seed=1",

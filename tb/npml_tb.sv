@@ -151,6 +151,7 @@ module npml_tb;
   int  sigma_a;
   int  sigma_b;
   bit  ones_mode;
+  bit  zeros_mode;
   bit  pattern_noise;
   int  isi_pct;
   int  bits_hist;
@@ -163,6 +164,11 @@ module npml_tb;
   bit  drv_valid;
   int  drv_a;
   int  drv_b;
+
+  // Pause of the traffic, in cycles after the start of the last event write
+  int  event_start;
+  int  pause_from;
+  int  pause_to;
 
   // OBSERVED OUTPUTS OF THE CYCLE
   bit           o_bm_valid;
@@ -204,7 +210,7 @@ module npml_tb;
       xb = swing && pair_index % 2 == 1 ? swing_b : const_b;
     end
     else begin
-      b = ones_mode ? 1 : int'(rnd() & 1);
+      b = ones_mode ? 1 : zeros_mode ? 0 : int'(rnd() & 1);
       bits_hist = ((bits_hist << 1) | b) & 15;
       s = 16 * channel_level(bits_hist, 0) + 32 * channel_level(bits_hist, 1) + 16 * channel_level(bits_hist, 2);
       scale = 16;
@@ -232,7 +238,8 @@ module npml_tb;
     o_tr_z = tr_combined;
     o_tr_ideal = tr_ideal;
 
-    if (traffic && (pace_cycles == 0 || cyc * pace_pairs % pace_cycles < pace_pairs) && int'(rnd() % 100) >= gap_pct) begin
+    if (traffic && (pace_cycles == 0 || cyc * pace_pairs % pace_cycles < pace_pairs) && int'(rnd() % 100) >= gap_pct
+        && !(cyc - event_start >= pause_from && cyc - event_start <= pause_to)) begin
       next_pair(drv_a, drv_b);
       drv_valid = 1;
     end
@@ -642,14 +649,16 @@ module npml_tb;
     endtask
 
     // COMMAND WRITE INSIDE TRAFFIC: candidates for each core cycle in the window
-    task event_write(int addr, logic [7:0] data, event_kind_t kind, int width, int arg, logic [63:0] evdata);
+    task event_write(int addr, logic [7:0] data, event_kind_t kind, int width, int arg, logic [63:0] evdata,
+                     int first = 20);
       bit ack;
       bit busy;
       logic [7:0] r;
       int lo;
       ring_sync();
       @(negedge ring_clk);
-      lo = cyc + 20;
+      event_start = cyc;
+      lo = cyc + first;
       fork_event(kind, lo, lo + width, arg, evdata);
       ring_op(OP_WRITE, addr[7:0], data, ack, busy, r);
       if (!ack)
@@ -1114,10 +1123,10 @@ module npml_tb;
       read_stats(15, 3);
 
       // Zone loads with pairs spread evenly at 4 in 9 cycles
-      // The detector then holds pairs that are 22 to 29 cycles old at any load cycle, and their updates must still
-      // be made. Zone 10 takes zone 9's taps first, because the first pair after a load window can have its lagged
-      // sample from a pair made while the taps were being loaded. Only the statistics adapt, so the targets alone,
-      // which the two zones share, set every update.
+      // The detector then holds pairs that are 22 to 29 cycles old at any load cycle, and the load skips them
+      // when they are decided in L-4 or later. Zone 10 takes zone 9's taps first, because the first pair after a
+      // load window can have its lagged sample from a pair made while the taps were being loaded. Only the
+      // statistics adapt, so the targets alone, which the two zones share, set every update.
       for (int k = 0; k < FIR_TAPS; k++)
         write_zone_word(2, 10 * 8 + k, zone_words[2][k]);
       load_zone(9);
@@ -1148,6 +1157,100 @@ module npml_tb;
       end
       pace_pairs = 0;
       pace_cycles = 0;
+    endtask
+
+    // Zone load in traffic with a pause placed around L. The load becomes active 48 or 49 cycles after the
+    // write starts, so the candidates span 44 to 53.
+    task gap_load(int zone, int pause_start, int pause_end, int after);
+      rwrite(A_ZONE, zone[7:0]);
+      pause_from = pause_start;
+      pause_to = pause_end;
+      foreach (cands[i]) begin
+        cands[i].late_decisions = 0;
+        cands[i].mixed_lags = 0;
+      end
+      event_write(A_COMMAND, 8'h01, EV_LOAD, 9, zone, 0, 44);
+      wait_cycles(after);
+      pause_from = 1;
+      pause_to = 0;
+    endtask
+
+    task read_zone_state(int zone);
+      for (int j = 0; j < 16; j++)
+        read_coef(j);
+      for (int k = 0; k < FIR_TAPS; k++) begin
+        read_coef(16 + k);
+        read_coef(24 + k);
+      end
+      for (int p = 0; p < 16; p += 5)
+        read_lms((zone & 3) * 16 + p);
+      check_counters();
+      swap_idle();
+      for (int p = 0; p < 16; p += 3)
+        read_stats(p, 0);
+    endtask
+
+    task test_zone_gaps();
+      string part;
+      int reached;
+      if (!$value$plusargs("part=%s", part))
+        part = "all";
+      if (part != "all" && part != "late_decision" && part != "lagged_sample")
+        fail({"unknown part ", part});
+      make_zone_real(90, 38, 0);
+      program_zone(25);
+      make_zone_real(70, 58, 0);
+      program_zone(26);
+
+      // Adaptation on from the reset, with zero coefficients until zone 25 is loaded in continuous traffic, so
+      // that no pair before the parts below is skipped by a load
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(60);
+      rwrite(A_ZONE, 8'd25);
+      event_write(A_COMMAND, 8'h01, EV_LOAD, 110, 25, 0);
+      wait_cycles(300);
+
+      // LATE DECISION
+      // Pairs stop 43 cycles before L and start again 18 before it, so the 15 pairs left in the detector, all of
+      // pattern 0, are decided in L to L+14. Their metrics left before L-21.
+      if (part != "lagged_sample") begin
+        reached = 1 << 30;
+        zeros_mode = 1;
+        gap_load(26, 5, 29, 20);
+        zeros_mode = 0;
+        wait_cycles(280);
+        stop_traffic();
+        read_zone_state(26);
+        foreach (cands[i])
+          if (cands[i].late_decisions < reached)
+            reached = cands[i].late_decisions;
+        $display("pairs decided late across the load: %0d", reached);
+        if (reached == 0)
+          fail("no pair decided after the load with its tap and predictor writes inside the load");
+        traffic = 1;
+        wait_cycles(100);
+      end
+
+      // LAGGED SAMPLE
+      // Continuous pairs up to L+20, then none until L+36, so the first pair after the window has its y[n-1] from
+      // a pair filtered while the taps were being written
+      if (part != "late_decision") begin
+        gap_load(part == "all" ? 25 : 26, 53, 67, 300);
+        stop_traffic();
+        read_zone_state(part == "all" ? 25 : 26);
+        reached = 1 << 30;
+        foreach (cands[i])
+          if (cands[i].mixed_lags < reached)
+            reached = cands[i].mixed_lags;
+        $display("pairs after the load window with y[n-1] filtered during the tap writes: %0d", reached);
+        if (reached == 0)
+          fail("no pair after the load window with y[n-1] filtered during the tap writes");
+      end
     endtask
 
     task test_window();
@@ -2004,6 +2107,10 @@ module npml_tb;
     pace_cycles = 0;
     const_mode = 0;
     ones_mode = 0;
+    zeros_mode = 0;
+    event_start = 0;
+    pause_from = 1;
+    pause_to = 0;
     pattern_noise = 0;
     isi_pct = 0;
     sigma_a = 16;
@@ -2037,6 +2144,7 @@ module npml_tb;
       "workload": drive.test_workload();
       "skew": drive.test_skew();
       "zone_traffic": drive.test_zone_traffic();
+      "zone_gaps": drive.test_zone_gaps();
       "window": drive.test_window();
       "r1_gain": drive.test_r1_gain();
       "r2_variance": drive.test_r2_variance();
