@@ -811,7 +811,7 @@ package npml_model_pkg;
           load_elders++;
         window = act.pr.o >= l - 21 && act.pr.o <= l + 31;
         waited = act.pr.o < l - 21 && t >= l - 4;
-        lagged = act.pr.o > l + 31 && (act.pr.lag_reset || act.pr.lag_o <= l + 27);
+        lagged = act.pr.o > l + 31 && !act.pr.lag_reset && act.pr.lag_o <= l + 27;
         if (window || waited || lagged) begin
           if (!act.by_load || l < act.load_first)
             act.load_first = l;
@@ -822,7 +822,7 @@ package npml_model_pkg;
         // between the branch's load word and the stale mark, and a lagged sample filtered in L-1 to L+14
         if (waited && t >= l && act.en_fir && act.en_pred && t + 4 >= l + 8 + (act.p & 7) && t + 4 <= l + 14)
           late_decisions++;
-        if (lagged && !act.pr.lag_reset && act.pr.lag_o >= l + 12 && (act.en_pred || act.en_fir || act.en_stats))
+        if (lagged && act.pr.lag_o >= l + 12 && (act.en_pred || act.en_fir || act.en_stats))
           mixed_lags++;
       end
       if (!act.by_load)
