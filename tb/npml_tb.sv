@@ -1195,30 +1195,26 @@ module npml_tb;
       int reached;
       if (!$value$plusargs("part=%s", part))
         part = "all";
-      if (part != "all" && part != "late_decision" && part != "lagged_sample")
+      if (part != "all" && part != "late_decision" && part != "lagged_sample" && part != "scattered")
         fail({"unknown part ", part});
       make_zone_real(90, 38, 0);
       program_zone(25);
       make_zone_real(70, 58, 0);
       program_zone(26);
 
-      // Adaptation on from the reset, with zero coefficients until zone 25 is loaded in continuous traffic, so
-      // that no pair before the parts below is skipped by a load
+      load_zone(25);
       set_adaptation(7, 9, 9, 3);
       sigma_a = 24;
       sigma_b = 32;
       isi_pct = 10;
       gap_pct = 0;
       traffic = 1;
-      wait_cycles(60);
-      rwrite(A_ZONE, 8'd25);
-      event_write(A_COMMAND, 8'h01, EV_LOAD, 110, 25, 0);
       wait_cycles(300);
 
       // LATE DECISION
       // Pairs stop 43 cycles before L and start again 18 before it, so the 15 pairs left in the detector, all of
       // pattern 0, are decided in L to L+14. Their metrics left before L-21.
-      if (part != "lagged_sample") begin
+      if (part == "all" || part == "late_decision") begin
         reached = 1 << 30;
         zeros_mode = 1;
         gap_load(26, 5, 29, 20);
@@ -1239,7 +1235,7 @@ module npml_tb;
       // LAGGED SAMPLE
       // Continuous pairs up to L+20, then none until L+36, so the first pair after the window has its y[n-1] from
       // a pair filtered while the taps were being written
-      if (part != "late_decision") begin
+      if (part == "all" || part == "lagged_sample") begin
         gap_load(part == "all" ? 25 : 26, 53, 67, 300);
         stop_traffic();
         read_zone_state(part == "all" ? 25 : 26);
@@ -1250,6 +1246,20 @@ module npml_tb;
         $display("pairs after the load window with y[n-1] filtered during the tap writes: %0d", reached);
         if (reached == 0)
           fail("no pair after the load window with y[n-1] filtered during the tap writes");
+      end
+
+      // SCATTERED
+      // Random gaps, so that both kinds of skip meet the window rule in whatever order the pauses give
+      if (part == "all" || part == "scattered") begin
+        gap_pct = 45;
+        traffic = 1;
+        wait_cycles(100);
+        rwrite(A_ZONE, 8'd26);
+        event_write(A_COMMAND, 8'h01, EV_LOAD, 110, 26, 0);
+        wait_cycles(300);
+        stop_traffic();
+        read_zone_state(26);
+        gap_pct = 0;
       end
     endtask
 
