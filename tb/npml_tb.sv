@@ -1212,8 +1212,8 @@ module npml_tb;
       wait_cycles(300);
 
       // LATE DECISION
-      // Pairs stop 43 cycles before L and start again 18 before it, so the 15 pairs left in the detector, all of
-      // pattern 0, are decided in L to L+14. Their metrics left before L-21.
+      // No metrics leave from about L-27 to L-3, so the 15 pairs left in the detector, all of pattern 0, are
+      // decided in L to L+14 although their metrics left before L-21
       if (part == "all" || part == "late_decision") begin
         reached = 1 << 30;
         zeros_mode = 1;
@@ -1228,14 +1228,14 @@ module npml_tb;
         $display("pairs decided late across the load: %0d", reached);
         if (reached == 0)
           fail("no pair decided after the load with its tap and predictor writes inside the load");
-        traffic = 1;
-        wait_cycles(100);
       end
 
       // LAGGED SAMPLE
-      // Continuous pairs up to L+20, then none until L+36, so the first pair after the window has its y[n-1] from
-      // a pair filtered while the taps were being written
+      // Metrics leave in every cycle up to about L+20 and then not until L+36, so the first pair after the window
+      // has its y[n-1] from a pair filtered while the taps were being written
       if (part == "all" || part == "lagged_sample") begin
+        traffic = 1;
+        wait_cycles(100);
         gap_load(part == "all" ? 25 : 26, 53, 67, 300);
         stop_traffic();
         read_zone_state(part == "all" ? 25 : 26);
