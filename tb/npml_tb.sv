@@ -253,6 +253,20 @@ module npml_tb;
     afe_sample_b = drv_b[5:0];
   end
 
+  // RESET PINS
+  // Test steps set the drive variables, and these processes copy them to the pins in the same time step.
+  // The scheduler of Verilator 5.046 misses writes made inside a class method, so logic between such a pin
+  // and an event control (a mutant gate on the reset clear) was evaluated only at start-up. The copies are
+  // edge-controlled because a plain @(x) copy is made combinational and has the same fault.
+  logic rst_n_drive;
+  logic ring_rst_n_drive;
+
+  always @(edge rst_n_drive)
+    rst_n = rst_n_drive;
+
+  always @(edge ring_rst_n_drive)
+    ring_rst_n = ring_rst_n_drive;
+
   // RESET SEEN IN THE CYCLE
   // The core reset ends at the second clock edge after the pin is released, so the cycle after the one
   // in which the pin rises is still a reset cycle.
@@ -878,18 +892,18 @@ module npml_tb;
 
     // RESETS
     task core_reset(real length_ns);
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       #(length_ns);
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       $display("core reset of %0.1f ns released in cycle %0d", length_ns, cyc);
     endtask
 
     task both_reset(real length_ns);
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      rst_n_drive = 1'b0;
+      ring_rst_n_drive = 1'b0;
       #(length_ns);
-      rst_n = 1'b1;
-      ring_rst_n = 1'b1;
+      rst_n_drive = 1'b1;
+      ring_rst_n_drive = 1'b1;
     endtask
 
     // Random activity, then both resets at a random phase at their minimum length.
@@ -1718,11 +1732,11 @@ module npml_tb;
       traffic = 1;
       wait_cycles(300);
       @(negedge clk);
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       repeat (36)
         @(negedge clk);
       #0.2;
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       wait_cycles(40);
       if (first_pair_cycle < 0 || !drv_history[(first_pair_cycle - 1) & 4095] || !drv_history[first_pair_cycle & 4095])
         fail("no pairs presented at the end of the core reset");
@@ -1743,12 +1757,12 @@ module npml_tb;
       traffic = 1;
       wait_cycles(300);
       @(negedge clk);
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       traffic = 0;
       repeat (36)
         @(negedge clk);
       #0.2;
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       load_zone(8);
       set_adaptation(7, 9, 9, 3);
       traffic = 1;
@@ -1787,7 +1801,7 @@ module npml_tb;
         read_stats(p, 0);
 
       // Ring requests while the core is in reset are refused
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       wait_cycles(60);
       for (int i = 0; i < 3; i++) begin
         ring_op(OP_WRITE, A_ZONE, 8'h13, ack, busy, d);
@@ -1797,7 +1811,7 @@ module npml_tb;
         if (!busy || ack)
           fail("READ taken while the core was in reset");
       end
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       check_reg(A_ZONE);
 
       // Core reset in each cycle of a ring-to-core write
@@ -1847,7 +1861,7 @@ module npml_tb;
       // Ring reset alone in traffic, a frame during it, and a frame in the first ring cycle after the reset ends
       @(negedge ring_clk);
       #1.37;
-      ring_rst_n = 1'b0;
+      ring_rst_n_drive = 1'b0;
       ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, 8'h1d, r0, r1, r2, r3, seen);
       if (seen)
         fail("a frame passed the node during the ring reset");
@@ -1855,7 +1869,7 @@ module npml_tb;
         fail("ring_out_frame high during the ring reset");
       @(posedge ring_clk);
       #0.5;
-      ring_rst_n = 1'b1;
+      ring_rst_n_drive = 1'b1;
       @(posedge ring_clk);
       @(posedge ring_clk);
       ring_gap = 0;
@@ -1886,11 +1900,11 @@ module npml_tb;
         rwrite(A_ZONE, 8'h02);
         ring_sync();
         @(negedge ring_clk);
-        ring_rst_n = 1'b0;
+        ring_rst_n_drive = 1'b0;
         repeat (5)
           @(posedge ring_clk);
         #0.5;
-        ring_rst_n = 1'b1;
+        ring_rst_n_drive = 1'b1;
         if (late == 1)
           @(posedge ring_clk);
         bytes = ring_out_bytes;
@@ -1923,9 +1937,9 @@ module npml_tb;
             @(posedge ring_clk);
             @(posedge ring_clk);
             #(real'(k) * 0.909 + 0.41);
-            ring_rst_n = 1'b0;
+            ring_rst_n_drive = 1'b0;
             #32.0;
-            ring_rst_n = 1'b1;
+            ring_rst_n_drive = 1'b1;
           end
         join
         repeat (4)
@@ -2101,7 +2115,9 @@ module npml_tb;
     judging = 0;
     rst_cycle = 0;
     rst_n = 1;
+    rst_n_drive = 1;
     ring_rst_n = 1;
+    ring_rst_n_drive = 1;
     ring_in = 0;
     ring_in_frame = 0;
     ring_next = 0;
