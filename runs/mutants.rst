@@ -197,22 +197,101 @@ bench, 11 runs, wall time    --           15.4 s
 Building the paced-load phase showed two cases that the specification does
 not settle (``doc/design_review.rst``, R26 and R27).
 
-Third draw (seed 3) could not run
----------------------------------
+Third draw (seed 3)
+-------------------
 
-A third draw, ``--only mutants --seed 3`` at commit e6b8500, stopped before
-any mutant, because the first run with no mutant on failed on the mutated
+The third draw, ``--only mutants --seed 3``, first stopped before any mutant.
+With no mutant on, the run ``test=workload,seed=1`` failed on the mutated
 build::
 
    error run: with no mutant on, run test=workload,seed=1 of npml_tb does not pass on the RTL as Yosys reads it: BENCH FAIL cycle 28: bm_valid 1, model 0 (1 model candidates)
 
-The core reset falls 0.64 ns before the edge of cycle 27, so the reset
-synchronizer is cleared well ahead of it and ``bm_valid`` must be 0 after
-that edge. The same mutated netlist and bench, built by the same Verilator
-command in a scratch folder with ``--public-flat-rw`` added, passes the whole
-run, and signoff's own binary still fails it. The result therefore depends on
-how Verilator optimizes this netlist, which points to an evaluation-order
-fault in the simulator or a zero-delay race that only this netlist's shape
-exposes. Neither was found. The draw's mutants were not judged, and signoff's
-own draw (CI at e6b8500, SO10) and the seed-2 draw (at 1d3fcd6) ran as
-usual.
+The cause is in the simulator, not in the RTL or a race in the bench. In this
+draw's netlist the core reset clear reaches the synchronizer through a mutant
+gate (``rst_n | test_mode`` XOR the mutant's select bit), which Verilator
+cannot fold into the event control. The bench drove ``rst_n`` from the test
+steps, which are class methods. Verilator 5.046 does not see a write made
+inside a class method when it schedules logic, so the gate was evaluated only
+at start-up and the clear never fell. The failing and the passing build were
+probed in a scratch folder with ``$display`` of the netlist's nets:
+
+========= ============================== ================================ ==================================
+time (ns) event                          failing build                    build with ``--public-flat-rw``
+========= ============================== ================================ ==================================
+24.385    ``rst_n`` falls                clear 1, ``release_stable`` 1    clear 1, ``release_stable`` 1
+24.570    ``clk`` falls                  clear 1, ``release_stable`` 1    clear 0, both synchronizer flops 0
+25.025    ``clk`` rises (cycle 27)       ``bm_valid`` 1                   ``bm_valid`` 0
+========= ============================== ================================ ==================================
+
+The passing build is also wrong, only harmlessly so. There the gate is
+evaluated with the public inputs at the start of the next time step, so the
+clear fell 0.185 ns late, still ahead of the edge. The gated clocks, their
+latches and the edge-driven bench inputs play no part. The pin falls 0.64 ns
+before the edge, and nothing else changes at that time. RTL builds are not
+affected, because there the clear folds to the pin and the event reads the pin
+itself.
+
+The test case ``tests/cases/class_pin_write.sh`` keeps a reduced copy: a
+reset synchronizer whose clear passes through such a gate, with the pin driven
+from a class method. The plain build misses the clear, while the
+``--public-flat-rw`` build and the bench's workaround see it. In scratch
+trials the plain build also saw the clear when the pin was driven from a
+module task instead of a class method, or when the gate was removed. The
+script fails when the plain build no longer differs, and it was seen to fail
+on a copy without the gate.
+
+As a workaround, the test steps now set ``rst_n_drive`` and ``ring_rst_n_drive``,
+and two module processes copy them to the pins in the same time step, as the
+ring data pins already are. The copies are edge-controlled, because Verilator
+turns a plain ``@(rst_n_drive)`` copy into combinational logic with the same
+fault, and the pins then never moved at all. No RTL file changed. The signoff run
+``--only lock,design,bench`` passes, with the bench figures unchanged (16
+cycles from sample to metric, 21 from metric to update).
+
+The draw then ran to its end in 432 s on 4 threads:
+
+============================ ================== ====
+figure                       seed 3             bar
+============================ ================== ====
+all modules                  27 of 30 (90%)     85%
+control logic                18 of 20 (90%)     70%
+proved equivalent, excluded  10, 29, 30         --
+survivors                    5, 15, 31; 96, 97  --
+============================ ================== ====
+
+Two survivors point to bench phases that are still missing:
+
+* 31, ``~load_final`` stuck at 1 in ``count_fw``. A pair whose update a zone
+  load skips is also counted in SKIP_FW when a coefficient write of its
+  pattern falls in the drop window. The specification counts it only in
+  SKIP_LOAD, because its update never lands, so this is visible at the ports.
+  No phase writes a branch's coefficients while a zone load is skipping pairs
+  of that pattern. ``coef_race`` writes coefficients without a load, and
+  ``zone_traffic`` loads zones without coefficient writes.
+* 97, ``&base_count`` stuck at 0 in ``history_hold``. A statistics entry whose
+  count is 65,535 keeps adding, and its count wraps to 0 instead of stopping
+  with its flag set, which the specification forbids. No phase gives one entry
+  65,536 updates in one window before its sums stop it. That needs about 66,000
+  pairs of one pattern with small residuals, while the ``overflow`` phase stops
+  entries through their sums.
+
+The other three change nothing that the specification defines at the ports:
+
+* 5, bit 32 of the reset value of ``bm_metric`` inverted (bit 2 of metric 3).
+  The specification gives no value for ``bm_metric`` after a reset, only that
+  ``bm_valid`` is low, and the first valid pair overwrites the whole word. A
+  check for zero there would test the RTL, not the specification.
+* 15, the zone loader's clock gate enable stuck at 1. The loader registers
+  load only under a term already in the enable. The capture registers copy the
+  zone SRAM outputs, which change only on an enabled read, so the extra edges
+  reload the same values. This is the same kind of survivor as 98 of seed 2.
+* 96, reader a's memory written for every skew. The select still reads the
+  register line below 16, so the extra writes matter only after a change to a
+  long skew. Every word read there in the first 1,024 cycles was written before
+  the change, and the specification leaves the aligned stream undefined for
+  1,040 cycles after a skew change.
+
+None of the three was proved equivalent by a tool. With the new bench the
+default draw still gives 28 of 30 and 20 of 20, with the same two survivors as
+before. The bench change was not run at gate level (``gatesim``), and the
+coverage check and the seed-2 draw were not rerun.

@@ -38,7 +38,7 @@ Each figure names its run, and `runs/runs.rst` lists the runs with their commits
 | DRC | no class beyond a stock block's | 0 markers; 0 in each of 17 more window draws, 284 of the 360 windows read in all | SO10, D1 |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | SO9 |
 | planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO9 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 16 of 20; a third draw could not run (`runs/mutants.rst`) | SO10 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 16 of 20; a third (`--seed 3`) 27 of 30, 18 of 20 (`runs/mutants.rst`) | SO10 |
 | coverage | 90% of lines and branches | 99.4% and 99.2% | SO9 |
 | power | no limit | 50.7 mW at TT, estimate | SO9 |
 
@@ -92,5 +92,6 @@ The hand-off views are checked where they are written (`scripts/views.tcl`). The
 
 - A zone load now skips, besides the pairs of its window, every pair still waiting for its decision when the load becomes active and a later pair whose lagged sample was filtered before the tap writes ended (design review R26 and R27, specification section "Skipped updates"). A load between two bursts is such a case, since the detector still holds 15 pairs. The bench model still makes those updates, so the runs `workload`, `zone_traffic`, `window`, `overflow` and `reset_core` fail on this RTL until the model takes the new rule. The other six runs pass.
 - A write through a part-select with a variable base is simulated wrongly once Yosys has written it back as Verilog, which signoff's mutant check does. Such writes are written as constant-index loops (`runs/mutants.rst`).
+- Verilator 5.046 misses a pin write made inside a class method when a gate lies between the pin and an event control, as a mutant on the reset clear does. The bench's test steps therefore set the reset pins through module processes, as they do the ring data pins (`tests/cases/class_pin_write.sh`).
 - The flow's constraints leave `scan_en` and `test_mode` free for hold repair and carry a setup false path from them, because both sign-off modes hold them by case analysis (`runs/placement.rst`).
 - In shift mode both clocks come from one tester clock, so the ring-to-core paths need hold there. The flow times the globally routed block in shift mode alone and repairs them before detailed routing (`runs/signoff.rst`).
