@@ -5,14 +5,7 @@ set ::clock_tree_built 1
 load_design 5_1_grt_shift.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-source $::env(NPML_SCRIPTS)/grt_prepare.tcl
-global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS] -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-estimate_parasitics -global_routing
 set snapshot [npml_eco_snapshot]
-foreach corner {slow fast} {
-  puts [format "route repair: %s setup WNS %.1f ps, hold WNS %.1f ps before repair" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
 
 # CLOCK LEAF OUTLIERS
 # The tree builder left a few registers on a leaf buffer far across the block (82 um for one), whose leaf net then
@@ -58,12 +51,6 @@ dict for {tree drivers} $leaf_drivers {
 }
 puts "route repair: $moved registers moved to a nearer leaf buffer"
 
-# REPAIR
-source $::env(NPML_SCRIPTS)/cell_padding.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-npml_port_buffers
-
 # LONG SCAN HOPS
 # A register drives its scan hop from its own small output stage: one 97 um hop reached 24.8 fF and 347 ps of slew
 # at SS once routed. A hop longer than the limit gets a buffer beside the register, which then drives the hop alone.
@@ -90,9 +77,25 @@ foreach inst [$block getInsts] {
   incr hops
 }
 puts "route repair: $hops long scan hops buffered"
+source $::env(NPML_SCRIPTS)/cell_padding.tcl
+npml_port_buffers
+npml_eco_place $snapshot
 
-# Global routing estimates setup pessimistically and hold optimistically against the extracted route, so the
-# margins here leave the ECO stage little to do.
+# REPAIR
+# The netlist edits above come first, since buffers inserted while global routing is incremental leave the
+# parasitics inconsistent (EST-0104).
+source $::env(NPML_SCRIPTS)/grt_prepare.tcl
+global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS] -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "route repair: %s setup WNS %.1f ps, hold WNS %.1f ps before repair" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# Hold and setup are repaired with margins over those of the flow's repair on the global route, so that the ECO
+# stage has few paths left on the extracted route.
 repair_design -slew_margin $::env(NPML_ROUTE_SLEW_MARGIN) -cap_margin $::env(NPML_ROUTE_SLEW_MARGIN)
 repair_timing -setup -hold -setup_margin $::env(NPML_ROUTE_SETUP_MARGIN) -hold_margin $::env(NPML_ROUTE_HOLD_MARGIN) \
   -verbose
