@@ -203,8 +203,16 @@ the zone last loaded. For a decided pair with pattern p:
 
 and ``p_a,p``, ``p_b,p`` and ``mu_p`` take the new bits 19:12. An entry marked
 stale reads as ``{working coefficient, 12'b0}`` for each accumulator, and the
-update clears the mark. Updates of one pattern on consecutive pairs see each
-other's results exactly, as if each completed before the next began.
+update clears the mark. A zone load marks the 16 entries of its bank stale in
+cycle L+15 (see Coefficients and zones), and a firmware write of branch j
+marks entry ``{bank, j}`` in the cycle of the write, so the next update of the
+pattern starts from the value loaded or written.
+
+Updates of one pattern on consecutive pairs see each other's results exactly,
+as if each completed before the next began. An update that is skipped or
+dropped (see Skipped updates) writes neither the working coefficients nor the
+LMS state and is never forwarded. The next update of its pattern starts from
+the last one kept, or from the working coefficients if the entry is stale.
 
 FIR LMS
 ~~~~~~~
@@ -215,7 +223,9 @@ pair and each tap k of reader r,
     acc' = sat_16( acc + sgn(e_r) * sgn(x_r[n-k]) * 2^step_f )
 
 where ``x_r[n-k]`` are the samples that formed ``y_r[n]``. A zone load or a
-firmware write sets the accumulator to ``{tap, 6'b0}``.
+firmware write sets the accumulator to ``{tap, 6'b0}`` and wins over an update
+that lands on the same tap in the same cycle. That one step is lost, and no
+counter counts it.
 
 Skipped updates
 ~~~~~~~~~~~~~~~
