@@ -230,44 +230,57 @@ counter counts it.
 Skipped updates
 ~~~~~~~~~~~~~~~
 
-The update of a pair decided in cycle D writes the FIR taps in cycle D+1,
-the working ``p_a``, ``p_b`` and ``mu`` in D+3, and the statistics and the LMS
-state in D+4. A write lands in the cycle in which it is made and is visible
-from the next. The skip counters below count a pair in cycle D+4, so the count
-is visible from D+5. A pair skipped for more than one reason counts once, in
-SKIP_LOAD before SKIP_READ before SKIP_FW. A pair that waits in the detector
-is counted only when it is decided.
+The update of a pair decided in cycle D reads the LMS state in cycle D and the
+statistics in D+1. It writes the FIR taps in D+1, the working ``p_a``, ``p_b``
+and ``mu`` in D+3, and the statistics and the LMS state in D+4. A write lands
+in the cycle in which it is made and is visible from the next. The skip
+counters below count a pair in cycle D+4, so the count is visible from D+5. A
+pair skipped for more than one reason counts once, in SKIP_LOAD before
+SKIP_READ before SKIP_FW. A pair that waits in the detector is counted only
+when it is decided. Only a reset clears the counters, and they are not tied to
+a statistics window.
 
-* A zone load that becomes active in cycle L skips the update of every pair
-  whose metrics leave in cycles L-21 to L+31, 53 pairs in continuous traffic.
-  Those pairs' metrics were made, wholly or in part, with the earlier
+* A zone load, timed from cycle L (see Coefficient use), skips the update of
+  every pair decided in L-4 or later whose metrics leave in L+31 or earlier. In
+  continuous traffic these are the 53 pairs whose metrics leave in L-21 to
+  L+31. Their metrics were made, wholly or in part, with the earlier
   coefficients, or their updates would land while the working registers are
-  being loaded.
-* With gaps in traffic the same load skips two more kinds of pair, neither of
-  which occurs in continuous traffic. The first is every pair whose metrics
-  left before L-21 and whose decision is visible in cycle L-4 or later. A pair
-  is decided only once 15 later pairs have passed, so with gaps it can wait in
-  the detector across the load, and both its samples were filtered with the
-  earlier taps. The second is every pair whose metrics leave after L+31 while
-  those of the valid pair before it, which supplies ``y[n-1]``, left in L+27
-  or earlier. A pair's samples are filtered in cycle O-13, so that ``y[n-1]``
-  was filtered in L+14 or earlier, with the earlier taps or while the taps
-  were being written. The first pair after a reset takes the reset's zero as
-  ``y[n-1]``, which was never filtered, so the second kind never includes it.
+  being loaded. With gaps in traffic a pair is decided only once 15 later
+  pairs have passed, so a pair whose metrics left before L-21 can wait in the
+  detector across the load, and both its samples were filtered with the
+  earlier taps.
+* With gaps the same load also skips every pair whose metrics leave after
+  L+31 while those of the valid pair before it, which supplies ``y[n-1]``,
+  left in L+27 or earlier. A pair's samples are filtered in cycle O-13, so
+  that ``y[n-1]`` was filtered in L+14 or earlier, with the earlier taps or
+  while the taps were being written. The first pair after a reset takes the
+  reset's zero as ``y[n-1]``, which was never filtered, so this rule never
+  includes it. In continuous traffic no pair falls under it.
 * Every pair skipped by a load adds one to SKIP_LOAD, and none of its writes
   lands in cycle L or later. Only pairs decided in L-4 to L-1 have earlier
   writes that still land: the FIR taps of those decided in L-4 to L-2 and the
   predictor write of one decided in L-4, all in cycles L-3 to L-1. The load
-  overwrites those registers afterwards. The statistics and LMS-state writes
-  come in D+4, so a skipped pair never makes one.
+  writes every tap in L-1 or later, winning over an FIR update in the same
+  cycle, and the other working registers later still, so none of those writes
+  remains. The statistics and LMS-state writes come in D+4, so a skipped pair
+  never makes one.
 * A firmware read of a statistics or LMS-state SRAM takes that SRAM's read
-  port for one cycle. The update of the pair whose read falls in that cycle,
-  if there is one, is skipped whole and adds one to SKIP_READ.
-* A firmware write of branch j's coefficients in cycle X drops every predictor
-  update of pattern j that would land in cycles X to X+3, and adds one to
-  SKIP_FW for each. The statistics and FIR updates of those pairs go ahead.
-  A firmware write of an FIR tap wins over an FIR update landing in the same
-  cycle.
+  port for one cycle Q. A read of the LMS-state SRAM displaces the pair
+  decided in Q if its predictor update is enabled, and a read of a statistics
+  SRAM the pair decided in Q-1 if its statistics update is enabled. The
+  displaced pair's FIR write, due in D+1, is then not made either, so the pair
+  is skipped whole and adds one to SKIP_READ.
+* A firmware write of branch j (coefficient item j, which sets ``p_a``,
+  ``p_b``, ``mu``, ``k`` and ``c``) in cycle X drops the predictor update of
+  every pair of pattern j decided in X-3 to X, whose working-coefficient
+  writes would land in X to X+3. A dropped update writes neither the working
+  coefficients nor the LMS state, and adds one to SKIP_FW. The statistics and
+  FIR updates of those pairs go ahead, so SKIP_FW counts predictor updates
+  rather than pairs.
+* A firmware write skips no other pair. A later update steps the written
+  value as it would an adapted one, although the pair's metrics or samples
+  may have used the earlier value, so firmware that needs a written value to
+  hold clears the enable bit of that update before the write.
 
 Coefficients and zones
 ----------------------
