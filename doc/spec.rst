@@ -156,8 +156,9 @@ Residuals for a decided pair:
     e_z   = z[n] - zs(c)
     w     = sat_10( e_z - ((p_a,p * e'_a + p_b,p * e'_b + 32) >>> 6) - mu_p )
 
-``w`` uses the working coefficients of pattern p visible in cycle D+1, where
-D is the cycle in which the decision is visible (see Timing).
+The residuals use the ideal tables visible in cycle D, and ``w`` uses the
+working coefficients of pattern p visible in cycle D+1, where D is the cycle
+in which the decision is visible (see Timing).
 
 Pattern statistics
 ~~~~~~~~~~~~~~~~~~
@@ -341,21 +342,28 @@ coefficients                           cycle
 ====================================== ========
 FIR taps                               O - 13
 gains (``z``)                          O - 11
+ideal tables ``s(v)`` and ``zs(v)``    O - 9
 ``p_a``, ``p_b``, ``mu``               O - 8
 ``k``, ``c``, metric shift             O - 4
 ====================================== ========
 
-The ideal tables ``s(v)`` and ``zs(v)`` follow the targets and gains within 4
-cycles. A zone load that starts in cycle L writes the FIR taps in cycles L-1
-to L+14, one tap a cycle from the highest, writes the other working registers
-in cycles L+7 to L+14, and marks the bank stale in cycle L+15. ``L`` is four
-cycles after the core takes the COMMAND write. Targets and gains change only by a zone load. Metrics that leave in
-cycles L to L+31 of a zone load may use any mix of old and new coefficients.
-Metrics from L+32 on use the loaded zone alone, with one exception when
-traffic has gaps. The lagged sample ``y[n-1]`` of the first pair after the
-window comes from the pair before it, which may have been filtered with the
-earlier taps or while the taps were being loaded. The metrics of that pair may
-then mix old and new taps, and its update is skipped (see Skipped updates).
+The ideal tables follow the targets and gains within 4 cycles. Targets and
+gains change only by a zone load.
+
+A zone load is timed from cycle L, in which the adaptation engine sees it
+start. L is six cycles after the COMMAND write reaches the register file, or
+later if the LOAD_ZONE strobe waits (interface, COMMAND strobes). The load
+writes the FIR taps in cycles L-1 to L+14, one tap a cycle from tap 7 down,
+reader a before reader b. A tap at or above FIR_TAPS is passed over in its
+cycle, so with five taps the writes fall in L+5 to L+14. The load writes the
+other working registers in cycles L+6 to L+13 and marks the bank stale in
+cycle L+15. Metrics that leave in cycles L to L+31 of a zone load may use any
+mix of old and new coefficients. Metrics from L+32 on use the loaded zone
+alone, with one exception when traffic has gaps. The lagged sample ``y[n-1]``
+of the first pair after the window comes from the pair before it, which may
+have been filtered with the earlier taps or while the taps were being loaded.
+The metrics of that pair may then mix old and new taps, and its update is
+skipped (see Skipped updates).
 
 Decisions and updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -373,9 +381,11 @@ FIR taps                          D+2  (O+19)
 statistics                        firmware reads, exact
 ================================= =======================
 
-A sample's metrics to the coefficients updated by its decision therefore take
-21 cycles against the limit of 27, and the update first affects metrics that
-leave in cycle O+29.
+In continuous traffic a sample's metrics to the coefficients updated by its
+decision therefore take 21 cycles against the limit of 27, and the update
+first affects metrics that leave in cycle O+29. With gaps in traffic every
+cycle without a valid pair between pair n and pair n+15 adds one, because
+survivors 16 deep decide a pair only with the 15 pairs after it.
 
 Resets
 ------
