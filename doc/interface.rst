@@ -222,8 +222,8 @@ with updates of it in flight             it takes the port. Reads are not forwar
                                          of that entry by pairs decided in the 4 cycles before are
                                          not in it
 coefficient write against a predictor    the write wins. Predictor updates of that pattern landing
-update                                   in the next four cycles are dropped and counted in SKIP_FW,
-                                         and the next one starts from the written value
+update                                   in its cycle or the next three are dropped and counted in
+                                         SKIP_FW, and the next one starts from the written value
 coefficient write of an FIR tap against  the write wins in that cycle. The next update starts from
 an FIR update                            the written value
 CONTROL, STEP_PRED or STEP_FIR write     an update takes the enable bits of its decision cycle D and
