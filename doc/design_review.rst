@@ -10,6 +10,10 @@ both netlists in signoff's ``gatesim`` check, and both ``bench`` and
 ``gatesim`` passed in SO10. Rows R17 to R20 come from the second round. Rows
 R21 to R25 come from a third review, of the clock tree section alone, after
 the tree builder's tree took the place of the planned ``clk`` fishbone.
+Rows R28 on come from a review of the changed Skipped updates section, by a
+reader who had only the requirements and that section with Coefficient use
+and Decisions and updates. Where another section of the specification or the
+interface already answered a finding, the row names it.
 
 Findings
 --------
@@ -251,3 +255,153 @@ Findings
        cycle L or later and it counts once in SKIP_LOAD. The firmware rule
        is withdrawn.
      - bench runs to be named
+   * - R28
+     - With L = 100, a pair decided in 98 is skipped by the load, but its FIR
+       update lands in 99, where the load writes the highest tap. No
+       priority was given, and if the update won, that tap would keep the
+       earlier zone's adapted value.
+     - high
+     - Text gap. A load's or a firmware write's tap write wins over an
+       update in the same cycle (FIR LMS, Skipped updates). Coefficient use
+       now says that taps at or above ``FIR_TAPS`` are passed over, so with
+       five taps the first tap write falls in L+5 and nothing meets in L-1.
+     - not covered, since the bench is built with five taps. A simulation
+       with ``FIR_TAPS`` = 8 that is not kept saw the two writes meet in L-1
+       in 12 of 12 loads, and the loaded value kept each time.
+   * - R29
+     - A predictor update dropped by a firmware write of branch j, or
+       displaced by a firmware read, could be forwarded to the next update
+       of pattern j and undo the written value. The LMS state was never said
+       to be rewritten by a load or a firmware write, so the first kept
+       update after either could start from the earlier state, and a dropped
+       update's LMS-state write in D+4 was not mentioned.
+     - high
+     - Text gap. A skipped or dropped update writes neither the working
+       coefficients nor the LMS state and is never forwarded, and a firmware
+       write of branch j marks entry ``{bank, j}`` stale (Predictor LMS).
+       The load's stale mark at L+15 was already in Coefficients and zones,
+       and the outcome of a coefficient write in the interface (Requests
+       that meet).
+     - ``+test=coef_race`` (write of branch 15 in a run of ones, LMS state
+       read back), ``+test=zone_traffic`` and ``+test=zone_gaps`` (LMS state
+       after loads in traffic). An LMS-state read in traffic is not covered.
+   * - R30
+     - SKIP_READ skips the pair whose read falls in the firmware read's
+       cycle, but no read cycle was given. A read in D+2 would come after
+       the FIR write in D+1, so the pair could not be skipped whole.
+     - medium
+     - Text gap. An update reads the LMS state in D and the statistics in
+       D+1, so a firmware read in cycle Q displaces the pair decided in Q or
+       in Q-1 before its FIR write, which is then not made (Skipped
+       updates).
+     - ``+test=window`` (statistics read in traffic, skip count and sums
+       against the model). An LMS-state read in traffic is not covered.
+   * - R31
+     - The section did not cover a window swap: a pair decided before the
+       swap that writes after it, the window of a pair that waits in the
+       detector, whether the skip counters follow the window, and how the
+       new window is cleared at one pair a cycle.
+     - medium
+     - Answered by Pattern statistics (the window active in cycle D, cleared
+       by valid bits, final reads 8 cycles after the swap) and the
+       interface's swap rows. Skipped updates now says that the counters are
+       not tied to a window and that only a reset clears them.
+     - ``+test=window`` (swap in a run of ones, so pattern 15 is updated on
+       every pair across it, and the refill of a cleared window)
+   * - R32
+     - A firmware write skips no pair whose metrics used the earlier value,
+       unlike a load. A pattern-5 pair with metrics in 490 read the old p5
+       in 482, and its update lands in 510 on a value written in 500. FIR
+       tap writes meet the same with pairs whose metrics leave by X+13.
+     - medium
+     - Text gap, not a fault. ``w`` is formed with the coefficients of cycle
+       D+1 (Adaptation), so a later predictor update is an ordinary step
+       from the written value, and every FIR step comes from samples
+       filtered about 31 cycles before it lands. A load changes the taps,
+       targets, gains and bank together, hence its skips. Skipped updates
+       now says that a firmware write skips no other pair, and that firmware
+       clears the update's enable bit first when a written value must hold.
+     - ``+test=coef_race`` (predictor write of branch 15 and a write of tap
+       0 of reader a, both in traffic)
+   * - R33
+     - A core reset during a zone load was undefined: between the COMMAND
+       write and L, in L+5 to L+10 with the taps partly loaded, or after a
+       skipped pair's FIR write landed and before it was counted.
+     - medium
+     - Answered by the interface (Requests that meet, core reset against a
+       zone load) and Resets. The load stops and does not resume, and the
+       reset clears the working coefficients, the tap accumulators and the
+       counters and marks every LMS entry stale, so nothing of the load or
+       the pair remains.
+     - ``+test=reset_core`` for a reset against updates in flight. A reset
+       during a load is not covered.
+   * - R34
+     - With two loads closer than 53 cycles, a pair in both windows could
+       count once or twice, and a COMMAND taken before L+15 could be held,
+       ignored or run.
+     - medium
+     - Answered by the interface (Requests that meet, two zone loads, and
+       COMMAND strobes). The second load waits until the first has ended,
+       so its L comes at least 21 cycles after the first, and a pair skipped
+       by both counts once.
+     - not covered, since the bench's loads are far apart
+   * - R35
+     - The 27-cycle limit from a sample's metrics to its updated
+       coefficients fails with gaps. A pair is decided only after 15 later
+       pairs, so after a 100-cycle gap its update is visible in O+121.
+     - medium
+     - Text gap, not a fault. Survivors 16 deep, as the requirements ask,
+       decide a pair only with the 15 pairs after it, so no cycle count can
+       hold across gaps. Decisions and updates now gives the 21 cycles for
+       continuous traffic and adds one for each cycle without a valid pair
+       among the next 15.
+     - ``+test=workload`` (figure ``metric_to_update_cycles``, 21),
+       ``+test=zone_gaps`` (decision cycles with 45% random gaps, against
+       the model)
+   * - R36
+     - A firmware write to the working registers during a load had no
+       stated outcome, for example a tap write reaching the core in L+14.
+     - medium
+     - Answered by the interface (Requests that meet, WRITE_COEF or
+       READ_COEF against a zone load). The write waits until the load has
+       ended, lands in L+17 at the earliest, and replaces the loaded value.
+     - not covered
+   * - R37
+     - No use cycle was given for the ``s(v)`` and ``zs(v)`` tables, and
+       the L+27 bound for ``y[n-1]`` considers only the taps.
+     - low
+     - Text gap. Coefficient use now gives the tables' read cycle (O-9) and
+       Adaptation the residuals' (D). Targets and gains are written in L+6,
+       so the tables have settled for metrics from L+20 on. The L+27 bound
+       needs only the taps, because ``y[n-1]`` is kept as filtered and the
+       tables are applied at the pair's own metric. The load's other
+       register writes were given one cycle late and are now L+6 to L+13.
+     - not covered, since the model leaves the metrics of L to L+31
+       unknown. The cycles were read from a simulation that is not kept.
+   * - R38
+     - SKIP_FW counts pairs whose statistics did land, an FIR step lost to
+       a firmware tap write is counted nowhere, and after a reset the first
+       pairs use zeros in the FIR history while their updates are kept.
+     - low
+     - Mostly answered. SKIP_FW counts dropped predictor updates (interface,
+       Register map), and the zeros that a reset leaves in the FIR history
+       give no step, since ``sgn(0)`` is 0 (FIR, FIR LMS). Skipped updates
+       now says that SKIP_FW counts updates rather than pairs, and FIR LMS
+       that a step lost to a tap write is not counted.
+     - ``+test=coef_race`` (tap write against FIR updates),
+       ``+test=reset_core`` (adaptation from the first pair after a reset)
+   * - R39
+     - L was both the cycle in which a load becomes active and the one in
+       which it starts. The first kind of gap skip could be stated directly,
+       a write of branch j did not name its fields, and 16 tap-write cycles
+       assume 8 taps where 6 are planned.
+     - low
+     - Text fixed. L is defined once, in Coefficient use, and its count from
+       the COMMAND write is corrected from four cycles to six. The load rule
+       is now every pair decided in L-4 or later whose metrics leave by
+       L+31, which covers the window and the waiting pairs at once. The
+       fields of a branch write are named, and taps at or above
+       ``FIR_TAPS`` are passed over in their cycles.
+     - ``+test=zone_traffic`` and ``+test=zone_gaps`` (the load rule). The
+       count of L from the COMMAND write is not covered, since the bench
+       follows every candidate load cycle.
