@@ -156,9 +156,9 @@ Residuals for a decided pair:
     e_z   = z[n] - zs(c)
     w     = sat_10( e_z - ((p_a,p * e'_a + p_b,p * e'_b + 32) >>> 6) - mu_p )
 
-The residuals use the ideal tables visible in cycle D, and ``w`` uses the
-working coefficients of pattern p visible in cycle D+1, where D is the cycle
-in which the decision is visible (see Timing).
+With D the cycle in which the decision is visible (see Timing), the residuals
+use the ideal tables visible in cycle D, and ``w`` uses the working
+coefficients of pattern p visible in cycle D+1.
 
 Pattern statistics
 ~~~~~~~~~~~~~~~~~~
@@ -204,10 +204,10 @@ the zone last loaded. For a decided pair with pattern p:
 
 and ``p_a,p``, ``p_b,p`` and ``mu_p`` take the new bits 19:12. An entry marked
 stale reads as ``{working coefficient, 12'b0}`` for each accumulator, and the
-update clears the mark. A zone load marks the 16 entries of its bank stale in
-cycle L+15 (see Coefficients and zones), and a firmware write of branch j
-marks entry ``{bank, j}`` in the cycle of the write, so the next update of the
-pattern starts from the value loaded or written.
+update clears the mark. A zone load marks the entries of its bank stale (see
+Coefficients and zones), and a firmware write of branch j marks entry
+``{bank, j}`` in the cycle of the write, so the next update of the pattern
+starts from the value loaded or written.
 
 Updates of one pattern on consecutive pairs see each other's results exactly,
 as if each completed before the next began. An update that is skipped or
