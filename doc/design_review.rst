@@ -241,7 +241,8 @@ Findings
        ``y[n-1]`` is cleared when a load becomes active, and a pair whose
        own sample was filtered after the tap writes sets it again. A pair
        that reaches the adaptation engine with the flag clear is skipped.
-     - bench runs to be named
+     - bench ``zone_gaps``, part ``lagged_sample``, which fails on the
+       frozen RTL at cycle 29,927 (metric 1 is 69, model 93)
    * - R27
      - With gaps in traffic a pair is decided only once 15 later pairs have
        passed, so a pair whose metrics left before L-21 can be decided after
@@ -254,7 +255,8 @@ Findings
        is marked skipped, whatever its age, so none of its writes lands in
        cycle L or later and it counts once in SKIP_LOAD. The firmware rule
        is withdrawn.
-     - bench runs to be named
+     - bench ``zone_gaps``, part ``late_decision``, which fails on the
+       frozen RTL at cycle 29,798 (metric 0 is 231, model 51)
    * - R28
      - With L = 100, a pair decided in 98 is skipped by the load, but its FIR
        update lands in 99, where the load writes the highest tap. No

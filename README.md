@@ -90,7 +90,7 @@ The hand-off views are checked where they are written (`scripts/views.tcl`). The
 
 ## Notes
 
-- A zone load now skips, besides the pairs of its window, every pair still waiting for its decision when the load becomes active and a later pair whose lagged sample was filtered before the tap writes ended (design review R26 and R27, specification section "Skipped updates"). A load between two bursts is such a case, since the detector still holds 15 pairs. The bench model still makes those updates, so the runs `workload`, `zone_traffic`, `window`, `overflow` and `reset_core` fail on this RTL until the model takes the new rule. The other six runs pass.
+- A zone load now skips, besides the pairs of its window, every pair still waiting for its decision when the load becomes active and a later pair whose lagged sample was filtered before the tap writes ended (design review R26 and R27, specification section "Skipped updates"). A load between two bursts is such a case, since the detector still holds 15 pairs. The bench run `zone_gaps` reaches both cases, fails on the frozen RTL and passes on this one (`runs/zone_gaps.rst`).
 - A write through a part-select with a variable base is simulated wrongly once Yosys has written it back as Verilog, which signoff's mutant check does. Such writes are written as constant-index loops (`runs/mutants.rst`).
 - Verilator 5.046 misses a pin write made inside a class method when a gate lies between the pin and an event control, as a mutant on the reset clear does. The bench's test steps therefore set the reset pins through module processes, as they do the ring data pins (`tests/cases/class_pin_write.sh`).
 - The flow's constraints leave `scan_en` and `test_mode` free for hold repair and carry a setup false path from them, because both sign-off modes hold them by case analysis (`runs/placement.rst`).
