@@ -207,6 +207,7 @@ package npml_model_pkg;
     int load_elders;
     int late_decisions;
     int mixed_lags;
+    int load_drops;
 
     function new();
       t = 0;
@@ -225,6 +226,7 @@ package npml_model_pkg;
       load_elders = 0;
       late_decisions = 0;
       mixed_lags = 0;
+      load_drops = 0;
       reset_state();
     endfunction
 
@@ -956,9 +958,17 @@ package npml_model_pkg;
     function void land_pred(action_t act);
       int e;
       int p;
+      p = act.p;
+
+      // Predictor updates that a load skips inside a drop window, counted only in SKIP_LOAD
+      if (act.by_load && act.en_pred)
+        foreach (coef_writes[i])
+          if (coef_items[i] == p && t >= coef_writes[i] && t <= coef_writes[i] + 3) begin
+            load_drops++;
+            break;
+          end
       if (act.skip || !act.en_pred || !act.pr.known)
         return;
-      p = act.p;
       foreach (coef_writes[i])
         if (coef_items[i] == p && t >= coef_writes[i] && t <= coef_writes[i] + 3) begin
           if (skip_fw < 255)
