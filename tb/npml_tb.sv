@@ -470,6 +470,26 @@ module npml_tb;
     cands = next;
   endtask
 
+  // Candidates for a zone load and a coefficient write strobed together, for each load cycle and each wait of
+  // the write behind it
+  task automatic fork_load_write(int lo, int hi, int zone, int wait_lo, int wait_hi, int item, logic [63:0] data);
+    npml_model next[$];
+    foreach (cands[i])
+      for (int c = lo; c <= hi; c++)
+        for (int w = wait_lo; w <= wait_hi; w++) begin
+          npml_model m;
+          if (c < cands[i].t)
+            continue;
+          m = cands[i].clone();
+          m.schedule(EV_LOAD, c, zone, 0);
+          m.schedule(EV_COEF, c + w, item, data);
+          next.push_back(m);
+        end
+    if (next.size() > MAX_CANDIDATES)
+      fail($sformatf("%0d model candidates, too many to follow", next.size()));
+    cands = next;
+  endtask
+
   // Drops every candidate but one after a reset that cleared what they differed in. Their LMS SRAM words
   // may still differ, so those are marked unknown.
   task automatic collapse();
@@ -677,6 +697,24 @@ module npml_tb;
       ring_op(OP_WRITE, addr[7:0], data, ack, busy, r);
       if (!ack)
         fail("event write was not taken");
+    endtask
+
+    // LOAD_ZONE and WRITE_COEF in one COMMAND write inside traffic
+    task load_write_event(int zone, int item, logic [63:0] data);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      rwrite(A_ZONE, zone[7:0]);
+      rwrite(A_COEF_SELECT, item[7:0]);
+      for (int i = 0; i < 6; i++)
+        rwrite(A_WRITE_DATA + i, data[8 * i +: 8]);
+      ring_sync();
+      @(negedge ring_clk);
+      event_start = cyc;
+      fork_load_write(cyc + 44, cyc + 53, zone, 16, 30, item, data);
+      ring_op(OP_WRITE, A_COMMAND, 8'h09, ack, busy, r);
+      if (!ack)
+        fail("load and coefficient write was not taken");
     endtask
 
     // ZONE SRAM AND ZONE LOADS
@@ -1698,6 +1736,34 @@ module npml_tb;
       read_coef(17);
       read_coef(15);
       check_counters();
+
+      // Coefficient write behind a zone load
+      // Both strobes come in one COMMAND write, so the write of branch 15 lands just after the load ends and drops
+      // the predictor updates of pairs that the load already skips. In a run of ones all four are pattern 15, and
+      // each pair counts in SKIP_LOAD alone. The write is placed only after the stale mark at L+15, so waits of
+      // 16 to 30 cycles are followed, and every one of them drops updates of skipped pairs.
+      make_zone_real(70, 58, 0);
+      program_zone(29);
+      load_zone(13);
+      set_adaptation(7, 9, 9, 3);
+      foreach (cands[i])
+        cands[i].load_drops = 0;
+      ones_mode = 1;
+      traffic = 1;
+      wait_cycles(200);
+      load_write_event(29, 15, branch_word(-12, 10, 4, 56, 24));
+      wait_cycles(300);
+      stop_traffic();
+      ones_mode = 0;
+      check_counters();
+      read_lms(16 + 15);
+      read_coef(15);
+      foreach (cands[i])
+        if (cands[i].load_drops != 4)
+          fail($sformatf("%0d predictor updates skipped by the load fell in the write's drop window, not 4",
+                         cands[i].load_drops));
+      $display("updates skipped by the load inside the write's drop window: %0d, model candidates %0d",
+               cands[0].load_drops, cands.size());
     endtask
 
     task test_reset_core();
