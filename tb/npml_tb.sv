@@ -918,6 +918,23 @@ module npml_tb;
       end
     endtask
 
+    // Identity taps and the ideal of pattern 7 at 28 with every branch but 15 at the largest offset, so constant
+    // samples of 29 and 27 are decided as all ones with residuals of 1 and -1
+    task make_zone_count();
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 ? 128 : 0;
+        hb[k] = k == 0 ? 128 : 0;
+      end
+      set_taps(ha, hb);
+      zone_words[3][0] = gain_word(64, 64, 14, 8, 6, 0);
+      for (int w = 0; w < 8; w++) begin
+        zone_words[0][w] = branch_word(0, 0, 0, 0, 1023);
+        zone_words[1][w] = w == 7 ? branch_word(0, 0, 0, 16, 0) : branch_word(0, 0, 0, 0, 1023);
+      end
+    endtask
+
     // The realistic channel with one branch word for every pattern, p_b = -0.75, so p_b * e'_b is positive
     // whenever the lagged residual is negative.
     task make_zone_negative();
@@ -1567,6 +1584,7 @@ module npml_tb;
     task test_overflow();
       logic [63:0] d;
       int edges;
+      int frozen;
       make_zone_overflow();
       program_zone(11);
       load_zone(11);
@@ -1694,6 +1712,33 @@ module npml_tb;
       if (cands[0].rounding_edges - edges < 200)
         fail($sformatf("%0d updates with w on a rounding step, too few", cands[0].rounding_edges - edges));
       const_mode = 0;
+
+      // Count of one entry past 65,535
+      // Residuals of 1 and -1 keep every sum of pattern 15 below 2^17, so the count alone stops the entry. About 185
+      // pairs of the pattern follow the stop, so a count that wraps reads far from 65,535.
+      make_zone_count();
+      program_zone(30);
+      load_zone(30);
+      set_adaptation(4, 0, 0, 0);
+      swap_idle();
+      const_mode = 1;
+      const_a = 29;
+      const_b = 27;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(65536 + 200);
+      stop_traffic();
+      const_mode = 0;
+      swap_idle();
+      frozen = 1 - cands[0].active;
+      if (!cands[0].flag[frozen][15] || cands[0].count[frozen][15] != 65535 || cands[0].sums[frozen][15][4] >= 1 << 17)
+        fail($sformatf("pattern 15 has count %0d, flag %0d and a sum of e_a squared of %0d, not stopped by its count",
+                       cands[0].count[frozen][15], cands[0].flag[frozen][15], cands[0].sums[frozen][15][4]));
+      $display("pattern 15 stopped by its count at %0d with a sum of e_a of %0d", cands[0].count[frozen][15],
+               cands[0].sums[frozen][15][0]);
+      for (int s = 0; s < 7; s++)
+        read_stats(15, s);
+      check_counters();
     endtask
 
     task test_coef_race();
