@@ -259,21 +259,22 @@ proved equivalent, excluded  10, 29, 30         --
 survivors                    5, 15, 31; 96, 97  --
 ============================ ================== ====
 
-Two survivors point to bench phases that are still missing:
+Two survivors pointed to bench phases that were missing. Both are now caught
+(see Bench checks for survivors 31 and 97 below):
 
 * 31, ``~load_final`` stuck at 1 in ``count_fw``. A pair whose update a zone
   load skips is also counted in SKIP_FW when a coefficient write of its
   pattern falls in the drop window. The specification counts it only in
   SKIP_LOAD, because its update never lands, so this is visible at the ports.
-  No phase writes a branch's coefficients while a zone load is skipping pairs
-  of that pattern. ``coef_race`` writes coefficients without a load, and
+  No phase wrote a branch's coefficients while a zone load was skipping pairs
+  of that pattern. ``coef_race`` wrote coefficients without a load, and
   ``zone_traffic`` loads zones without coefficient writes.
 * 97, ``&base_count`` stuck at 0 in ``history_hold``. A statistics entry whose
   count is 65,535 keeps adding, and its count wraps to 0 instead of stopping
-  with its flag set, which the specification forbids. No phase gives one entry
-  65,536 updates in one window before its sums stop it. That needs about 66,000
-  pairs of one pattern with small residuals, while the ``overflow`` phase stops
-  entries through their sums.
+  with its flag set, which the specification forbids. No phase gave one entry
+  65,536 updates in one window before its sums stopped it. That needs about
+  66,000 pairs of one pattern with small residuals, while the ``overflow``
+  phase stopped entries through their sums.
 
 The other three change nothing that the specification defines at the ports:
 
@@ -295,3 +296,80 @@ None of the three was proved equivalent by a tool. With the new bench the
 default draw still gives 28 of 30 and 20 of 20, with the same two survivors as
 before. The bench change was not run at gate level (``gatesim``), and the
 coverage check and the seed-2 draw were not rerun.
+
+Bench checks for survivors 31 and 97
+------------------------------------
+
+Both survivors are now caught by steps added at the end of two existing runs,
+so the bench keeps its 12 runs. The model already followed the specification
+in both cases. Skipped updates counts a pair skipped for more than one reason
+once, in SKIP_LOAD before SKIP_READ before SKIP_FW, and the model leaves a
+skipped pair before it looks for a coefficient write. Pattern statistics stops
+an entry whose count would pass 65,535, and the model does the same. The only
+change to the model is a count of the predictor updates that a load skips
+inside a write's drop window, so that the bench can fail when the case it is
+built for did not occur.
+
+* ``coef_race`` now ends with a zone load and a coefficient write of branch 15
+  in one COMMAND write, inside a run of ones. The write waits until the load
+  has ended, so it lands just after L+15 and drops the predictor updates of
+  four pairs whose metrics left around L, which the load already skips. The
+  specification places the write only after the stale mark, so the model
+  follows waits of 16 to 30 cycles behind each candidate load cycle, and all
+  of them predict the same skip counts. SKIP_LOAD, SKIP_FW, the LMS entry and
+  branch 15 are then read. The run fails unless the model saw exactly four
+  such updates.
+* ``overflow`` now ends with a zone of identity taps whose targets put the
+  ideal of pattern 7 at 28, with every branch but 15 at the largest offset.
+  Constant samples of 29 and 27 are then decided as all ones with residuals of
+  1 and -1. After a swap, 65,736 cycles of traffic give pattern 15 another 185
+  updates after its count reaches 65,535, while every sum stays within 65,535
+  of zero. After the next swap the seven statistics words of pattern 15 and
+  the overflow flags are read. The run fails unless the model's entry was
+  stopped by its count.
+
+Each mutant was applied by hand to a copy of the RTL outside the repository,
+and the bench was built against it. Both runs failed at the new step, and
+signoff's draw later failed them at the same cycles:
+
+======== ================ ============ ==========================================
+mutant   changed line     run          first failure
+======== ================ ============ ==========================================
+31       ``count_fw``     coef_race    cycle 44,685, SKIP_FW reads 08 where the
+                                       model has 04, the drops of the run's
+                                       earlier write in traffic
+97       ``history_hold`` overflow     cycle 175,691, byte 0 of READ_DATA reads
+                                       b8 where the model has ff, because the sum
+                                       of e_a went on to 65,720
+======== ================ ============ ==========================================
+
+The two checks that the case occurred were each seen to fail on a scratch copy
+of the bench. With random bits instead of the run of ones, ``coef_race``
+failed at cycle 48,025, where a candidate had seen only two such updates. With
+400 fewer cycles of traffic, ``overflow`` failed at cycle 174,936 with the
+count at 65,320 and no flag.
+
+The seed-3 draw then ran to its end again in 413 s on 4 threads. Mutants 10,
+29 and 30 were proved equivalent as before, and 5, 15 and 96 survive for the
+reasons given above.
+
+================================ ============ ============
+figure                           before       after
+================================ ============ ============
+seed 3, all                      27 of 30     28 of 30
+seed 3, control                  18 of 20     19 of 20
+coef_race run, simulated         25 us        44 us
+overflow run, simulated          92 us        171 us
+bench, 12 runs, simulated        1,164 us     1,262 us
+bench, 12 runs, wall time        14.8 s       17.1 s
+================================ ============ ============
+
+The signoff run ``--only lock,design,bench`` passes with the new bench, and
+its figures are unchanged (16 cycles from sample to metric, 21 from metric to
+update). The default draw, rerun with the new bench in 416 s, caught 29 of 30
+and 20 of 20. Its one survivor is the predictor LMS clock gate's test enable
+stuck at 1, as before, and one mutant in each group was set aside by rule and
+redrawn. That draw was not run on the bench before this change, so the step
+from the 28 of 30 recorded above is not credited to it. The bench change was
+not run at gate level (``gatesim``), and the coverage check and the seed-2
+draw were not rerun.
