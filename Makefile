@@ -23,6 +23,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/settings/floorplan.mk $(addprefix flow/scripts/,floorplan.tcl scan_common.tcl scan_swap.tcl pins.tcl \
   reserved_tracks.tcl macro_place.tcl macro_halos.tcl pdn.tcl pdn_stacks.tcl stage_checks.tcl)
+PLACE_GLOBAL_INPUTS = flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,cell_padding.tcl scan_common.tcl \
+  clock_trunk.tcl scan_stitch.tcl stage_checks.tcl)
 PLACE_INPUTS = flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,cell_padding.tcl scan_common.tcl clock_trunk.tcl \
   scan_stitch.tcl supply_connect.tcl stage_checks.tcl)
 CTS_INPUTS = flow/config.mk flow/settings/cts.mk $(addprefix flow/scripts/,cell_padding.tcl cts_prepare.tcl cts_finish.tcl)
@@ -36,7 +38,7 @@ ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constra
   cell_padding.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
 
-.PHONY: all synth floorplan place cts route finish eco check-floorplan test-check-floorplan lint FORCE
+.PHONY: all synth floorplan place-global place cts route finish eco check-floorplan test-check-floorplan lint FORCE
 all: check-floorplan
 
 # CONTENT STAMPS
@@ -55,7 +57,10 @@ $(STAMPS)/synth.sum: FORCE
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
 	$(call content_sum,$(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v)
 
-$(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
+$(STAMPS)/place_global.sum: $(STAMPS)/floorplan.done FORCE
+	$(call content_sum,$(PLACE_GLOBAL_INPUTS) $(STAMPS)/floorplan.sum)
+
+$(STAMPS)/place.sum: $(STAMPS)/place_global.done FORCE
 	$(call content_sum,$(PLACE_INPUTS) $(STAMPS)/floorplan.sum)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
@@ -89,11 +94,20 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 floorplan: $(STAMPS)/floorplan.done
 
 # PLACEMENT
-# Global placement with the chains stitched after it, then electrical repair and detailed placement.
+# Global placement with the chains stitched after it, which CI stops at, then electrical repair and detailed
+# placement. The second sum is taken over every placement input and the floorplan's sum, as before the split, so it
+# changes whenever global placement has to run again, and a tree built before the split keeps its later stages.
+$(STAMPS)/place_global.done: $(STAMPS)/place_global.sum
+	rm -f $@
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_checks,place_gp,$(RESULTS)/3_3_place_gp.odb)
+	@touch $@
+
+place-global: $(STAMPS)/place_global.done
+
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	rm -f $@
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
-	  do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call stage_checks,place,$(RESULTS)/3_5_place_dp.odb)
 	@cat $(REPORTS)/npml_place_timing.txt
 	@touch $@
@@ -208,12 +222,12 @@ endef
 
 # FLOORPLAN AND SCAN TARGETS
 # The chains are traced on the global placement, before repair buffers their nets.
-check-floorplan: $(STAMPS)/place.done
+check-floorplan: $(STAMPS)/place_global.done
 	NPML_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  NPML_CONFIG=$(PROJECT)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a metric pin moved to the west edge.
-test-check-floorplan: $(STAMPS)/place.done
+test-check-floorplan: $(STAMPS)/place_global.done
 	@mkdir -p $(WORK_HOME)/tests
 	echo 'read_db $(RESULTS)/3_3_place_gp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
 	echo 'source tests/cases/pin_moved.tcl' >> $(WORK_HOME)/tests/pin_moved_build.tcl
@@ -446,7 +460,7 @@ lint:
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
-  check-scan-shift test-check-scan-shift check-reset-x test-check-reset-x
+  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x
 
 signoff-run: $(STAMPS)/eco.done
 	signoff run signoff/npml.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
@@ -465,18 +479,20 @@ signoff: $(STAMPS)/eco.done
 .PHONY: signoff signoff-run signoff-record
 
 # CONTINUOUS INTEGRATION
-# Function checks by signoff, the flow through global placement with its stage checks, the floorplan and scan
-# targets, signoff's early run on the placed database, and the two-instance ring test.
+# Function checks by signoff, the four-state reset simulation, the flow through global placement with its stage
+# checks, the floorplan and scan check, signoff's early run on the globally placed database and the two-instance
+# ring test. The scan shift simulation on the placed database runs in make signoff. Each step prints its time.
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
-TEST_STEPS = test-function check-reset-x test-check-reset-x place check-floorplan test-check-floorplan test-early \
-  test-scan-shift test-ring-chain
+GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+TEST_STEPS = test-function check-reset-x test-check-reset-x synth floorplan place-global check-floorplan \
+  test-check-floorplan test-early test-ring-chain
 
 test-function:
 	signoff lock
 	signoff run signoff/npml.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-test-early: $(STAMPS)/place.done
-	signoff run signoff/npml.toml --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
+test-early: $(STAMPS)/place_global.done
+	signoff run signoff/npml.toml --early $(GLOBAL_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 test-ring-chain:
 	sh tests/run_ring_chain.sh
@@ -485,12 +501,15 @@ test-scan-shift: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory check-scan-shift NPML_SCAN_ODB=$(PLACED_ODB)
 
 test:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
-	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; break; fi; \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=pass; \
+	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  echo "step $$step: $$verdict, $$(($$(date +%s) - begin)) s"; \
+	  test $$verdict = pass || break; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
 
 .PHONY: test test-function test-early test-ring-chain test-scan-shift
