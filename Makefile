@@ -270,6 +270,73 @@ views: $(STAMPS)/eco.done
 
 .PHONY: views
 
+# HAND-OFF
+# The package for chip integration, listed in MANIFEST.txt with the stage that wrote each file and the commit. It is
+# gathered from files that are already built, so make handoff never runs the flow. The rule lists come from the
+# routed database in a session of their own, with the kit as installed, and the abstract's pins are held to the
+# database's block pins.
+HANDOFF = $(PROJECT)/build/handoff
+HANDOFF_WORK = $(WORK_HOME)/handoff
+HANDOFF_TESTS = $(WORK_HOME)/tests/handoff
+HANDOFF_ODB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_VIEWS = npml.lef npml_slow.lib npml_fast.lib npml_slow.spef npml_fast.spef npml_func.sdc npml_shift.sdc
+HANDOFF_RULES = $(addprefix flow/scripts/,clock_trunk.tcl cell_padding.tcl reserved_tracks.tcl pdn_stacks.tcl) \
+  scripts/compliance_report.tcl
+HANDOFF_REPORT = $(REPORTS)/npml_compliance.txt
+
+# The compliance report is written again when it is older than the routed database.
+$(HANDOFF_REPORT): $(HANDOFF_ODB)
+	$(MAKE) --no-print-directory check-compliance
+
+handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(HANDOFF_ODB) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) \
+    $(HANDOFF_REPORT)
+	for file in $(HANDOFF_VIEWS); do \
+	  test $(VIEWS)/$$file -nt $(HANDOFF_ODB) || { echo "handoff: $$file is older than the routed database"; exit 1; }; \
+	done
+	grep -qx 'compliance report: $(notdir $(HANDOFF_ODB)), judged as routed' $(HANDOFF_REPORT) \
+	  || { echo "handoff: $(HANDOFF_REPORT) is not the report of the routed database"; exit 1; }
+	grep -qx 'COMPLIANCE PASS' $(HANDOFF_REPORT) || { echo "handoff: the compliance report does not pass"; exit 1; }
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/rules $(HANDOFF_WORK)
+
+	cp -p $(ECO_RESULTS)/6_final.gds $(HANDOFF)/npml.gds
+	cp -p $(ECO_RESULTS)/6_final.v $(HANDOFF)/npml.v
+	cp -p $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORT) $(HANDOFF)
+	cp $(HANDOFF_RULES) $(HANDOFF)/rules
+
+	$(LAYOUT_ENV) NPML_ODB=$(HANDOFF_ODB) NPML_LISTS_DIR=$(HANDOFF)/rules NPML_WORK_DIR=$(HANDOFF_WORK) \
+	  $(LAYOUT_OPENROAD) scripts/handoff_lists.tcl > $(HANDOFF_WORK)/lists.log 2>&1 || { tail -5 $(HANDOFF_WORK)/lists.log; exit 1; }
+	grep -E '^handoff: ' $(HANDOFF_WORK)/lists.log
+
+	NPML_ODB=$(HANDOFF_ODB) NPML_LEF=$(HANDOFF)/npml.lef $(LAYOUT_OPENROAD) scripts/check_abstract_pins.tcl \
+	  > $(HANDOFF_WORK)/pins.log 2>&1 || { tail -20 $(HANDOFF_WORK)/pins.log; exit 1; }
+	grep '^abstract pins: ' $(HANDOFF_WORK)/pins.log
+
+	scripts/handoff_manifest.sh $(HANDOFF) $(PROJECT)
+
+# The pin check must fail on the abstract with bm_valid moved along the east edge, and the manifest on a package with
+# one file missing and one empty.
+test-check-handoff: $(HANDOFF_ODB) $(VIEWS)/npml.lef $(HANDOFF)/MANIFEST.txt
+	rm -rf $(HANDOFF_TESTS)
+	mkdir -p $(HANDOFF_TESTS)
+	python3 tests/cases/abstract_pin_moved.py $(VIEWS)/npml.lef $(HANDOFF_TESTS)/pin_moved.lef
+	if NPML_ODB=$(HANDOFF_ODB) NPML_LEF=$(HANDOFF_TESTS)/pin_moved.lef $(LAYOUT_OPENROAD) scripts/check_abstract_pins.tcl \
+	    > $(HANDOFF_TESTS)/pin_moved.log 2>&1; then \
+	  echo "the pin check passed an abstract with bm_valid moved"; exit 1; fi
+	grep '^MISS: bm_valid: position, abstract M4 east' $(HANDOFF_TESTS)/pin_moved.log
+	grep -E '^abstract pins: 1 of [0-9]+ disagree' $(HANDOFF_TESTS)/pin_moved.log
+
+	cp -rs $(HANDOFF) $(HANDOFF_TESTS)/package
+	rm $(HANDOFF_TESTS)/package/MANIFEST.txt $(HANDOFF_TESTS)/package/npml_fast.lib
+	rm $(HANDOFF_TESTS)/package/rules/npml_clock_trunk_nets.txt
+	touch $(HANDOFF_TESTS)/package/rules/npml_clock_trunk_nets.txt
+	if scripts/handoff_manifest.sh $(HANDOFF_TESTS)/package $(PROJECT) > $(HANDOFF_TESTS)/package.log 2>&1; then \
+	  echo "the manifest passed a package with a file missing and one empty"; exit 1; fi
+	grep -x 'handoff: missing or empty: npml_fast.lib rules/npml_clock_trunk_nets.txt' $(HANDOFF_TESTS)/package.log
+	test ! -e $(HANDOFF_TESTS)/package/MANIFEST.txt
+
+.PHONY: handoff test-check-handoff
+
 # LAYOUT CHECKS
 # The project's own counts of the manufacturability rules and of the layout targets that signoff does not measure.
 # The rule scripts read the kit's LEFs, and the delay sessions one Liberty set each, as the flow expands them.
@@ -460,7 +527,7 @@ lint:
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
-  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x
+  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x views handoff test-check-handoff
 
 signoff-run: $(STAMPS)/eco.done
 	signoff run signoff/npml.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
