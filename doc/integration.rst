@@ -9,6 +9,63 @@ the figures below come from the views of run V2 on the routed database of ECO
 run E9 (``runs/views.rst``). Timing through the SRAMs rests on their
 typical-only views, so every timing figure here is an estimate.
 
+Hand-off package
+----------------
+
+``make handoff`` gathers what chip integration receives into
+``build/handoff/``. It copies the files from the ECO stage, the views and the
+compliance report as they were last built, and it runs no stage of the flow.
+The rule lists are written afresh, by the rule scripts themselves, on the
+routed database and with the kit's LEFs as installed. ``make signoff`` builds
+the package as its last steps.
+
+=================================== ========================= ==================================================
+file                                written by                content
+=================================== ========================= ==================================================
+``npml.gds``                        ``make eco``              final layout (``6_final.gds`` of the ECO stage)
+``npml.v``                          ``make eco``              routed netlist without physical-only cells
+``npml.lef``                        ``make views``            abstract
+``npml_slow.lib``                   ``make views``            timing model at the slow corner
+``npml_fast.lib``                   ``make views``            timing model at the fast corner
+``npml_slow.spef``                  ``make views``            parasitics, slow corner session
+``npml_fast.spef``                  ``make views``            parasitics, fast corner session
+``npml_func.sdc``                   ``make views``            functional constraints
+``npml_shift.sdc``                  ``make views``            scan shift constraints
+``npml_compliance.txt``             ``make check-compliance`` rule compliance report of the routed database
+``rules/clock_trunk.tcl``           repository                clock trunk rule, which nets are trunk
+``rules/cell_padding.tcl``          repository                cell padding rule, which masters are padded
+``rules/reserved_tracks.tcl``       repository                reserved track rule, every fourth M6 and M7 track
+``rules/pdn_stacks.tcl``            repository                grid script, whose first section holds the
+                                                              clearance kept from a reserved track
+``rules/compliance_report.tcl``     repository                the report over the three rules
+``rules/npml_padded_cells.txt``     ``make handoff``          padded masters, with the count under each reading
+``rules/npml_reserved_tracks.txt``  ``make handoff``          reserved track coordinates on M6 and M7 (um)
+``rules/npml_clock_trunk_nets.txt`` ``make handoff``          clock trunk nets, by clock port
+``MANIFEST.txt``                    ``make handoff``          every file above with its stage, time, size and
+                                                              SHA-256, and the commit
+=================================== ========================= ==================================================
+
+The manifest gives the commit of the working tree that built the package and
+says when that tree held uncommitted changes. The target fails when a file is
+missing or empty, when a view is older than the routed database, or when the
+compliance report does not pass on that database. It writes the compliance
+report again first when the report is older than the database.
+
+The padded cell list holds every master that the stricter reading of the
+padding rule selects, and marks those that the literal reading selects as
+well. On E9 these are 132 and 0. The track list gives each reserved track's
+coordinate across its layer from the die's lower left corner, and the trunk
+list the 92 trunk nets of ``clk`` and ``ring_clk``. The compliance report can
+be run again from ``rules/`` in OpenROAD on a routed database, with
+``NPML_SCRIPTS`` pointing at that folder and the kit's LEFs given in
+``SC_LEF`` and ``ADDITIONAL_LEFS``.
+
+Before the manifest is written, the abstract's pins are compared with the
+routed database's block pins by name, layer, edge and position, to the LEF's
+grid of 0.001 um (``scripts/check_abstract_pins.tcl``). ``make test-check-handoff`` must see the comparison
+fail on a copy of the abstract with ``bm_valid`` moved 1.008 um along the east
+edge, and the manifest fail on a package with one file missing and one empty.
+
 Hand-off views
 --------------
 

@@ -54,12 +54,13 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through detailed placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the placed database; the scan shift simulation on the placed database; the two-instance ring test |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each rerun only when its inputs' content changes |
+| `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time |
+| `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `finish` | the flow stages, each rerun only when its inputs' content changes |
 | `make eco` | the last repair on the routed block with buffers on long scan hops, the block routed again with the clock trunk first and its stray nets again in up to four passes, fill, a last detailed pass with the trunk released, the final database and the GDS (`build/flow/results/asap7/npml/eco/`) |
-| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), and the project's own checks with their failing cases; run as SO9 on E9 in a clean clone of commit `0a9a7f2` on the stages of R4 and E9 |
+| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases; run as SO9 on E9 in a clean clone of commit `0a9a7f2` on the stages of R4 and E9, with the step list of that commit |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` (run V2) |
+| `make handoff` | gathers the GDS, routed netlist, views, rule scripts with the lists they write from the routed database, and the compliance report into `build/handoff/` with `MANIFEST.txt`, after comparing the abstract's pins with the database's; builds nothing of the flow |
 | `make check-compliance` | counts the violations of each manufacturability rule on the routed database |
 | `make check-targets` | utilization, SLVT share, pin sides, rails without a via stack, and insertion delay to every sink at each corner |
 | `make check-scan-shift` | traces the 16 chains and shifts data through each in a gate-level simulation |
@@ -72,7 +73,7 @@ CI runs `.ci/run`, which checks the tools and runs `make test`.
 
 signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop and the bench. The project's own scripts cover the rest, and each has a failing case in `tests/cases/`: the rule compliance report (`scripts/compliance_report.tcl`), the targets report (`scripts/targets_report.tcl`), the scan shift simulation (`scripts/scan_shift.sh`) and the four-state reset simulation (`scripts/reset_x_sim.sh`).
 
-The hand-off views are checked where they are written (`scripts/views.tcl`). The abstract must leave every reserved M6 and M7 track free and cover every other track, and the same check must find the tracks of the stock abstract obstructed. The timing models must come from constraints without driving cells or loads, and a mode file that sets them must be refused (`tests/cases/views_root_sdc.sdc`).
+The hand-off views are checked where they are written (`scripts/views.tcl`). The abstract must leave every reserved M6 and M7 track free and cover every other track, and the same check must find the tracks of the stock abstract obstructed. The timing models must come from constraints without driving cells or loads, and a mode file that sets them must be refused (`tests/cases/views_root_sdc.sdc`). The hand-off package compares the abstract's pins with the routed database's block pins (`scripts/check_abstract_pins.tcl`), and the comparison must fail on the abstract with one pin moved (`tests/cases/abstract_pin_moved.py`).
 
 ## Layout of the repository
 
