@@ -55,6 +55,7 @@ V2   2524e0b hand-off views of E9
 SO9  0a9a7f2 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
 SO10 1d3fcd6 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
 D1   1d3fcd6 DRC on 17 window draws                                    0
+CI1  17abd98 CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -111,3 +112,4 @@ Records of the runs that decided something:
 * ``routing.rst``: the first routes.
 * ``signoff.rst``: the signoff runs and what each changed.
 * ``views.rst``: the hand-off views.
+* ``ci.rst``: CI from an empty build folder and where its time goes.

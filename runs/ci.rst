@@ -1,0 +1,77 @@
+CI from an empty build folder
+=============================
+
+CI1 at commit 17abd98
+---------------------
+
+``make test`` now runs the flow only through global placement, and the scan
+shift simulation on the placed database has moved to ``make signoff``. The
+stage checks run on ``3_3_place_gp.odb``, and signoff's early run takes that
+database too. It reads the global placement without complaint and judges the
+taps by the cells that lie on a row::
+
+   PASS  placement    2 of 2 items passed, 26 s
+           note: only taps were judged, by the rows and by the 89430 of 89989 cells that lie on one
+
+CI1 ran ``.ci/run`` in a clean clone of commit 17abd98 with an empty build
+folder and the Makefile's defaults, four threads and four signoff jobs. Every
+step passed, and the whole took 43 minutes::
+
+   step test-function: pass, 543 s
+   step check-reset-x: pass, 3 s
+   step test-check-reset-x: pass, 3 s
+   step synth: pass, 487 s
+   step floorplan: pass, 350 s
+   step place-global: pass, 931 s
+   step check-floorplan: pass, 11 s
+   step test-check-floorplan: pass, 16 s
+   step test-early: pass, 213 s
+   step test-ring-chain: pass, 36 s
+   10 passed, 0 failed, 2593 s
+
+The machine was shared with other jobs through the run, at a load average of
+12 to 17 on its 15 cores, so every step that uses more than one thread ran
+slower than it would alone. Global placement took 807 s against 461 s in the
+last CI run before the change, and wrote the same database (the flow's digest
+``9dfbe8a2290f8c5d9be7`` in both).
+
+==================== ====== ============================================
+step                 time s where the time goes
+==================== ====== ============================================
+test-function        543    mutants 538 s, bench and coverage beside it
+synth                487    Yosys and ABC on one thread
+floorplan            350    grid 171 s, stage checks about 60 s
+place-global         931    global placement 807 s, stage checks 71 s
+test-early           213    sdc, constrained and exceptions, 210 s each
+the other five       69
+==================== ====== ============================================
+
+The steps that left CI took 733 s when they ran on the same clone afterwards
+(repair 123 s, detailed placement 133 s, the placement stage checks about
+115 s and the scan shift simulation 362 s). Without the new stage checks on
+the global placement (71 s), the old ``make test`` would have taken about 54
+minutes under the same load.
+
+CI1 is over the 20 minutes that the requirements aim at, and no listed check
+was dropped to bring it down. Synthesis, the floorplan and global placement
+run one after another and make up 68% of the time. On the stage times of the
+last CI run before the change, taken on a less loaded machine with eight
+signoff jobs, the same steps add up to about 30 minutes (function checks
+about 300 s, synthesis 430 s, floorplan about 270 s, global placement about
+570 s, early run 140 s). The function checks share no input with the flow, so
+they could run beside it, which would leave about 25 minutes, but the signoff
+jobs would then come on top of the flow's threads. A larger
+``NUM_CORES`` shortens the signoff steps, whose job count follows it, and
+global placement, which used about two cores at four threads; synthesis and
+most of the floorplan do not gain from it.
+
+A second ``make place`` in the same clone ran only repair, detailed placement
+and their stage checks, in 6 minutes, and a third ran nothing.
+
+A tree built before the split has no stamp of its own for global placement.
+To see what it does there, the stamps of global placement were removed from
+the clone and ``make place`` was run again. It ran global placement and its
+stage checks once more, in 14 minutes, and wrote the same database. The sum of
+the rest of placement came out unchanged, so repair, detailed placement and
+the stages after them were kept (``3_5_place_dp.odb`` and the later stamps were
+not touched).
