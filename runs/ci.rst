@@ -29,9 +29,9 @@ step passed, and the whole took 43 minutes::
    step test-ring-chain: pass, 36 s
    10 passed, 0 failed, 2593 s
 
-The machine was shared with other jobs through the run, at a load average of
-12 to 17 on its 15 cores, so every step that uses more than one thread ran
-slower than it would alone. Global placement took 807 s against 461 s in the
+Other jobs ran on the machine through the run, at a load average of 12 to 17
+on its 15 cores, so every step that uses more than one thread ran slower than
+it would alone. Global placement took 807 s against 461 s in the
 last CI run before the change, and wrote the same database (the flow's digest
 ``9dfbe8a2290f8c5d9be7`` in both).
 

@@ -56,6 +56,7 @@ SO9  0a9a7f2 release signoff, PASS     +4.7   0       +3.1    0        0       1
 SO10 1d3fcd6 release signoff, PASS     +4.7   0       +3.1    0        0       12,972 (94,282)
 D1   1d3fcd6 DRC on 17 window draws                                    0
 CI1  17abd98 CI, global placement
+H1   be46175 hand-off package of E9
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -113,3 +114,4 @@ Records of the runs that decided something:
 * ``signoff.rst``: the signoff runs and what each changed.
 * ``views.rst``: the hand-off views.
 * ``ci.rst``: CI from an empty build folder and where its time goes.
+* ``handoff.rst``: the hand-off package.

@@ -1,0 +1,41 @@
+Hand-off package
+================
+
+H1 at commit be46175
+--------------------
+
+H1 ran ``make handoff`` on the routed database of ECO run E9 and on the
+views and the compliance report last written beside it, all read in place from
+an earlier run's build folder, from a clean working tree at commit be46175. It
+wrote the package in 12 seconds, with every file present and the tree
+recorded as clean::
+
+   handoff: .../handoff/rules/npml_padded_cells.txt, 135 lines
+   handoff: .../handoff/rules/npml_reserved_tracks.txt, 1488 lines
+   handoff: .../handoff/rules/npml_clock_trunk_nets.txt, 95 lines
+   abstract pins: 0 of 267 disagree, npml.lef against 6_final.odb, grid 0.001 um
+   abstract pins: PASS
+   handoff: .../build/handoff/MANIFEST.txt, 18 files, commit be46175cb39b7edad53311a2a2c61b29dd8e8c6c, working tree clean
+
+The lists agree with what the flow and the compliance report found on E9:
+132 padded masters under the stricter reading and none under the literal one,
+575 reserved tracks on M6 and 910 on M7, and 92 trunk nets (90 below ``clk``,
+2 below ``ring_clk``). The 267 pins are the 265 signal ports and VDD and VSS,
+whose 44 and 45 M9 straps in the abstract each match a pin shape of the
+database.
+
+``make test-check-handoff`` then saw both failing cases fail as they must::
+
+   MISS: bm_valid: position, abstract M4 east (232.528 4.176) (232.848 4.200); database M4 east (232.528 3.168) (232.848 3.192)
+   abstract pins: 1 of 267 disagree, pin_moved.lef against 6_final.odb, grid 0.001 um
+   handoff: missing or empty: npml_fast.lib rules/npml_clock_trunk_nets.txt
+
+While the target was written, the pin check was also seen to fail on copies
+of the abstract with ``bm_valid`` on M5, with ``bm_valid`` on the west edge,
+with the pin renamed, and with one VSS strap 1 nm shorter. The target was seen
+to stop on a view older than the routed database, on a compliance report of a
+placed database and on a failing one, and to write the compliance report again
+when it was older than the database (2 minutes 45 seconds).
+
+No ``make signoff`` has yet run with the new steps, and no run has built the
+package from an empty build folder.
