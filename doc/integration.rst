@@ -62,9 +62,10 @@ be run again from ``rules/`` in OpenROAD on a routed database, with
 
 Before the manifest is written, the abstract's pins are compared with the
 routed database's block pins by name, layer, edge and position, to the LEF's
-grid of 0.001 um (``scripts/check_abstract_pins.tcl``). ``make test-check-handoff`` must see the comparison
-fail on a copy of the abstract with ``bm_valid`` moved 1.008 um along the east
-edge, and the manifest fail on a package with one file missing and one empty.
+grid of 0.001 um (``scripts/check_abstract_pins.tcl``).
+``make test-check-handoff`` must see the comparison fail on a copy of the
+abstract with ``bm_valid`` moved 1.008 um along the east edge, and the
+manifest fail on a package with one file missing and one empty.
 
 Hand-off views
 --------------

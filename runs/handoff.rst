@@ -37,5 +37,9 @@ to stop on a view older than the routed database, on a compliance report of a
 placed database and on a failing one, and to write the compliance report again
 when it was older than the database (2 minutes 45 seconds).
 
+The compliance report, run again in OpenROAD from the package's ``rules/``
+folder on the same database, wrote a report identical to the packaged one in
+2 minutes 24 seconds.
+
 No ``make signoff`` has yet run with the new steps, and no run has built the
 package from an empty build folder.
