@@ -241,7 +241,7 @@ test-check-floorplan: $(STAMPS)/place_global.done
 # HAND-OFF VIEWS
 # Abstract, timing models, netlist and parasitics for chip integration, one session a corner, and the SDC of each
 # mode as read at the slow corner on its parasitics. The models must not be written from a mode file that reaches
-# the shared constraints past the run-time copy, since its driving cells and loads would then go into their arcs.
+# the project constraints past the run-time copy, since its driving cells and loads would then go into their arcs.
 VIEWS = $(PROJECT)/build/views
 VIEW_FILES = npml.lef npml_slow.lib npml_fast.lib npml.v npml_slow.spef npml_fast.spef npml_func.sdc npml_shift.sdc
 VIEW_RUN = $(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/views.tcl NPML_VIEW_ODB=$(ECO_RESULTS)/6_final.odb
@@ -548,11 +548,14 @@ signoff: $(STAMPS)/eco.done
 # CONTINUOUS INTEGRATION
 # Function checks by signoff, the four-state reset simulation, the flow through global placement with its stage
 # checks, the floorplan and scan check, signoff's early run on the globally placed database and the two-instance
-# ring test. The scan shift simulation on the placed database runs in make signoff. Each step prints its time.
+# ring test. The scan shift simulation on the placed database runs in make signoff. The function checks share no
+# input with the flow and run beside it, mostly against synthesis and the floorplan, which use one core. Each step
+# prints its time.
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
-TEST_STEPS = test-function check-reset-x test-check-reset-x synth floorplan place-global check-floorplan \
-  test-check-floorplan test-early test-ring-chain
+TEST_STEPS = check-reset-x test-check-reset-x synth floorplan place-global check-floorplan test-check-floorplan \
+  test-early test-ring-chain
+TEST_FUNCTION_LOG = build/signoff/function.log
 
 test-function:
 	signoff lock
@@ -568,7 +571,11 @@ test-scan-shift: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory check-scan-shift NPML_SCAN_ODB=$(PLACED_ODB)
 
 test:
-	@passed=0; failed=0; start=$$(date +%s); \
+	@mkdir -p build/signoff; rm -f $(TEST_FUNCTION_LOG).verdict; start=$$(date +%s); \
+	( begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory test-function > $(TEST_FUNCTION_LOG) 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "step test-function: $$verdict, $$(($$(date +%s) - begin)) s" > $(TEST_FUNCTION_LOG).verdict ) & \
+	function_job=$$!; passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  begin=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=pass; \
@@ -576,6 +583,10 @@ test:
 	  echo "step $$step: $$verdict, $$(($$(date +%s) - begin)) s"; \
 	  test $$verdict = pass || break; \
 	done; \
+	wait $$function_job; cat $(TEST_FUNCTION_LOG); \
+	if grep -q ': pass,' $(TEST_FUNCTION_LOG).verdict 2>/dev/null; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	cat $(TEST_FUNCTION_LOG).verdict 2>/dev/null || echo "step test-function: FAIL, no verdict"; \
 	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
 
