@@ -105,15 +105,14 @@ Survivors
 Still surviving in the signoff run ``--only lock,design,bench,coverage,mutants``
 after the LMS phase (28 of 30):
 
-* ``npml_adapt``, the line age without its reset. The ages are read only
-  in their own block, whose other registers all reset, and they count up and
-  saturate at 31. A reset of the specified length gives at least 35 ``clk``
-  edges, so the ages are back at their reset value before it ends. A bounded
-  proof (sby, ``abc pdr``) of the extracted block against its mutant passed
-  with resets of 35 and 32 edges and failed at 31 edges, as the count
-  predicts. That proof ran in a scratch folder and is not kept in the
-  repository, and it assumes that the metric array's last valid flag is low
-  after a reset edge.
+* ``npml_adapt``, the line age without its reset. The ages were read only
+  in their own block, whose other registers all reset, and they counted up
+  and saturated at 31, while a reset of the specified length gives at least
+  35 ``clk`` edges. A bounded proof of this ran once in a scratch folder and
+  was not kept, so the record makes no claim from it. The fix for design
+  review R26 and R27 removed the line ages from the RTL, and with them this
+  mutant. The default draw on the fixed RTL is given at the end of this
+  record.
 * The predictor LMS clock gate's test enable stuck at 1, which only lets the
   gated registers see every edge. The gate's enable covers every cycle with
   work in flight, and every register it loads is read only behind those valid
