@@ -30,12 +30,12 @@ PLACE_INPUTS = flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,c
 CTS_INPUTS = flow/config.mk flow/settings/cts.mk $(addprefix flow/scripts/,cell_padding.tcl cts_prepare.tcl cts_finish.tcl)
 ROUTE_INPUTS = flow/config.mk flow/settings/route.mk constraints/npml_shift.sdc $(addprefix flow/scripts/,cell_padding.tcl \
   clock_trunk.tcl grt_prepare.tcl grt_shift.tcl eco_common.tcl port_buffers.tcl route_repair.tcl trunk_route.tcl \
-  eco_trunk_clean.tcl eco_detail.tcl)
+  eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl)
 FINISH_INPUTS = flow/config.mk flow/settings/finish.mk flow/scripts/final_prepare.tcl
 ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
-  $(addprefix flow/scripts/,eco_common.tcl eco_shift.tcl eco_func.tcl eco_incremental.tcl eco_route.tcl eco_trunk_clean.tcl \
-  eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl grt_prepare.tcl \
-  cell_padding.tcl)
+  $(addprefix flow/scripts/,eco_common.tcl eco_shift.tcl eco_timing.tcl eco_shift_report.tcl eco_route.tcl \
+  eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl \
+  grt_prepare.tcl cell_padding.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
 
 .PHONY: all synth floorplan place-global place cts route finish eco check-floorplan test-check-floorplan lint FORCE
@@ -128,7 +128,8 @@ cts: $(STAMPS)/cts.done
 # Global routing with the trunk on M6 and M7 must end without overflow before detailed routing starts. Between
 # the two, the block is timed in shift mode alone for hold and its ports are buffered. The block is then repaired on
 # its global route, with buffers on long scan hops, and routed once: the clock trunk first, its stray nets again
-# in up to four passes, then every other net around the held trunk, and fill. ROUTE_FORM = twice keeps the earlier
+# in up to four passes, then every other net around the held trunk, fill, and a repair pass with the trunk
+# released for the spacings that the router does not hold against fixed metal. ROUTE_FORM = twice keeps the earlier
 # form, in which the flow's own detailed route came first and the ECO stage repaired and routed the block again.
 ROUTE_FORM ?= once
 TRUNK_PASSES = 1 2 3 4
@@ -143,9 +144,10 @@ define trunk_passes
 endef
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	rm -f $@ $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_2_trunk_*.odb $(RESULTS)/5_3_fillcell.odb
+	rm -f $@ $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_2_trunk_*.odb $(RESULTS)/5_3_*.odb
 	$(ORFS) do-5_1_grt
-	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift run > /dev/null
+	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift \
+	  $(if $(filter twice,$(ROUTE_FORM)),NPML_SHIFT_HOLD_MARGIN=10) run > /dev/null
 	test -f $(RESULTS)/5_1_grt_shift.odb
 ifeq ($(ROUTE_FORM),twice)
 	cp $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_1_grt.odb
@@ -155,7 +157,10 @@ else
 	test -f $(RESULTS)/5_2_trunk_0.odb
 	$(call trunk_passes,base,5_2_trunk,5_1_grt.sdc,5_2_trunk_clean,$(RESULTS))
 	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=5_2_trunk_$(lastword $(TRUNK_PASSES)).odb \
-	  NPML_DETAIL_OUT=5_3_fillcell.odb NPML_ROUTE_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_3_detail run > /dev/null
+	  NPML_DETAIL_OUT=5_3_routed.odb NPML_ROUTE_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_3_detail run > /dev/null
+	test -f $(RESULTS)/5_3_routed.odb
+	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl NPML_REPAIR_IN=5_3_routed.odb NPML_REPAIR_OUT=5_3_fillcell.odb \
+	  NPML_ROUTE_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_3_repair run > /dev/null
 	test -f $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
 endif
@@ -174,19 +179,19 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sum
 finish: $(STAMPS)/finish.done
 
 # ECO
-# The last repair on the routed block, on its extracted parasitics: hold in shift mode, then slew, setup and hold in
-# the flow's constraints, each cell placed without moving the others. Only the nets on changed cells are routed
-# again, and the same detailed pass clears what the router finds left near the held trunk's pins. Then fill, the
-# final database and the GDS. A step that writes no database stops the target.
+# The last repair on the routed block, on its own extracted parasitics: cells on the worst setup paths take their
+# SLVT twins, which keep every pin in place, so no wire changes. Hold in shift mode is reported. Then the final
+# database and the GDS. In ROUTE_FORM = twice the stage repairs hold in shift mode, slew, setup and hold, and routes
+# the block again. A step that writes no database stops the target.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	rm -f $@
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+ifeq ($(ROUTE_FORM),twice)
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=eco_1_shift run > /dev/null
 	test -f $(ECO_RESULTS)/eco_shift.odb
-ifeq ($(ROUTE_FORM),twice)
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route run > /dev/null
 	test -f $(ECO_RESULTS)/eco_trunk.odb
 	cp $(ECO_RESULTS)/eco_trunk.odb $(ECO_RESULTS)/eco_trunk_clean_0.odb
@@ -195,12 +200,13 @@ ifeq ($(ROUTE_FORM),twice)
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=eco_trunk_clean.odb \
 	  NPML_DETAIL_OUT=eco_routed.odb NPML_ROUTE_SDC=5_route.sdc RUN_LOG_NAME_STEM=eco_3_detail run > /dev/null
 	test -f $(ECO_RESULTS)/eco_routed.odb
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair run > /dev/null
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl NPML_REPAIR_IN=eco_routed.odb \
+	  NPML_REPAIR_OUT=5_route.odb NPML_ROUTE_SDC=5_route.sdc RUN_LOG_NAME_STEM=eco_4_repair run > /dev/null
 else
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_func.tcl RUN_LOG_NAME_STEM=eco_2_func run > /dev/null
-	test -f $(ECO_RESULTS)/eco_func.odb
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_incremental.tcl RUN_LOG_NAME_STEM=eco_3_route \
-	  run > /dev/null
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_timing run > /dev/null
+	test -f $(ECO_RESULTS)/5_route.odb
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=eco_2_shift run \
+	  > /dev/null
 endif
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish

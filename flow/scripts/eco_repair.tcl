@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(NPML_SCRIPTS)/clock_trunk.tcl
 source $::env(NPML_SCRIPTS)/trunk_route.tcl
 set ::clock_tree_built 1
-load_design eco_routed.odb 5_route.sdc
+load_design $::env(NPML_REPAIR_IN) $::env(NPML_ROUTE_SDC)
 
 # TRUNK SPACING REPAIR
 # The router does not hold the corner spacing rule against special wiring, so the pass that routed the block around
@@ -28,4 +28,4 @@ if {[file exists $::env(REPORTS_DIR)/eco_repair_drc.rpt]} {
 puts "eco repair: $markers markers after the repair pass"
 
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$::env(NPML_REPAIR_OUT)

@@ -21,7 +21,7 @@ foreach corner {slow fast} {
 # HOLD REPAIR AND PORT BUFFERS
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(NPML_SHIFT_HOLD_MARGIN) -verbose
 puts "shift repair: [npml_port_buffers] port buffers"
 npml_eco_place $snapshot
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_repair.rpt

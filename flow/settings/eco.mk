@@ -1,11 +1,10 @@
 # ECO
-# The routed block's parasitics are extracted, and only the changed nets are routed again, so the last repair needs
-# small margins.
+# The last repair reads the routed block's own extracted parasitics and changes no wire, so a small setup margin
+# serves.
 export NPML_FINAL_SETUP_MARGIN = 5
-export NPML_FINAL_HOLD_MARGIN = 5
-export NPML_FINAL_SLEW_MARGIN = 5
+export NPML_FINAL_SWAP_ROUNDS = 200
 
-# The repair passes near the trunk's pins have only spacings to clear.
+# The repair pass after the main route has only the spacings near the trunk's pins to clear.
 export NPML_ECO_REPAIR_ITERATIONS = 20
 
 # ROUTE_FORM = twice

@@ -10,6 +10,9 @@ export NPML_ROUTE_SETUP_MARGIN = 10
 export NPML_ROUTE_HOLD_MARGIN = 20
 export NPML_ROUTE_SLEW_MARGIN = 15
 
+# The ECO stage adds no buffer, so shift-mode hold between the two clock domains gets the same margin.
+export NPML_SHIFT_HOLD_MARGIN = $(NPML_ROUTE_HOLD_MARGIN)
+
 # Registers farther than this from their leaf buffer, about twice the 99th percentile, move to a nearer one.
 export NPML_LEAF_REACH_UM = 30
 
