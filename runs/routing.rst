@@ -461,3 +461,86 @@ routed) counts 0 clock-trunk violations. The main detailed pass converged to
 block counts 0 violations of each rule. In the repair pass the V1 step found
 no cut at a pin end beyond the 16 clock-gate ends, and the pass went from 1
 marker to 0 in 32 minutes.
+
+Route once (R5, R6)
+-------------------
+
+The stages up to E9 routed the block twice: the route stage ran the flow's
+own detailed route, and the ECO stage repaired that route and routed every
+net again with the trunk first. Commit 432256e moves the ECO's repair ahead
+of the one detailed route. After the flow's global route and the shift-mode
+hold step, the route stage now moves the far leaf registers, buffers the
+ports and the long scan hops, and repairs slew, setup and hold on the global
+route. It then routes the trunk first, runs the stray-net passes and routes
+every other net once around the held trunk.
+
+R5 ran this stage on R4's clock tree in the second clean clone and stopped in
+the repair step::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: route_repair.tcl, 91 EST-0104
+
+The scan hop buffers were inserted with ``insert_buffer`` while global routing
+was incremental and its parasitics were loaded. Commit 1f04529 makes every
+netlist edit of the step (leaf moves, port buffers, hop buffers) before the
+block is routed globally for the repair. The rerun passed that point and was
+then stopped in the hold repair, so that R6 had the machine::
+
+   route repair: slow setup WNS -22.3 ps, hold WNS 23.7 ps before repair
+   route repair: fast setup WNS 183.0 ps, hold WNS 7.1 ps before repair
+   [INFO RSZ-0094] Found 34 endpoints with setup violations.
+   [INFO RSZ-0046] Found 6956 endpoints with hold violations.
+
+R6 is ``make signoff`` in a clean clone with the new RTL, at twelve threads.
+Its stages up to the clock tree ran at commit dc06e13 from an empty build
+folder. It was then moved to commit 831dff6, whose inputs to those stages
+are the same, so their content stamps held and the run went on from the
+route stage.
+
+A repair after the route (T15 to T19)
+-------------------------------------
+
+The ECO stage was meant to repair what the extracted route still shows and
+route only the changed nets. T13 had stopped at 1,154,714 markers in the
+router's first pass, and its log shows why that looked like a full route:
+the router read 807,270 guides, one set for every net, and its track
+assignment laid 385,437 vertical and 267,673 horizontal wires. The router
+does leave a net alone in its first three passes when the net already has a
+wire, so the guides of routed nets were the first suspect. Five trials on
+E9's routed database followed, at four threads:
+
+===== ============================================== ======================
+trial what ran                                       router, first pass
+===== ============================================== ======================
+T15   hold repair (40 buffers, 1,496 nets rewired),  0 at 20%, 1,158,742
+      guides cleared on the 93,700 routed nets,      at 30%, stopped
+      router in the same session
+T16   the router's DRC check alone, no change        35.8 GB after 20 min,
+                                                     stopped
+T17   no change, router in a fresh session           0 at 10% to 40%
+T18   ECO in two sessions (65 shift-mode and 697     0 at 20%, 1,158,035
+      hold buffers, 1,517 nets rewired, global       at 30%, stopped
+      route and fill), router in a fresh session
+T19   cells on the worst setup path swapped to their setup 4.7 to 12.5 ps,
+      SLVT twins, up to a 12 ps margin               7 swaps, no cell moved
+===== ============================================== ======================
+
+T15 read only 10,946 guides and laid 8,871 track wires, so the guides were not
+the cause, and the same count of markers came back in T18, where the router
+ran alone on a database written by the repair session. The routed block read
+afresh with no change (T17) stayed clean, which is also how the repair pass of
+E9 ran. What the repair sessions share is that fillers were removed and cells
+were placed and routed globally before the database was written. Which of
+those the router trips on was not found. We stopped bisecting, since each
+trial costs half an hour and up to 36 GB.
+
+Commit 831dff6 therefore changes no wire after the route. Hold is repaired
+before the route with 20 ps of margin in both modes, twice the flow's, since
+R4's route, repaired to 10 ps on its global route, read -2.0 ps at FF once
+extracted. The route
+stage ends with the repair pass of E9 (fresh session, every wire kept, trunk
+released) for the spacings near the trunk's pins. The ECO stage extracts the
+routed block and swaps cells on the worst setup path to their SLVT twins,
+which have the same width and pins, until setup has 5 ps of margin, as T19
+did. It reports shift-mode hold and adds no buffer. A miss that needs a
+buffer would now show in signoff, not be repaired.
