@@ -57,6 +57,12 @@ SO10 1d3fcd6 release signoff, PASS     +4.7   0       +3.1    0        0       1
 D1   1d3fcd6 DRC on 17 window draws                                    0
 CI1  17abd98 CI, global placement
 H1   be46175 hand-off package of E9
+R5   1f04529 route once on R4, stopped -22.3          +7.1
+T15  scratch ECO route on E9, stopped                                  >1.1M
+T16  scratch router DRC check on E9
+T17  scratch router pass, E9 as it is                                  0
+T18  scratch ECO in two sessions                                       >1.1M
+T19  scratch SLVT swaps on E9          +12.5          +3.1
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -102,6 +108,16 @@ signoff`` as one command on E9, with the release bars. SO10 is the release
 signoff run again on E9 after the bench phases of the second mutant draw. D1
 is signoff's DRC alone on E9 with 17 more window draws, of which the commit
 column gives the last.
+
+R5 ran the route-once stage of commit 432256e on R4's clock tree. It
+stopped in its repair step with EST-0104, and after the fix of commit 1f04529
+it was stopped in the hold repair to free the machine; its figures are what
+the repair read on the global route before it began. T15 to T19 are trials of
+a repair after the route on E9's routed block (``routing.rst``). The DRC
+column of T15 and T18 is the router's marker count when they were stopped
+at 30% of the first pass, and that of T17 its count at 40%. T16 ran the
+router's own DRC check on E9 and was stopped at 35.8 GB. T19's figures are
+what the ECO stage's SLVT swaps gave at a 12 ps margin.
 
 Records of the runs that decided something:
 
