@@ -528,20 +528,19 @@ Repair in the flow works to these margins:
 
 * After the clock tree and in the flow's own repair on the global route, hold
   is repaired to 10 ps (``HOLD_SLACK_MARGIN``) and setup to 0 ps, since the
-  route stage repairs setup again with a margin of its own. The two shift-mode
-  hold repairs, on the global route and on the extracted route, use the same
-  10 ps. It covers what the detailed route took from shift-mode hold on R3,
-  5.5 ps at FF (+9.5 ps on the global route, +4.0 ps extracted).
+  route stage repairs both again with margins of its own.
 * The route stage repairs the globally routed block to 10 ps of setup, 20 ps
-  of hold, and 15% short of the slew and capacitance limits
-  (``NPML_ROUTE_*_MARGIN``). R4's repair held functional hold to 10 ps and
-  its extracted route read -2.0 ps at FF, hence 20 ps. Setup read the same
-  both ways (+0.3 and 0.0 ps), and 10 ps leaves the ECO stage few paths. A new
+  of hold in both modes, and 15% short of the slew and capacitance limits
+  (``NPML_ROUTE_*_MARGIN``, ``NPML_SHIFT_HOLD_MARGIN``). R4's repair held
+  functional hold to 10 ps and its extracted route read -2.0 ps at FF, and
+  no buffer is added after the route, hence 20 ps. Setup read the same both
+  ways (+0.3 and 0.0 ps), and 10 ps leaves the ECO stage few paths. A new
   route raised the worst slew by 13% in E4.
-* The ECO stage repairs the extracted route to 5 ps of setup and hold, and 5%
-  short of the slew and capacitance limits (``NPML_FINAL_*_MARGIN``). Its
-  parasitics are the routed block's own, and only the nets on changed cells
-  are routed again, so small margins serve.
+* The ECO stage swaps cells on the worst setup paths of the extracted route
+  to their SLVT twins until setup has 5 ps (``NPML_FINAL_SETUP_MARGIN``).
+  The twins have the same width and pins, so no wire changes. It adds no
+  buffer, since the detailed router could not route changed nets on the
+  routed block (run record Routing, section A repair after the route).
 
 Size
 ----
@@ -690,7 +689,7 @@ In shift mode both clocks run in phase from one tester clock, so the
 functional paths from the ring node to the register handshake need hold
 there, against a ``ring_clk`` tree about 180 ps shorter than the ``clk`` tree.
 The flow repairs them with the shift-mode constraints loaded alone, on the
-global route and again on the extracted route.
+global route, and reports them again on the extracted route.
 
 A scan hop that a flop or the lockup latch drives over more than 60 um gets a
 buffer beside the register in the repair before the detailed route. A
