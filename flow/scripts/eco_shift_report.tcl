@@ -1,3 +1,4 @@
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
