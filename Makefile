@@ -205,8 +205,10 @@ ifeq ($(ROUTE_FORM),twice)
 else
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_timing run > /dev/null
 	test -f $(ECO_RESULTS)/5_route.odb
+	rm -f $(WORK_HOME)/reports/asap7/npml/eco/npml_eco_shift.txt
 	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=eco_2_shift run \
 	  > /dev/null
+	cat $(WORK_HOME)/reports/asap7/npml/eco/npml_eco_shift.txt
 endif
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish

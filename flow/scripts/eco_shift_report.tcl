@@ -11,6 +11,10 @@ foreach corner {slow fast} {
 # SHIFT MODE
 # Hold between the clk and ring_clk domains in shift mode is repaired before detailed routing. Here it is only
 # reported on the extracted route, for the record.
+set report [open $::env(REPORTS_DIR)/npml_eco_shift.txt w]
 foreach corner {slow fast} {
-  puts [format "eco shift: %s hold WNS %.1f ps on the extracted route" $corner [sta::worst_slack -corner $corner -min]]
+  set line [format "eco shift: %s hold WNS %.1f ps on the extracted route" $corner [sta::worst_slack -corner $corner -min]]
+  puts $line
+  puts $report $line
 }
+close $report
