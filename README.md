@@ -6,13 +6,16 @@
 
 The standard cells of ECO run E9 are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
 
-**The block is signed off.** `make signoff`, run as one command on ECO run E9 (run SO9, commit `0a9a7f2`), ends in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check of the project passes with its failing case. The bench then gained phases for a second mutant draw, and the release signoff run on E9 passed again with it (SO10, commit `1d3fcd6`). The compliance report counts 0 violations of each manufacturability rule on E9. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
+## Status
 
-E9's database was built by `make` in clean clones: the stages up to the detailed route by run R4 (commit `2c47ef3`, whose stage inputs are those of later commits), and the ECO stage by `make eco` in a clean clone of commit `ceb25fb`. SO9 found every stage's content stamp current and rebuilt none, so no single run has yet gone from an empty build folder to SIGNOFF PASS at one commit. The `clk` tree is the tree builder's, not the fishbone of the first plan. The specification's clock section was reviewed again after that change (rows R21 to R25 of `doc/design_review.rst`).
+- **Previous RTL, signed off.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9: `make signoff` ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, with every own check and its failing case (run SO9, commit `0a9a7f2`; again as SO10, commit `1d3fcd6`). E9 was built from two commits (the stages to the detailed route by R4 at `2c47ef3`, the ECO by E9 at `ceb25fb`), and its ECO stage routed the whole block a second time. The figures in the table below are E9's.
+- **Current RTL.** Two findings of the design review on zone loads in traffic with gaps (R26, R27) are now fixed in the RTL (commit `ad0132a`), with a bench run that fails on the frozen RTL and passes on this one. The changed section of the specification was reviewed again by a reader who had only the requirements and that section (rows R28 to R39). The third mutant draw now runs: its stop was a Verilator fault, kept as a test case, and the bench works round it.
+- **Route once.** The flow now repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup paths to their SLVT twins, because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form.
+- **Open.** The current commit has not yet been through `make signoff` to the end, so no run has gone from an empty build folder to SIGNOFF PASS at one commit, and release 1.0 is not made. Run R6, `make signoff` at twelve threads in a clean clone, is the first run of the current RTL and flow; `runs/runs.rst` gives the stage it reached. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
 
 ## Targets
 
-Each figure names its run, and `runs/runs.rst` lists the runs with their commits. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
+The figures are those of the previous RTL on E9, and each names its run; `runs/runs.rst` lists the runs with their commits. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,18 +49,19 @@ The design is about twice the planned cell count. `runs/synthesis.rst` gives the
 
 ## RTL freeze
 
-The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a report, a review or a failing test. At freeze, 52% starting utilization gives a die of 232.848 x 147.150 um (34,264 um2).
+The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a report, a review or a failing test. The one since then is the fix for design review R26 and R27 (commit `ad0132a`), which removes 107 flops. The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x 147.150 um, 34,264 um2) and is derived in the specification's Floorplan section. The flow takes it as fixed numbers, so an RTL change moves the utilization and not the outline.
 
 ## Use
 
-Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and the installed ASAP7 kit. The pictures need KLayout's Python module (`$PYTHON_EXE`) and, without a display, `xvfb-run`. `build/` may be a link to a cache folder.
+Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and the installed ASAP7 kit. The pictures need KLayout's Python module (`$PYTHON_EXE`) and, without a display, `xvfb-run`. `build/` may be a link to a cache folder. Runs repeat exactly only at one thread count, so the Makefile pins it: `NUM_CORES` and `SIGNOFF_JOBS` default to 12 of the machine's 15 cores, which leaves room for the detailed router's peak of about 25 GB in 48 GB when a release run runs alone.
 
 | command | what it does |
 |---|---|
 | `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time |
-| `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `finish` | the flow stages, each rerun only when its inputs' content changes |
-| `make eco` | the last repair on the routed block with buffers on long scan hops, the block routed again with the clock trunk first and its stray nets again in up to four passes, fill, a last detailed pass with the trunk released, the final database and the GDS (`build/flow/results/asap7/npml/eco/`) |
-| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases; run as SO9 on E9 in a clean clone of commit `0a9a7f2` on the stages of R4 and E9, with the step list of that commit |
+| `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
+| `make route` | global route, shift-mode hold and port buffers, then repair on the global route with 20 ps of hold in both modes and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
+| `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
+| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. Its time from an empty build folder has not been measured yet; R6's stages are timed in `runs/runs.rst` |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` (run V2) |
 | `make handoff` | gathers the GDS, routed netlist, views, rule scripts with the lists they write from the routed database, and the compliance report into `build/handoff/` with `MANIFEST.txt`, after comparing the abstract's pins with the database's; builds nothing of the flow |
