@@ -31,7 +31,10 @@ scattered     45% random gaps                              no count
 In the first part the 15 pairs left in the detector are all of pattern 0 and
 are decided in L to L+14 with adaptation on. Seven of them would write the
 predictor after their branch's load word and before the stale mark in L+15,
-taking word w to land in L+7+w. After each part the bench reads every
+taking word w to land in L+7+w. The specification now gives those writes in
+L+6 to L+13, one cycle earlier, so the count of the case can be off by one
+pair at either end. It does not enter any prediction, and 7 is well above the
+one that the part requires. After each part the bench reads every
 branch's coefficients, the taps, four LMS entries of the loaded bank, the
 skip counters and six statistics entries.
 
