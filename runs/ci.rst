@@ -75,3 +75,27 @@ stage checks once more, in 14 minutes, and wrote the same database. The sum of
 the rest of placement came out unchanged, so repair, detailed placement and
 the stages after them were kept (``3_5_place_dp.odb`` and the later stamps were
 not touched).
+
+CI2 at commit 831dff6
+---------------------
+
+Commit dc06e13 runs the signoff function checks beside the flow steps, since
+they share no input and synthesis and the floorplan use one core, and commit
+831dff6 raised the Makefile's default thread count to twelve. CI2 ran
+``.ci/run`` in a clean clone of commit 831dff6 with an empty build folder and
+those defaults, while run R6 routed on twelve threads beside it. Every step
+passed in 26 minutes::
+
+   step synth: pass, 552 s
+   step floorplan: pass, 283 s
+   step place-global: pass, 549 s
+   step test-early: pass, 126 s
+   step test-ring-chain: pass, 23 s
+   step test-function: pass, 325 s
+   10 passed, 0 failed, 1558 s
+
+The function checks ended inside the flow steps, so the time is that of the
+flow alone, and global placement took 549 s against 807 s in CI1. CI2 is
+still over the 20 minutes aimed at, with the machine shared. A run with the
+machine to itself was not made. The clone had no locked copy beside it, so
+signoff's lock check read as not applicable there.

@@ -63,6 +63,7 @@ T16  scratch router DRC check on E9
 T17  scratch router pass, E9 as it is                                  0
 T18  scratch ECO in two sessions                                       >1.1M
 T19  scratch SLVT swaps on E9          +12.5          +3.1
+CI2  831dff6 CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack

@@ -71,7 +71,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 | `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
-CI runs `.ci/run`, which checks the tools and runs `make test`. From an empty build folder it took 43 minutes with the default four threads, beside other jobs on the machine (run CI1), over the 20 minutes that the requirements aim at. Global placement, synthesis and the floorplan take two thirds of it.
+CI runs `.ci/run`, which checks the tools and runs `make test`. The function checks run beside the flow steps. From an empty build folder at the default twelve threads it took 26 minutes, with run R6 routing on the same machine (run CI2 in `runs/ci.rst`), against the 20 minutes that the requirements aim at. Synthesis, the floorplan and global placement take most of it.
 
 ## What signoff does not measure
 
