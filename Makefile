@@ -146,8 +146,7 @@ endef
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	rm -f $@ $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_2_trunk_*.odb $(RESULTS)/5_3_*.odb
 	$(ORFS) do-5_1_grt
-	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift \
-	  $(if $(filter twice,$(ROUTE_FORM)),NPML_SHIFT_HOLD_MARGIN=10) run > /dev/null
+	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift run > /dev/null
 	test -f $(RESULTS)/5_1_grt_shift.odb
 ifeq ($(ROUTE_FORM),twice)
 	cp $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_1_grt.odb

@@ -529,13 +529,14 @@ Repair in the flow works to these margins:
 * After the clock tree and in the flow's own repair on the global route, hold
   is repaired to 10 ps (``HOLD_SLACK_MARGIN``) and setup to 0 ps, since the
   route stage repairs both again with margins of its own.
-* The route stage repairs the globally routed block to 10 ps of setup, 20 ps
-  of hold in both modes, and 15% short of the slew and capacitance limits
-  (``NPML_ROUTE_*_MARGIN``, ``NPML_SHIFT_HOLD_MARGIN``). R4's repair held
-  functional hold to 10 ps and its extracted route read -2.0 ps at FF, and
-  no buffer is added after the route, hence 20 ps. Setup read the same both
-  ways (+0.3 and 0.0 ps), and 10 ps leaves the ECO stage few paths. A new
-  route raised the worst slew by 13% in E4.
+* The route stage repairs the globally routed block to 10 ps of setup, 15 ps
+  of functional hold, and 15% short of the slew and capacitance limits
+  (``NPML_ROUTE_*_MARGIN``). R4's repair held functional hold to 10 ps and
+  its extracted route read -2.0 ps at FF, and no buffer is added after the
+  route. Shift-mode hold keeps 10 ps (``NPML_SHIFT_HOLD_MARGIN``), since R3's
+  route took 5.5 ps of it, and 20 ps met 3,859 endpoints in R6. Setup read the
+  same both ways on R4 (+0.3 and 0.0 ps), and 10 ps leaves the ECO stage few
+  paths. A new route raised the worst slew by 13% in E4.
 * The ECO stage swaps cells on the worst setup paths of the extracted route
   to their SLVT twins until setup has 5 ps (``NPML_FINAL_SETUP_MARGIN``).
   The twins have the same width and pins, so no wire changes. It adds no

@@ -3,15 +3,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(NPML_SCRIPTS)/grt_prepare.tcl
 
 # REPAIR ON THE GLOBAL ROUTE
 # R4's repair on the global route held functional hold to the flow's 10 ps margin, and its extracted route read
-# -2.0 ps at FF, so hold is repaired here with 20 ps. Setup read the same both ways (+0.3 and 0.0 ps) and gets
-# 10 ps, so that the ECO stage has few paths left. Slew and capacitance are repaired 15% short of their limits,
-# since a route moved the worst slew by 13% in run E4.
+# -2.0 ps at FF, so functional hold is repaired here with 15 ps. Setup read the same both ways (+0.3 and 0.0 ps)
+# and gets 10 ps, so that the ECO stage has few paths left. Slew and capacitance are repaired 15% short of their
+# limits, since a route moved the worst slew by 13% in run E4.
 export NPML_ROUTE_SETUP_MARGIN = 10
-export NPML_ROUTE_HOLD_MARGIN = 20
+export NPML_ROUTE_HOLD_MARGIN = 15
 export NPML_ROUTE_SLEW_MARGIN = 15
 
-# The ECO stage adds no buffer, so shift-mode hold between the two clock domains gets the same margin.
-export NPML_SHIFT_HOLD_MARGIN = $(NPML_ROUTE_HOLD_MARGIN)
+# Shift-mode hold keeps the flow's 10 ps. R3's route took 5.5 ps of it at FF (+9.5 ps on the global route, +4.0 ps
+# extracted), and at 20 ps the repair met 3,859 endpoints and had put in 1,900 buffers
+# without moving the worst one when run R6 was stopped.
+export NPML_SHIFT_HOLD_MARGIN = 10
 
 # Registers farther than this from their leaf buffer, about twice the 99th percentile, move to a nearer one.
 export NPML_LEAF_REACH_UM = 30
