@@ -48,6 +48,47 @@ for {set round 0} {$round < $::env(NPML_FINAL_SWAP_ROUNDS)} {incr round} {
   }
 }
 
+# HOLD REPAIR
+# A cell on the worst hold path takes a slower twin of the same width and pins (SLVT to LVT to RVT), and keeps it
+# only while setup stays above its margin.
+proc npml_slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavor]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $stem[expr {$flavor eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $twin
+}
+
+set hold_margin [expr {$::env(NPML_FINAL_HOLD_MARGIN) * 1e-12}]
+set setup_floor [expr {min($::env(NPML_FINAL_SETUP_MARGIN), [sta::worst_slack -max])}]
+for {set round 0} {$round < $::env(NPML_FINAL_SWAP_ROUNDS)} {incr round} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq "" || [$path_end slack] >= $hold_margin} break
+  set done 0
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    set twin [npml_slower_twin $master]
+    if {$twin eq ""} continue
+    $inst swapMaster $twin
+    if {[sta::worst_slack -max] < $setup_floor} {
+      $inst swapMaster $master
+      continue
+    }
+    incr done
+    break
+  }
+  if {!$done} {
+    puts [format "eco timing: worst hold path at %.1f ps has no cell left to slow" [expr {[$path_end slack] * 1e12}]]
+    break
+  }
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

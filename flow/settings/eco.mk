@@ -1,7 +1,7 @@
 # ECO
-# The last repair reads the routed block's own extracted parasitics and changes no wire, so a small setup margin
-# serves.
+# The last repair reads the routed block's own extracted parasitics and changes no wire, so small margins serve.
 export NPML_FINAL_SETUP_MARGIN = 5
+export NPML_FINAL_HOLD_MARGIN = 3
 export NPML_FINAL_SWAP_ROUNDS = 200
 
 # The repair pass after the main route has only the spacings near the trunk's pins to clear.
