@@ -538,10 +538,12 @@ Repair in the flow works to these margins:
   same both ways on R4 (+0.3 and 0.0 ps), and 10 ps leaves the ECO stage few
   paths. A new route raised the worst slew by 13% in E4.
 * The ECO stage swaps cells on the worst setup paths of the extracted route
-  to their SLVT twins until setup has 5 ps (``NPML_FINAL_SETUP_MARGIN``).
-  The twins have the same width and pins, so no wire changes. It adds no
-  buffer, since the detailed router could not route changed nets on the
-  routed block (run record Routing, section A repair after the route).
+  to their SLVT twins until setup has 5 ps (``NPML_FINAL_SETUP_MARGIN``), and
+  cells on the worst hold paths to slower twins until hold has 3 ps
+  (``NPML_FINAL_HOLD_MARGIN``), keeping each hold swap only while setup holds
+  its margin. The twins have the same width and pins, so no wire changes. It
+  adds no buffer, since the detailed router could not route changed nets on
+  the routed block (run record Routing, section A repair after the route).
 
 Size
 ----

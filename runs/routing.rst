@@ -542,5 +542,27 @@ stage ends with the repair pass of E9 (fresh session, every wire kept, trunk
 released) for the spacings near the trunk's pins. The ECO stage extracts the
 routed block and swaps cells on the worst setup path to their SLVT twins,
 which have the same width and pins, until setup has 5 ps of margin, as T19
-did. It reports shift-mode hold and adds no buffer. A miss that needs a
-buffer would now show in signoff, not be repaired.
+did. Cells on the worst hold path take slower twins in the same way until
+hold has 3 ps, each kept only while setup holds its margin. On E9 with a 6 ps
+hold margin (T23) 33 such swaps took hold at FF from +3.1 to +6.0 ps and left
+setup at +12.5 ps. The stage reports shift-mode hold and adds no buffer. A
+miss that no swap reaches would now show in signoff, not be repaired.
+
+Shift-mode hold at 20 ps
+------------------------
+
+R6's first pass through the route stage, at commit 831dff6, repaired
+shift-mode hold on the global route with 20 ps of margin. The repair found
+3,859 endpoints under it and had put in 1,900 buffers, with the worst
+endpoint still at -65.7 ps and the total unchanged, when it was stopped::
+
+   [INFO RSZ-0046] Found 3859 endpoints with hold violations.
+        200 |       0 |     236 |            0 |    +0.1% | -65.708 | -1021.090 | u_handshake.access_data[6]$_DFFE_PP_/D
+       1800 |       0 |    1818 |            0 |    +0.8% | -65.708 | -1021.090 | u_handshake.access_data[6]$_DFFE_PP_/D
+
+The same database with the flow's 10 ps (T21) found 18 endpoints, put in 168
+buffers and reached +10.0 ps at FF. That path has 9.6 ns of setup slack in
+shift mode, so the margin, not the path, stalled the repair. Commit 4ef1589
+keeps 10 ps for shift-mode hold, which R3's route cut to +4.0 ps, and lowers
+functional hold to 15 ps. R6 was started again from the route stage at that
+commit.

@@ -64,6 +64,9 @@ T17  scratch router pass, E9 as it is                                  0
 T18  scratch ECO in two sessions                                       >1.1M
 T19  scratch SLVT swaps on E9          +12.5          +3.1
 CI2  831dff6 CI, global placement
+T21  scratch shift hold at 10 ps on R6                +10.0
+T22  scratch R6 hold path traced
+T23  scratch hold swaps on E9          +12.5          +6.0
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -118,7 +121,10 @@ a repair after the route on E9's routed block (``routing.rst``). The DRC
 column of T15 and T18 is the router's marker count when they were stopped
 at 30% of the first pass, and that of T17 its count at 40%. T16 ran the
 router's own DRC check on E9 and was stopped at 35.8 GB. T19's figures are
-what the ECO stage's SLVT swaps gave at a 12 ps margin.
+what the ECO stage's SLVT swaps gave at a 12 ps margin. T21 repaired
+shift-mode hold on R6's global route at 10 ps, T22 traced the hold path that
+stalled R6's repair at 20 ps, and T23 ran the ECO stage's hold swaps on E9
+with a 6 ps margin (``routing.rst``).
 
 Records of the runs that decided something:
 

@@ -10,7 +10,7 @@ The standard cells of ECO run E9 are coloured by unit, registers by their instan
 
 - **Previous RTL, signed off.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9: `make signoff` ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, with every own check and its failing case (run SO9, commit `0a9a7f2`; again as SO10, commit `1d3fcd6`). E9 was built from two commits (the stages to the detailed route by R4 at `2c47ef3`, the ECO by E9 at `ceb25fb`), and its ECO stage routed the whole block a second time. The figures in the table below are E9's.
 - **Current RTL.** Two findings of the design review on zone loads in traffic with gaps (R26, R27) are now fixed in the RTL (commit `ad0132a`), with a bench run that fails on the frozen RTL and passes on this one. The changed section of the specification was reviewed again by a reader who had only the requirements and that section (rows R28 to R39). The third mutant draw now runs: its stop was a Verilator fault, kept as a test case, and the bench works round it.
-- **Route once.** The flow now repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup paths to their SLVT twins, because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form.
+- **Route once.** The flow now repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width, because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form.
 - **Open.** The current commit has not yet been through `make signoff` to the end, so no run has gone from an empty build folder to SIGNOFF PASS at one commit, and release 1.0 is not made. Run R6, `make signoff` at twelve threads in a clean clone, is the first run of the current RTL and flow; `runs/runs.rst` gives the stage it reached. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
 
 ## Targets
@@ -60,7 +60,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
 | `make route` | global route, shift-mode hold and port buffers, then repair on the global route with 20 ps of hold in both modes and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
-| `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
+| `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
 | `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. Its time from an empty build folder has not been measured yet; R6's stages are timed in `runs/runs.rst` |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` (run V2) |
