@@ -372,3 +372,75 @@ redrawn. That draw was not run on the bench before this change, so the step
 from the 28 of 30 recorded above is not credited to it. The bench change was
 not run at gate level (``gatesim``), and the coverage check and the seed-2
 draw were not rerun.
+
+Seed 2 on the current RTL
+-------------------------
+
+The seed-2 draw on the current RTL and bench catches 30 of 30 over all
+modules and 17 of 20 in control logic. Mutants 6 and 24 were proved
+equivalent and redrawn. Two of the three control survivors, 93 and 98, are
+the ones argued under Second draw (seed 2). The third, 102, holds the
+handshake's synchronized copy of the ring ready flag at 1
+(``u_ring_ready_sync.sync_stable``). It is the mutant numbered 104 in the
+first seed-2 draw. The handshake, the ring node and the synchronizer have not
+changed since, so we checked that argument again instead of adding a test.
+
+The flag is read only where a request is armed and where it is taken:
+
+* The ring node clears ``request`` and ``ring_ready`` on the same
+  ``ring_clk`` edge and raises ``request`` only on an edge where its reset is
+  low, so ``request`` is never high while ``ring_ready`` is low. Both cross
+  through identical two-flop synchronizers on ``clk``, so the core never sees
+  the request without the flag, and the take condition is the same with and
+  without the mutant.
+* What the mutant changes is ``armed`` while the core sees the ring in reset.
+  The request is seen low then, so the mutant arms where the real design
+  waits. The flag returns on the first ``ring_clk`` edge after the reset ends,
+  and the earliest new request is raised three edges later, at the DATA byte
+  of a frame whose HOP byte arrives on that edge. That is 24 ns, or at least
+  26 ``clk`` edges, and the real design arms on the edge after it first sees
+  the flag, with the request still low. From then on both designs are in the
+  same state.
+* A difference at the ports therefore needs the core to see the flag and the
+  request rise on the same ``clk`` edge. That needs a ``clk`` period over
+  24 ns, or a ``clk`` stopped across the release, and the specified clocks
+  exclude both.
+
+A copy of the RTL with ``ring_ready_seen`` tied to 1 in the handshake passes
+all 12 runs. These include a frame in the first ring cycle after a ring reset
+ends, and ``reset_ring``'s sweeps of a ring reset, and of both resets, across
+a write. A scratch bench outside the repository then wrote ZONE in that first
+ring cycle and counted the ``clk`` edges between the two synchronizer outputs
+rising:
+
+================= ===== ========================== ==========================
+clk period        edges real design                mutant
+================= ===== ========================== ==========================
+0.909 ns          26    write done                 write done
+20, 25, 27, 30 ns 1     write done                 write done
+50 ns             0     write taken by the node    write done
+                        but never done, later
+                        WRITE and READ answered
+                        BUSY
+================= ===== ========================== ==========================
+
+At 50 ns the real design follows the rule of the specification's Resets
+section, because the core never saw that request low, but the node then holds
+the request and stays busy until a reset clears it. This cannot happen at the
+specified clocks, so the bench does not test it.
+
+No tool proved the mutant unobservable. signoff's equivalence proof gave no
+verdict within its limit. Its search for a path from the mutant to an output,
+which lets the two clocks tick in any order, found one after 19 frames. That
+agrees with the argument, which holds only for the specified periods. The
+draw was rerun on the current RTL and bench with no change and gave the same
+result, with the mutants check taking 500 s on 3 threads:
+
+============================ ==================== ====
+figure                       seed 2, current RTL  bar
+============================ ==================== ====
+all modules                  30 of 30             85%
+control logic                17 of 20             70%
+proved equivalent, redrawn   6, 24                --
+survivors                    93, 98, 102          --
+============================ ==================== ====
