@@ -41,7 +41,7 @@ The figures are those of the previous RTL on E9, and each names its run; `runs/r
 | DRC | no class beyond a stock block's | 0 markers; 0 in each of 17 more window draws, 284 of the 360 windows read in all | SO10, D1 |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | SO9 |
 | planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO9 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 16 of 20; a third (`--seed 3`) 28 of 30, 19 of 20 (`runs/mutants.rst`) | SO10 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 17 of 20 on the current RTL; a third (`--seed 3`) 28 of 30, 19 of 20 (`runs/mutants.rst`) | SO10 |
 | coverage | 90% of lines and branches | 99.4% and 99.2% | SO9 |
 | power | no limit | 50.7 mW at TT, estimate | SO9 |
 
