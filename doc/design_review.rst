@@ -407,3 +407,15 @@ Findings
      - ``+test=zone_traffic`` and ``+test=zone_gaps`` (the load rule). The
        count of L from the COMMAND write is not covered, since the bench
        follows every candidate load cycle.
+   * - R40
+     - With ``clk`` slower than about 24 ns, the core can see the ring's
+       ready flag and the first request after a ring reset rise on the same
+       ``clk`` edge. It then never sees that request low, so it does not
+       take it, and the ring node answers BUSY until a reset. A scratch
+       bench showed this at a 50 ns ``clk``, and not at 30 ns or faster.
+     - low
+     - None to the RTL. The specified ``clk`` is 909 ps, which leaves at
+       least 26 ``clk`` edges between the two, so the case lies outside
+       the specification. It was found while the seed-2 survivor 102 was
+       being judged (``runs/mutants.rst``).
+     - not covered; the bench runs at the specified clocks only
