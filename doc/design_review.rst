@@ -6,13 +6,15 @@ requirements and the plan. Each finding below gives the case that fails, its
 severity, the fix now in the specification (or why there is none) and the test
 or run that covers it: a bench phase by its ``+test`` plusarg, a make target,
 or a signoff check with the run that passed it. Every bench phase also runs on
-both netlists in signoff's ``gatesim`` check, and both ``bench`` and
-``gatesim`` passed in SO10. Rows R17 to R20 come from the second round. Rows
+both netlists in signoff's ``gatesim`` check. Both ``bench`` and ``gatesim``
+passed in SO10, before the ``zone_gaps`` run and the last steps of
+``coef_race`` and ``overflow`` were added, and those have not yet run at gate
+level. Rows R17 to R20 come from the second round. Rows
 R21 to R25 come from a third review, of the clock tree section alone, after
 the tree builder's tree took the place of the planned ``clk`` fishbone.
-Rows R28 on come from a review of the changed Skipped updates section, by a
-reader who had only the requirements and that section with Coefficient use
-and Decisions and updates. Where another section of the specification or the
+Rows R28 to R39 come from a review of the changed Skipped updates section, by
+a reader who had only the requirements and that section with Coefficient use
+and Decisions and updates. R40 was found while a mutant survivor was judged. Where another section of the specification or the
 interface already answered a finding, the row names it.
 
 Findings
