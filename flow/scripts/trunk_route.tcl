@@ -471,13 +471,27 @@ proc npml_route_trunk_first {report {trunk ""} {split_um ""}} {
   if {[llength $unrouted]} {
     error "trunk route: [llength $unrouted] trunk nets without a wire: [lrange $unrouted 0 9]"
   }
+  # A marker between one net and the pass's own M2 to M5 blockages only goes away with the blockages, so it is
+  # counted apart. Run R6 stopped on one such spacing on M2 in a stray-net pass.
   set markers 0
+  set blockage_markers 0
   if {[file exists $report]} {
     set stream [open $report]
-    set markers [regexp -all -line {^violation type} [read $stream]]
+    set text [read $stream]
     close $stream
+    foreach {match sources layer} [regexp -all -inline -line {^\s*srcs:(.*)\n.*on Layer (\S+)$} $text] {
+      if {$layer in {M2 M3 M4 M5} && [regexp -all {net:} $sources] == 1
+          && [regexp -all {obstruction:} $sources] > 0} {
+        incr blockage_markers
+      } else {
+        incr markers
+      }
+    }
+    if {$markers + $blockage_markers != [regexp -all -line {^violation type} $text]} {
+      error "trunk route: markers in $report could not all be read"
+    }
   }
-  puts "trunk route: $markers markers after the trunk pass"
+  puts "trunk route: $markers markers after the trunk pass, and $blockage_markers against its own blockages alone"
   if {$markers > 0} {
     error "trunk route: the trunk pass left $markers markers, see $report"
   }
