@@ -566,3 +566,31 @@ shift mode, so the margin, not the path, stalled the repair. Commit 4ef1589
 keeps 10 ps for shift-mode hold, which R3's route cut to +4.0 ps, and lowers
 functional hold to 15 ps. R6 was started again from the route stage at that
 commit.
+
+R6's route stage, second pass
+-----------------------------
+
+On the new RTL the repair on the global route put in 2,046 hold buffers, 17
+slew buffers in 12 nets and 4 setup buffers, and resized 68 cells, 57 of them
+to another threshold voltage::
+
+   route repair: slow setup WNS 10.5 ps, hold WNS 32.7 ps after repair
+   route repair: fast setup WNS 186.2 ps, hold WNS 14.9 ps after repair
+   route repair: 2132 cells new, resized or moved
+
+The trunk pass routed the 84 trunk nets to 0 markers and held them as 25,103
+special shapes. The first stray-net pass took 14 of 19 stray nets and left 6.
+The second stopped the stage on one marker that no iteration removed::
+
+   violation type: Metal Spacing
+        srcs: obstruction:  obstruction:  obstruction:  obstruction:  net:u_adapt.u_lms.gated_clk
+        bbox = (164.1700, 53.1000) - (164.1730, 53.1180) on Layer M2
+
+Its only other sources are the M2 to M5 blockages that the pass puts outside
+the pin windows and removes afterwards, so the spacing is to metal that never
+reaches the layout. Commit c0640eb counts such a marker (one net and the
+pass's blockages, on M2 to M5) apart and lets the stage go on, and any other
+marker, or one that the count cannot read, still stops it. The count was seen
+to take this marker apart and to keep a net-to-net spacing and an M7 short as
+markers. R6 was then carried on by hand from the second stray-net pass at
+that commit, with the same steps as the stage.
