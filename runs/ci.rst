@@ -96,6 +96,6 @@ passed in 26 minutes::
 
 The function checks ended inside the flow steps, so the time is that of the
 flow alone, and global placement took 549 s against 807 s in CI1. CI2 is
-still over the 20 minutes aimed at, with the machine shared. A run with the
+still over the 20 minutes aimed at, with another run on the machine. A run with the
 machine to itself was not made. The clone had no locked copy beside it, so
 signoff's lock check read as not applicable there.
