@@ -593,4 +593,12 @@ pass's blockages, on M2 to M5) apart and lets the stage go on, and any other
 marker, or one that the count cannot read, still stops it. The count was seen
 to take this marker apart and to keep a net-to-net spacing and an M7 short as
 markers. R6 was then carried on by hand from the second stray-net pass at
-that commit, with the same steps as the stage.
+that commit, with the same steps as the stage::
+
+   pass 2: 4 of 6 stray nets routed again, 0 markers, 2 left
+   pass 3: 2 of 2, 0 markers, 0 left
+
+The main detailed route around the held trunk then went from 27,915 markers
+after its first iteration to 2,982 after its second, as R4 did (27,837 and
+2,866), and R6 was stopped there, since the session ended. The repair pass,
+the ECO stage and signoff have not run on the route-once flow yet.

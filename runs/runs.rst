@@ -67,6 +67,7 @@ CI2  831dff6 CI, global placement
 T21  scratch shift hold at 10 ps on R6                +10.0
 T22  scratch R6 hold path traced
 T23  scratch hold swaps on E9          +12.5          +6.0
+R6   c0640eb detailed route, stopped   +10.5          +14.9   0        2,982
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -124,7 +125,13 @@ router's own DRC check on E9 and was stopped at 35.8 GB. T19's figures are
 what the ECO stage's SLVT swaps gave at a 12 ps margin. T21 repaired
 shift-mode hold on R6's global route at 10 ps, T22 traced the hold path that
 stalled R6's repair at 20 ps, and T23 ran the ECO stage's hold swaps on E9
-with a 6 ps margin (``routing.rst``).
+with a 6 ps margin (``routing.rst``). R6 is ``make signoff`` of the current
+RTL and the route-once flow in a clean clone at twelve threads: synthesis to
+the clock tree from an empty build folder at dc06e13 (36 minutes), the route
+stage at 4ef1589, and from its second stray-net pass by hand at c0640eb. It
+was stopped with the session in the second iteration of the main detailed
+route. Its slack and hold are those of the repair on the global route, and
+its DRC column the router's markers after the first iteration.
 
 Records of the runs that decided something:
 

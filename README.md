@@ -11,7 +11,7 @@ The standard cells of ECO run E9 are coloured by unit, registers by their instan
 - **Previous RTL, signed off.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9: `make signoff` ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, with every own check and its failing case (run SO9, commit `0a9a7f2`; again as SO10, commit `1d3fcd6`). E9 was built from two commits (the stages to the detailed route by R4 at `2c47ef3`, the ECO by E9 at `ceb25fb`), and its ECO stage routed the whole block a second time. The figures in the table below are E9's.
 - **Current RTL.** Two findings of the design review on zone loads in traffic with gaps (R26, R27) are now fixed in the RTL (commit `ad0132a`), with a bench run that fails on the frozen RTL and passes on this one. The changed section of the specification was reviewed again by a reader who had only the requirements and that section (rows R28 to R39). The third mutant draw now runs: its stop was a Verilator fault, kept as a test case, and the bench works round it.
 - **Route once.** The flow now repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width, because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form.
-- **Open.** The current commit has not yet been through `make signoff` to the end, so no run has gone from an empty build folder to SIGNOFF PASS at one commit, and release 1.0 is not made. Run R6, `make signoff` at twelve threads in a clean clone, is the first run of the current RTL and flow; `runs/runs.rst` gives the stage it reached. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
+- **Open.** The current commit has not yet been through `make signoff` to the end, so no run has gone from an empty build folder to SIGNOFF PASS at one commit, `make signoff` from an empty build folder has not been timed, and release 1.0 is not made. Run R6, `make signoff` of the current RTL and flow at twelve threads in a clean clone, took 36 minutes from an empty build folder to the clock tree. Its route stage repaired the block on its global route (setup +10.5 ps, hold +14.9 ps at FF, no overflow), routed the trunk and its stray nets to 0 markers, and was stopped with the session after the second iteration of the main detailed route (2,982 markers, as R4 had). Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
 
 ## Targets
 
