@@ -99,3 +99,13 @@ flow alone, and global placement took 549 s against 807 s in CI1. CI2 is
 still over the 20 minutes aimed at, with another run on the machine. A run with the
 machine to itself was not made. The clone had no locked copy beside it, so
 signoff's lock check read as not applicable there.
+
+CI3 at commit aa826e9
+---------------------
+
+The CI of commit aa826e9 ran ``.ci/run`` in a clean clone with an empty build
+folder, an empty home folder and the Makefile's defaults, after every other
+run on the machine had ended. It passed in 1,423 s (23.7 minutes). Only the
+total was kept, not the step times. In CI2, synthesis, the floorplan and
+global placement took 1,384 of its 1,558 s, and the function checks ended
+inside them. CI3 is about four minutes over the 20 minutes aimed at.
