@@ -68,6 +68,7 @@ T21  scratch shift hold at 10 ps on R6                +10.0
 T22  scratch R6 hold path traced
 T23  scratch hold swaps on E9          +12.5          +6.0
 R6   c0640eb detailed route, stopped   +10.5          +14.9   0        2,982
+CI3  aa826e9 CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
