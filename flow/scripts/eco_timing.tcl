@@ -90,6 +90,7 @@ for {set round 0} {$round < $::env(NPML_FINAL_SWAP_ROUNDS)} {incr round} {
 }
 
 set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $snapshot $name]} {
@@ -104,6 +105,7 @@ foreach inst [$block getInsts] {
     if {[$old getWidth] != [[$inst getMaster] getWidth]} {
       error "eco timing: [$inst getName] changed width from $master to [[$inst getMaster] getName]"
     }
+    dict set swaps $name [[$inst getMaster] getName]
     incr swapped
   }
 }
@@ -115,4 +117,23 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] $swapped]
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+# WRITE
+# Extraction orders each net's wire again and drops the router's patch shapes: the extracted database of run R7
+# kept 1,773 of the 169,625 patches, and signoff's DRC found 24,341 V1 cuts without their M2 enclosure in it. So
+# the swaps go onto a fresh copy of the routed database, which is written with its wires as the router left them.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_route_base.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$routed_block findInst $name]
+  set twin [$routed findMaster $master]
+  if {$inst eq "NULL" || $twin eq "NULL"} {
+    error "eco timing: the swap of $name to $master can't be made on the routed database"
+  }
+  $inst swapMaster $twin
+}
+if {[llength [$routed_block getInsts]] != [dict size $snapshot]} {
+  error "eco timing: the routed database read again does not hold the cells of the timed one"
+}
+puts "eco timing: $swapped swaps written onto the routed database as read"
+odb::write_db $routed $::env(RESULTS_DIR)/5_route.odb
