@@ -473,7 +473,8 @@ check-scan-shift:
 
 # The check must fail on a chain that skips 199 flops, on a clock gate whose test enable is tied low, which only the
 # simulation sees, and on a bypassed lockup latch, which only the run with clk behind ring_clk sees. The three
-# cases run side by side.
+# cases run side by side. The skipped chain must come out 199 cycles early and the bypassed latch one cycle early,
+# against the chain length that the check expects, since an RTL change moves the lengths.
 test-check-scan-shift:
 	@mkdir -p $(SCAN_CASES)
 	for case in scan_chain_broken scan_gate_blocked scan_lockup_bypassed; do \
@@ -483,12 +484,17 @@ test-check-scan-shift:
 	  scripts/scan_shift.sh $(SCAN_CASES)/$$case.odb $(SCAN_CASES)/$$case > $(SCAN_CASES)/$$case.log 2>&1 & \
 	done; wait
 	grep '^scan shift: FAIL' $(SCAN_CASES)/scan_chain_broken.log
-	grep -E '^chain  5: FAIL, .*scan_out\[5\] carries scan_in\[5\] after 49[78] cycles' $(SCAN_CASES)/scan_chain_broken.log
+	lengths=$$(sed -n 's/^chain  5: FAIL, expected length \([0-9]*\)\( to \([0-9]*\)\)\{0,1\},.*/\1 \3/p' \
+	  $(SCAN_CASES)/scan_chain_broken.log); set -- $$lengths; test -n "$$1" && \
+	grep -E "^chain  5: FAIL, .*scan_out\[5\] carries scan_in\[5\] after ($$(($$1 - 199))|$$(($${2:-$$1} - 199))) cycles" \
+	  $(SCAN_CASES)/scan_chain_broken.log
 	grep '^scan shift: FAIL' $(SCAN_CASES)/scan_gate_blocked.log
 	grep -x 'scan trace: passed' $(SCAN_CASES)/scan_gate_blocked.log
 	grep -E '^chain +[0-9]+: FAIL, .*scan_out\[[0-9]+\] is X or Z' $(SCAN_CASES)/scan_gate_blocked.log
 	grep '^scan shift: FAIL' $(SCAN_CASES)/scan_lockup_bypassed.log
-	grep -E '^clk late: chain  0: FAIL, .*scan_out\[0\] carries scan_in\[0\] after 696 cycles' \
+	length=$$(sed -n 's/^clk late: chain  0: FAIL, expected length \([0-9]*\),.*/\1/p' $(SCAN_CASES)/scan_lockup_bypassed.log); \
+	test -n "$$length" && \
+	grep -E "^clk late: chain  0: FAIL, .*scan_out\[0\] carries scan_in\[0\] after $$(($$length - 1)) cycles" \
 	  $(SCAN_CASES)/scan_lockup_bypassed.log
 
 .PHONY: check-scan-shift test-check-scan-shift
