@@ -7,9 +7,11 @@ severity, the fix now in the specification (or why there is none) and the test
 or run that covers it: a bench phase by its ``+test`` plusarg, a make target,
 or a signoff check with the run that passed it. Every bench phase also runs on
 both netlists in signoff's ``gatesim`` check. Both ``bench`` and ``gatesim``
-passed in SO10, before the ``zone_gaps`` run and the last steps of
-``coef_race`` and ``overflow`` were added, and those have not yet run at gate
-level. Rows R17 to R20 come from the second round. Rows
+passed in SO12, the signoff run of R7 at commit 30a9aac, whose gate-level runs
+include ``zone_gaps`` and the last steps of ``coef_race`` and ``overflow``.
+Rows that name SO9 or SO10 give the figures of E9, on the RTL before the fix
+of R26 and R27. SO12 and the own checks of R7 ran the same checks on the
+current RTL and passed them, and the README gives their figures. Rows R17 to R20 come from the second round. Rows
 R21 to R25 come from a third review, of the clock tree section alone, after
 the tree builder's tree took the place of the planned ``clk`` fishbone.
 Rows R28 to R39 come from a review of the changed Skipped updates section, by
@@ -187,9 +189,9 @@ Findings
      - high
      - The route stage's global route stops when a trunk net also clocks a
        register directly.
-     - the check before every global route of ``make route`` and
-       ``make eco``, which passed on R4 and E9 and has not yet been seen to
-       fail on a bad input
+     - the check before every global route of ``make route`` (and of
+       ``make eco`` in the earlier form), which passed on R4, E9 and R7 and
+       has not yet been seen to fail on a bad input
    * - R22
      - Gated flops arrive later by the gate's delay and their own tree,
        about 60 ps against a 25 ps skew budget, and a two-level gated tree

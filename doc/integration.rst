@@ -5,8 +5,8 @@ NPML front end: integration notes
 SoC carries two of them, one for each actuator. These notes give what chip
 integration needs to place, connect, time and test the block. The ports and
 their protocols are in the interface document (NPML front end: interface), and
-the figures below come from the views of run V2 on the routed database of ECO
-run E9 (``runs/views.rst``). Timing through the SRAMs rests on their
+the figures below come from the views that ``make signoff`` built in run R7
+at commit 30a9aac, on its routed database (``runs/release.rst``). Timing through the SRAMs rests on their
 typical-only views, so every timing figure here is an estimate.
 
 Hand-off package
@@ -53,10 +53,10 @@ report again first when the report is older than the database.
 
 The padded cell list holds every master that the stricter reading of the
 padding rule selects, and marks those that the literal reading selects as
-well. On E9 these are 132 and 0. The track list gives each reserved track's
+well. On R7 these are 132 and 0. The track list gives each reserved track's
 coordinate across its layer from the die's lower left corner, and the trunk
-list the 92 trunk nets of ``clk`` and ``ring_clk``. The compliance report can
-be run again from ``rules/`` in OpenROAD on a routed database, with
+list the 84 trunk nets of ``clk`` (82) and ``ring_clk`` (2). The compliance
+report can be run again from ``rules/`` in OpenROAD on a routed database, with
 ``NPML_SCRIPTS`` pointing at that folder and the kit's LEFs given in
 ``SC_LEF`` and ``ADDITIONAL_LEFS``.
 
@@ -116,7 +116,7 @@ Every fourth track of M6 and M7 is reserved for the SoC's own routing over the
 block. In block coordinates the reserved M6 tracks lie at y = 0.016 + 0.256 k
 um (575 tracks) and the reserved M7 tracks at x = 0.016 + 0.256 k um (910
 tracks). The block must be placed so that these fall on the SoC's reserved
-tracks. No shape of the block lies on them (compliance report on E9). The
+tracks. No shape of the block lies on them (compliance report on R7). The
 stock abstract would obstruct M6 and M7 over the whole outline, so
 ``npml.lef`` obstructs them in strips over the block's own tracks and leaves
 each reserved track free, with one spacing of 32 nm on both sides. M1 to M5,
@@ -130,11 +130,11 @@ Supplies
 
 VDD and VSS are M9 straps, 0.8 um wide, over the height of the core,
 with 5.12 um between straps of one net. The SoC connects to these straps from
-above. The block's own static drop is 1.81% (12.7 mV), from signoff run SO8
+above. The block's own static drop is 1.84% (12.9 mV), from signoff run SO12
 with every M9 strap taken as a source, and it is an estimate because the SRAM
 powers are the specified models. The SoC's drop up to the straps adds to it,
 so the share of the 3% rail limit that the SoC keeps for its own grid must
-leave the block 1.81%.
+leave the block 1.84%.
 
 Clocks and port timing
 ----------------------
@@ -146,20 +146,21 @@ registers. The SoC balances its own clock tree against these figures.
 =================================== ============= =============
 figure (timing model, ps)           slow          fast
 =================================== ============= =============
-``clk`` insertion, latest           241 to 252    173 to 184
-``clk`` insertion, earliest         187 to 195    128 to 132
-``ring_clk`` insertion              36 to 44      25 to 31
-``afe_*`` setup                     -83 to -52    -88 to -77
-``afe_*`` hold                      92 to 117     94 to 112
-``bm_*`` clock to output            318 to 364    205 to 228
-``tr_*`` clock to output            323 to 410    209 to 250
-``ring_in*`` setup                  165 to 437    73 to 205
-``ring_out*`` clock to output       140 to 182    80 to 101
+``clk`` insertion, latest           239 to 249    170 to 181
+``clk`` insertion, earliest         186 to 192    125 to 129
+``ring_clk`` insertion              35 to 42      25 to 29
+``afe_*`` setup                     -68 to -42    -77 to -69
+``afe_*`` hold                      82 to 101     86 to 103
+``bm_*`` clock to output            313 to 396    202 to 243
+``tr_*`` clock to output            326 to 427    210 to 256
+``ring_in*`` setup                  150 to 443    67 to 211
+``ring_out*`` clock to output       160 to 213    89 to 117
 =================================== ============= =============
 
 Ranges are over the pins of a group and the first column of each table,
-which for an output is its smallest load. The
-sample inputs need about 117 ps of hold after the ``clk`` edge at the pin,
+which for an output is its smallest load, rounded to the nearest ps. The
+table is written by ``scripts/lib_table.py`` from the two models of R7. The
+sample inputs need about 101 ps of hold after the ``clk`` edge at the pin,
 because the edge reaches the capture registers about 190 ps after the pin.
 The AFE's launching registers must therefore be clocked late by about the
 block's insertion delay, as a balanced SoC tree does. Unbalanced, the samples
@@ -170,7 +171,7 @@ The block's own constraints budget 410 ps of input delay on the samples,
 and 4.0 ns on the ring ports, each against a BUFx4 driver and a 10 fF load.
 The SoC's paths to and from the block must fit in what is left of the period.
 The project's check of insertion delay to every sink, SRAM clock pins too,
-read 289.4 ps at SS and 193.8 ps at the fast corner on E9, with the SDC's
+read 286.3 ps at SS and 191.0 ps at the fast corner on R7, with the SDC's
 derates and the port's driving cell counted.
 
 Two instances
@@ -196,11 +197,11 @@ specification's reset section gives what a reset of one domain alone does.
 Scan
 ----
 
-The block has 16 scan chains of 696 or 697 flops, from ``scan_in[i]`` to
+The block has 16 scan chains of 689 or 690 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, stitched after placement. ``scan_en`` and ``test_mode`` must
 be 0 in functional use. In shift mode both clocks run at 10 ns in phase from
 one tester clock. Chain 0 starts with the ring-domain flops behind a lockup
-latch. The kit's scan flop has only an inverted output, so a chain of 697
-flops (chains 0 to 8) inverts the data it shifts and a chain of 696 (chains
-9 to 15) does not. The chain order is written by the flow to
+latch. The kit's scan flop has only an inverted output, so a chain of 689
+flops (chains 14 and 15) inverts the data it shifts and a chain of 690 (chains
+0 to 13) does not. The chain order is written by the flow to
 ``build/flow/results/asap7/npml/base/npml_scan_chains.txt``.

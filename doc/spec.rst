@@ -503,8 +503,8 @@ arcs because their views are typical only. In the budget it is taken on both
 branches of a path whose branches part at the root, launched at the 350 ps cap
 and captured at 280 ps. The RTL was pipelined for 23 levels against an earlier
 line of 15 ps, and its stages are held to the period by the timed route, not
-by this table. So is the skew, which signoff measured at 30.7 ps on E9
-(SO10).
+by this table. So is the skew, which signoff measured at 30.4 ps on R7
+(SO12).
 
 The add-compare-select closes in one cycle. An 8 x 9 product and its sum take
 two stages, as does each square and scale in the metric array.
@@ -620,7 +620,7 @@ The die area of 34,264 um2 is the limit on the block's area. The margin is a
 whole number of rows and sites so that the rows and the M2 track pattern stay
 in phase with the die. An RTL change now moves the utilization and never the
 outline. The targets report gives the utilization of the routed block and
-fails it above 55% (53.4% on E9).
+fails it above 55% (53.4% on R7).
 
 Macro positions are given as offsets from the core edges.
 
@@ -639,6 +639,16 @@ Macro positions are given as offsets from the core edges.
 * Macros are flush with the core edge with 2 um halos and soft blockages at
   channel mouths. Each pin channel gets an M9 strap over its centre or is
   blocked to standard cells, so no row segment is left without a supply.
+
+The flow places the macros and pins as listed but gives the standard cells no
+region by unit, so the placer puts each unit where its nets draw it. On the
+routed block of run R7 (the picture in the README), the aligner, FIRs,
+combiner and metric array lie as planned, and the adaptation logic lies over
+the statistics SRAMs. Two units lie elsewhere: the detector sits at the east
+edge inside the metric array, not west of it, and the ring node and register
+file lie among the coefficient logic that they write, from the middle of the
+core towards the ring pins, not in the south-west corner. Timing and routing
+met with them there, so no region was added.
 
 Manufacturability rules
 -----------------------

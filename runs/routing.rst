@@ -602,3 +602,13 @@ The main detailed route around the held trunk then went from 27,915 markers
 after its first iteration to 2,982 after its second, as R4 did (27,837 and
 2,866), and R6 was stopped there, since the session ended. The repair pass,
 the ECO stage and signoff have not run on the route-once flow yet.
+
+R7's route stage
+----------------
+
+Run R7 ran the whole route stage in one go from an empty build folder at
+aa826e9: the same global route, repair and trunk as R6, the stray nets in
+three passes, the main detailed route to 0 markers in eight iterations (48
+minutes, peak 24.7 GB) and the repair pass to 0 markers. Its ECO stage, once
+fixed to keep the router's patch shapes, made one swap, and signoff passed on
+the result (SO12). The figures and times are in ``release.rst``.

@@ -67,3 +67,12 @@ LEF obstruction rectangles, M6 and M7      2            1,485
 
 The integration notes (``doc/integration.rst``) take their port timing from
 the V2 models.
+
+Views of R7
+-----------
+
+``make signoff`` built the views again in run R7, on the database that R7
+routed from an empty build folder, with every check of ``scripts/views.tcl``
+and its failing case. The integration notes take their figures from those
+views, and their port timing table is written by ``scripts/lib_table.py``
+from R7's two timing models.
