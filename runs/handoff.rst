@@ -41,5 +41,31 @@ The compliance report, run again in OpenROAD from the package's ``rules/``
 folder on the same database, wrote a report identical to the packaged one in
 2 minutes 24 seconds.
 
-No ``make signoff`` has yet run with the new steps, and no run has built the
+No ``make signoff`` had yet run with the new steps, and no run had built the
 package from an empty build folder.
+
+H2 in run R7
+------------
+
+``make signoff`` built the package as its last steps in run R7, on the routed
+database that R7 built from an empty build folder (``release.rst``), in its
+invocations at 30a9aac and at 3c85354. At 3c85354::
+
+   handoff: .../build/handoff/rules/npml_padded_cells.txt, 135 lines
+   handoff: .../build/handoff/rules/npml_reserved_tracks.txt, 1488 lines
+   handoff: .../build/handoff/rules/npml_clock_trunk_nets.txt, 87 lines
+   abstract pins: 0 of 267 disagree, npml.lef against 6_final.odb, grid 0.001 um
+   abstract pins: PASS
+   handoff: .../build/handoff/MANIFEST.txt, 18 files, commit 3c853548e348744fb8bdeea7b2d618c7f52545b2, working tree clean
+
+The lists agree with the compliance report of R7: 132 padded masters under
+the stricter reading and none under the literal one, 575 reserved tracks on M6
+and 910 on M7, and 84 trunk nets (82 below ``clk``, 2 below ``ring_clk``),
+against 92 on E9, whose clock tree was built on the previous RTL; the
+difference was not traced further. ``make test-check-handoff`` saw both
+failing cases fail as they must::
+
+   MISS: bm_valid: position, abstract M4 east (232.528 4.176) (232.848 4.200); database M4 east (232.528 3.168) (232.848 3.192)
+   abstract pins: 1 of 267 disagree, pin_moved.lef against 6_final.odb, grid 0.001 um
+   handoff: missing or empty: npml_fast.lib rules/npml_clock_trunk_nets.txt
+

@@ -69,6 +69,12 @@ T22  scratch R6 hold path traced
 T23  scratch hold swaps on E9          +12.5          +6.0
 R6   c0640eb detailed route, stopped   +10.5          +14.9   0        2,982
 CI3  aa826e9 CI, global placement
+T24  aa826e9 8-thread global placement
+R7   aa826e9 detailed route, clean     +10.5          +14.9   0        0
+SO11 aa826e9 signoff on R7, failed     +13.9  0       +3.1    0        25,993  12,984 (95,005)
+T25  30a9aac ECO script on R7          +13.9          +3.1
+SO12 30a9aac release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
+SO13 3c85354 release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -134,6 +140,19 @@ was stopped with the session in the second iteration of the main detailed
 route. Its slack and hold are those of the repair on the global route, and
 its DRC column the router's markers after the first iteration.
 
+R7 is ``make signoff`` in a clean clone from an empty build folder at
+aa826e9, in one go up to its signoff run SO11, which failed because the ECO
+stage had written its extracted database without the router's patch shapes.
+After the fix (30a9aac), ``make signoff`` ran again in the same clone and kept
+every stage up to the route, whose inputs had not changed: the ECO stage, the
+release signoff run SO12 and every own check ran at 30a9aac, and the failing
+cases of the scan shift check missed their fixed counts. After that fix
+(3c85354), ``make signoff`` ran every signoff step again and no stage: SO13
+and every own check. R7's slack and
+hold are those of the repair on the global route, and its DRC column the
+router's markers. T24 ran R7's global placement again at eight threads, and
+T25 the fixed ECO script on R7's routed block (``release.rst``).
+
 Records of the runs that decided something:
 
 * ``synthesis.rst``: the first cell counts and the choice of five FIR taps.
@@ -146,3 +165,5 @@ Records of the runs that decided something:
 * ``views.rst``: the hand-off views.
 * ``ci.rst``: CI from an empty build folder and where its time goes.
 * ``handoff.rst``: the hand-off package.
+* ``release.rst``: the one-commit ``make signoff`` from an empty build folder
+  (R7, SO12) and the release.

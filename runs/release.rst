@@ -1,0 +1,183 @@
+One make signoff from an empty build folder
+============================================
+
+Run R7 is ``make signoff`` in a clean clone with an empty build folder, at the
+Makefile's defaults: twelve threads, twelve signoff jobs and the route-once
+form. The machine has 15 cores and 48 GB. It took three invocations of
+``make signoff`` in the same clone, each at a later commit:
+
+* At aa826e9, from the empty build folder, every stage ran in one go up to the
+  signoff run SO11, which failed on a fault of the ECO stage (below). The
+  own checks that follow it were stopped.
+* At 30a9aac, which fixes the ECO stage's script and nothing else, make kept
+  every stage up to the route, whose inputs had not changed, and ran the ECO
+  stage and every signoff step. The signoff run SO12 passed, and every own
+  check passed but one: the failing cases of the scan shift check failed as
+  they must, but the test held them to E9's chain lengths, which the RTL fix
+  had moved.
+* At 3c85354, which derives those counts from the chain length and changes
+  no stage input, make ran no stage and ran every signoff step again:
+  SO13 and every own check with its failing case. All of them passed, in 52
+  minutes.
+
+Stage times
+-----------
+
+The times are from the clock at each step of the log. No other run used the
+machine except trial T24, which ran global placement on eight threads from
+18:06 to 18:18 beside the route stage's repair step, which uses one core.
+
+=========================== ======== ===== ======= ==================================
+stage                       commit   start minutes what it did
+=========================== ======== ===== ======= ==================================
+synthesis                   aa826e9  17:08 6.5     91,437 cells
+floorplan                   aa826e9  17:14 4.4     frozen outline, grid, macros
+global placement            aa826e9  17:19 9.3     with stage checks
+placement                   aa826e9  17:28 4.4     repair, detailed placement, checks
+clock tree                  aa826e9  17:32 4.4     tree, SRAM leaf buffers
+route: global route         aa826e9  17:37 11.4
+route: shift-mode hold      aa826e9  17:48 3.9     168 buffers, 6 port buffers
+route: repair, trunk        aa826e9  17:52 48.8    repair on the global route, trunk pass
+route: stray trunk nets     aa826e9  18:41 21.4    four passes
+route: main detailed route  aa826e9  19:02 53.0    8 iterations to 0 markers, fill
+route: repair pass          aa826e9  19:55 16.1    0 markers
+ECO, finish, GDS            aa826e9  20:11 11.2    the faulty database, see below
+signoff run SO11            aa826e9  20:23 24.4    SIGNOFF FAIL
+ECO, finish, GDS            30a9aac  20:47 10.8    one swap
+signoff run SO12            30a9aac  20:58 17.1    SIGNOFF PASS
+own checks, views, package  30a9aac  21:15 38.3    one failing case missed its count
+signoff run SO13            3c85354  21:55 15.1    SIGNOFF PASS
+own checks, views, package  3c85354  22:10 37.1    every check and failing case
+=========================== ======== ===== ======= ==================================
+
+Taken once each, the steps that one ``make signoff`` from an empty build
+folder runs are the stages from synthesis to the route (3 hours 4 minutes at
+aa826e9), the ECO stage (11 minutes at 30a9aac) and the signoff run with the
+own checks, views and package (52 minutes at 3c85354): about 4 hours 7 minutes
+at twelve threads, inside the four and a half hours aimed at. No single
+invocation ran all of them.
+
+The route stage
+---------------
+
+The global route is the same as R6's (the flow's digest of ``5_1_grt.odb`` is
+``05ced4566e86e385064b`` in both), and every figure below up to the main
+detailed route is R6's too.
+
+* Shift-mode hold: 168 hold buffers and 6 port buffers, shift hold +10.0 ps
+  at FF on the global route.
+* Repair on the global route: 10 registers moved to a nearer leaf buffer, 3
+  long scan hops buffered (87 to 117 um), 2,046 hold buffers; 2,132 cells new,
+  resized or moved::
+
+     route repair: slow setup WNS -10.2 ps, hold WNS 17.3 ps before repair
+     route repair: fast setup WNS 186.2 ps, hold WNS 6.8 ps before repair
+     route repair: slow setup WNS 10.5 ps, hold WNS 32.7 ps after repair
+     route repair: fast setup WNS 186.2 ps, hold WNS 14.9 ps after repair
+
+* Trunk pass: the 84 trunk nets to 0 markers.
+* Stray trunk nets: 19, then 6, 2 and 0. The second pass counted one marker
+  against its own blockages alone, apart, as commit c0640eb does, and went on.
+* Main detailed route around the held trunk: 27,915, 2,982, 1,826, 49, 13, 9,
+  9 and 0 markers in eight iterations, in 48 minutes, with a peak of 24.7 GB.
+* Repair pass with the trunk released: 0 markers.
+
+The ECO stage
+-------------
+
+On the extracted route, setup met its 5 ps margin with nothing to swap, and
+one cell on the worst hold path took a slower twin::
+
+   eco timing: slow setup WNS 13.9 ps, hold WNS 18.8 ps on the extracted route
+   eco timing: fast setup WNS 182.0 ps, hold WNS -0.2 ps on the extracted route
+   eco timing: slow setup WNS 13.9 ps, hold WNS 18.8 ps after 1 swaps
+   eco timing: fast setup WNS 182.0 ps, hold WNS 3.1 ps after 1 swaps
+   eco shift: slow hold WNS 33.0 ps on the extracted route
+   eco shift: fast hold WNS 8.5 ps on the extracted route
+
+SO11: the fault of the ECO stage
+--------------------------------
+
+The signoff run on the ECO database of aa826e9 failed three checks, and
+passed 26, timing among them (setup +13.9 ps, hold +3.1 ps)::
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 19 wires, vias or pins of the database are missing from the GDS
+   FAIL  drc          2 of 10 items passed
+           fail rule/V1.M2.EN.2: 24341 of 'enclosure of V1 by M2 on one side : 5nm'
+           fail rule/M3.S.6: 1410 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+           (and six other rules, 1 to 217 markers each)
+   FAIL  routing      5 of 21 items passed
+           fail rules/Corner_Spacing/M3: 9500
+           (and seven other rules)
+   SIGNOFF FAIL npml (not signed off): 26 passed; failed: routing, drc, lvs
+
+The markers lay all over the block, while the router had left 0. At a V1
+under a V2 with no M2 wire, E9's GDS has an M2 pad of 37 nm and R7's one of
+28 nm, which encloses the cut by 5 nm on each side and fails the rule. The
+routed database before the ECO stage held 169,625 patch shapes written by the
+router, and the ECO stage's database 1,773. The ECO stage extracts the route
+and then wrote the database that it had extracted, and extraction orders each
+net's wire again without the patches. The earlier ECO forms routed the block
+again after extracting it, which wrote the patches anew, so this had not shown
+before.
+
+Commit 30a9aac times the extracted database as before, then reads the routed
+database again into a second database, makes the same swaps there and writes
+that. Trial T25 ran the new script on R7's routed block: the same swap and
+figures, and all 169,625 patches in the database that it wrote.
+
+SO12 and SO13: the signoff runs at 30a9aac and 3c85354
+-------------------------------------------------------
+
+The signoff run of ``make signoff`` at 30a9aac, with the release bars, passed
+in 17 minutes with twelve jobs. SO13, at 3c85354 on the same database,
+passed in 15 minutes with the same figures. SO12's lines::
+
+   PASS  lvs          7 of 7 items passed, 414 s
+   PASS  routing      6 of 6 items passed, 900 s
+   PASS  drc          3 of 3 items passed, 956 s
+           note: the deck ran on 72 of the die's 360 windows; --seed draws others
+           note: 32652 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are within 2% of those in ``runs/signoff.csv`` (E9's, on the
+previous RTL), so the file was not written again.
+
+======================================= ==================== ====================
+figure                                  SO12 on R7           SO9 on E9
+======================================= ==================== ====================
+setup WNS, func SS, ps                  +13.9                +4.7
+hold WNS, FF (func and shift), ps       +3.1                 +3.1
+hold WNS, SS, ps                        +20.8                +22.8
+clock skew, ps                          30.4                 30.7
+clock slew TT, ps                       28.0                 27.6
+port skew, ps                           13.5                 12.3
+DRC markers judged                      0                    0
+IR drop                                 1.84% (12.9 mV)      1.81% (12.7 mV)
+power TT, mW                            50.4                 50.7
+synthesized cells                       91,437               92,702
+placed cells                            95,005               94,282
+cell area, um2                          12,984               12,972
+utilization, routed                     53.4%                53.4%
+wire length, um                         526,798              536,483
+mutants                                 29 of 30, 20 of 20   28 of 30, 20 of 20
+lines and branches                      99.4%, 99.2%         99.4%, 99.2%
+======================================= ==================== ====================
+
+Timing through the SRAMs, power and IR drop rest on the typical-only SRAM
+views and the specified SRAM powers, and are estimates.
+
+Thread count
+------------
+
+T24 ran global placement of R7's floorplan on eight threads, in a clone of
+aa826e9 beside R7's route stage, and wrote the same database as R7's twelve
+threads (digest ``89ae271afe5676d7ab97``). It took 649 s against R7's 471 s,
+but its one-thread steps also took half as long again as R7's (31 s against
+21 s), so the machine was shared and the trial does not measure the gain.
+Global placement used about three cores at twelve threads. The detailed
+router, which is the longest step, was not run at eight threads on this RTL;
+E6's main detailed route at eight threads took 78 minutes, against 48 here at
+twelve, on another netlist.

@@ -4,48 +4,58 @@
 
 ![cells by unit](runs/npml_floorplan.png)
 
-The standard cells of ECO run E9 are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
+The standard cells of run R7's final database are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
+
+## Release 1.0
+
+Release 1.0 is commit `3c85354` (tag `v1.0`). In a clean clone with an empty build folder, `make signoff` at twelve threads built the block and ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check passed with its failing case (run R7). It took three invocations in the same clone, since two faults showed on the way, and `runs/release.rst` gives each stage's commit and time:
+
+- at `aa826e9`, every stage from the empty build folder to the first signoff run (SO11), which failed because the ECO stage wrote its extracted database without the router's patch shapes;
+- at `30a9aac`, the fixed ECO stage and every signoff step: SIGNOFF PASS (SO12), and every own check passed but the scan shift check's failing cases, whose test still held them to the chain lengths of the previous RTL;
+- at `3c85354`, which fixes that test and changes no stage input, every signoff step again without any stage: SIGNOFF PASS (SO13) and every own check with its failing case, in 52 minutes.
+
+Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 hours 4 minutes for the stages up to the route, 11 minutes for the ECO stage and 52 minutes for the signoff steps. No target is missed and no item is pending. The listed weaknesses are under Open below.
 
 ## Status
 
-- **Previous RTL, signed off.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9: `make signoff` ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, with every own check and its failing case (run SO9, commit `0a9a7f2`; again as SO10, commit `1d3fcd6`). E9 was built from two commits (the stages to the detailed route by R4 at `2c47ef3`, the ECO by E9 at `ceb25fb`), and its ECO stage routed the whole block a second time. The figures in the table below are E9's.
-- **Current RTL.** Two findings of the design review on zone loads in traffic with gaps (R26, R27) are now fixed in the RTL (commit `ad0132a`), with a bench run that fails on the frozen RTL and passes on this one. The changed section of the specification was reviewed again by a reader who had only the requirements and that section (rows R28 to R39). The third mutant draw now runs: its stop was a Verilator fault, kept as a test case, and the bench works round it.
-- **Route once.** The flow now repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width, because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form.
-- **Open.** The current commit has not yet been through `make signoff` to the end, so no run has gone from an empty build folder to SIGNOFF PASS at one commit, `make signoff` from an empty build folder has not been timed, and release 1.0 is not made. Run R6, `make signoff` of the current RTL and flow at twelve threads in a clean clone, took 36 minutes from an empty build folder to the clock tree. Its route stage repaired the block on its global route (setup +10.5 ps, hold +14.9 ps at FF, no overflow), routed the trunk and its stray nets to 0 markers, and was stopped with the session after the second iteration of the main detailed route (2,982 markers, as R4 had). Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates.
+- **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release section says.
+- **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
+- **Previous RTL.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10). Its rows stay in `runs/runs.rst` as history.
+- **Open.** The DRC deck reads 72 of the die's 360 windows in each run; 17 more draws were read on E9 (D1), not on R7. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 24 minutes against the 20 aimed at (CI3). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
-The figures are those of the previous RTL on E9, and each names its run; `runs/runs.rst` lists the runs with their commits. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
+Figures from run R7 at commit `3c85354`: SO13 is its signoff run, and the make targets named are its own checks; `runs/runs.rst` lists every run with its commit. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | +4.7 ps (func SS), every endpoint | SO9 on E9 |
-| hold at SS and FF | 0 ps | +3.1 ps at FF, +22.8 ps at SS, func and shift | SO9 on E9 |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO9 |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 12.3 ps | SO9 |
-| clock insertion delay | 350 ps | 289.4 ps at SS, 193.8 ps at FF, every flop, latch and SRAM clock pin | `make check-targets` in SO9 |
-| clock slew and skew | 60 ps slew at TT | 27.6 ps slew, 30.7 ps skew | SO9 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode | SO9 |
-| SLVT share | 35% | 13.7% of 94,282 cells | `make check-targets` in SO9 |
-| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um, 52.0% at the start, 53.4% routed | P2, E9 |
-| pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | CI, `make check-targets` in SO9 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 696 or 697 flops; every chain shifts in the gate-level simulation | `make check-scan-shift` in SO9 |
-| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO9 |
-| static IR drop | 3% per rail | 1.81% (12.7 mV), estimate | SO9 |
-| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO9 |
-| metric to update | 27 cycles | 21 | bench `workload`, SO9 |
-| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO9 |
-| rule: clock trunk on M6 and M7 | 0 violations | 0 (17 on E7, 142 on E6) | `make check-compliance` in SO9 |
-| rule: cell padding | 0 violations | 0 (132 padded masters by the stricter reading, 0 by the literal one) | `make check-compliance` in SO9 |
-| rule: reserved tracks | 0 violations | 0 | `make check-compliance` in SO9 |
-| DRC | no class beyond a stock block's | 0 markers; 0 in each of 17 more window draws, 284 of the 360 windows read in all | SO10, D1 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | SO9 |
-| planned size | about 48,000 cells | 92,702 synthesized, 94,282 placed | S2, SO9 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20; a second draw (`--seed 2`) 30 of 30, 17 of 20 on the current RTL; a third (`--seed 3`) 28 of 30, 19 of 20 (`runs/mutants.rst`) | SO10 |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | SO9 |
-| power | no limit | 50.7 mW at TT, estimate | SO9 |
+| core clock, setup | 909 ps at SS | +13.9 ps (func SS), every endpoint | SO13 |
+| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | SO13 |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO13 |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 13.5 ps | SO13 |
+| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every flop, latch and SRAM clock pin | `make check-targets`, R7 |
+| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | SO13 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode (worst 302.7 ps at FF) | SO13 |
+| SLVT share | 35% | 10.4% of 95,005 cells | `make check-targets`, R7 |
+| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | R7 |
+| pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R7 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops; every chain shifts in the gate-level simulation | `make check-scan-shift`, R7 |
+| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO13 |
+| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | SO13 |
+| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO13 |
+| metric to update | 27 cycles | 21 | bench `workload`, SO13 |
+| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO13 |
+| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R7 |
+| rule: cell padding | 0 violations | 0 (132 padded masters and 6,800 instances by the stricter reading, 0 by the literal one) | `make check-compliance`, R7 |
+| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R7 |
+| DRC | no class beyond a stock block's | 0 markers judged, on 72 of the 360 windows | SO13 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass; the gate-level runs include every bench run, `zone_gaps` too | SO13 |
+| planned size | about 48,000 cells | 91,437 synthesized, 95,005 placed | SO13 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the draws `--seed 2` (30 of 30, 17 of 20) and `--seed 3` (28 of 30, 19 of 20) are in `runs/mutants.rst` | SO13 |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | SO13 |
+| power | no limit | 50.4 mW at TT, estimate | SO13 |
 
-The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown: the metric array alone is 42,000 cells at five taps.
+The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown, and the specification's Size section the planned size by unit: the metric array alone is 42,000 cells at five taps.
 
 ## RTL freeze
 
@@ -59,11 +69,11 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 |---|---|
 | `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
-| `make route` | global route, shift-mode hold and port buffers, then repair on the global route with 20 ps of hold in both modes and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
+| `make route` | global route, shift-mode hold and port buffers, then repair on the global route (10 ps of setup margin, 15 ps of functional hold, slew 15% short of its limit) with leaf moves and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
 | `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
-| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. Its time from an empty build folder has not been measured yet; R6's stages are timed in `runs/runs.rst` |
+| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. From an empty build folder its steps took about 4 hours 7 minutes at twelve threads in R7, as timed stage by stage in `runs/release.rst` |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
-| `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` (run V2) |
+| `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` |
 | `make handoff` | gathers the GDS, routed netlist, views, rule scripts with the lists they write from the routed database, and the compliance report into `build/handoff/` with `MANIFEST.txt`, after comparing the abstract's pins with the database's; builds nothing of the flow |
 | `make check-compliance` | counts the violations of each manufacturability rule on the routed database |
 | `make check-targets` | utilization, SLVT share, pin sides, rails without a via stack, and insertion delay to every sink at each corner |
@@ -71,7 +81,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 | `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
-CI runs `.ci/run`, which checks the tools and runs `make test`. The function checks run beside the flow steps. From an empty build folder at the default twelve threads it took 26 minutes, with run R6 routing on the same machine (run CI2 in `runs/ci.rst`), against the 20 minutes that the requirements aim at. Synthesis, the floorplan and global placement take most of it.
+CI runs `.ci/run`, which checks the tools and runs `make test`. The function checks run beside the flow steps. A clean clone of commit `aa826e9` with an empty build folder passed it in 1,423 s (23.7 minutes) at the default twelve threads, with no other run on the machine (run CI3 in `runs/ci.rst`), against the 20 minutes that the requirements aim at. Synthesis, the floorplan and global placement take most of it.
 
 ## What signoff does not measure
 
