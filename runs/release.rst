@@ -176,7 +176,7 @@ T24 ran global placement of R7's floorplan on eight threads, in a clone of
 aa826e9 beside R7's route stage, and wrote the same database as R7's twelve
 threads (digest ``89ae271afe5676d7ab97``). It took 649 s against R7's 471 s,
 but its one-thread steps also took half as long again as R7's (31 s against
-21 s), so the machine was shared and the trial does not measure the gain.
+21 s), so R7 loaded the machine and the trial does not measure the gain.
 Global placement used about three cores at twelve threads. The detailed
 router, which is the longest step, was not run at eight threads on this RTL;
 E6's main detailed route at eight threads took 78 minutes, against 48 here at
