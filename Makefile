@@ -16,7 +16,7 @@ VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is barred from the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -57,7 +57,7 @@ $(STAMPS)/synth.sum: FORCE
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
 	$(call content_sum,$(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v)
 
-$(STAMPS)/place_global.sum: $(STAMPS)/floorplan.done FORCE
+$(STAMPS)/place_global.sum: $(STAMPS)/floorplan_db.done FORCE
 	$(call content_sum,$(PLACE_GLOBAL_INPUTS) $(STAMPS)/floorplan.sum)
 
 $(STAMPS)/place.sum: $(STAMPS)/place_global.done FORCE
@@ -84,10 +84,16 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 synth: $(STAMPS)/synth.done
 
 # FLOORPLAN
-# Core size, scan swap and pins, macros and halos, taps, then the grid with its stacks and the reserved tracks.
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
-	rm -f $@
+# Core size, scan swap and pins, macros and halos, taps, then the grid with its stacks and the reserved tracks. The
+# stage checks have a stamp of their own: global placement reads only the database, so under make -j the two run
+# side by side, and a placement stage runs only after both have passed.
+$(STAMPS)/floorplan_db.done: $(STAMPS)/floorplan.sum
+	rm -f $@ $(STAMPS)/floorplan.done
 	$(ORFS) do-floorplan
+	@touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan_db.done
+	rm -f $@
 	$(call stage_checks,floorplan,$(RESULTS)/2_floorplan.odb)
 	@touch $@
 
@@ -97,9 +103,13 @@ floorplan: $(STAMPS)/floorplan.done
 # Global placement with the chains stitched after it, which CI stops at, then electrical repair and detailed
 # placement. The second sum is taken over every placement input and the floorplan's sum, as before the split, so it
 # changes whenever global placement has to run again, and a tree built before the split keeps its later stages.
-$(STAMPS)/place_global.done: $(STAMPS)/place_global.sum
-	rm -f $@
+$(STAMPS)/place_global_db.done: $(STAMPS)/place_global.sum
+	rm -f $@ $(STAMPS)/place_global.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+$(STAMPS)/place_global.done: $(STAMPS)/place_global_db.done $(STAMPS)/floorplan.done
+	rm -f $@
 	$(call stage_checks,place_gp,$(RESULTS)/3_3_place_gp.odb)
 	@touch $@
 
@@ -229,12 +239,12 @@ endef
 
 # FLOORPLAN AND SCAN TARGETS
 # The chains are traced on the global placement, before repair buffers their nets.
-check-floorplan: $(STAMPS)/place_global.done
+check-floorplan: $(STAMPS)/place_global_db.done
 	NPML_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb NPML_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  NPML_CONFIG=$(PROJECT)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a metric pin moved to the west edge.
-test-check-floorplan: $(STAMPS)/place_global.done
+test-check-floorplan: $(STAMPS)/place_global_db.done
 	@mkdir -p $(WORK_HOME)/tests
 	echo 'read_db $(RESULTS)/3_3_place_gp.odb' > $(WORK_HOME)/tests/pin_moved_build.tcl
 	echo 'source tests/cases/pin_moved.tcl' >> $(WORK_HOME)/tests/pin_moved_build.tcl
@@ -561,20 +571,30 @@ signoff: $(STAMPS)/eco.done
 # CONTINUOUS INTEGRATION
 # Function checks by signoff, the four-state reset simulation, the flow through global placement with its stage
 # checks, the floorplan and scan check, signoff's early run on the globally placed database and the two-instance
-# ring test. The scan shift simulation on the placed database runs in make signoff. The function checks share no
-# input with the flow and run beside it, mostly against synthesis and the floorplan, which use one core. Each step
-# prints its time.
+# ring test. The scan shift simulation on the placed database runs in make signoff.
+# Two tracks run side by side. The flow track runs synthesis and the floorplan, then global placement beside the
+# floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and
+# signoff's early run beside each other; it stops at its first failing step, since each step needs the one before.
+# The other track shares no input with the flow: signoff's function checks, the reset simulation with its failing
+# case and the ring test, one after another, each run whatever the one before gave. Synthesis and most of the
+# floorplan use one core, so the function checks' jobs fit beside them. Each step prints its time, and the count of
+# passed steps must equal the count of steps.
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
-TEST_STEPS = check-reset-x test-check-reset-x synth floorplan place-global check-floorplan test-check-floorplan \
-  test-early test-ring-chain
-TEST_FUNCTION_LOG = build/signoff/function.log
+TEST_STEPS = synth floorplan-db test-placed
+TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-ring-chain
+TEST_SIDE_LOG = build/signoff/side.log
+
+floorplan-db: $(STAMPS)/floorplan_db.done
+
+test-placed:
+	$(MAKE) --no-print-directory -j4 -O place-global check-floorplan test-check-floorplan test-early
 
 test-function:
 	signoff lock
 	signoff run signoff/npml.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-test-early: $(STAMPS)/place_global.done
+test-early: $(STAMPS)/place_global_db.done
 	signoff run signoff/npml.toml --early $(GLOBAL_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 test-ring-chain:
@@ -584,11 +604,13 @@ test-scan-shift: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory check-scan-shift NPML_SCAN_ODB=$(PLACED_ODB)
 
 test:
-	@mkdir -p build/signoff; rm -f $(TEST_FUNCTION_LOG).verdict; start=$$(date +%s); \
-	( begin=$$(date +%s); \
-	  if $(MAKE) --no-print-directory test-function > $(TEST_FUNCTION_LOG) 2>&1; then verdict=pass; else verdict=FAIL; fi; \
-	  echo "step test-function: $$verdict, $$(($$(date +%s) - begin)) s" > $(TEST_FUNCTION_LOG).verdict ) & \
-	function_job=$$!; passed=0; failed=0; \
+	@mkdir -p build/signoff; rm -f $(TEST_SIDE_LOG) $(TEST_SIDE_LOG).verdict; start=$$(date +%s); \
+	( for step in $(TEST_SIDE_STEPS); do \
+	    begin=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step >> $(TEST_SIDE_LOG) 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	    echo "step $$step: $$verdict, $$(($$(date +%s) - begin)) s" >> $(TEST_SIDE_LOG).verdict; \
+	  done ) & \
+	side_job=$$!; passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  begin=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=pass; \
@@ -596,11 +618,11 @@ test:
 	  echo "step $$step: $$verdict, $$(($$(date +%s) - begin)) s"; \
 	  test $$verdict = pass || break; \
 	done; \
-	wait $$function_job; cat $(TEST_FUNCTION_LOG); \
-	if grep -q ': pass,' $(TEST_FUNCTION_LOG).verdict 2>/dev/null; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); fi; \
-	cat $(TEST_FUNCTION_LOG).verdict 2>/dev/null || echo "step test-function: FAIL, no verdict"; \
-	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s"; \
-	test $$failed -eq 0
+	wait $$side_job; cat $(TEST_SIDE_LOG); \
+	cat $(TEST_SIDE_LOG).verdict 2>/dev/null || echo "side track: no verdict"; \
+	side_passed=$$(grep -c '^step [a-z-]*: pass,' $(TEST_SIDE_LOG).verdict 2>/dev/null || true); side_passed=$${side_passed:-0}; \
+	passed=$$((passed + side_passed)); failed=$$((failed + $(words $(TEST_SIDE_STEPS)) - side_passed)); \
+	echo "$$passed passed, $$failed failed of $(words $(TEST_STEPS) $(TEST_SIDE_STEPS)) steps, $$(($$(date +%s) - start)) s"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(TEST_STEPS) $(TEST_SIDE_STEPS))
 
-.PHONY: test test-function test-early test-ring-chain test-scan-shift
+.PHONY: test test-function test-early test-ring-chain test-scan-shift test-placed floorplan-db

@@ -21,22 +21,61 @@ proc npml_on_reserved {layer_name low high} {
   return [expr {$track < $high + $keep($layer_name)}]
 }
 
-# Extent of a via's shapes on one layer across that layer's direction, at the via's place.
-proc npml_via_extent {via x y layer_name} {
-  set found {}
+# Extent of a via's shapes on one layer across that layer's direction, at the via's place. A via's shapes are read
+# once and kept by via, since the grid places each of its few vias thousands of times.
+proc npml_via_shapes {via} {
+  if {[info exists ::npml_via_cache($via)]} {
+    return $::npml_via_cache($via)
+  }
+  set cut ""
+  set extents {}
   foreach box [$via getBoxes] {
     set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+    if {$layer eq "NULL"} continue
+    set layer_name [$layer getName]
+    if {$cut eq "" && [$layer getType] eq "CUT"} {
+      set cut $layer_name
+    }
     if {[$layer getDirection] eq "HORIZONTAL"} {
-      lappend found [expr {$y + [$box yMin]}] [expr {$y + [$box yMax]}]
+      set low [$box yMin]
+      set high [$box yMax]
     } else {
-      lappend found [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]
+      set low [$box xMin]
+      set high [$box xMax]
+    }
+    if {[dict exists $extents $layer_name]} {
+      lassign [dict get $extents $layer_name] axis old_low old_high
+      dict set extents $layer_name [list $axis [expr {min($old_low, $low)}] [expr {max($old_high, $high)}]]
+    } else {
+      dict set extents $layer_name [list [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}] $low $high]
     }
   }
-  if {![llength $found]} {
+  set ::npml_via_cache($via) [list $cut $extents]
+  return $::npml_via_cache($via)
+}
+
+proc npml_via_extent {via x y layer_name} {
+  set extents [lindex [npml_via_shapes $via] 1]
+  if {![dict exists $extents $layer_name]} {
     return {}
   }
-  return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+  lassign [dict get $extents $layer_name] axis low high
+  set origin [expr {$axis eq "y" ? $y : $x}]
+  return [list [expr {$origin + $low}] [expr {$origin + $high}]]
+}
+
+# A via's shapes on one layer, relative to its place, in the via's own order.
+proc npml_via_boxes {via layer_name} {
+  if {![info exists ::npml_via_boxes_cache($via,$layer_name)]} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set ::npml_via_boxes_cache($via,$layer_name) $boxes
+  }
+  return $::npml_via_boxes_cache($via,$layer_name)
 }
 
 proc npml_via_of {sbox} {
@@ -48,13 +87,7 @@ proc npml_via_of {sbox} {
 }
 
 proc npml_cut_layer {via} {
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-      return [$layer getName]
-    }
-  }
-  return ""
+  return [lindex [npml_via_shapes $via] 0]
 }
 
 # STACKS
@@ -198,11 +231,11 @@ foreach key [dict keys $stacks] {
   foreach sbox $sboxes {
     if {![$sbox isVia]} continue
     set via_y [expr {[npml_layer_of $sbox] in {V5 V6 M6} ? $landing : $y}]
-    foreach box [[npml_via_of $sbox] getBoxes] {
-      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+    foreach box [npml_via_boxes [npml_via_of $sbox] M5] {
+      lassign $box bx0 by0 bx1 by1
       lassign $m5_box x0 y0 x1 y1
-      set m5_box [list [expr {min($x0, $x + [$box xMin])}] [expr {min($y0, $via_y + [$box yMin])}] \
-        [expr {max($x1, $x + [$box xMax])}] [expr {max($y1, $via_y + [$box yMax])}]]
+      set m5_box [list [expr {min($x0, $x + $bx0)}] [expr {min($y0, $via_y + $by0)}] \
+        [expr {max($x1, $x + $bx1)}] [expr {max($y1, $via_y + $by1)}]]
     }
   }
   odb::dbSBox_create $swire $m5 {*}$m5_box STRIPE
@@ -233,10 +266,9 @@ foreach net_name {VDD VSS} {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
         lassign [$sbox getViaXY] x y
-        foreach box [[npml_via_of $sbox] getBoxes] {
-          if {[$box getTechLayer] eq $m8} {
-            lappend m8_shapes($net_name) [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
+        foreach box [npml_via_boxes [npml_via_of $sbox] M8] {
+          lassign $box bx0 by0 bx1 by1
+          lappend m8_shapes($net_name) [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
         }
       } elseif {[$sbox getTechLayer] eq $m8} {
         lappend m8_shapes($net_name) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
@@ -367,21 +399,27 @@ foreach net_name {VDD VSS} {
 }
 
 set macros_without 0
+foreach net_name {VDD VSS} {
+  set v4_points($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [npml_cut_layer [npml_via_of $sbox]] eq "V4"} {
+        lappend v4_points($net_name) [$sbox getViaXY]
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach net_name {VDD VSS} {
     set found 0
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [npml_cut_layer [npml_via_of $sbox]] ne "V4"} continue
-        lassign [$sbox getViaXY] x y
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-          set found 1
-          break
-        }
+    foreach point $v4_points($net_name) {
+      lassign $point x y
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set found 1
+        break
       }
-      if {$found} break
     }
     if {!$found} {
       incr macros_without
