@@ -584,6 +584,10 @@ GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 TEST_STEPS = synth floorplan-db test-placed
 TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-ring-chain
 TEST_SIDE_LOG = build/signoff/side.log
+# The side track took 258 s at twelve jobs in CI5, all of it inside synthesis, whose Yosys run took 388 s there
+# against 355 s in R7 with nothing beside it. Eight jobs leave the one ABC thread more of the machine, and the track
+# should still end inside synthesis and the floorplan.
+TEST_SIDE_JOBS ?= 8
 
 floorplan-db: $(STAMPS)/floorplan_db.done
 
@@ -592,7 +596,7 @@ test-placed:
 
 test-function:
 	signoff lock
-	signoff run signoff/npml.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/npml.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
 
 test-early: $(STAMPS)/place_global_db.done
 	signoff run signoff/npml.toml --early $(GLOBAL_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -7,11 +7,12 @@ severity, the fix now in the specification (or why there is none) and the test
 or run that covers it: a bench phase by its ``+test`` plusarg, a make target,
 or a signoff check with the run that passed it. Every bench phase also runs on
 both netlists in signoff's ``gatesim`` check. Both ``bench`` and ``gatesim``
-passed in SO12, the signoff run of R7 at commit 30a9aac, whose gate-level runs
-include ``zone_gaps`` and the last steps of ``coef_race`` and ``overflow``.
-Rows that name SO9 or SO10 give the figures of E9, on the RTL before the fix
-of R26 and R27. SO12 and the own checks of R7 ran the same checks on the
-current RTL and passed them, and the README gives their figures. Rows R17 to R20 come from the second round. Rows
+passed in SO12 and SO13, the signoff runs of R7 at commits 30a9aac and
+3c85354, whose gate-level runs include ``zone_gaps`` and the last steps of
+``coef_race`` and ``overflow``. Where a row names a signoff check or a make
+target with a figure, the figure is that of SO13 or of the own checks that
+``make signoff`` ran on R7 at commit 3c85354, on the current RTL; runs before
+R7 are named only where a row tells how a count came down. Rows R17 to R20 come from the second round. Rows
 R21 to R25 come from a third review, of the clock tree section alone, after
 the tree builder's tree took the place of the planned ``clk`` fishbone.
 Rows R28 to R39 come from a review of the changed Skipped updates section, by
@@ -63,7 +64,7 @@ Findings
      - medium
      - Two combiner stages. The latency is 16 cycles plus the larger skew.
      - ``+test=workload`` (figure ``sample_to_metric_cycles``, 16), signoff
-       ``slack`` in SO10 (setup +4.7 ps at SS)
+       ``slack`` in SO13 (setup +13.9 ps at SS)
    * - R6
      - The 270 nm rails slide against the 256 nm period of the reserved M6
        tracks, so about one rail in four could not take a via stack.
@@ -71,10 +72,10 @@ Findings
      - Stacks land on M6 in the free gap and jog to the rail on M5, each jog
        one rectangle since M5 may not bend (SO1). The grid script counts
        rails without a stack and stops the floorplan on any.
-     - ``make floorplan`` on R4 (the grid script's count, not yet seen to
+     - ``make floorplan`` on R7 (the grid script's count, not yet seen to
        fail on a bad input), ``make check-targets`` (0 of 1,414 rail segments
-       without a stack on E9, SO9), signoff ``grid``, ``ir`` (1.81%),
-       ``lvs`` and ``drc`` in SO10
+       without a stack on R7), signoff ``grid``, ``ir`` (1.84%),
+       ``lvs`` and ``drc`` in SO13
    * - R7
      - The ring accepted a frame while the core was in reset, and no reset
        length was given.
@@ -90,7 +91,7 @@ Findings
      - ``+test=reset_core`` (reset with adaptation disabled and updates in
        flight), ``make check-reset-x`` (every clock gate held closed through
        the reset) and its failing case ``make test-check-reset-x``, both in
-       SO9
+       CI and in the own checks of R7
    * - R9
      - An update in flight overwrote a zone load.
      - medium
@@ -105,42 +106,42 @@ Findings
        gates to the last buffer level, used by routing and by the report.
        The trunk is routed first and alone, with M2 to M5 blocked outside
        its pin windows, and its stray nets again in up to four passes.
-     - ``make check-compliance``, 0 trunk violations on E9 in SO9 (1,577 on
-       R2, 142 on E6, 17 on E7), and its failing case ``trunk_wire_m3`` in
-       ``make test-check-compliance``
+     - ``make check-compliance``, 0 trunk violations on R7 (1,577 on R2,
+       142 on E6, 17 on E7, 0 on E9), and its failing case
+       ``trunk_wire_m3`` in ``make test-check-compliance``
    * - R11
      - The outline assumed 0.09 um2 a cell, which gave 60% utilization.
      - high
      - The outline is derived from the netlist at RTL freeze with every
        flop counted as a scan flop (specification, Floorplan).
-     - ``make check-floorplan`` (52.0% at the start, in CI and SO9),
-       ``make check-targets`` (53.4% routed on E9, SO9)
+     - ``make check-floorplan`` (51.6% at the start, in CI and on R7),
+       ``make check-targets`` (53.4% routed on R7)
    * - R12
      - The period budget left out skew and clock-branch derate.
      - medium
      - Skew and clock-branch derate are lines of the period budget
        (specification, Period budget).
-     - signoff ``sdc`` and ``slack`` in SO10 (setup +4.7 ps at SS, hold
+     - signoff ``sdc`` and ``slack`` in SO13 (setup +13.9 ps at SS, hold
        +3.1 ps at FF)
    * - R13
      - Rows in the SRAM pin channels had no supply.
      - medium
      - An M9 strap over each channel or a hard blockage.
-     - signoff ``grid`` (no supply pin cut off) and ``ir`` in SO10
+     - signoff ``grid`` (no supply pin cut off) and ``ir`` in SO13
    * - R14
      - The locked cell count was read as covering both SoC instances.
      - none
      - Not accepted. The count is a ceiling of twice the estimate. The size is
        held by the synthesis count and ``FIR_TAPS`` (specification, Size).
-     - signoff ``size`` in SO10 (85,359 cells, buffers and ties aside,
+     - signoff ``size`` in SO13 (84,158 cells, buffers and ties aside,
        against 1.5 times 96,000)
    * - R15
      - A goal on signoff's clock latency would miss the SRAM clock pins.
      - none
      - Not accepted. An own script measures insertion delay to every sink at
        each corner.
-     - ``make check-targets`` on E9 in SO9, with the flow's extracted
-       parasitics: at most 289.4 ps at SS and 193.8 ps at FF over all 11,126
+     - ``make check-targets`` on R7, with the flow's extracted
+       parasitics: at most 286.3 ps at SS and 191.0 ps at FF over all 11,019
        ``clk`` sinks
    * - R16
      - Read literally, the padding rule selects no ASAP7 cell.
@@ -148,7 +149,7 @@ Findings
      - Width counted less its boundary site, which is stricter.
      - the rule script's listing (0 cells by the literal reading, 132 by
        the stricter one), ``make check-compliance`` with both readings (0
-       violations on E9, SO9) and its failing case ``padding_abut`` in
+       violations on R7) and its failing case ``padding_abut`` in
        ``make test-check-compliance``
    * - R17
      - A reset flag fell asynchronously into running logic of the other
@@ -160,7 +161,7 @@ Findings
        direction are outside the ring reset and hold until the core sees the
        request fall.
      - ``+test=reset_core`` and ``+test=reset_ring`` (reset in each cycle of
-       a transfer), signoff ``crossings`` in SO10 (8 of 8 items)
+       a transfer), signoff ``crossings`` in SO13 (8 of 8 items)
    * - R18
      - Updates restarted before a zone load ended and wrote the old zone's
        predictor into the new zone.
@@ -199,9 +200,9 @@ Findings
      - medium
      - The tree builder balances each gated tree against the ungated leaves.
        The cap and the skew are measured on every sink.
-     - ``make check-targets`` on E9 in SO9 (289.4 ps at SS, 193.8 ps at FF
+     - ``make check-targets`` on R7 (286.3 ps at SS, 191.0 ps at FF
        over every flop, latch and SRAM clock pin), signoff ``clocks`` in
-       SO10 (skew 30.7 ps, over the 25 ps line, which signoff ``slack``
+       SO13 (skew 30.4 ps, over the 25 ps line, which signoff ``slack``
        covers)
    * - R23
      - An SRAM clock pin joined to its nearest leaf net by distance alone
@@ -211,7 +212,7 @@ Findings
      - Each SRAM gets a leaf buffer of its own, fed from the parent of the
        nearest leaf buffer below the net that its pin was taken from. The
        specification now says so.
-     - signoff ``equiv`` and ``gatesim`` in SO10
+     - signoff ``equiv`` and ``gatesim`` in SO13
    * - R24
      - The 15 ps derate line covers 300 ps of one clock branch. A path
        whose branches part at the root, launched at 350 ps and captured at
@@ -220,8 +221,8 @@ Findings
      - The period budget now carries 32 ps of derate, which leaves 22 gate
        levels a stage. The RTL was frozen before this finding, and the
        timed route is its cover.
-     - signoff ``slack`` with the derate on both branches, setup +4.7 ps at
-       SS in SO10
+     - signoff ``slack`` with the derate on both branches, setup +13.9 ps at
+       SS in SO13
    * - R25
      - The trunk pass opens M2 to M5 within 0.45 um of each pin, so a trunk
        net can have an M3 or M4 wire up to 0.9 um long, which is more than
@@ -232,7 +233,7 @@ Findings
        below M6 pass only wholly inside the net's own pin grown by 0.5 um,
        with the V5 via of its stack in the same box. This reading is
        written in the rule's section of the specification.
-     - ``make check-compliance`` (0 on E9, SO9) and its failing case
+     - ``make check-compliance`` (0 on R7) and its failing case
        ``trunk_wire_m3`` in ``make test-check-compliance``
    * - R26
      - With gaps in traffic, the first pair after a zone load's window can
