@@ -103,9 +103,15 @@ floorplan: $(STAMPS)/floorplan.done
 # Global placement with the chains stitched after it, which CI stops at, then electrical repair and detailed
 # placement. The second sum is taken over every placement input and the floorplan's sum, as before the split, so it
 # changes whenever global placement has to run again, and a tree built before the split keeps its later stages.
+# The floorplan gives every port its place (pins.tcl stops on a port without one), so the flow's global placement
+# without ports and its port placement leave the database as it is: in R7 and CI6 both wrote the floorplan's digest
+# and took about 20 s each to read the libraries. Their databases are copies of the floorplan's here, and the placer
+# reads the same input.
 $(STAMPS)/place_global_db.done: $(STAMPS)/place_global.sum
 	rm -f $@ $(STAMPS)/place_global.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
 	@touch $@
 
 $(STAMPS)/place_global.done: $(STAMPS)/place_global_db.done $(STAMPS)/floorplan.done

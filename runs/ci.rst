@@ -109,3 +109,75 @@ run on the machine had ended. It passed in 1,423 s (23.7 minutes). Only the
 total was kept, not the step times. In CI2, synthesis, the floorplan and
 global placement took 1,384 of its 1,558 s, and the function checks ended
 inside them. CI3 is about four minutes over the 20 minutes aimed at.
+
+CI4 at commit 384b007
+---------------------
+
+The CI of commit 384b007, the last commit of release 1.0, passed in 1,320 s
+(22.0 minutes). Its ``make test`` is that of the released commit 3c85354.
+Only the total was kept.
+
+Where the time of release 1.0's CI goes
+---------------------------------------
+
+R7 ran the same stages in ``make signoff`` with nothing beside them, and its
+logs give each step's time at twelve threads:
+
+====================== ====== ==============================================
+step                   time s what runs
+====================== ====== ==============================================
+synthesis              390    Yosys 355 s, of which ABC 254 s on one thread
+floorplan              265    grid 137 s, of which the stack script 110 s;
+                              stage checks 43 s
+global placement       560    3_1 and 3_2 42 s, 3_3 471 s (the placer 421 s
+                              at about three cores); stage checks 40 s
+====================== ====== ==============================================
+
+In release 1.0's ``make test`` every other step ran after these, one after
+another: the floorplan and scan check, its failing case, signoff's early run
+and the ring test, about three minutes in all. Synthesis, the placer and the
+early run gain nothing from more threads. No listed check can leave CI, and
+the flow's results must not change, since the released figures rest on them.
+
+Two tracks and faster grid stacks (CI5, commit ca3fc35)
+-------------------------------------------------------
+
+Commit ca3fc35 changes how ``make test`` runs its steps, not what it runs:
+
+* The floorplan's and global placement's stage checks have stamps of their
+  own. Global placement reads only the floorplan's database, so it runs
+  beside the floorplan's stage checks, and a placement stage still runs only
+  after both have passed.
+* After global placement, its stage checks, the floorplan and scan check
+  with its failing case and signoff's early run run beside each other
+  (``make -j4``). The flow's own make calls carry ``-j1``, so no stage's
+  steps run out of order under the outer ``-j``.
+* The reset simulation with its failing case and the ring test join the
+  function checks' track, which shares no input with the flow.
+* The grid's stack script reads each via's shapes once, keyed by via, and
+  finds each SRAM's supply cuts in one pass over the cuts. In a scratch
+  session on R7's floorplan it took 81.4 s against 118.8 s, and wrote the
+  same database (sha1 ``29b4a668dd16991fe7ca``) and the same report. Most of
+  the rest is the database's own deletion of moved shapes, which walks the
+  net's list of shapes; changing the order of deletions would change the
+  database, so it was left.
+
+CI5 ran ``.ci/run`` in a clean clone of ca3fc35 with an empty build folder and
+an empty home folder, with nothing else on the machine. Every step passed in
+1,297 s, and 21 min 37 s for the whole of ``.ci/run``::
+
+   step synth: pass, 420 s
+   step floorplan-db: pass, 163 s
+   step test-placed: pass, 714 s
+   step test-function: pass, 227 s
+   step check-reset-x: pass, 3 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 26 s
+   7 passed, 0 failed of 7 steps, 1297 s
+
+The floorplan's database and global placement's database have the same
+digests as R7's (``29b4a668dd16991fe7ca`` and ``89ae271afe5676d7ab97``). The
+grid step took 78 s against 136 s in R7. Inside ``test-placed``, global
+placement took 511 s (3_3; 471 s in R7) and signoff's early run about 157 s,
+against 126 s in CI2, where it ran after the other checks. Yosys took 388 s
+beside the function checks' twelve jobs, against 355 s in R7.
