@@ -181,3 +181,78 @@ grid step took 78 s against 136 s in R7. Inside ``test-placed``, global
 placement took 511 s (3_3; 471 s in R7) and signoff's early run about 157 s,
 against 126 s in CI2, where it ran after the other checks. Yosys took 388 s
 beside the function checks' twelve jobs, against 355 s in R7.
+
+CI6 at commit 6bee624
+---------------------
+
+Commit 6bee624 runs the function checks' track at eight signoff jobs in
+place of twelve, to leave synthesis's one ABC thread more of the machine. CI6
+ran as CI5 did, with nothing else on the machine, and passed in 1,293 s
+(21 min 34 s for ``.ci/run``)::
+
+   step synth: pass, 399 s
+   step floorplan-db: pass, 181 s
+   step test-placed: pass, 713 s
+   step test-function: pass, 257 s
+   step check-reset-x: pass, 2 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 23 s
+   7 passed, 0 failed of 7 steps, 1293 s
+
+Synthesis took 21 s less than in CI5, but the grid step took 91 s against 78 s
+and the placer 532 s against 511 s, with the same digests as R7. Between two
+runs of the same steps the times moved by up to 20 s, so the job count's gain
+is within that spread. signoff's early run took 134 s: it times each mode at
+each corner in a session of its own on one thread.
+
+In both runs the flow's global placement without ports and its port
+placement each wrote the floorplan's database unchanged (the same digest) in
+about 20 s, most of it reading the libraries: the floorplan already places
+every port, and stops on one without a place. From commit ef451d9 their
+databases are copies of the floorplan's.
+
+CI7 at commit ef451d9
+---------------------
+
+CI7 ran ``.ci/run`` in a clean clone of ef451d9 as CI5 and CI6 did, with
+nothing else on the machine, and passed in 1,263 s (21 min 3 s for
+``.ci/run``)::
+
+   step synth: pass, 404 s
+   step floorplan-db: pass, 187 s
+   step test-placed: pass, 672 s
+   step test-function: pass, 246 s
+   step check-reset-x: pass, 1 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 25 s
+   7 passed, 0 failed of 7 steps, 1263 s
+
+Global placement wrote the same digest as R7's (``89ae271afe5676d7ab97``)
+from the copied database, in 527 s. ``test-placed`` took 41 s less than in
+CI6. The grid step took 96 s, against 78 s in CI5 and 91 s in CI6, for the
+same database; the side track had ended before it began, so the spread is
+the machine's.
+
+Where the time now goes
+-----------------------
+
+On CI7's logs, about 21 minutes break down as follows, one after another:
+
+====================== ====== ==============================================
+step                   time s what runs
+====================== ====== ==============================================
+synthesis              404    Yosys 383 s, of which ABC about 255 s on one
+                              thread; the netlist to a database 23 s
+floorplan              187    four sessions of 20 to 96 s, each reading the
+                              libraries; the grid 96 s
+global placement       about  the placer at about three cores; its stage
+and checks             670    checks, the floorplan and scan check, its
+                              failing case and the early run (142 s) after
+                              it, side by side
+====================== ====== ==============================================
+
+The function checks, the reset simulation and the ring test end inside
+synthesis. The rest cannot shrink without changing the flow's results,
+which release 1.0's figures rest on: ABC and the placer set the netlist and
+the placement, and signoff's early run times each mode at each corner in a
+session of its own. CI is therefore about one minute over the 20 aimed at.

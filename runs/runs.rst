@@ -75,6 +75,11 @@ SO11 aa826e9 signoff on R7, failed     +13.9  0       +3.1    0        25,993  1
 T25  30a9aac ECO script on R7          +13.9          +3.1
 SO12 30a9aac release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
 SO13 3c85354 release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
+CI4  384b007 CI, global placement
+T26  scratch grid stacks on R7
+CI5  ca3fc35 CI, global placement
+CI6  6bee624 CI, global placement
+CI7  ef451d9 CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -152,6 +157,12 @@ and every own check. R7's slack and
 hold are those of the repair on the global route, and its DRC column the
 router's markers. T24 ran R7's global placement again at eight threads, and
 T25 the fixed ECO script on R7's routed block (``release.rst``).
+
+CI4 is the CI of release 1.0's last commit. T26 ran the grid's stack script,
+before and after it read each via's shapes once, in a scratch session on
+R7's floorplan; both wrote R7's database. CI5 to CI7 are clean-clone CI runs
+with the machine to themselves, after ``make test`` ran in two tracks, and
+their global placements have R7's digest (``ci.rst``).
 
 Records of the runs that decided something:
 

@@ -21,7 +21,7 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 - **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release section says.
 - **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
 - **Previous RTL.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10). Its rows stay in `runs/runs.rst` as history.
-- **Open.** The DRC deck reads 72 of the die's 360 windows in each run; 17 more draws were read on E9 (D1), not on R7. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 24 minutes against the 20 aimed at (CI3). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
+- **Open.** The DRC deck reads 72 of the die's 360 windows in each run; 17 more draws were read on E9 (D1), not on R7. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 21 minutes against the 20 aimed at (CI7). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
@@ -67,7 +67,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time |
+| `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time, in two tracks side by side |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
 | `make route` | global route, shift-mode hold and port buffers, then repair on the global route (10 ps of setup margin, 15 ps of functional hold, slew 15% short of its limit) with leaf moves and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
 | `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
@@ -81,7 +81,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 | `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
-CI runs `.ci/run`, which checks the tools and runs `make test`. The function checks run beside the flow steps. A clean clone of commit `aa826e9` with an empty build folder passed it in 1,423 s (23.7 minutes) at the default twelve threads, with no other run on the machine (run CI3 in `runs/ci.rst`), against the 20 minutes that the requirements aim at. Synthesis, the floorplan and global placement take most of it.
+CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. A clean clone of commit `ef451d9` with an empty build folder passed it in 1,263 s (21.0 minutes) at the default twelve threads, with no other run on the machine (run CI7 in `runs/ci.rst`), against the 20 minutes that the requirements aim at. Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
 
 ## What signoff does not measure
 
