@@ -575,24 +575,14 @@ signoff: $(STAMPS)/eco.done
 .PHONY: signoff signoff-run signoff-record
 
 # CONTINUOUS INTEGRATION
-# Function checks by signoff, the four-state reset simulation, the flow through global placement with its stage
-# checks, the floorplan and scan check, signoff's early run on the globally placed database and the two-instance
-# ring test. The scan shift simulation on the placed database runs in make signoff.
-# Two tracks run side by side. The flow track runs synthesis and the floorplan, then global placement beside the
-# floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and
-# signoff's early run beside each other; it stops at its first failing step, since each step needs the one before.
-# The other track shares no input with the flow: signoff's function checks, the reset simulation with its failing
-# case and the ring test, one after another, each run whatever the one before gave. Synthesis and most of the
-# floorplan use one core, so the function checks' jobs fit beside them. Each step prints its time, and the count of
-# passed steps must equal the count of steps.
+# Two tracks run side by side. The flow track stops at its first failing step, since each step needs the one before.
+# The side track shares no input with the flow, and each of its steps runs whatever the one before gave.
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 TEST_STEPS = synth floorplan-db test-placed
 TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-ring-chain
 TEST_SIDE_LOG = build/signoff/side.log
-# The side track took 258 s at twelve jobs in CI5, all of it inside synthesis, whose Yosys run took 388 s there
-# against 355 s in R7 with nothing beside it. Eight jobs leave the one ABC thread more of the machine, and the track
-# should still end inside synthesis and the floorplan.
+# Eight jobs leave synthesis's one ABC thread more of the machine, and the track still ends inside synthesis.
 TEST_SIDE_JOBS ?= 8
 
 floorplan-db: $(STAMPS)/floorplan_db.done
