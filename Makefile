@@ -35,7 +35,7 @@ FINISH_INPUTS = flow/config.mk flow/settings/finish.mk flow/scripts/final_prepar
 ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
   $(addprefix flow/scripts/,eco_common.tcl eco_shift.tcl eco_timing.tcl eco_shift_report.tcl eco_route.tcl \
   eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl \
-  grt_prepare.tcl cell_padding.tcl)
+  grt_prepare.tcl cell_padding.tcl eco_v1_markers.py eco_via_patch.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
 
 .PHONY: all synth floorplan place-global place cts route finish eco check-floorplan test-check-floorplan lint FORCE
@@ -177,6 +177,10 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sum
 
 finish: $(STAMPS)/finish.done
 
+# The router can leave a V1 cut at a pin's end with less M1 around it than the kit's deck wants. The deck's rule is
+# run on the final GDS, each marked cut gets an M1 patch, and the block is finished again and must then be clean.
+v1_markers = python3 flow/scripts/eco_v1_markers.py $(FLOW_HOME)/platforms/asap7 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/v1 $(ECO_RESULTS)/v1/$(1).txt
+
 # ECO
 # The last repair on the routed block, on its own extracted parasitics: cells on the worst setup paths take their
 # SLVT twins, which keep every pin in place, so no wire changes. Hold in shift mode is reported. Then the final
@@ -212,6 +216,18 @@ endif
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(call v1_markers,markers)
+	if [ -s $(ECO_RESULTS)/v1/markers.txt ]; then \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_via_patch.tcl \
+	    NPML_V1_MARKERS=$(ECO_RESULTS)/v1/markers.txt RUN_LOG_NAME_STEM=eco_3_via_patch run > /dev/null; \
+	  grep -qx "eco via patch: $$(wc -l < $(ECO_RESULTS)/v1/markers.txt) V1 cuts patched" \
+	    $(WORK_HOME)/logs/asap7/npml/eco/eco_3_via_patch.log || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds || exit 1; \
+	  $(call v1_markers,markers_final) || exit 1; \
+	else \
+	  cp $(ECO_RESULTS)/v1/markers.txt $(ECO_RESULTS)/v1/markers_final.txt; \
+	fi
+	test ! -s $(ECO_RESULTS)/v1/markers_final.txt
 	@touch $@
 
 eco: $(STAMPS)/eco.done
