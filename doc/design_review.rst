@@ -7,11 +7,12 @@ severity, the fix now in the specification (or why there is none) and the test
 or run that covers it: a bench phase by its ``+test`` plusarg, a make target,
 or a signoff check with the run that passed it. Every bench phase also runs on
 both netlists in signoff's ``gatesim`` check. Both ``bench`` and ``gatesim``
-passed in SO12 and SO13, the signoff runs of R7 at commits 30a9aac and
-3c85354, whose gate-level runs include ``zone_gaps`` and the last steps of
+passed in SO12, SO13 and SO14, the signoff runs of R7 at commits 30a9aac,
+3c85354 and eb4810c, whose gate-level runs include ``zone_gaps`` and the last steps of
 ``coef_race`` and ``overflow``. Where a row names a signoff check or a make
 target with a figure, the figure is that of SO13 or of the own checks that
-``make signoff`` ran on R7 at commit 3c85354, on the current RTL; runs before
+``make signoff`` ran on R7 at commit 3c85354, on the current RTL, and SO14
+and the own checks at eb4810c gave the same figures; runs before
 R7 are named only where a row tells how a count came down. Rows R17 to R20 come from the second round. Rows
 R21 to R25 come from a third review, of the clock tree section alone, after
 the tree builder's tree took the place of the planned ``clk`` fishbone.

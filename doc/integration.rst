@@ -6,7 +6,8 @@ SoC carries two of them, one for each actuator. These notes give what chip
 integration needs to place, connect, time and test the block. The ports and
 their protocols are in the interface document (NPML front end: interface), and
 the figures below come from the views that ``make signoff`` built in run R7
-at commit 30a9aac, on its routed database (``runs/release.rst``). Timing through the SRAMs rests on their
+at commit 30a9aac, on its routed database (``runs/release.rst``), and again at
+commit eb4810c (release 1.0.1), whose timing models give the same table. Timing through the SRAMs rests on their
 typical-only views, so every timing figure here is an estimate.
 
 Hand-off package

@@ -69,3 +69,16 @@ failing cases fail as they must::
    abstract pins: 1 of 267 disagree, pin_moved.lef against 6_final.odb, grid 0.001 um
    handoff: missing or empty: npml_fast.lib rules/npml_clock_trunk_nets.txt
 
+
+H3 at commit eb4810c
+--------------------
+
+``make signoff`` at eb4810c (release 1.0.1) built the package again from R7's
+ECO database with the V1 patch, after the views. Its lines::
+
+   abstract pins: 0 of 267 disagree, npml.lef against 6_final.odb, grid 0.001 um
+   abstract pins: PASS
+   handoff: .../build/handoff/MANIFEST.txt, 18 files, commit eb4810c5ce42a815dcb4b4988f1a8c3a4d7460b6, working tree clean
+
+Both failing cases of ``make test-check-handoff`` failed as they must, with
+the same lines as in H2.

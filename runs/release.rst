@@ -169,6 +169,58 @@ lines and branches                      99.4%, 99.2%         99.4%, 99.2%
 Timing through the SRAMs, power and IR drop rest on the typical-only SRAM
 views and the specified SRAM powers, and are estimates.
 
+Release 1.0.1: the ECO stage again at eb4810c
+----------------------------------------------
+
+Further DRC draws on release 1.0's layout (D2 in ``signoff.rst``) found one
+V1 cut with too little M1 around it, in a window outside the default draw.
+Commit eb4810c, on a maintenance branch from 3c85354, adds the V1 enclosure
+patch to the ECO stage and changes no other stage input. ``make signoff`` ran
+again in R7's clone at eb4810c: it kept every stage up to the route, ran the
+ECO stage and every signoff step.
+
+=========================== ======== ===== ======= ==================================
+stage                       commit   start minutes what it did
+=========================== ======== ===== ======= ==================================
+ECO, finish, GDS            eb4810c  01:31 26.5    one swap, one V1 patch, finished
+                                                   twice
+signoff run SO14            eb4810c  01:58 19.1    SIGNOFF PASS
+own checks, views, package  eb4810c  02:17 48.6    every check and failing case
+=========================== ======== ===== ======= ==================================
+
+The ECO stage made the same swap as before, with the same figures (setup
++13.9 ps at SS, hold +3.1 ps at FF). The kit's deck lines marked the one cut
+in the first GDS, the patch script found its via and added the patch, and the
+deck lines found nothing in the GDS of the second finish::
+
+   eco v1 markers: 1 V1 cuts without M1 enclosure in .../eco/6_final.gds
+   eco via patch: _018634_ at (134.973 25.263)
+   eco via patch: 1 V1 cuts patched
+   eco v1 markers: 0 V1 cuts without M1 enclosure in .../eco/6_final.gds
+
+SO14 passed with every figure equal to SO13's, and its default DRC draw again
+judged 0 markers::
+
+   PASS  drc          3 of 3 items passed, 1092 s
+   SIGNOFF PASS npml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Draw 9, run again on the patched GDS with three jobs beside SO14, passed::
+
+   PASS  drc          3 of 3 items passed, 1185 s
+           note: the deck ran on 72 of the die's 360 windows; --seed draws others
+
+The deck lines and the second finish make the ECO stage 16 minutes longer
+(26.5 against 10.8 minutes), so a ``make signoff`` from an empty build folder
+would now take about 4 hours 23 minutes at twelve threads, on R7's times for
+the other steps. The own checks took 48.6 minutes against 37.1 at 3c85354,
+since signoff's DRC draws of D3 ran beside them with nine jobs. Every figure of
+the own checks equals that at 3c85354 (insertion delay 286.3 ps at SS and
+191.0 ps at FF, SLVT 10.4%, 53.4% routed, 0 violations of each rule, 16
+chains of 689 or 690 flops that all shift), and the timing models give the
+same port table. The hand-off package H3 lists 18 files at eb4810c with a
+clean tree, and its pin check found 0 of 267 pins in disagreement
+(``handoff.rst``).
+
 Thread count
 ------------
 

@@ -80,6 +80,10 @@ T26  scratch grid stacks on R7
 CI5  ca3fc35 CI, global placement
 CI6  6bee624 CI, global placement
 CI7  ef451d9 CI, global placement
+D2   3c85354 DRC, 10 draws on R7                                       1
+T27  scratch V1 enclosure, R7's GDS                                    1
+SO14 eb4810c release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
+D3   eb4810c DRC, 8 draws, patched                                     0
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -163,6 +167,14 @@ before and after it read each via's shapes once, in a scratch session on
 R7's floorplan; both wrote R7's database. CI5 to CI7 are clean-clone CI runs
 with the machine to themselves, after ``make test`` ran in two tracks, and
 their global placements have R7's digest (``ci.rst``).
+
+D2 is signoff's DRC alone on R7's final GDS for the window draws 2 to 11, of
+which draw 9 found one V1 cut without enough M1 around it. T27 ran the kit's
+deck lines for that rule over the whole GDS, and found that cut alone, and
+tried two patches on a clip. At eb4810c, ``make signoff`` ran the ECO stage of
+R7 again with the V1 patch, then SO14 and every own check. D3 is signoff's
+DRC alone on the patched GDS for draw 9 and the draws 12 to 18
+(``signoff.rst`` and ``release.rst``).
 
 Records of the runs that decided something:
 

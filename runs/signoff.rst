@@ -441,3 +441,52 @@ east edges. Later draws added few new windows (3 in the last four), so the
 draw seems to favour windows with many shapes, and more seeds would not
 reach the rest soon. The stock markers, which signoff does not judge, came
 to between 32,278 and 34,414 a draw.
+
+DRC on further windows of R7 (D2)
+---------------------------------
+
+D2 ran ``signoff run --only drc --seed N`` on R7's final GDS of commit
+3c85354, the layout of release 1.0, for N = 2 to 11, seven jobs each and two
+draws at a time, in 570 to 642 s a draw. Nine draws passed with 0 markers
+judged. Draw 9 failed on one marker::
+
+   FAIL  drc          3 of 4 items passed, 594 s
+           fail rule/V1.M1.EN.1: 1 of 'Min. enclosure of V1 by M1 on at least two opposite sides : 5nm & 2nm' at (134.97, 25.26) in npml; stock blocks have none
+
+The cut belongs to net ``_018634_`` and lands on pin B of the AND2x4
+``_166847_``. The router placed it with the via of the grid's generated V1
+rule (``via1_2_800_18_1_1_36_36``), whose M1 is the cut alone, so the pin
+gives all of the enclosure. The cut's top lies 1 nm below the pin's end, and
+the pin is as wide as the cut. The router holds this via legal, since the
+technology LEF carries no such enclosure rule.
+
+To see whether other cuts were alike, the kit's own deck lines for the rule
+(the M1 and V1 layers and the two ``V1.M1.EN.1`` lines of the platform's
+``asap7.lydrc``) were run over the whole of R7's final GDS. They found this
+one cut and no other, in 3 min 53 s. On an 8 x 6.5 um clip around it, either
+an M1 rectangle of VIA12's bottom shape (2 nm past the cut at both ends) or
+one that reaches 5 nm past the cut's top removed the marker, and the clip's
+other markers, all on its cut edges, stayed as they were. A first form of the
+patch judged enclosure from the LEF's pin shapes instead, and flagged 58,618
+of 303,474 V1 cuts on signal nets. The LEF pins do not cover all the M1 that
+the cells' GDS has: on BUFx2's output, for one, a cut that the deck passes
+reaches 9 nm past the LEF pin. So the GDS and the kit's deck locate the cuts.
+
+The fix (commit eb4810c, on a maintenance branch from release 1.0, merged
+into main) runs those deck lines on the ECO stage's final GDS, puts an M1
+patch of VIA12's bottom shape on each marked cut in the routed database,
+finishes the block again and requires the rule to find nothing. The remaining
+draws of D2 were stopped so that the ECO stage could run again in R7's clone.
+
+DRC on the patched layout (D3)
+------------------------------
+
+D3 ran ``signoff run --only drc --seed N`` on the final GDS of eb4810c
+(release 1.0.1), three jobs each, beside SO14 and the own checks: draw 9,
+which had found the cut, and the draws 12 to 18, which D2 had not reached.
+Every draw passed with 0 markers judged, in 1,124 to 1,188 s a draw. The
+stock markers, which signoff does not judge, came to between 32,220 and
+34,037 a draw in D2 and D3. The default draw, in SO14, passed as well. The
+windows that D2 and D3 read were not mapped, so how many of the 360 windows
+some run has read on R7's layout is not known. D1's map was made on E9's
+layout and was not made again.

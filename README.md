@@ -6,6 +6,10 @@
 
 The standard cells of run R7's final database are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `eb4810c` (tag `v1.0.1`), on a maintenance branch from release 1.0 that is merged into main. Further DRC draws on release 1.0's layout found one V1 cut with too little M1 around it, in a window outside signoff's default draw (run D2). The ECO stage now runs the kit's deck lines for that rule on the final GDS, patches each marked cut in the routed database, finishes the block again and requires the rule to find nothing. At `eb4810c`, `make signoff` ran in run R7's clone and kept every stage up to the route: the ECO stage patched the one cut, SO14 gave SIGNOFF PASS with every figure equal to SO13's, every own check passed with its failing case, and signoff's DRC on the draw that had found the cut passed (`runs/release.rst`). Later work goes on top of `eb4810c` and changes nothing it needs.
+
 ## Release 1.0
 
 Release 1.0 is commit `3c85354` (tag `v1.0`). In a clean clone with an empty build folder, `make signoff` at twelve threads built the block and ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check passed with its failing case (run R7). It took three invocations in the same clone, since two faults showed on the way, and `runs/release.rst` gives each stage's commit and time:
@@ -18,42 +22,42 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 
 ## Status
 
-- **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release section says.
+- **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release 1.0 section says, and its ECO stage run again with the V1 patch of release 1.0.1.
 - **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
 - **Previous RTL.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10). Its rows stay in `runs/runs.rst` as history.
-- **Open.** The DRC deck reads 72 of the die's 360 windows in each run; 17 more draws were read on E9 (D1), not on R7. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 21 minutes against the 20 aimed at (CI7). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
+- **Open.** The DRC deck reads 72 of the die's 360 windows in each run. Besides the default draw, 10 draws were read on release 1.0's layout (D2) and 8 on release 1.0.1's (D3); the one marker that they found is fixed, and no run reads every window. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 21 minutes against the 20 aimed at (CI7). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
-Figures from run R7 at commit `3c85354`: SO13 is its signoff run, and the make targets named are its own checks; `runs/runs.rst` lists every run with its commit. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
+Figures from run R7 at commit `eb4810c` (release 1.0.1): SO14 is its signoff run, and the make targets named are its own checks; `runs/runs.rst` lists every run with its commit. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | +13.9 ps (func SS), every endpoint | SO13 |
-| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | SO13 |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO13 |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 13.5 ps | SO13 |
-| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every flop, latch and SRAM clock pin | `make check-targets`, R7 |
-| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | SO13 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode (worst 302.7 ps at FF) | SO13 |
-| SLVT share | 35% | 10.4% of 95,005 cells | `make check-targets`, R7 |
+| core clock, setup | 909 ps at SS | +13.9 ps (func SS), every endpoint | SO14 |
+| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | SO14 |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO14 |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 13.5 ps | SO14 |
+| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every flop, latch and SRAM clock pin | `make check-targets`, R7 at `eb4810c` |
+| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | SO14 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode (worst 302.7 ps at FF) | SO14 |
+| SLVT share | 35% | 10.4% of 95,005 cells | `make check-targets`, R7 at `eb4810c` |
 | outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | R7 |
 | pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R7 |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops; every chain shifts in the gate-level simulation | `make check-scan-shift`, R7 |
-| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO13 |
-| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | SO13 |
-| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO13 |
-| metric to update | 27 cycles | 21 | bench `workload`, SO13 |
-| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO13 |
+| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO14 |
+| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | SO14 |
+| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO14 |
+| metric to update | 27 cycles | 21 | bench `workload`, SO14 |
+| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO14 |
 | rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R7 |
 | rule: cell padding | 0 violations | 0 (132 padded masters and 6,800 instances by the stricter reading, 0 by the literal one) | `make check-compliance`, R7 |
 | rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R7 |
-| DRC | no class beyond a stock block's | 0 markers judged, on 72 of the 360 windows | SO13 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass; the gate-level runs include every bench run, `zone_gaps` too | SO13 |
-| planned size | about 48,000 cells | 91,437 synthesized, 95,005 placed | SO13 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the draws `--seed 2` (30 of 30, 17 of 20) and `--seed 3` (28 of 30, 19 of 20) are in `runs/mutants.rst` | SO13 |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | SO13 |
-| power | no limit | 50.4 mW at TT, estimate | SO13 |
+| DRC | no class beyond a stock block's | 0 markers judged, on 72 of the 360 windows; the draw that found the V1 cut passes on the patched layout | SO14, D3 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass; the gate-level runs include every bench run, `zone_gaps` too | SO14 |
+| planned size | about 48,000 cells | 91,437 synthesized, 95,005 placed | SO14 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the draws `--seed 2` (30 of 30, 17 of 20) and `--seed 3` (28 of 30, 19 of 20) are in `runs/mutants.rst` | SO14 |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | SO14 |
+| power | no limit | 50.4 mW at TT, estimate | SO14 |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown, and the specification's Size section the planned size by unit: the metric array alone is 42,000 cells at five taps.
 
@@ -71,7 +75,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
 | `make route` | global route, shift-mode hold and port buffers, then repair on the global route (10 ps of setup margin, 15 ps of functional hold, slew 15% short of its limit) with leaf moves and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
 | `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
-| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. From an empty build folder its steps took about 4 hours 7 minutes at twelve threads in R7, as timed stage by stage in `runs/release.rst` |
+| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. From an empty build folder its steps took about 4 hours 7 minutes at twelve threads in R7, as timed stage by stage in `runs/release.rst`; the V1 patch of release 1.0.1 makes the ECO stage 16 minutes longer |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` |
 | `make handoff` | gathers the GDS, routed netlist, views, rule scripts with the lists they write from the routed database, and the compliance report into `build/handoff/` with `MANIFEST.txt`, after comparing the abstract's pins with the database's; builds nothing of the flow |
