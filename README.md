@@ -23,7 +23,7 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 ## Status
 
 - **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release 1.0 section says, and its ECO stage run again with the V1 patch of release 1.0.1.
-- **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage changes no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
+- **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage moves no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). It also puts an M1 patch on each V1 cut that the kit's deck finds short of M1 (one in R7). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
 - **Previous RTL.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10). Its rows stay in `runs/runs.rst` as history.
 - **Open.** The DRC deck reads 72 of the die's 360 windows in each run. Besides the default draw, 10 draws were read on release 1.0's layout (D2) and 8 on release 1.0.1's (D3); the one marker that they found is fixed, and no run reads every window. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 21 minutes against the 20 aimed at (CI7). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
@@ -74,7 +74,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make test` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset simulation and its failing case; the flow through global placement with its stage checks; the floorplan and scan check and its failing case; signoff's early run on the globally placed database; the two-instance ring test; each step with its time, in two tracks side by side |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
 | `make route` | global route, shift-mode hold and port buffers, then repair on the global route (10 ps of setup margin, 15 ps of functional hold, slew 15% short of its limit) with leaf moves and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
-| `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`). `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
+| `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`), then the kit's V1 enclosure rule on the GDS, an M1 patch on each cut that it marks and the final database and GDS again, which the rule must then find clean. `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
 | `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. From an empty build folder its steps took about 4 hours 7 minutes at twelve threads in R7, as timed stage by stage in `runs/release.rst`; the V1 patch of release 1.0.1 makes the ECO stage 16 minutes longer |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` |
