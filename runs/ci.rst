@@ -255,4 +255,26 @@ The function checks, the reset simulation and the ring test end inside
 synthesis. The rest cannot shrink without changing the flow's results,
 which release 1.0's figures rest on: ABC and the placer set the netlist and
 the placement, and signoff's early run times each mode at each corner in a
-session of its own. CI is therefore about one minute over the 20 aimed at.
+session of its own. CI7 was therefore about one minute over the 20 aimed at.
+
+CI8 at commit 17361ae
+---------------------
+
+CI8 ran ``.ci/run`` in a clean clone of 17361ae, which adds the ECO stage's
+V1 patch (a stage that CI does not run) and records, with nothing else on the
+machine. It passed in 1,068 s (17 min 48 s for ``.ci/run``)::
+
+   step synth: pass, 381 s
+   step floorplan-db: pass, 151 s
+   step test-placed: pass, 536 s
+   step test-function: pass, 228 s
+   step check-reset-x: pass, 2 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 22 s
+   7 passed, 0 failed of 7 steps, 1068 s
+
+The work was the same as in CI7, with the same digests, but every step ran
+faster: the placer took 421 s against 527 s, the grid 70 s against 96 s and
+signoff's early run 112 s against 142 s. Over CI5 to CI8 the same steps took
+between 17.8 and 21.6 minutes, so the machine's speed sets whether CI ends
+under the 20 minutes aimed at; the causes of that spread were not traced.

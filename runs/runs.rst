@@ -84,6 +84,7 @@ D2   3c85354 DRC, 10 draws on R7                                       1
 T27  scratch V1 enclosure, R7's GDS                                    1
 SO14 eb4810c release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
 D3   eb4810c DRC, 8 draws, patched                                     0
+CI8  17361ae CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -164,7 +165,7 @@ T25 the fixed ECO script on R7's routed block (``release.rst``).
 
 CI4 is the CI of release 1.0's last commit. T26 ran the grid's stack script,
 before and after it read each via's shapes once, in a scratch session on
-R7's floorplan; both wrote R7's database. CI5 to CI7 are clean-clone CI runs
+R7's floorplan; both wrote R7's database. CI5 to CI8 are clean-clone CI runs
 with the machine to themselves, after ``make test`` ran in two tracks, and
 their global placements have R7's digest (``ci.rst``).
 

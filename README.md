@@ -25,7 +25,7 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 - **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release 1.0 section says, and its ECO stage run again with the V1 patch of release 1.0.1.
 - **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage moves no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). It also puts an M1 patch on each V1 cut that the kit's deck finds short of M1 (one in R7). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
 - **Previous RTL.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10). Its rows stay in `runs/runs.rst` as history.
-- **Open.** The DRC deck reads 72 of the die's 360 windows in each run. Besides the default draw, 10 draws were read on release 1.0's layout (D2) and 8 on release 1.0.1's (D3); the one marker that they found is fixed, and no run reads every window. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI takes about 21 minutes against the 20 aimed at (CI7). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
+- **Open.** The DRC deck reads 72 of the die's 360 windows in each run. Besides the default draw, 10 draws were read on release 1.0's layout (D2) and 8 on release 1.0.1's (D3); the one marker that they found is fixed, and no run reads every window. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI took 17.8 to 21.6 minutes in four clean-clone runs on the same work, against the 20 aimed at (CI5 to CI8). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
@@ -85,7 +85,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 | `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
-CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. A clean clone of commit `ef451d9` with an empty build folder passed it in 1,263 s (21.0 minutes) at the default twelve threads, with no other run on the machine (run CI7 in `runs/ci.rst`), against the 20 minutes that the requirements aim at. Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
+CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. Clean clones with an empty build folder passed it in 1,068 s (17.8 minutes, commit `17361ae`, run CI8) and 1,263 s (21.0 minutes, commit `ef451d9`, run CI7) at the default twelve threads, with no other run on the machine, against the 20 minutes that the requirements aim at; the same steps ran at different speeds on the machine (`runs/ci.rst`). Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
 
 ## What signoff does not measure
 
