@@ -85,8 +85,8 @@ never both act on one frame.
 The addressed node replaces bits 5:4 of the COMMAND byte it passes on:
 
 * WRITE or READ: ACK when the request is taken, BUSY when it is refused
-  because an earlier request has not finished or the core is in reset. A
-  refused request has no effect.
+  because an earlier request has not finished or the link to the core is
+  down. A refused request has no effect.
 * FETCH: ACK with DATA when the posted read has finished, BUSY while it is
   pending. With no read posted since the ring reset, neither bit is set and
   DATA passes unchanged.
@@ -100,6 +100,26 @@ meet.
 During ``ring_rst_n`` the node drives ``ring_out_frame`` low and drops the
 frames it receives. After the release it acts on the first frame whose first
 byte arrives after the release.
+
+The node and the core bring their link up by an exchange of ready flags that
+holds at any ratio of ``clk`` to ``ring_clk`` (specification, Resets). While
+the link is down the node answers WRITE and READ with BUSY, and FETCH and NOP
+as usual:
+
+============================== ==============================================================
+case                           link
+============================== ==============================================================
+both clocks at their periods   down during a reset and for a few cycles after it. After a
+                               ring reset the first one or two frames are answered BUSY
+``clk`` slower than specified  the same exchange, with each ``clk`` step taking longer. No
+                               request is lost or taken twice
+``clk`` stopped                a request taken before the stop is carried out once ``clk``
+                               runs. A ring reset while ``clk`` is stopped keeps the link
+                               down until ``clk`` runs again. It then comes up with no
+                               reset, and every later request is taken
+``rst_n`` asserted             down until the core has left its reset and seen any request
+                               from before it fall
+============================== ==============================================================
 
 Register map
 ------------
@@ -247,15 +267,20 @@ still in flight                          finish, so READ_DATA holds the last rea
 ring request while a request is pending  refused with BUSY, no effect. Since a COMMAND write is
                                          pending until its last strobe has started, every strobe
                                          uses the registers as they were written before it
-ring request against a core reset        the node answers BUSY to WRITE and READ while it sees the
-                                         core in reset. A taken write is done unless ``rst_n``
+ring request against a core reset        the node answers BUSY to WRITE and READ while the link is
+                                         down (Ring protocol). A taken write is done unless ``rst_n``
                                          asserts before the core acknowledges it. A READ whose core
                                          access is lost leaves FETCH answering BUSY until a later
                                          READ completes, and strobes not yet started are dropped
 ring request against a ring reset        a write that the core has taken completes without an
                                          acknowledge, and one that it has not taken does not happen.
                                          The posted read and the holding register are cleared. A
-                                         request from before either reset is never taken
+                                         request from before either reset is never taken, and WRITE
+                                         and READ are answered BUSY until the link is up again
+ring request with ``clk`` slow or        a request taken while ``clk`` is stopped is carried out once
+stopped                                  it runs, and a ring reset meanwhile keeps the link down until
+                                         then. No ratio of the clocks loses a request or takes one
+                                         twice
 core reset against a zone load, an SRAM  each stops and does not resume. A zone SRAM write that has
 access or an update in flight            not reached its SRAM is lost. What is cleared and what is
                                          kept is given in the specification's Resets section

@@ -411,11 +411,30 @@ already taken completes. One that it had not taken does not happen.
 
 Each domain learns of the other's reset through a ready flag, registered in
 its own domain and passed through two flops of the receiving clock for both
-edges. The ring node raises a request only while it sees the core ready. The
-core acts only on a request that it has seen low since it last saw the ring
-ready, so a request from before either reset is never taken. The address,
-data and direction of a request are held by flops outside the ring reset, so
-they stay stable until the core has seen the request fall.
+edges. The two flags bring the link between the ring node and the core up by
+a handshake of their own, which holds at any ratio of the two clocks and with
+either clock slow or stopped:
+
+* The core's flag is low during ``rst_n`` and whenever the core sees the ring
+  node's flag low. It rises once the core sees the node's flag high and no
+  request.
+* After a ring reset the node keeps its flag low until it has seen the core's
+  flag low, and then raises it.
+* The node takes a WRITE or READ only while both flags are high, and raises a
+  request only while it sees the core ready. Otherwise it answers BUSY.
+
+When the link comes up the core has therefore dropped every request and
+acknowledge from before either reset. The core also acts only on a request
+that it has seen low since it last saw the ring ready, so a request from before
+either reset is never taken. The address, data and direction of a request are
+held by flops outside the ring reset, so they stay stable until the core has
+seen the request fall.
+
+After a ring reset the link is down for the exchange of the flags, two
+synchronizer delays each way, and it stays down while ``clk`` is stopped. After
+a core reset it is down until the core has seen any request from before the
+reset fall. In each case it comes up with no further reset once both clocks
+run. The interface gives what the ring sees meanwhile (Ring protocol).
 
 Both resets must be held for at least 32 ns. That is three ``ring_clk``
 periods, which lets the far domain see the ready flag fall through its

@@ -35,8 +35,18 @@ module npml_handshake (
   );
 
   // READY FLAG
+  // The flag falls while the ring is not ready and rises only once the core
+  // has seen the ring ready with its request low. The ring node keeps
+  // ring_ready low after its reset until it has seen this flag low, so the
+  // link comes up at any ratio of the two clocks.
   always_ff @(posedge clk) begin
-    core_ready <= ~reset;
+    if (reset) begin
+      core_ready <= 1'b0;
+    end else if (!ring_ready_seen) begin
+      core_ready <= 1'b0;
+    end else if (!request_seen) begin
+      core_ready <= 1'b1;
+    end
   end
 
   // REQUEST TAKING

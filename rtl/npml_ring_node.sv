@@ -95,7 +95,7 @@ module npml_ring_node (
   assign operation = ring_in[1:0];
   assign access_operation = operation == OPERATION_WRITE || operation == OPERATION_READ;
   assign node_busy = reserved | request | acknowledge_seen;
-  assign can_take = core_ready_seen & ~node_busy;
+  assign can_take = ring_ready & core_ready_seen & ~node_busy;
   assign take = command_byte & addressed & access_operation & can_take;
 
   always_comb begin
@@ -190,8 +190,16 @@ module npml_ring_node (
   end
 
   // READY FLAG
+  // After a ring reset the flag stays low until the core's ready flag is seen
+  // low, which the core gives only once it has seen this flag low. The core
+  // then cannot hold a request or an acknowledge from before the reset when
+  // the link comes up, however slow or stopped clk was.
   always_ff @(posedge ring_clk) begin
-    ring_ready <= ~ring_reset;
+    if (ring_reset) begin
+      ring_ready <= 1'b0;
+    end else if (!core_ready_seen) begin
+      ring_ready <= 1'b1;
+    end
   end
 
 endmodule
