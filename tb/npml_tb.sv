@@ -9,6 +9,7 @@ module npml_tb;
   localparam logic [1:0] OP_READ = 2'd2;
   localparam logic [1:0] OP_FETCH = 2'd3;
   localparam int MAX_CANDIDATES = 800;
+  localparam int LINK_FRAMES = 24;
 
   // REGISTER ADDRESSES
   localparam int A_ID = 8'h00;
@@ -88,11 +89,22 @@ module npml_tb;
   real period_ns;
 
   // CLOCKS
+  // A test may change the clk period or hold clk low. The hold is polled at each half period, so clk
+  // stops at its next falling edge and starts again with a rising edge up to half a period after the release.
+  real clk_period_ns;
+  bit  clk_hold;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
+    clk_period_ns = period_ns;
+    clk_hold = 0;
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk || !clk_hold)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -130,6 +142,7 @@ module npml_tb;
   int n_reg;
   int n_hold;
   int n_ring;
+  int refuse_limit;
 
   task automatic fail(string msg);
     $display("BENCH FAIL cycle %0d: %s", cyc, msg);
@@ -522,6 +535,31 @@ module npml_tb;
     ring_in_frame = ring_next_frame;
   end
 
+  // RING RESET RELEASE AT THE PINS
+  // Ring edges count from the last release, and cyc is kept at each of the first eight.
+  int ring_assert_cycle;
+  int ring_release_cycle;
+  int ring_release_edges;
+  int ring_first_byte_edge;
+  int cyc_at_ring_edge[9];
+
+  always @(negedge ring_rst_n)
+    ring_assert_cycle = cyc;
+
+  always @(posedge ring_rst_n) begin
+    ring_release_cycle = cyc;
+    ring_release_edges = 0;
+    ring_first_byte_edge = -1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_release_edges++;
+    if (ring_release_edges < 9)
+      cyc_at_ring_edge[ring_release_edges] = cyc;
+    if (ring_rst_n === 1'b1 && ring_first_byte_edge < 0 && ring_in_frame === 1'b1)
+      ring_first_byte_edge = ring_release_edges;
+  end
+
   task automatic apply_write(int addr, logic [7:0] data);
     foreach (cands[i])
       cands[i].write_reg(addr, data);
@@ -585,14 +623,14 @@ module npml_tb;
       bit ack;
       bit busy;
       logic [7:0] r;
-      for (int tries = 0; tries < 400; tries++) begin
+      for (int tries = 0; tries < refuse_limit; tries++) begin
         agent_op(OP_WRITE, addr[7:0], data, ack, busy, r);
         if (ack)
           return;
         if (!busy)
           fail("WRITE answered with neither ACK nor BUSY");
       end
-      fail($sformatf("WRITE of %h refused 400 times", addr));
+      fail($sformatf("WRITE of %02h refused %0d times", addr[7:0], refuse_limit));
     endtask
 
     task agent_read(input int addr, output logic [7:0] data);
@@ -606,8 +644,8 @@ module npml_tb;
         if (!ack && !busy)
           fail("READ answered with neither ACK nor BUSY");
         tries++;
-        if (tries > 400)
-          fail("READ refused 400 times");
+        if (tries >= refuse_limit)
+          fail($sformatf("READ of %02h refused %0d times", addr[7:0], refuse_limit));
       end while (!ack);
       tries = 0;
       do begin
@@ -615,8 +653,8 @@ module npml_tb;
         if (!ack && !busy)
           fail("FETCH of a posted read answered with neither ACK nor BUSY");
         tries++;
-        if (tries > 400)
-          fail("FETCH pending 400 times");
+        if (tries >= refuse_limit)
+          fail($sformatf("FETCH of the read of %02h pending %0d times", addr[7:0], refuse_limit));
       end while (!ack);
     endtask
 
@@ -2203,6 +2241,265 @@ module npml_tb;
       check_counters();
     endtask
 
+    // RING RESET WITH CLK SLOW OR STOPPED
+    // Witness registers feed nothing in the data path, so writes to them in traffic need no event in the model.
+    function int witness_register(int i);
+      int regs[16] = '{A_ZONE, A_COEF_SELECT, A_ZONE_SRAM, A_ZONE_ADDRESS, A_STATS_ADDRESS, A_LMS_ADDRESS,
+                       A_SKEW_A_LO, A_SKEW_B_LO, A_WRITE_DATA, A_WRITE_DATA + 1, A_WRITE_DATA + 2, A_WRITE_DATA + 3,
+                       A_WRITE_DATA + 4, A_WRITE_DATA + 5, A_WRITE_DATA + 6, A_WRITE_DATA + 7};
+      return regs[i];
+    endfunction
+
+    // Single WRITE of a changed value
+    task witness_write(inout int next, output bit ack);
+      int addr;
+      logic [7:0] v;
+      logic [7:0] m;
+      logic [7:0] r;
+      bit busy;
+      if (next >= 16)
+        fail("no witness register left");
+      addr = witness_register(next);
+      next++;
+      cands[0].read_reg(addr, v, m);
+      ring_op(OP_WRITE, addr[7:0], v ^ m, ack, busy, r);
+      if (!ack && !busy)
+        fail("WRITE answered with neither ACK nor BUSY");
+      if (ack)
+        apply_write(addr, v ^ m);
+      if (ack)
+        $display("cycle %0d: WRITE of %02h answered ACK", cyc, addr[7:0]);
+      else
+        $display("cycle %0d: WRITE of %02h answered BUSY", cyc, addr[7:0]);
+    endtask
+
+    // Witness writes and reads of ID until one is taken
+    // A READ refused with BUSY is followed by a FETCH, which must find no read posted since the ring reset.
+    task link_up(int limit, inout int next, output int refused);
+      bit ack;
+      bit busy;
+      logic [7:0] d;
+      int tries;
+      refused = 0;
+      for (int i = 0; i < limit; i++) begin
+        if (i % 2 == 0) begin
+          witness_write(next, ack);
+          if (ack)
+            return;
+        end
+        else begin
+          ring_op(OP_READ, A_ID, 8'(rnd()), ack, busy, d);
+          if (!ack && !busy)
+            fail("READ answered with neither ACK nor BUSY");
+          if (ack)
+            $display("cycle %0d: READ of ID answered ACK", cyc);
+          else
+            $display("cycle %0d: READ of ID answered BUSY", cyc);
+          if (ack) begin
+            tries = 0;
+            do begin
+              ring_op(OP_FETCH, 8'(rnd()), 8'(rnd()), ack, busy, d);
+              if (!ack && !busy)
+                fail("FETCH of a posted read answered with neither ACK nor BUSY");
+              tries++;
+              if (!ack && tries >= limit)
+                fail($sformatf("FETCH of the read of ID pending %0d times", limit));
+            end while (!ack);
+            if (d !== 8'ha7)
+              fail($sformatf("FETCH of the read of ID returned %h", d));
+            return;
+          end
+          ring_op(OP_FETCH, 8'(rnd()), 8'h3c, ack, busy, d);
+          if (ack || busy || d !== 8'h3c)
+            fail($sformatf("FETCH after a refused READ answered ACK %0d BUSY %0d DATA %h, as if a read were posted",
+                           ack, busy, d));
+        end
+        refused++;
+      end
+      fail($sformatf("no WRITE or READ taken in %0d frames after the ring reset", limit));
+    endtask
+
+    task check_witnesses(int count);
+      for (int i = 0; i < count; i++)
+        check_reg(witness_register(i));
+    endtask
+
+    // Writes and reads after link up
+    task ring_traffic();
+      logic [7:0] d;
+      for (int i = 0; i < 4; i++) begin
+        rwrite(A_ZONE_ADDRESS, 8'(rnd()));
+        check_reg(A_ZONE_ADDRESS);
+        rwrite(A_WRITE_DATA + i, 8'(rnd()));
+        check_reg(A_WRITE_DATA + i);
+      end
+      ring_sync();
+      check_reg(A_STATUS);
+    endtask
+
+    task test_ring_slow_clk();
+      real slow_ns;
+      int next;
+      int refused;
+      if (!$value$plusargs("clk_ns=%f", slow_ns))
+        slow_ns = 50.0;
+      if (slow_ns < 33.0)
+        fail("clk_ns below 33 cannot hold the first frame after the ring reset inside one clk period");
+
+      // Zone at the specified clock
+      make_zone_real(90, 38, 0);
+      program_zone(27);
+      load_zone(27);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 30;
+
+      // Slow clk in traffic
+      @(negedge clk);
+      clk_period_ns = slow_ns;
+      traffic = 1;
+      wait_cycles(20);
+      refuse_limit = LINK_FRAMES;
+      ring_traffic();
+
+      // Ring reset over three clk edges, released so that the first frame after it lies between two clk edges.
+      // The frame's first byte is sampled at the third ring_clk edge after the release, so that edge falls up
+      // to one ring period after the clk edge T and the data byte's edge 24 ns later, before T + slow_ns.
+      @(negedge ring_clk);
+      ring_rst_n_drive = 1'b0;
+      wait_cycles(3);
+      @(posedge clk);
+      #(slow_ns - 24.0);
+      @(posedge ring_clk);
+      #0.5;
+      ring_rst_n_drive = 1'b1;
+      @(posedge ring_clk);
+      next = 0;
+      link_up(LINK_FRAMES, next, refused);
+      $display("slow clk of %0.1f ns: ring reset over %0d clk edges, first frame at ring edge %0d after the release, clk edges %0d to %0d over its bytes, link up after %0d refused frames",
+               slow_ns, ring_release_cycle - ring_assert_cycle, ring_first_byte_edge, cyc_at_ring_edge[3],
+               cyc_at_ring_edge[6], refused);
+      if (ring_release_cycle - ring_assert_cycle < 2)
+        fail("the ring reset did not span two clk edges");
+      if (ring_first_byte_edge != 3)
+        fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset", ring_first_byte_edge));
+      if (cyc_at_ring_edge[3] != cyc_at_ring_edge[6])
+        fail("a clk edge fell inside the first frame after the ring reset");
+
+      // Witness read-back and more requests
+      check_witnesses(next);
+      ring_traffic();
+      wait_cycles(20);
+      stop_traffic();
+      check_counters();
+      read_coef(5);
+      read_coef(16);
+      read_lms(48 + 5);
+    endtask
+
+    // Two cases: clk stopped before the ring reset, so the core cannot see it, and clk stopped while the reset
+    // is asserted, after the core has seen it start
+    task test_ring_clk_stop();
+      string part;
+      int next;
+      int refused;
+      int stop_cycle;
+      bit ack;
+      bit busy;
+      logic [7:0] d;
+      if (!$value$plusargs("part=%s", part))
+        part = "all";
+      if (part != "all" && part != "before_reset" && part != "during_reset")
+        fail({"unknown part ", part});
+
+      // Idle core with known registers
+      rwrite(A_CONTROL, 8'h05);
+      rwrite(A_STEP_PRED, 8'h93);
+      refuse_limit = LINK_FRAMES;
+      ring_traffic();
+
+      // BEFORE RESET
+      // Clk held low, then a ring reset and frames from the first ring cycle after it. The core cannot have
+      // seen the reset, so the link is down and every WRITE and READ is refused.
+      if (part == "all" || part == "before_reset") begin
+        @(posedge clk);
+        clk_hold = 1;
+        @(negedge clk);
+        stop_cycle = cyc;
+        @(negedge ring_clk);
+        ring_rst_n_drive = 1'b0;
+        repeat (5)
+          @(posedge ring_clk);
+        #0.5;
+        ring_rst_n_drive = 1'b1;
+        @(posedge ring_clk);
+        next = 0;
+        witness_write(next, ack);
+        if (ack)
+          fail("WRITE answered ACK in the first ring cycle after a ring reset, with clk stopped since before the reset");
+        ring_op(OP_READ, A_ID, 8'h00, ack, busy, d);
+        if (ack || !busy)
+          fail($sformatf("READ with clk stopped after a ring reset answered ACK %0d BUSY %0d, not BUSY", ack, busy));
+        ring_op(OP_FETCH, 8'h00, 8'h3c, ack, busy, d);
+        if (ack || busy || d !== 8'h3c)
+          fail("FETCH after a refused READ found a read posted");
+        witness_write(next, ack);
+        if (ack)
+          fail("WRITE answered ACK with clk stopped after a ring reset");
+        $display("clk stopped from cycle %0d to %0d (clk %b), ring reset from cycle %0d, first frame at ring edge %0d after the release",
+                 stop_cycle, cyc, clk, ring_assert_cycle, ring_first_byte_edge);
+        if (cyc != stop_cycle || ring_assert_cycle != stop_cycle || clk !== 1'b0)
+          fail("clk ran during the ring reset or the frames after it");
+        if (ring_first_byte_edge != 3)
+          fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset",
+                         ring_first_byte_edge));
+
+        // Clk restarted
+        clk_hold = 0;
+        link_up(LINK_FRAMES, next, refused);
+        $display("link up after %0d refused frames once clk ran again", refused);
+        check_witnesses(next);
+        check_reg(A_CONTROL);
+        check_reg(A_STEP_PRED);
+        ring_traffic();
+      end
+
+      // DURING RESET
+      // The core sees the ring reset over 40 clk edges before clk stops, and the release and the first frame
+      // come while it is stopped. That frame may be taken or refused.
+      if (part == "all" || part == "during_reset") begin
+        @(negedge ring_clk);
+        ring_rst_n_drive = 1'b0;
+        wait_cycles(40);
+        clk_hold = 1;
+        @(negedge clk);
+        stop_cycle = cyc;
+        @(posedge ring_clk);
+        #0.5;
+        ring_rst_n_drive = 1'b1;
+        @(posedge ring_clk);
+        next = 0;
+        witness_write(next, ack);
+        $display("ring reset from cycle %0d, clk stopped from cycle %0d to %0d (clk %b), first frame at ring edge %0d after the release",
+                 ring_assert_cycle, stop_cycle, cyc, clk, ring_first_byte_edge);
+        if (cyc != stop_cycle || stop_cycle - ring_assert_cycle < 2 || clk !== 1'b0)
+          fail("clk did not run over the start of the ring reset and stay stopped over its release and the frame after it");
+        if (ring_first_byte_edge != 3)
+          fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset",
+                         ring_first_byte_edge));
+        clk_hold = 0;
+        refused = 0;
+        if (!ack)
+          link_up(LINK_FRAMES, next, refused);
+        $display("link up after %0d more refused frames once clk ran again", refused);
+        check_witnesses(next);
+        check_reg(A_CONTROL);
+        ring_traffic();
+      end
+    endtask
+
   endclass
 
   // WATCHDOG
@@ -2268,6 +2565,7 @@ module npml_tb;
     n_reg = 0;
     n_hold = 0;
     n_ring = 0;
+    refuse_limit = 400;
     ring_out_bytes = 0;
     first_pair_cycle = -1;
     z_high = 0;
@@ -2288,6 +2586,8 @@ module npml_tb;
       "reset_core": drive.test_reset_core();
       "reset_ring": drive.test_reset_ring();
       "ring": drive.test_ring();
+      "ring_slow_clk": drive.test_ring_slow_clk();
+      "ring_clk_stop": drive.test_ring_clk_stop();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
