@@ -75,7 +75,8 @@
       "+test=reset_ring +seed=1",
       "+test=ring +seed=1",
       "+test=ring_slow_clk +seed=1",
-      "+test=ring_clk_stop +seed=1"
+      "+test=ring_clk_stop +seed=1",
+      "+test=reset_load +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

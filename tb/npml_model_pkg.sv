@@ -192,6 +192,7 @@ package npml_model_pkg;
     logic [15:0] exp_bm_known;
     bit exp_tr_valid;
     bit exp_tr_bit;
+    int exp_tr_o;                  // metric cycle of the pair on the tr outputs
     int exp_tr_sa;
     int exp_tr_sb;
     int exp_tr_z;
@@ -903,6 +904,7 @@ package npml_model_pkg;
 
       exp_tr_valid = 1;
       exp_tr_bit = act.d;
+      exp_tr_o = act.pr.o;
       exp_tr_sa = act.pr.ya;
       exp_tr_sb = act.pr.yb;
       exp_tr_z = act.pr.z;

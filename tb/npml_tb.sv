@@ -420,6 +420,10 @@ module npml_tb;
   int  first_pair_cycle;
   int  z_high;
   int  z_low;
+  bit  tap_probe;
+  int  tap_probe_o[$];
+  int  tap_probe_a[$];
+  int  tap_probe_b[$];
 
   always @(posedge clk) begin
     bit rst;
@@ -450,6 +454,11 @@ module npml_tb;
     end
     if (o_tr_valid && probe)
       probe_d.push_back(o_tr_bit);
+    if (o_tr_valid && tap_probe && judging && !rst) begin
+      tap_probe_o.push_back(cands[0].exp_tr_o);
+      tap_probe_a.push_back(int'($signed(o_tr_sa)));
+      tap_probe_b.push_back(int'($signed(o_tr_sb)));
+    end
     if (o_tr_valid && judging && !rst) begin
       if (o_tr_z === 9'h0ff)
         z_high++;
@@ -542,6 +551,7 @@ module npml_tb;
   int ring_release_edges;
   int ring_first_byte_edge;
   int cyc_at_ring_edge[9];
+  realtime clk_rise_time;
 
   always @(negedge ring_rst_n)
     ring_assert_cycle = cyc;
@@ -559,6 +569,9 @@ module npml_tb;
     if (ring_rst_n === 1'b1 && ring_first_byte_edge < 0 && ring_in_frame === 1'b1)
       ring_first_byte_edge = ring_release_edges;
   end
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
 
   task automatic apply_write(int addr, logic [7:0] data);
     foreach (cands[i])
@@ -2241,6 +2254,243 @@ module npml_tb;
       check_counters();
     endtask
 
+    // ZONE LOADS AGAINST A CORE RESET AND FIRMWARE STROBES
+
+    // Calibration zone taps
+    task make_zone_marker(bit marked);
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 || (marked && k == 4) ? 128 : 0;
+        hb[k] = ha[k];
+      end
+      set_taps(ha, hb);
+    endtask
+
+    // Falling ring_clk edge at a set offset from the last clk rise. At 910 ps and 8 ns each offset comes back
+    // every 91 ring cycles, and a frame started at the same offset crosses into the core in the same cycle.
+    task align_ring_phase(inout real phase);
+      @(negedge ring_clk);
+      if (phase < 0.0) begin
+        phase = $realtime - clk_rise_time;
+        return;
+      end
+      for (int i = 0; i < 1000; i++) begin
+        if ($realtime - clk_rise_time > phase - 0.0005 && $realtime - clk_rise_time < phase + 0.0005)
+          return;
+        @(negedge ring_clk);
+      end
+      fail($sformatf("no falling ring_clk edge %0.3f ns after a clk rise in 1000 ring cycles", phase));
+    endtask
+
+    task keep_load_at(int cycle);
+      npml_model keep[$];
+      foreach (cands[i]) begin
+        bit hit;
+        hit = 0;
+        foreach (cands[i].events[e])
+          if (cands[i].events[e].kind == EV_LOAD && cands[i].events[e].cycle == cycle)
+            hit = 1;
+        if (hit)
+          keep.push_back(cands[i]);
+      end
+      if (keep.size() == 0)
+        fail($sformatf("no model candidate has its load in cycle %0d, where the taps place it", cycle));
+      cands = keep;
+    endtask
+
+    // Cycle of L after the start of a LOAD_ZONE write, read from the taps at the pins. Zone 30 has unit taps
+    // and zone 31 adds tap 4 of each reader, so constant samples double y_a and y_b. Tap 4 of reader a is
+    // written in L+5 and used at O-13, so the first pair with the new y_a has O = L+19, and reader b's tap 4
+    // follows one cycle later.
+    task calibrate_load(inout real phase, output int offset);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int first_a;
+      int first_b;
+      int start;
+      load_zone(30);
+      set_adaptation(0, 0, 0, 0);
+      const_mode = 1;
+      const_a = 10;
+      const_b = 12;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(40);
+      rwrite(A_ZONE, 8'd31);
+      ring_sync();
+      align_ring_phase(phase);
+      start = cyc;
+      fork_event(EV_LOAD, start + 30, start + 70, 31, 0);
+      tap_probe_o.delete();
+      tap_probe_a.delete();
+      tap_probe_b.delete();
+      tap_probe = 1;
+      ring_op(OP_WRITE, A_COMMAND, 8'h01, ack, busy, r);
+      if (!ack)
+        fail("calibration load was not taken");
+      wait_cycles(130);
+      tap_probe = 0;
+      stop_traffic();
+      const_mode = 0;
+
+      // Single step on each reader
+      first_a = -1;
+      first_b = -1;
+      foreach (tap_probe_o[i]) begin
+        if (first_a < 0 && tap_probe_a[i] == 20)
+          first_a = tap_probe_o[i];
+        if (first_b < 0 && tap_probe_b[i] == 24)
+          first_b = tap_probe_o[i];
+        if (tap_probe_a[i] != (first_a < 0 ? 10 : 20) || tap_probe_b[i] != (first_b < 0 ? 12 : 24))
+          fail($sformatf("pair with metrics in cycle %0d has y_a %0d and y_b %0d across the calibration load",
+                         tap_probe_o[i], tap_probe_a[i], tap_probe_b[i]));
+      end
+      if (first_a < 0 || first_b < 0 || tap_probe_o[0] >= first_a)
+        fail("the calibration load did not show in y_a and y_b");
+      if (first_b != first_a + 1)
+        fail($sformatf("tap 4 of reader a used from the pair of cycle %0d and of reader b from %0d, not one cycle later",
+                       first_a, first_b));
+      offset = first_a - 19 - start;
+      keep_load_at(start + offset);
+      $display("calibration: L %0d cycles after the COMMAND write started, at %0.3f ns after a clk rise", offset, phase);
+    endtask
+
+    // READ_COEF of the bytes an item fills
+    task read_item(int item);
+      rwrite(A_COEF_SELECT, item[7:0]);
+      rwrite(A_COMMAND, 8'h04);
+      check_read_data(item < 16 ? 6 : item < 32 ? 2 : 4);
+    endtask
+
+    // Core reset in cycle L + point
+    task reset_in_load(real phase, int offset, int point);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int start;
+      int reset_cycle;
+      load_zone(4);
+      set_adaptation(7, 9, 9, 3);
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(200);
+      rwrite(A_ZONE, 8'd9);
+      ring_sync();
+      align_ring_phase(phase);
+      start = cyc;
+      fork_event(EV_LOAD, start + offset, start + offset, 9, 0);
+      fork
+        ring_op(OP_WRITE, A_COMMAND, 8'h01, ack, busy, r);
+        begin
+          while (cyc < start + offset + point)
+            @(negedge clk);
+          reset_cycle = cyc;
+          rst_n_drive = 1'b0;
+          #32.0;
+          rst_n_drive = 1'b1;
+        end
+      join
+      if (!ack)
+        fail("load before the core reset was not taken");
+      if (reset_cycle < start + offset)
+        $display("core reset in cycle L%0d (L = %0d)", reset_cycle - start - offset, start + offset);
+      else
+        $display("core reset in cycle L+%0d (L = %0d)", reset_cycle - start - offset, start + offset);
+      if (reset_cycle != start + offset + point)
+        fail($sformatf("core reset in cycle %0d, not L%0d", reset_cycle, point));
+      for (int c = start + offset - 60; c < reset_cycle; c++)
+        if (!drv_history[c & 4095])
+          fail($sformatf("no pair at the pins in cycle %0d, so pairs are not decided in every cycle up to the reset", c));
+      wait_cycles(10);
+      stop_traffic();
+
+      // Nothing of the load after the reset
+      check_reg(A_ZONE);
+      check_counters();
+      foreach (cands[i])
+        if (cands[i].cur != '0)
+          fail("the model keeps coefficients after the core reset");
+      read_item(0);
+      read_item(15);
+      read_item(16);
+      read_item(16 + FIR_TAPS - 1);
+      read_item(24);
+      read_item(24 + FIR_TAPS - 1);
+      read_item(32);
+      read_item(33);
+    endtask
+
+    task test_reset_load();
+      int points[4] = '{-3, 1, 8, 14};
+      real phase;
+      int offset;
+      int repeat_offset;
+      make_zone_real(90, 38, 0);
+      make_zone_marker(0);
+      program_zone(30);
+      make_zone_marker(1);
+      program_zone(31);
+      make_zone_real(90, 38, 0);
+      program_zone(4);
+      make_zone_real(70, 58, 0);
+      program_zone(9);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+
+      phase = -1.0;
+      calibrate_load(phase, offset);
+
+      // Resets at four points of the load
+      // L-3 lies after the COMMAND write reaches the register file, L+1 after the tap steps of pairs skipped
+      // by the load and before their count, L+8 inside the tap writes, and L+14 at the last of them.
+      foreach (points[i])
+        reset_in_load(phase, offset, points[i]);
+
+      // Adaptation on zero coefficients after the reset. The residuals and w are zero, so each update writes
+      // back its starting value: zero from a stale LMS entry and a cleared tap accumulator.
+      if (!cands[0].lms_known[0] || cands[0].lms_acc[0][0] == 0)
+        fail("pattern 0 of bank 0 has no adapted LMS state from before the reset");
+      set_adaptation(3, 9, 9, 3);
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(150);
+      stop_traffic();
+      if (cands[0].lms_stale[0])
+        fail("no update of pattern 0 in bank 0 after the reset");
+      read_lms(0);
+      read_item(0);
+      for (int k = 0; k < FIR_TAPS; k++) begin
+        read_item(16 + k);
+        read_item(24 + k);
+      end
+
+      // Fresh load and traffic
+      load_zone(9);
+      set_adaptation(7, 9, 9, 3);
+      gap_pct = 10;
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      check_counters();
+      for (int j = 0; j < 16; j += 5)
+        read_coef(j);
+      read_coef(16);
+      read_coef(24);
+      for (int p = 0; p < 16; p += 5)
+        read_lms(16 + p);
+      swap_idle();
+      for (int p = 0; p < 16; p += 3)
+        read_stats(p, 0);
+
+      // Calibration repeated
+      calibrate_load(phase, repeat_offset);
+      if (repeat_offset != offset)
+        fail($sformatf("L came %0d cycles after the write in the second calibration, %0d in the first", repeat_offset, offset));
+    endtask
+
     // RING RESET WITH CLK SLOW OR STOPPED
     // Witness registers feed nothing in the data path, so writes to them in traffic need no event in the model.
     function int witness_register(int i);
@@ -2570,6 +2820,7 @@ module npml_tb;
     first_pair_cycle = -1;
     z_high = 0;
     z_low = 0;
+    tap_probe = 0;
 
     drive = new();
     drive.start();
@@ -2588,6 +2839,7 @@ module npml_tb;
       "ring": drive.test_ring();
       "ring_slow_clk": drive.test_ring_slow_clk();
       "ring_clk_stop": drive.test_ring_clk_stop();
+      "reset_load": drive.test_reset_load();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
