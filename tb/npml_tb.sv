@@ -2491,6 +2491,147 @@ module npml_tb;
         fail($sformatf("L came %0d cycles after the write in the second calibration, %0d in the first", repeat_offset, offset));
     endtask
 
+    // Candidates for LOAD_ZONE, READ_COEF and WRITE_COEF strobed together, for each load cycle and each wait of
+    // the write. Reads in L+16 to L+49 see the same coefficients in continuous traffic, since the load's last
+    // write is in L+14 and the first kept update lands in L+50, so the read is placed in L+16.
+    task fork_load_read_write(int lo, int hi, int zone, int wait_lo, int wait_hi, int item, logic [63:0] data);
+      npml_model next[$];
+      foreach (cands[i])
+        for (int c = lo; c <= hi; c++)
+          for (int w = wait_lo; w <= wait_hi; w++) begin
+            npml_model m;
+            if (c < cands[i].t)
+              continue;
+            m = cands[i].clone();
+            m.schedule(EV_LOAD, c, zone, 0);
+            m.schedule(EV_REG, c + 16, A_COMMAND, 64'h04);
+            m.schedule(EV_COEF, c + w, item, data);
+            next.push_back(m);
+          end
+      if (next.size() > MAX_CANDIDATES)
+        fail($sformatf("%0d model candidates, too many to follow", next.size()));
+      cands = next;
+    endtask
+
+    // Model's READ_COEF of an item, now or after a load
+    function logic [63:0] model_item(int item, int zone = -1);
+      npml_model m;
+      logic [63:0] d;
+      m = cands[0].clone();
+      if (zone >= 0)
+        m.zone_load(zone);
+      m.regs[A_COEF_SELECT] = item[7:0];
+      m.read_coef();
+      for (int i = 0; i < 8; i++)
+        d[8 * i +: 8] = m.read_data[i];
+      return d;
+    endfunction
+
+    task test_load_write();
+      int items[5] = '{18, 27, 16, 12, 3};
+      int load_cycle;
+      int write_cycle;
+      logic [63:0] earlier;
+      logic [63:0] loaded;
+      logic [63:0] d;
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      make_zone_real(90, 38, 0);
+      program_zone(5);
+      make_zone_real(70, 58, 0);
+      zone_words[2][0][9:0] = 10'd320;
+      zone_words[2][0][25:16] = 10'd330;
+      zone_words[2][2][9:0] = 10'd9;
+      zone_words[2][3][25:16] = -10'sd9;
+      zone_words[3][0] = gain_word(70, 58, 14, 32, 18, 5);
+      program_zone(6);
+      load_zone(5);
+
+      // IDLE
+      // Gains and targets read behind a load
+      for (int item = 32; item < 34; item++) begin
+        int zone;
+        zone = item == 32 ? 6 : 5;
+        earlier = model_item(item);
+        rwrite(A_ZONE, zone[7:0]);
+        rwrite(A_COEF_SELECT, item[7:0]);
+        rwrite(A_COMMAND, 8'h05);
+        if (model_item(item) == earlier)
+          fail($sformatf("item %0d is the same in both zones", item));
+        check_read_data(6);
+      end
+
+      // Load, read and write in one COMMAND, and load and write alone
+      foreach (items[i]) begin
+        int zone;
+        zone = i % 2 == 0 ? 6 : 5;
+        earlier = model_item(items[i]);
+        loaded = model_item(items[i], zone);
+        d = {rnd(), rnd()};
+        d[63:42] = 0;
+        rwrite(A_ZONE, zone[7:0]);
+        rwrite(A_COEF_SELECT, items[i][7:0]);
+        for (int b = 0; b < 6; b++)
+          rwrite(A_WRITE_DATA + b, d[8 * b +: 8]);
+        rwrite(A_COMMAND, i % 2 == 0 ? 8'h0d : 8'h09);
+        if (loaded[41:0] == earlier[41:0] || loaded[41:0] == model_item(items[i])[41:0])
+          fail($sformatf("item %0d: the load or the write leaves it as it was, so the order is not seen", items[i]));
+        check_read_data(6);
+        read_coef(items[i]);
+      end
+
+      // Updates from the written branch
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      if (cands[0].lms_stale[32 + 3])
+        fail("no update of the written branch 3");
+      read_lms(32 + 3);
+      read_coef(3);
+      check_counters();
+
+      // IN TRAFFIC
+      // Tap 0 of reader a is loaded in L+13, so a write that did not wait would be overwritten
+      load_zone(5);
+      set_adaptation(7, 9, 9, 3);
+      traffic = 1;
+      wait_cycles(200);
+      d = 0;
+      d[9:0] = 10'd300;
+      rwrite(A_ZONE, 8'd6);
+      rwrite(A_COEF_SELECT, 8'd16);
+      rwrite(A_WRITE_DATA, d[7:0]);
+      rwrite(A_WRITE_DATA + 1, d[15:8]);
+      ring_sync();
+      @(negedge ring_clk);
+      event_start = cyc;
+      fork_load_read_write(cyc + 44, cyc + 53, 6, 16, 40, 16, d);
+      ring_op(OP_WRITE, A_COMMAND, 8'h0d, ack, busy, r);
+      if (!ack)
+        fail("load with a coefficient read and write was not taken");
+      wait_cycles(300);
+      stop_traffic();
+      check_read_data(6);
+      read_coef(16);
+      read_coef(24);
+      check_counters();
+      read_lms(32 + 15);
+      foreach (cands[0].events[e]) begin
+        if (cands[0].events[e].kind == EV_LOAD)
+          load_cycle = cands[0].events[e].cycle;
+        if (cands[0].events[e].kind == EV_COEF)
+          write_cycle = cands[0].events[e].cycle;
+      end
+      $display("load with a tap read and write in traffic: L %0d cycles after the write started, tap write in L+%0d, %0d model candidates left",
+               load_cycle - event_start, write_cycle - load_cycle, cands.size());
+    endtask
+
     // RING RESET WITH CLK SLOW OR STOPPED
     // Witness registers feed nothing in the data path, so writes to them in traffic need no event in the model.
     function int witness_register(int i);
@@ -2840,6 +2981,7 @@ module npml_tb;
       "ring_slow_clk": drive.test_ring_slow_clk();
       "ring_clk_stop": drive.test_ring_clk_stop();
       "reset_load": drive.test_reset_load();
+      "load_write": drive.test_load_write();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
