@@ -2755,9 +2755,9 @@ module npml_tb;
       refuse_limit = LINK_FRAMES;
       ring_traffic();
 
-      // Ring reset over three clk edges, released so that the first frame after it lies between two clk edges.
-      // The frame's first byte is sampled at the third ring_clk edge after the release, so that edge falls up
-      // to one ring period after the clk edge T and the data byte's edge 24 ns later, before T + slow_ns.
+      // Ring reset over four clk edges, released so that the first frame after it lies between two clk edges.
+      // The frame's first byte is sampled at the third ring_clk edge after the release, which falls up to one
+      // ring period after a clk edge T, and its data byte 24 ns later, before the next clk edge at T + clk_ns.
       @(negedge ring_clk);
       ring_rst_n_drive = 1'b0;
       wait_cycles(3);
