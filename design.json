@@ -73,11 +73,7 @@
       "+test=coef_race +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=1",
-      "+test=ring +seed=1",
-      "+test=ring_slow_clk +seed=1",
-      "+test=ring_clk_stop +seed=1",
-      "+test=reset_load +seed=1",
-      "+test=load_write +seed=1"
+      "+test=ring +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

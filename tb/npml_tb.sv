@@ -578,6 +578,37 @@ module npml_tb;
       cands[i].write_reg(addr, data);
   endtask
 
+  // STIMULUS DEFAULTS
+  task automatic stimulus_defaults();
+    traffic = 0;
+    gap_pct = 0;
+    pace_pairs = 0;
+    pace_cycles = 0;
+    const_mode = 0;
+    ones_mode = 0;
+    zeros_mode = 0;
+    event_start = 0;
+    pause_from = 1;
+    pause_to = 0;
+    pattern_noise = 0;
+    isi_pct = 0;
+    sigma_a = 16;
+    sigma_b = 16;
+    bits_hist = 0;
+    s_prev = 0;
+    pair_index = 0;
+    swing = 0;
+    alter_b = 0;
+    alter_period = 1;
+    alter_phase = 0;
+    ring_gap = 4;
+    skew_max = 0;
+    measure = 0;
+    probe = 0;
+    refuse_limit = 400;
+    tap_probe = 0;
+  endtask
+
   // Test steps are class methods, so the simulator keeps each as one routine instead of copying it into every caller.
   class driver;
 
@@ -1029,6 +1060,22 @@ module npml_tb;
     task stop_traffic();
       traffic = 0;
       wait_cycles(60);
+    endtask
+
+    // Next step of a run from the state of a run's start: clk at its period, default stimulus, a new model from
+    // this cycle on, and both resets. SRAM contents stay, and every step programs the zones it loads.
+    task fresh_start();
+      npml_model m;
+      clk_hold = 0;
+      clk_period_ns = period_ns;
+      stimulus_defaults();
+      @(negedge clk);
+      m = new();
+      m.t = cyc;
+      cands.delete();
+      cands.push_back(m);
+      judging = 0;
+      start();
     endtask
 
     task set_skews(int a, int b);
@@ -2924,44 +2971,18 @@ module npml_tb;
     afe_valid = 0;
     afe_sample_a = 0;
     afe_sample_b = 0;
-    traffic = 0;
-    gap_pct = 0;
-    pace_pairs = 0;
-    pace_cycles = 0;
-    const_mode = 0;
-    ones_mode = 0;
-    zeros_mode = 0;
-    event_start = 0;
-    pause_from = 1;
-    pause_to = 0;
-    pattern_noise = 0;
-    isi_pct = 0;
-    sigma_a = 16;
-    sigma_b = 16;
-    bits_hist = 0;
-    s_prev = 0;
-    pair_index = 0;
-    swing = 0;
-    alter_b = 0;
-    alter_period = 1;
-    alter_phase = 0;
-    ring_gap = 4;
     latency_worst = 0;
-    skew_max = 0;
-    measure = 0;
-    probe = 0;
     window_count = 0;
     n_metric = 0;
     n_tr = 0;
     n_reg = 0;
     n_hold = 0;
     n_ring = 0;
-    refuse_limit = 400;
     ring_out_bytes = 0;
     first_pair_cycle = -1;
     z_high = 0;
     z_low = 0;
-    tap_probe = 0;
+    stimulus_defaults();
 
     drive = new();
     drive.start();
@@ -2974,14 +2995,32 @@ module npml_tb;
       "r1_gain": drive.test_r1_gain();
       "r2_variance": drive.test_r2_variance();
       "overflow": drive.test_overflow();
-      "coef_race": drive.test_coef_race();
-      "reset_core": drive.test_reset_core();
-      "reset_ring": drive.test_reset_ring();
-      "ring": drive.test_ring();
-      "ring_slow_clk": drive.test_ring_slow_clk();
-      "ring_clk_stop": drive.test_ring_clk_stop();
-      "reset_load": drive.test_reset_load();
+      "coef_race": begin
+        drive.test_coef_race();
+        drive.fresh_start();
+        drive.test_load_write();
+      end
+      "reset_core": begin
+        drive.test_reset_core();
+        drive.fresh_start();
+        drive.test_reset_load();
+      end
+      "reset_ring": begin
+        drive.test_reset_ring();
+        drive.fresh_start();
+        drive.test_ring_clk_stop();
+      end
+      "ring": begin
+        drive.test_ring();
+        drive.fresh_start();
+        drive.test_ring_slow_clk();
+      end
+
+      // Later steps of the runs above, each alone, for a run by hand
       "load_write": drive.test_load_write();
+      "reset_load": drive.test_reset_load();
+      "ring_clk_stop": drive.test_ring_clk_stop();
+      "ring_slow_clk": drive.test_ring_slow_clk();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
