@@ -142,6 +142,7 @@ module npml_tb;
   int n_reg;
   int n_hold;
   int n_ring;
+  int n_refused;
   int refuse_limit;
 
   task automatic fail(string msg);
@@ -573,6 +574,17 @@ module npml_tb;
   always @(posedge clk)
     clk_rise_time = $realtime;
 
+  // DATA BYTE AT THE NODE'S INPUT
+  // cyc at the ring edge that samples the DATA byte of the last frame, where the node raises a taken request
+  int frame_bytes_in;
+  int cyc_at_data_byte;
+
+  always @(posedge ring_clk) begin
+    frame_bytes_in = ring_in_frame === 1'b1 ? frame_bytes_in + 1 : 0;
+    if (frame_bytes_in == 4)
+      cyc_at_data_byte = cyc;
+  end
+
   task automatic apply_write(int addr, logic [7:0] data);
     foreach (cands[i])
       cands[i].write_reg(addr, data);
@@ -661,6 +673,8 @@ module npml_tb;
         fail("ACK and BUSY together");
       rdata = r3;
       n_ring++;
+      if (busy && op != OP_FETCH)
+        n_refused++;
     endtask
 
     task agent_write(input int addr, input logic [7:0] data);
@@ -2938,6 +2952,113 @@ module npml_tb;
       end
     endtask
 
+    // WRITE IN FLIGHT ACROSS A RING RESET WITH CLK STOPPED
+    // Clk stops 0, 1 and 2 clk edges after the node raises a WRITE of STEP_PRED. The request passes a two-flop
+    // synchronizer and the acknowledge is a flop, so the core cannot acknowledge it before the third edge.
+    task test_ring_stop_write();
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      logic [7:0] previous;
+      logic [7:0] value;
+      logic [7:0] mask;
+      logic [7:0] d;
+      int next;
+      int refused;
+      int stop_cycle;
+      int refused_before;
+      int completed;
+      realtime busy_start;
+      realtime busy_end;
+
+      // Idle core with known registers
+      rwrite(A_STEP_PRED, 8'h93);
+      refuse_limit = LINK_FRAMES;
+      ring_traffic();
+      completed = 0;
+
+      for (int edges = 0; edges < 3; edges++) begin
+        // WRITE raised, clk stopped
+        cands[0].read_reg(A_STEP_PRED, previous, mask);
+        value = previous ^ 8'h33;
+        ring_sync();
+        @(negedge ring_clk);
+        // The frame's DATA byte is sampled at its fifth rising ring_clk edge.
+        fork
+          ring_op(OP_WRITE, A_STEP_PRED, value, ack, busy, r);
+          begin
+            repeat (5)
+              @(posedge ring_clk);
+            repeat (edges)
+              @(posedge clk);
+            clk_hold = 1;
+          end
+        join
+        stop_cycle = cyc;
+        $display("WRITE of STEP_PRED answered ACK %0d, DATA byte in cycle %0d, clk stopped after cycle %0d (clk %b)",
+                 ack, cyc_at_data_byte, stop_cycle, clk);
+        if (!ack)
+          fail("WRITE before the clk stop was not taken");
+        if (stop_cycle - cyc_at_data_byte != edges || clk !== 1'b0)
+          fail($sformatf("clk stopped %0d edges after the DATA byte of the WRITE, not %0d", stop_cycle - cyc_at_data_byte,
+                         edges));
+
+        // Ring reset with clk stopped
+        @(posedge ring_clk);
+        #0.5;
+        ring_rst_n_drive = 1'b0;
+        #32.0;
+        ring_rst_n_drive = 1'b1;
+        @(posedge ring_clk);
+
+        // WRITE frames for 1 us
+        // Eight frames of 16 ring cycles, each to a witness register of its own, which leaves eight witness
+        // registers for the 16 frames that the link may take to come up.
+        ring_gap = 10;
+        next = 0;
+        busy_start = $realtime;
+        for (int i = 0; i < 8; i++) begin
+          witness_write(next, ack);
+          if (ack)
+            fail("WRITE answered ACK with clk stopped after a ring reset");
+        end
+        busy_end = $realtime;
+        ring_gap = 4;
+        $display("%0d WRITE frames over %0.0f ns after the ring reset, first at ring edge %0d after the release",
+                 next, busy_end - busy_start, ring_first_byte_edge);
+        if (cyc != stop_cycle || clk !== 1'b0)
+          fail("clk ran during the ring reset or the frames after it");
+        if (ring_first_byte_edge != 3)
+          fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset",
+                         ring_first_byte_edge));
+
+        // Clk restarted, link up
+        clk_hold = 0;
+        link_up(16, next, refused);
+        $display("link up after %0d refused frames once clk ran again", refused);
+
+        // Requests after link up
+        refused_before = n_refused;
+        check_witnesses(next);
+        rread(A_STEP_PRED, d);
+        if (d !== previous && d !== value)
+          fail($sformatf("STEP_PRED reads %h after a ring reset cut its write of %h (was %h)", d, value, previous));
+        if (d === value) begin
+          apply_write(A_STEP_PRED, value);
+          completed++;
+          $display("write cut %0d clk edges after its DATA byte: STEP_PRED reads %h, the write completed", edges, d);
+        end
+        else
+          $display("write cut %0d clk edges after its DATA byte: STEP_PRED reads %h, the write did not happen", edges, d);
+        check_reg(A_STEP_PRED);
+        ring_traffic();
+        if (n_refused != refused_before)
+          fail($sformatf("%0d WRITE or READ frames answered BUSY after the link came up", n_refused - refused_before));
+      end
+      check_witnesses(16);
+      $display("writes cut by a ring reset with clk stopped: %0d of 3 completed", completed);
+    endtask
+
   endclass
 
   // WATCHDOG
@@ -2978,7 +3099,10 @@ module npml_tb;
     n_reg = 0;
     n_hold = 0;
     n_ring = 0;
+    n_refused = 0;
     ring_out_bytes = 0;
+    frame_bytes_in = 0;
+    cyc_at_data_byte = -1;
     first_pair_cycle = -1;
     z_high = 0;
     z_low = 0;
@@ -3009,6 +3133,7 @@ module npml_tb;
         drive.test_reset_ring();
         drive.fresh_start();
         drive.test_ring_clk_stop();
+        drive.test_ring_stop_write();
       end
       "ring": begin
         drive.test_ring();
@@ -3021,6 +3146,7 @@ module npml_tb;
       "reset_load": drive.test_reset_load();
       "ring_clk_stop": drive.test_ring_clk_stop();
       "ring_slow_clk": drive.test_ring_slow_clk();
+      "ring_stop_write": drive.test_ring_stop_write();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
