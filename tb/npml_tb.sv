@@ -9,6 +9,7 @@ module npml_tb;
   localparam logic [1:0] OP_READ = 2'd2;
   localparam logic [1:0] OP_FETCH = 2'd3;
   localparam int MAX_CANDIDATES = 800;
+  localparam int LINK_FRAMES = 24;
 
   // REGISTER ADDRESSES
   localparam int A_ID = 8'h00;
@@ -88,11 +89,22 @@ module npml_tb;
   real period_ns;
 
   // CLOCKS
+  // A test may change the clk period or hold clk low. The hold is polled at each half period, so clk
+  // stops at its next falling edge and starts again with a rising edge up to half a period after the release.
+  real clk_period_ns;
+  bit  clk_hold;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
+    clk_period_ns = period_ns;
+    clk_hold = 0;
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk || !clk_hold)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -130,6 +142,8 @@ module npml_tb;
   int n_reg;
   int n_hold;
   int n_ring;
+  int n_refused;
+  int refuse_limit;
 
   task automatic fail(string msg);
     $display("BENCH FAIL cycle %0d: %s", cyc, msg);
@@ -407,6 +421,10 @@ module npml_tb;
   int  first_pair_cycle;
   int  z_high;
   int  z_low;
+  bit  tap_probe;
+  int  tap_probe_o[$];
+  int  tap_probe_a[$];
+  int  tap_probe_b[$];
 
   always @(posedge clk) begin
     bit rst;
@@ -437,6 +455,11 @@ module npml_tb;
     end
     if (o_tr_valid && probe)
       probe_d.push_back(o_tr_bit);
+    if (o_tr_valid && tap_probe && judging && !rst) begin
+      tap_probe_o.push_back(cands[0].exp_tr_o);
+      tap_probe_a.push_back(int'($signed(o_tr_sa)));
+      tap_probe_b.push_back(int'($signed(o_tr_sb)));
+    end
     if (o_tr_valid && judging && !rst) begin
       if (o_tr_z === 9'h0ff)
         z_high++;
@@ -522,9 +545,80 @@ module npml_tb;
     ring_in_frame = ring_next_frame;
   end
 
+  // RING RESET RELEASE AT THE PINS
+  // Ring edges count from the last release, and cyc is kept at each of the first eight.
+  int ring_assert_cycle;
+  int ring_release_cycle;
+  int ring_release_edges;
+  int ring_first_byte_edge;
+  int cyc_at_ring_edge[9];
+  realtime clk_rise_time;
+
+  always @(negedge ring_rst_n)
+    ring_assert_cycle = cyc;
+
+  always @(posedge ring_rst_n) begin
+    ring_release_cycle = cyc;
+    ring_release_edges = 0;
+    ring_first_byte_edge = -1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_release_edges++;
+    if (ring_release_edges < 9)
+      cyc_at_ring_edge[ring_release_edges] = cyc;
+    if (ring_rst_n === 1'b1 && ring_first_byte_edge < 0 && ring_in_frame === 1'b1)
+      ring_first_byte_edge = ring_release_edges;
+  end
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // DATA BYTE AT THE NODE'S INPUT
+  // cyc at the ring edge that samples the DATA byte of the last frame, where the node raises a taken request
+  int frame_bytes_in;
+  int cyc_at_data_byte;
+
+  always @(posedge ring_clk) begin
+    frame_bytes_in = ring_in_frame === 1'b1 ? frame_bytes_in + 1 : 0;
+    if (frame_bytes_in == 4)
+      cyc_at_data_byte = cyc;
+  end
+
   task automatic apply_write(int addr, logic [7:0] data);
     foreach (cands[i])
       cands[i].write_reg(addr, data);
+  endtask
+
+  // STIMULUS DEFAULTS
+  task automatic stimulus_defaults();
+    traffic = 0;
+    gap_pct = 0;
+    pace_pairs = 0;
+    pace_cycles = 0;
+    const_mode = 0;
+    ones_mode = 0;
+    zeros_mode = 0;
+    event_start = 0;
+    pause_from = 1;
+    pause_to = 0;
+    pattern_noise = 0;
+    isi_pct = 0;
+    sigma_a = 16;
+    sigma_b = 16;
+    bits_hist = 0;
+    s_prev = 0;
+    pair_index = 0;
+    swing = 0;
+    alter_b = 0;
+    alter_period = 1;
+    alter_phase = 0;
+    ring_gap = 4;
+    skew_max = 0;
+    measure = 0;
+    probe = 0;
+    refuse_limit = 400;
+    tap_probe = 0;
   endtask
 
   // Test steps are class methods, so the simulator keeps each as one routine instead of copying it into every caller.
@@ -579,20 +673,22 @@ module npml_tb;
         fail("ACK and BUSY together");
       rdata = r3;
       n_ring++;
+      if (busy && op != OP_FETCH)
+        n_refused++;
     endtask
 
     task agent_write(input int addr, input logic [7:0] data);
       bit ack;
       bit busy;
       logic [7:0] r;
-      for (int tries = 0; tries < 400; tries++) begin
+      for (int tries = 0; tries < refuse_limit; tries++) begin
         agent_op(OP_WRITE, addr[7:0], data, ack, busy, r);
         if (ack)
           return;
         if (!busy)
           fail("WRITE answered with neither ACK nor BUSY");
       end
-      fail($sformatf("WRITE of %h refused 400 times", addr));
+      fail($sformatf("WRITE of %02h refused %0d times", addr[7:0], refuse_limit));
     endtask
 
     task agent_read(input int addr, output logic [7:0] data);
@@ -606,8 +702,8 @@ module npml_tb;
         if (!ack && !busy)
           fail("READ answered with neither ACK nor BUSY");
         tries++;
-        if (tries > 400)
-          fail("READ refused 400 times");
+        if (tries >= refuse_limit)
+          fail($sformatf("READ of %02h refused %0d times", addr[7:0], refuse_limit));
       end while (!ack);
       tries = 0;
       do begin
@@ -615,8 +711,8 @@ module npml_tb;
         if (!ack && !busy)
           fail("FETCH of a posted read answered with neither ACK nor BUSY");
         tries++;
-        if (tries > 400)
-          fail("FETCH pending 400 times");
+        if (tries >= refuse_limit)
+          fail($sformatf("FETCH of the read of %02h pending %0d times", addr[7:0], refuse_limit));
       end while (!ack);
     endtask
 
@@ -978,6 +1074,22 @@ module npml_tb;
     task stop_traffic();
       traffic = 0;
       wait_cycles(60);
+    endtask
+
+    // Next step of a run from the state of a run's start: clk at its period, default stimulus, a new model from
+    // this cycle on, and both resets. SRAM contents stay, and every step programs the zones it loads.
+    task fresh_start();
+      npml_model m;
+      clk_hold = 0;
+      clk_period_ns = period_ns;
+      stimulus_defaults();
+      @(negedge clk);
+      m = new();
+      m.t = cyc;
+      cands.delete();
+      cands.push_back(m);
+      judging = 0;
+      start();
     endtask
 
     task set_skews(int a, int b);
@@ -2203,6 +2315,750 @@ module npml_tb;
       check_counters();
     endtask
 
+    // ZONE LOADS AGAINST A CORE RESET AND FIRMWARE STROBES
+
+    // Calibration zone taps
+    task make_zone_marker(bit marked);
+      int ha[MAX_TAPS];
+      int hb[MAX_TAPS];
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        ha[k] = k == 0 || (marked && k == 4) ? 128 : 0;
+        hb[k] = ha[k];
+      end
+      set_taps(ha, hb);
+    endtask
+
+    // Falling ring_clk edge at a set offset from the last clk rise. At 910 ps and 8 ns each offset comes back
+    // every 91 ring cycles, and a frame started at the same offset crosses into the core in the same cycle.
+    task align_ring_phase(inout real phase);
+      @(negedge ring_clk);
+      if (phase < 0.0) begin
+        phase = $realtime - clk_rise_time;
+        return;
+      end
+      for (int i = 0; i < 1000; i++) begin
+        if ($realtime - clk_rise_time > phase - 0.0005 && $realtime - clk_rise_time < phase + 0.0005)
+          return;
+        @(negedge ring_clk);
+      end
+      fail($sformatf("no falling ring_clk edge %0.3f ns after a clk rise in 1000 ring cycles", phase));
+    endtask
+
+    task keep_load_at(int cycle);
+      npml_model keep[$];
+      foreach (cands[i]) begin
+        bit hit;
+        hit = 0;
+        foreach (cands[i].events[e])
+          if (cands[i].events[e].kind == EV_LOAD && cands[i].events[e].cycle == cycle)
+            hit = 1;
+        if (hit)
+          keep.push_back(cands[i]);
+      end
+      if (keep.size() == 0)
+        fail($sformatf("no model candidate has its load in cycle %0d, where the taps place it", cycle));
+      cands = keep;
+    endtask
+
+    // Cycle of L after the start of a LOAD_ZONE write, read from the taps at the pins. Zone 30 has unit taps
+    // and zone 31 adds tap 4 of each reader, so constant samples double y_a and y_b. Tap 4 of reader a is
+    // written in L+5 and used at O-13, so the first pair with the new y_a has O = L+19, and reader b's tap 4
+    // follows one cycle later.
+    task calibrate_load(inout real phase, output int offset);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int first_a;
+      int first_b;
+      int start;
+      load_zone(30);
+      set_adaptation(0, 0, 0, 0);
+      const_mode = 1;
+      const_a = 10;
+      const_b = 12;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(40);
+      rwrite(A_ZONE, 8'd31);
+      ring_sync();
+      align_ring_phase(phase);
+      start = cyc;
+      fork_event(EV_LOAD, start + 30, start + 70, 31, 0);
+      tap_probe_o.delete();
+      tap_probe_a.delete();
+      tap_probe_b.delete();
+      tap_probe = 1;
+      ring_op(OP_WRITE, A_COMMAND, 8'h01, ack, busy, r);
+      if (!ack)
+        fail("calibration load was not taken");
+      wait_cycles(130);
+      tap_probe = 0;
+      stop_traffic();
+      const_mode = 0;
+
+      // Single step on each reader
+      first_a = -1;
+      first_b = -1;
+      foreach (tap_probe_o[i]) begin
+        if (first_a < 0 && tap_probe_a[i] == 20)
+          first_a = tap_probe_o[i];
+        if (first_b < 0 && tap_probe_b[i] == 24)
+          first_b = tap_probe_o[i];
+        if (tap_probe_a[i] != (first_a < 0 ? 10 : 20) || tap_probe_b[i] != (first_b < 0 ? 12 : 24))
+          fail($sformatf("pair with metrics in cycle %0d has y_a %0d and y_b %0d across the calibration load",
+                         tap_probe_o[i], tap_probe_a[i], tap_probe_b[i]));
+      end
+      if (first_a < 0 || first_b < 0 || tap_probe_o[0] >= first_a)
+        fail("the calibration load did not show in y_a and y_b");
+      if (first_b != first_a + 1)
+        fail($sformatf("tap 4 of reader a used from the pair of cycle %0d and of reader b from %0d, not one cycle later",
+                       first_a, first_b));
+      offset = first_a - 19 - start;
+      keep_load_at(start + offset);
+      $display("calibration: L %0d cycles after the COMMAND write started, at %0.3f ns after a clk rise", offset, phase);
+    endtask
+
+    // READ_COEF of the bytes an item fills
+    task read_item(int item);
+      rwrite(A_COEF_SELECT, item[7:0]);
+      rwrite(A_COMMAND, 8'h04);
+      check_read_data(item < 16 ? 6 : item < 32 ? 2 : 4);
+    endtask
+
+    // Core reset in cycle L + point
+    task reset_in_load(real phase, int offset, int point);
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int start;
+      int reset_cycle;
+      load_zone(4);
+      set_adaptation(7, 9, 9, 3);
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(200);
+      rwrite(A_ZONE, 8'd9);
+      ring_sync();
+      align_ring_phase(phase);
+      start = cyc;
+      fork_event(EV_LOAD, start + offset, start + offset, 9, 0);
+      fork
+        ring_op(OP_WRITE, A_COMMAND, 8'h01, ack, busy, r);
+        begin
+          while (cyc < start + offset + point)
+            @(negedge clk);
+          reset_cycle = cyc;
+          rst_n_drive = 1'b0;
+          #32.0;
+          rst_n_drive = 1'b1;
+        end
+      join
+      if (!ack)
+        fail("load before the core reset was not taken");
+      if (reset_cycle < start + offset)
+        $display("core reset in cycle L%0d (L = %0d)", reset_cycle - start - offset, start + offset);
+      else
+        $display("core reset in cycle L+%0d (L = %0d)", reset_cycle - start - offset, start + offset);
+      if (reset_cycle != start + offset + point)
+        fail($sformatf("core reset in cycle %0d, not L%0d", reset_cycle, point));
+      for (int c = start + offset - 60; c < reset_cycle; c++)
+        if (!drv_history[c & 4095])
+          fail($sformatf("no pair at the pins in cycle %0d, so pairs are not decided in every cycle up to the reset", c));
+      wait_cycles(10);
+      stop_traffic();
+
+      // Nothing of the load after the reset
+      check_reg(A_ZONE);
+      check_counters();
+      foreach (cands[i])
+        if (cands[i].cur != '0)
+          fail("the model keeps coefficients after the core reset");
+      read_item(0);
+      read_item(15);
+      read_item(16);
+      read_item(16 + FIR_TAPS - 1);
+      read_item(24);
+      read_item(24 + FIR_TAPS - 1);
+      read_item(32);
+      read_item(33);
+    endtask
+
+    task test_reset_load();
+      int points[4] = '{-3, 1, 8, 14};
+      real phase;
+      int offset;
+      int repeat_offset;
+      make_zone_real(90, 38, 0);
+      make_zone_marker(0);
+      program_zone(30);
+      make_zone_marker(1);
+      program_zone(31);
+      make_zone_real(90, 38, 0);
+      program_zone(4);
+      make_zone_real(70, 58, 0);
+      program_zone(9);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+
+      phase = -1.0;
+      calibrate_load(phase, offset);
+
+      // Resets at four points of the load
+      // L-3 lies after the COMMAND write reaches the register file, L+1 after the tap steps of pairs skipped
+      // by the load and before their count, L+8 inside the tap writes, and L+14 at the last of them.
+      foreach (points[i])
+        reset_in_load(phase, offset, points[i]);
+
+      // Adaptation on zero coefficients after the reset. The residuals and w are zero, so each update writes
+      // back its starting value: zero from a stale LMS entry and a cleared tap accumulator.
+      if (!cands[0].lms_known[0] || cands[0].lms_acc[0][0] == 0)
+        fail("pattern 0 of bank 0 has no adapted LMS state from before the reset");
+      set_adaptation(3, 9, 9, 3);
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(150);
+      stop_traffic();
+      if (cands[0].lms_stale[0])
+        fail("no update of pattern 0 in bank 0 after the reset");
+      read_lms(0);
+      read_item(0);
+      for (int k = 0; k < FIR_TAPS; k++) begin
+        read_item(16 + k);
+        read_item(24 + k);
+      end
+
+      // Fresh load and traffic
+      load_zone(9);
+      set_adaptation(7, 9, 9, 3);
+      gap_pct = 10;
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      check_counters();
+      for (int j = 0; j < 16; j += 5)
+        read_coef(j);
+      read_coef(16);
+      read_coef(24);
+      for (int p = 0; p < 16; p += 5)
+        read_lms(16 + p);
+      swap_idle();
+      for (int p = 0; p < 16; p += 3)
+        read_stats(p, 0);
+
+      // Calibration repeated
+      calibrate_load(phase, repeat_offset);
+      if (repeat_offset != offset)
+        fail($sformatf("L came %0d cycles after the write in the second calibration, %0d in the first", repeat_offset, offset));
+    endtask
+
+    // Candidates for LOAD_ZONE, READ_COEF and WRITE_COEF strobed together, for each load cycle and each wait of
+    // the write. Reads in L+16 to L+49 see the same coefficients in continuous traffic, since the load's last
+    // write is in L+14 and the first kept update lands in L+50, so the read is placed in L+16.
+    task fork_load_read_write(int lo, int hi, int zone, int wait_lo, int wait_hi, int item, logic [63:0] data);
+      npml_model next[$];
+      foreach (cands[i])
+        for (int c = lo; c <= hi; c++)
+          for (int w = wait_lo; w <= wait_hi; w++) begin
+            npml_model m;
+            if (c < cands[i].t)
+              continue;
+            m = cands[i].clone();
+            m.schedule(EV_LOAD, c, zone, 0);
+            m.schedule(EV_REG, c + 16, A_COMMAND, 64'h04);
+            m.schedule(EV_COEF, c + w, item, data);
+            next.push_back(m);
+          end
+      if (next.size() > MAX_CANDIDATES)
+        fail($sformatf("%0d model candidates, too many to follow", next.size()));
+      cands = next;
+    endtask
+
+    // Model's READ_COEF of an item, now or after a load
+    function logic [63:0] model_item(int item, int zone = -1);
+      npml_model m;
+      logic [63:0] d;
+      m = cands[0].clone();
+      if (zone >= 0)
+        m.zone_load(zone);
+      m.regs[A_COEF_SELECT] = item[7:0];
+      m.read_coef();
+      for (int i = 0; i < 8; i++)
+        d[8 * i +: 8] = m.read_data[i];
+      return d;
+    endfunction
+
+    task test_load_write();
+      int items[5] = '{18, 27, 16, 12, 3};
+      int load_cycle;
+      int write_cycle;
+      logic [63:0] earlier;
+      logic [63:0] loaded;
+      logic [63:0] d;
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      make_zone_real(90, 38, 0);
+      program_zone(5);
+      make_zone_real(70, 58, 0);
+      zone_words[2][0][9:0] = 10'd320;
+      zone_words[2][0][25:16] = 10'd330;
+      zone_words[2][2][9:0] = 10'd9;
+      zone_words[2][3][25:16] = -10'sd9;
+      zone_words[3][0] = gain_word(70, 58, 14, 32, 18, 5);
+      program_zone(6);
+      load_zone(5);
+
+      // IDLE
+      // Gains and targets read behind a load
+      for (int item = 32; item < 34; item++) begin
+        int zone;
+        zone = item == 32 ? 6 : 5;
+        earlier = model_item(item);
+        rwrite(A_ZONE, zone[7:0]);
+        rwrite(A_COEF_SELECT, item[7:0]);
+        rwrite(A_COMMAND, 8'h05);
+        if (model_item(item) == earlier)
+          fail($sformatf("item %0d is the same in both zones", item));
+        check_read_data(6);
+      end
+
+      // Load, read and write in one COMMAND, and load and write alone
+      foreach (items[i]) begin
+        int zone;
+        zone = i % 2 == 0 ? 6 : 5;
+        earlier = model_item(items[i]);
+        loaded = model_item(items[i], zone);
+        d = {rnd(), rnd()};
+        d[63:42] = 0;
+        rwrite(A_ZONE, zone[7:0]);
+        rwrite(A_COEF_SELECT, items[i][7:0]);
+        for (int b = 0; b < 6; b++)
+          rwrite(A_WRITE_DATA + b, d[8 * b +: 8]);
+        rwrite(A_COMMAND, i % 2 == 0 ? 8'h0d : 8'h09);
+        if (loaded[41:0] == earlier[41:0] || loaded[41:0] == model_item(items[i])[41:0])
+          fail($sformatf("item %0d: the load or the write leaves it as it was, so the order is not seen", items[i]));
+        check_read_data(6);
+        read_coef(items[i]);
+      end
+
+      // Updates from the written branch
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(300);
+      stop_traffic();
+      if (cands[0].lms_stale[32 + 3])
+        fail("no update of the written branch 3");
+      read_lms(32 + 3);
+      read_coef(3);
+      check_counters();
+
+      // IN TRAFFIC
+      // Tap 0 of reader a is loaded in L+13, so a write that did not wait would be overwritten
+      load_zone(5);
+      set_adaptation(7, 9, 9, 3);
+      traffic = 1;
+      wait_cycles(200);
+      d = 0;
+      d[9:0] = 10'd300;
+      rwrite(A_ZONE, 8'd6);
+      rwrite(A_COEF_SELECT, 8'd16);
+      rwrite(A_WRITE_DATA, d[7:0]);
+      rwrite(A_WRITE_DATA + 1, d[15:8]);
+      ring_sync();
+      @(negedge ring_clk);
+      event_start = cyc;
+      fork_load_read_write(cyc + 44, cyc + 53, 6, 16, 40, 16, d);
+      ring_op(OP_WRITE, A_COMMAND, 8'h0d, ack, busy, r);
+      if (!ack)
+        fail("load with a coefficient read and write was not taken");
+      wait_cycles(300);
+      stop_traffic();
+      check_read_data(6);
+      read_coef(16);
+      read_coef(24);
+      check_counters();
+      read_lms(32 + 15);
+      foreach (cands[0].events[e]) begin
+        if (cands[0].events[e].kind == EV_LOAD)
+          load_cycle = cands[0].events[e].cycle;
+        if (cands[0].events[e].kind == EV_COEF)
+          write_cycle = cands[0].events[e].cycle;
+      end
+      $display("load with a tap read and write in traffic: L %0d cycles after the write started, tap write in L+%0d, %0d model candidates left",
+               load_cycle - event_start, write_cycle - load_cycle, cands.size());
+    endtask
+
+    // RING RESET WITH CLK SLOW OR STOPPED
+    // Witness registers feed nothing in the data path, so writes to them in traffic need no event in the model.
+    function int witness_register(int i);
+      int regs[16] = '{A_ZONE, A_COEF_SELECT, A_ZONE_SRAM, A_ZONE_ADDRESS, A_STATS_ADDRESS, A_LMS_ADDRESS,
+                       A_SKEW_A_LO, A_SKEW_B_LO, A_WRITE_DATA, A_WRITE_DATA + 1, A_WRITE_DATA + 2, A_WRITE_DATA + 3,
+                       A_WRITE_DATA + 4, A_WRITE_DATA + 5, A_WRITE_DATA + 6, A_WRITE_DATA + 7};
+      return regs[i];
+    endfunction
+
+    // Single WRITE of a changed value
+    task witness_write(inout int next, output bit ack);
+      int addr;
+      logic [7:0] v;
+      logic [7:0] m;
+      logic [7:0] r;
+      bit busy;
+      if (next >= 16)
+        fail("no witness register left");
+      addr = witness_register(next);
+      next++;
+      cands[0].read_reg(addr, v, m);
+      ring_op(OP_WRITE, addr[7:0], v ^ m, ack, busy, r);
+      if (!ack && !busy)
+        fail("WRITE answered with neither ACK nor BUSY");
+      if (ack)
+        apply_write(addr, v ^ m);
+      if (ack)
+        $display("cycle %0d: WRITE of %02h answered ACK", cyc, addr[7:0]);
+      else
+        $display("cycle %0d: WRITE of %02h answered BUSY", cyc, addr[7:0]);
+    endtask
+
+    // Witness writes and reads of ID until one is taken
+    // A READ refused with BUSY is followed by a FETCH, which must find no read posted since the ring reset.
+    task link_up(int limit, inout int next, output int refused);
+      bit ack;
+      bit busy;
+      logic [7:0] d;
+      int tries;
+      refused = 0;
+      for (int i = 0; i < limit; i++) begin
+        if (i % 2 == 0) begin
+          witness_write(next, ack);
+          if (ack)
+            return;
+        end
+        else begin
+          ring_op(OP_READ, A_ID, 8'(rnd()), ack, busy, d);
+          if (!ack && !busy)
+            fail("READ answered with neither ACK nor BUSY");
+          if (ack)
+            $display("cycle %0d: READ of ID answered ACK", cyc);
+          else
+            $display("cycle %0d: READ of ID answered BUSY", cyc);
+          if (ack) begin
+            tries = 0;
+            do begin
+              ring_op(OP_FETCH, 8'(rnd()), 8'(rnd()), ack, busy, d);
+              if (!ack && !busy)
+                fail("FETCH of a posted read answered with neither ACK nor BUSY");
+              tries++;
+              if (!ack && tries >= limit)
+                fail($sformatf("FETCH of the read of ID pending %0d times", limit));
+            end while (!ack);
+            if (d !== 8'ha7)
+              fail($sformatf("FETCH of the read of ID returned %h", d));
+            return;
+          end
+          ring_op(OP_FETCH, 8'(rnd()), 8'h3c, ack, busy, d);
+          if (ack || busy || d !== 8'h3c)
+            fail($sformatf("FETCH after a refused READ answered ACK %0d BUSY %0d DATA %h, as if a read were posted",
+                           ack, busy, d));
+        end
+        refused++;
+      end
+      fail($sformatf("no WRITE or READ taken in %0d frames after the ring reset", limit));
+    endtask
+
+    task check_witnesses(int count);
+      for (int i = 0; i < count; i++)
+        check_reg(witness_register(i));
+    endtask
+
+    // Writes and reads after link up
+    task ring_traffic();
+      logic [7:0] d;
+      for (int i = 0; i < 4; i++) begin
+        rwrite(A_ZONE_ADDRESS, 8'(rnd()));
+        check_reg(A_ZONE_ADDRESS);
+        rwrite(A_WRITE_DATA + i, 8'(rnd()));
+        check_reg(A_WRITE_DATA + i);
+      end
+      ring_sync();
+      check_reg(A_STATUS);
+    endtask
+
+    task test_ring_slow_clk();
+      real slow_ns;
+      int next;
+      int refused;
+      if (!$value$plusargs("clk_ns=%f", slow_ns))
+        slow_ns = 50.0;
+      if (slow_ns < 33.0)
+        fail("clk_ns below 33 cannot hold the first frame after the ring reset inside one clk period");
+
+      // Zone at the specified clock
+      make_zone_real(90, 38, 0);
+      program_zone(27);
+      load_zone(27);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 30;
+
+      // Slow clk in traffic
+      @(negedge clk);
+      clk_period_ns = slow_ns;
+      traffic = 1;
+      wait_cycles(20);
+      refuse_limit = LINK_FRAMES;
+      ring_traffic();
+
+      // Ring reset over four clk edges, released so that the first frame after it lies between two clk edges.
+      // The frame's first byte is sampled at the third ring_clk edge after the release, which falls up to one
+      // ring period after a clk edge T, and its data byte 24 ns later, before the next clk edge at T + clk_ns.
+      @(negedge ring_clk);
+      ring_rst_n_drive = 1'b0;
+      wait_cycles(3);
+      @(posedge clk);
+      #(slow_ns - 24.0);
+      @(posedge ring_clk);
+      #0.5;
+      ring_rst_n_drive = 1'b1;
+      @(posedge ring_clk);
+      next = 0;
+      link_up(LINK_FRAMES, next, refused);
+      $display("slow clk of %0.1f ns: ring reset over %0d clk edges, first frame at ring edge %0d after the release, clk edges %0d to %0d over its bytes, link up after %0d refused frames",
+               slow_ns, ring_release_cycle - ring_assert_cycle, ring_first_byte_edge, cyc_at_ring_edge[3],
+               cyc_at_ring_edge[6], refused);
+      if (ring_release_cycle - ring_assert_cycle < 2)
+        fail("the ring reset did not span two clk edges");
+      if (ring_first_byte_edge != 3)
+        fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset", ring_first_byte_edge));
+      if (cyc_at_ring_edge[3] != cyc_at_ring_edge[6])
+        fail("a clk edge fell inside the first frame after the ring reset");
+
+      // Witness read-back and more requests
+      check_witnesses(next);
+      ring_traffic();
+      wait_cycles(20);
+      stop_traffic();
+      check_counters();
+      read_coef(5);
+      read_coef(16);
+      read_lms(48 + 5);
+    endtask
+
+    // Two cases: clk stopped before the ring reset, so the core cannot see it, and clk stopped while the reset
+    // is asserted, after the core has seen it start
+    task test_ring_clk_stop();
+      string part;
+      int next;
+      int refused;
+      int stop_cycle;
+      bit ack;
+      bit busy;
+      logic [7:0] d;
+      if (!$value$plusargs("part=%s", part))
+        part = "all";
+      if (part != "all" && part != "before_reset" && part != "during_reset")
+        fail({"unknown part ", part});
+
+      // Idle core with known registers
+      rwrite(A_CONTROL, 8'h05);
+      rwrite(A_STEP_PRED, 8'h93);
+      refuse_limit = LINK_FRAMES;
+      ring_traffic();
+
+      // BEFORE RESET
+      // Clk held low, then a ring reset and frames from the first ring cycle after it. The core cannot have
+      // seen the reset, so the link is down and every WRITE and READ is refused.
+      if (part == "all" || part == "before_reset") begin
+        @(posedge clk);
+        clk_hold = 1;
+        @(negedge clk);
+        stop_cycle = cyc;
+        @(negedge ring_clk);
+        ring_rst_n_drive = 1'b0;
+        repeat (5)
+          @(posedge ring_clk);
+        #0.5;
+        ring_rst_n_drive = 1'b1;
+        @(posedge ring_clk);
+        next = 0;
+        witness_write(next, ack);
+        if (ack)
+          fail("WRITE answered ACK in the first ring cycle after a ring reset, with clk stopped since before the reset");
+        ring_op(OP_READ, A_ID, 8'h00, ack, busy, d);
+        if (ack || !busy)
+          fail($sformatf("READ with clk stopped after a ring reset answered ACK %0d BUSY %0d, not BUSY", ack, busy));
+        ring_op(OP_FETCH, 8'h00, 8'h3c, ack, busy, d);
+        if (ack || busy || d !== 8'h3c)
+          fail("FETCH after a refused READ found a read posted");
+        witness_write(next, ack);
+        if (ack)
+          fail("WRITE answered ACK with clk stopped after a ring reset");
+        $display("clk stopped from cycle %0d to %0d (clk %b), ring reset from cycle %0d, first frame at ring edge %0d after the release",
+                 stop_cycle, cyc, clk, ring_assert_cycle, ring_first_byte_edge);
+        if (cyc != stop_cycle || ring_assert_cycle != stop_cycle || clk !== 1'b0)
+          fail("clk ran during the ring reset or the frames after it");
+        if (ring_first_byte_edge != 3)
+          fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset",
+                         ring_first_byte_edge));
+
+        // Clk restarted
+        clk_hold = 0;
+        link_up(LINK_FRAMES, next, refused);
+        $display("link up after %0d refused frames once clk ran again", refused);
+        check_witnesses(next);
+        check_reg(A_CONTROL);
+        check_reg(A_STEP_PRED);
+        ring_traffic();
+      end
+
+      // DURING RESET
+      // The core sees the ring reset over 40 clk edges before clk stops, and the release and the first frame
+      // come while it is stopped. That frame may be taken or refused.
+      if (part == "all" || part == "during_reset") begin
+        @(negedge ring_clk);
+        ring_rst_n_drive = 1'b0;
+        wait_cycles(40);
+        clk_hold = 1;
+        @(negedge clk);
+        stop_cycle = cyc;
+        @(posedge ring_clk);
+        #0.5;
+        ring_rst_n_drive = 1'b1;
+        @(posedge ring_clk);
+        next = 0;
+        witness_write(next, ack);
+        $display("ring reset from cycle %0d, clk stopped from cycle %0d to %0d (clk %b), first frame at ring edge %0d after the release",
+                 ring_assert_cycle, stop_cycle, cyc, clk, ring_first_byte_edge);
+        if (cyc != stop_cycle || stop_cycle - ring_assert_cycle < 2 || clk !== 1'b0)
+          fail("clk did not run over the start of the ring reset and stay stopped over its release and the frame after it");
+        if (ring_first_byte_edge != 3)
+          fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset",
+                         ring_first_byte_edge));
+        clk_hold = 0;
+        refused = 0;
+        if (!ack)
+          link_up(LINK_FRAMES, next, refused);
+        $display("link up after %0d more refused frames once clk ran again", refused);
+        check_witnesses(next);
+        check_reg(A_CONTROL);
+        ring_traffic();
+      end
+    endtask
+
+    // WRITE IN FLIGHT ACROSS A RING RESET WITH CLK STOPPED
+    // Clk stops 0, 1 and 2 clk edges after the node raises a WRITE of STEP_PRED. The request passes a two-flop
+    // synchronizer and the acknowledge is a flop, so the core cannot acknowledge it before the third edge.
+    task test_ring_stop_write();
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      logic [7:0] previous;
+      logic [7:0] value;
+      logic [7:0] mask;
+      logic [7:0] d;
+      int next;
+      int refused;
+      int stop_cycle;
+      int refused_before;
+      int completed;
+      realtime busy_start;
+      realtime busy_end;
+
+      // Idle core with known registers
+      rwrite(A_STEP_PRED, 8'h93);
+      refuse_limit = LINK_FRAMES;
+      ring_traffic();
+      completed = 0;
+
+      for (int edges = 0; edges < 3; edges++) begin
+        // WRITE raised, clk stopped
+        cands[0].read_reg(A_STEP_PRED, previous, mask);
+        value = previous ^ 8'h33;
+        ring_sync();
+        @(negedge ring_clk);
+        // The frame's DATA byte is sampled at its fifth rising ring_clk edge.
+        fork
+          ring_op(OP_WRITE, A_STEP_PRED, value, ack, busy, r);
+          begin
+            repeat (5)
+              @(posedge ring_clk);
+            repeat (edges)
+              @(posedge clk);
+            clk_hold = 1;
+          end
+        join
+        stop_cycle = cyc;
+        $display("WRITE of STEP_PRED answered ACK %0d, DATA byte in cycle %0d, clk stopped after cycle %0d (clk %b)",
+                 ack, cyc_at_data_byte, stop_cycle, clk);
+        if (!ack)
+          fail("WRITE before the clk stop was not taken");
+        if (stop_cycle - cyc_at_data_byte != edges || clk !== 1'b0)
+          fail($sformatf("clk stopped %0d edges after the DATA byte of the WRITE, not %0d", stop_cycle - cyc_at_data_byte,
+                         edges));
+
+        // Ring reset with clk stopped
+        @(posedge ring_clk);
+        #0.5;
+        ring_rst_n_drive = 1'b0;
+        #32.0;
+        ring_rst_n_drive = 1'b1;
+        @(posedge ring_clk);
+
+        // WRITE frames for 1 us
+        // Eight frames of 16 ring cycles, each to a witness register of its own, which leaves eight witness
+        // registers for the 16 frames that the link may take to come up.
+        ring_gap = 10;
+        next = 0;
+        busy_start = $realtime;
+        for (int i = 0; i < 8; i++) begin
+          witness_write(next, ack);
+          if (ack)
+            fail("WRITE answered ACK with clk stopped after a ring reset");
+        end
+        busy_end = $realtime;
+        ring_gap = 4;
+        $display("%0d WRITE frames over %0.0f ns after the ring reset, first at ring edge %0d after the release",
+                 next, busy_end - busy_start, ring_first_byte_edge);
+        if (cyc != stop_cycle || clk !== 1'b0)
+          fail("clk ran during the ring reset or the frames after it");
+        if (ring_first_byte_edge != 3)
+          fail($sformatf("first frame byte at ring edge %0d after the release, not in the first cycle after the reset",
+                         ring_first_byte_edge));
+
+        // Clk restarted, link up
+        clk_hold = 0;
+        link_up(16, next, refused);
+        $display("link up after %0d refused frames once clk ran again", refused);
+
+        // Requests after link up
+        refused_before = n_refused;
+        check_witnesses(next);
+        rread(A_STEP_PRED, d);
+        if (d !== previous && d !== value)
+          fail($sformatf("STEP_PRED reads %h after a ring reset cut its write of %h (was %h)", d, value, previous));
+        if (d === value) begin
+          apply_write(A_STEP_PRED, value);
+          completed++;
+          $display("write cut %0d clk edges after its DATA byte: STEP_PRED reads %h, the write completed", edges, d);
+        end
+        else
+          $display("write cut %0d clk edges after its DATA byte: STEP_PRED reads %h, the write did not happen", edges, d);
+        check_reg(A_STEP_PRED);
+        ring_traffic();
+        if (n_refused != refused_before)
+          fail($sformatf("%0d WRITE or READ frames answered BUSY after the link came up", n_refused - refused_before));
+      end
+      check_witnesses(16);
+      $display("writes cut by a ring reset with clk stopped: %0d of 3 completed", completed);
+    endtask
+
   endclass
 
   // WATCHDOG
@@ -2236,42 +3092,21 @@ module npml_tb;
     afe_valid = 0;
     afe_sample_a = 0;
     afe_sample_b = 0;
-    traffic = 0;
-    gap_pct = 0;
-    pace_pairs = 0;
-    pace_cycles = 0;
-    const_mode = 0;
-    ones_mode = 0;
-    zeros_mode = 0;
-    event_start = 0;
-    pause_from = 1;
-    pause_to = 0;
-    pattern_noise = 0;
-    isi_pct = 0;
-    sigma_a = 16;
-    sigma_b = 16;
-    bits_hist = 0;
-    s_prev = 0;
-    pair_index = 0;
-    swing = 0;
-    alter_b = 0;
-    alter_period = 1;
-    alter_phase = 0;
-    ring_gap = 4;
     latency_worst = 0;
-    skew_max = 0;
-    measure = 0;
-    probe = 0;
     window_count = 0;
     n_metric = 0;
     n_tr = 0;
     n_reg = 0;
     n_hold = 0;
     n_ring = 0;
+    n_refused = 0;
     ring_out_bytes = 0;
+    frame_bytes_in = 0;
+    cyc_at_data_byte = -1;
     first_pair_cycle = -1;
     z_high = 0;
     z_low = 0;
+    stimulus_defaults();
 
     drive = new();
     drive.start();
@@ -2284,10 +3119,34 @@ module npml_tb;
       "r1_gain": drive.test_r1_gain();
       "r2_variance": drive.test_r2_variance();
       "overflow": drive.test_overflow();
-      "coef_race": drive.test_coef_race();
-      "reset_core": drive.test_reset_core();
-      "reset_ring": drive.test_reset_ring();
-      "ring": drive.test_ring();
+      "coef_race": begin
+        drive.test_coef_race();
+        drive.fresh_start();
+        drive.test_load_write();
+      end
+      "reset_core": begin
+        drive.test_reset_core();
+        drive.fresh_start();
+        drive.test_reset_load();
+      end
+      "reset_ring": begin
+        drive.test_reset_ring();
+        drive.fresh_start();
+        drive.test_ring_clk_stop();
+        drive.test_ring_stop_write();
+      end
+      "ring": begin
+        drive.test_ring();
+        drive.fresh_start();
+        drive.test_ring_slow_clk();
+      end
+
+      // Later steps of the runs above, each alone, for a run by hand
+      "load_write": drive.test_load_write();
+      "reset_load": drive.test_reset_load();
+      "ring_clk_stop": drive.test_ring_clk_stop();
+      "ring_slow_clk": drive.test_ring_slow_clk();
+      "ring_stop_write": drive.test_ring_stop_write();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
