@@ -18,7 +18,11 @@ R21 to R25 come from a third review, of the clock tree section alone, after
 the tree builder's tree took the place of the planned ``clk`` fishbone.
 Rows R28 to R39 come from a review of the changed Skipped updates section, by
 a reader who had only the requirements and that section with Coefficient use
-and Decisions and updates. R40 was found while a mutant survivor was judged. Where another section of the specification or the
+and Decisions and updates. R40 was found while a mutant survivor was judged.
+Rows R41 to R54 come from a review of the changed Ring protocol section and the
+handshake in Resets, by a reader who had only the requirements and those
+sections. R55 and R56 came up while the bench steps for R33, R36 and R40 were
+written. Where another section of the specification or the
 interface already answered a finding, the row names it.
 
 Findings
@@ -341,8 +345,13 @@ Findings
        reset clears the working coefficients, the tap accumulators and the
        counters and marks every LMS entry stale, so nothing of the load or
        the pair remains.
-     - ``+test=reset_core`` for a reset against updates in flight. A reset
-       during a load is not covered.
+     - ``+test=reset_core`` for a reset against updates in flight, and its
+       later step for a core reset at L-3, L+1, L+8 and L+14 of a load in
+       traffic (every register read as cleared, updates start from zero
+       coefficients, then a fresh load against the model). It passed on
+       release 1.0.1's RTL. That the load does not resume is seen only for
+       the resets at L+8 and L+14, since a 32 ns reset from L+1 or earlier
+       outlasts the rest of the load.
    * - R34
      - With two loads closer than 53 cycles, a pair in both windows could
        count once or twice, and a COMMAND taken before L+15 could be held,
@@ -352,7 +361,12 @@ Findings
        COMMAND strobes). The second load waits until the first has ended,
        so its L comes at least 21 cycles after the first, and a pair skipped
        by both counts once.
-     - not covered, since the bench's loads are far apart
+     - not reachable through one ring node. The second COMMAND write is
+       taken only once the first one's acknowledge has gone round the
+       handshake: in a scratch sweep, not kept, a frame 61 cycles after the
+       first was refused and the earliest taken one started 70 cycles
+       after it, with SKIP_LOAD up by 106 (two whole windows) at every
+       spacing tried
    * - R35
      - The 27-cycle limit from a sample's metrics to its updated
        coefficients fails with gaps. A pair is decided only after 15 later
@@ -373,7 +387,12 @@ Findings
      - Answered by the interface (Requests that meet, WRITE_COEF or
        READ_COEF against a zone load). The write waits until the load has
        ended, lands in L+17 at the earliest, and replaces the loaded value.
-     - not covered
+     - ``+test=coef_race``, later step: READ_COEF and WRITE_COEF strobed
+       with LOAD_ZONE in one COMMAND write, idle and in traffic, against
+       the model. It passed on release 1.0.1's RTL. A separate COMMAND
+       write cannot land during a load (R34), and a tap write in L+14 to
+       L+16 cannot be told from one in L+17 at the pins, since its effect
+       falls in the L to L+31 window
    * - R37
      - No use cycle was given for the ``s(v)`` and ``zs(v)`` tables, and
        the L+27 bound for ``y[n-1]`` considers only the taps.
@@ -414,14 +433,163 @@ Findings
        count of L from the COMMAND write is not covered, since the bench
        follows every candidate load cycle.
    * - R40
-     - With ``clk`` slower than about 24 ns, the core can see the ring's
-       ready flag and the first request after a ring reset rise on the same
-       ``clk`` edge. It then never sees that request low, so it does not
-       take it, and the ring node answers BUSY until a reset. A scratch
-       bench showed this at a 50 ns ``clk``, and not at 30 ns or faster.
+     - With ``clk`` slow, or stopped across the release of a ring reset, the
+       core can see the ring's ready flag and the first request after the
+       reset rise on the same ``clk`` edge. It then never sees that request
+       low, does not take it, and the ring node answers BUSY until a reset.
+       A crossing between asynchronous clocks must hold at any ratio, and a
+       core clock that is stopped while idle or slow during bring-up is
+       ordinary.
+     - high
+     - Fixed in the RTL (release 1.1). The two ready flags now bring the
+       link up by a handshake of their own (specification, Resets), which
+       needs no ratio of the clocks: after a ring reset the node keeps its
+       flag low until it has seen the core's flag low, the core's flag
+       rises only once it has seen the node's flag high with no request,
+       and the node takes WRITE and READ only with both flags high.
+     - ``+test=ring``, later step at a 50 ns ``clk`` with a frame in the
+       first ring cycle after a ring reset, and ``+test=reset_ring``, later
+       steps with ``clk`` stopped across a ring reset, from before it and
+       after the core saw it start. On release 1.0.1's RTL ``ring`` failed
+       at cycle 193,648 (a READ refused 24 times after an ACKed write that
+       was never done) and ``reset_ring`` at cycle 70,040 (a WRITE answered
+       ACK in the first ring cycle after the reset with ``clk`` stopped).
+       Both pass on release 1.1's RTL
+   * - R41
+     - After a ring reset with ``clk`` stopped and a request in flight, the
+       node could read its own synchronizer of the core's flag as low, since
+       every flop clears in its reset, and bring the link up before the core
+       has seen the reset. The core would then acknowledge the old request as
+       the new one.
+     - high
+     - Not a fault of the RTL. The synchronizer flops of every crossing
+       signal are outside both resets, so the node counts only a real sample
+       of the core's flag. Resets now says so.
+     - ``+test=reset_ring``, last step: a WRITE raised to the core and cut by
+       a ring reset while ``clk`` is stopped, 0, 1 and 2 edges after its DATA
+       byte. Eight frames during the stop are answered BUSY with no effect,
+       and the link is up after one BUSY frame once ``clk`` runs
+   * - R42
+     - The request and acknowledge handshake was not defined. At a slow
+       ``clk`` a request that is low for a few ring cycles could go unseen,
+       and a stale acknowledge could be taken for the next request.
+     - high
+     - Text gap. Ring protocol now gives the handshake. A request counts as
+       unfinished, and later WRITE and READ frames are answered BUSY, until
+       the node has seen the acknowledge low, and the core holds the
+       acknowledge until it has seen the request low.
+     - ``+test=ring``, later step at a 50 ns ``clk`` (every later request
+       taken, every ACKed write read back)
+   * - R43
+     - What the node does with a taken request when it sees the core's flag
+       fall was not stated. Holding it would deadlock the link, and raising
+       it later would carry out a write that a core reset cut.
+     - high
+     - Text gap. The node drops a raised request and discards a taken one not
+       yet raised (interface, Requests that meet).
+     - ``+test=reset_core`` (a core reset in each cycle of a ring-to-core
+       write) and ``+test=reset_ring`` (both resets together in each cycle)
+   * - R44
+     - A READ lost to a core reset could leave FETCH answering BUSY for ever
+       if the lost read still counted as pending and refused the next READ.
+     - high
+     - Text gap. A later READ is taken as usual, and FETCH answers BUSY only
+       until it completes.
+     - not covered
+   * - R45
+     - If ``rst_n`` asserts just after the core raises the acknowledge of a
+       READ, the holding register could take cleared read data.
+     - high
+     - Not a fault of the RTL. The core's read data register is outside the
+       core reset and holds while the acknowledge is high. Resets now says
+       so.
+     - not covered
+   * - R46
+     - The node can ACK a WRITE in the ring cycles before it sees a core
+       reset, and with ``clk`` stopped the core's flag stays high through
+       ``rst_n``, so an ACKed write is dropped once ``clk`` runs. With a
+       slower ``ring_clk`` a 32 ns core reset can pass unseen by the node,
+       and a reset does nothing while its own clock is stopped.
+     - medium
+     - Text fixed. The outcome is the rule that a taken write is done unless
+       ``rst_n`` asserts before the core acknowledges it, and the
+       ``clk``-stopped row now says so. Resets gives the minimum reset length
+       at a slower ``ring_clk`` and says that each reset takes effect only
+       while its own clock runs.
+     - ``+test=reset_core`` (a core reset in each cycle of a ring-to-core
+       write, at the specified clocks). The other cases are not covered
+   * - R47
+     - A frame cut short by a reset upstream after its COMMAND byte would
+       reach the addressed node without its ADDRESS and DATA.
+     - medium
+     - Text gap. A WRITE or READ is carried out only if its frame reaches the
+       DATA byte, and the controller must treat a returned frame of fewer
+       than four bytes as failed.
+     - not covered
+   * - R48
+     - A reset can end at the third clock edge after the pin's release, not
+       the second, when the release falls close to an edge.
+     - medium
+     - Text fixed (Resets).
+     - ``+test=reset_ring`` (frames at the end of a ring reset), with the
+       release away from the edge only
+   * - R49
+     - A COMMAND write whose strobes have not started when a ring reset comes
+       could be overtaken by a write taken after the link comes up again.
+     - medium
+     - Not a fault of the RTL. The core takes a request only once the access
+       before it has finished, and a COMMAND write only finishes once its
+       last strobe has started. Resets now says so.
+     - not covered
+   * - R50
+     - The row on a request while another is pending read as if FETCH and NOP
+       were refused too.
      - low
-     - None to the RTL. The specified ``clk`` is 909 ps, which leaves at
-       least 26 ``clk`` edges between the two, so the case lies outside
-       the specification. It was found while the seed-2 survivor 102 was
-       being judged (``runs/mutants.rst``).
-     - not covered; the bench runs at the specified clocks only
+     - Text fixed. The row names WRITE and READ.
+     - ``+test=ring`` (FETCH right after its READ)
+   * - R51
+     - Taken named two events, the node's ACK and the core's take, and a
+       request in the core's synchronizer when a ring reset starts can be
+       written after the reset began.
+     - medium
+     - Text fixed. ACK is the node taking a request, the core takes it at the
+       first ``clk`` edge at which it sees it with the link up, and such a
+       write completes without an acknowledge.
+     - ``+test=reset_ring`` (a ring reset in each cycle of a ring-to-core
+       write, old or new value)
+   * - R52
+     - The core acted on a request seen low since it last saw the ring ready,
+       which read literally never holds.
+     - low
+     - Text fixed: since its last take and since it last saw the node's flag
+       rise.
+     - none needed
+   * - R53
+     - HOP at 255 or below after passing its node said nothing.
+     - low
+     - Text fixed: between 255 and 256 - N on a ring of N nodes.
+     - ``+test=ring`` (frames with HOP 1, 2, 7, 128 and 255)
+   * - R54
+     - The cycle at which a FETCH is decided was not given, for a read that
+       finishes during the FETCH frame.
+     - low
+     - Text fixed. Both bits, and whether DATA is replaced, are decided at
+       the COMMAND byte.
+     - ``+test=ring`` (FETCH right after its READ, BUSY or the read's data)
+   * - R55
+     - The order of the tap writes of a zone load could mean all of reader a
+       first or the two readers alternating.
+     - low
+     - Text fixed (Coefficient use): each tap of reader a is followed by the
+       same tap of reader b.
+     - ``+test=reset_core``, later step, which finds L from reader a's tap
+       changing one pair before reader b's
+   * - R56
+     - Link down until the core has seen a ring reset did not say whether the
+       core must see its start or its release.
+     - low
+     - Text fixed. The node holds its flag low until it has seen the core's
+       flag low, so the core sees every ring reset whatever its length and
+       ``clk``.
+     - ``+test=reset_ring``, step with ``clk`` stopped after the core saw the
+       reset start

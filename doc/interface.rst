@@ -78,18 +78,33 @@ FETCH     11    return the holding register in DATA
 Every node passes every byte to its output one ``ring_clk`` cycle later.
 It decrements HOP (modulo 256) in every frame it passes. A node acts only on a
 frame that arrives with HOP equal to zero, so the controller addresses the
-node that is HOP places down the ring, and a frame that has passed its node
-arrives back with HOP at 255 or below. Two instances on one ring therefore
-never both act on one frame.
+node that is HOP places down the ring, and on a ring of N nodes a frame that
+has passed its node arrives back with HOP between 255 and 256 - N. Two
+instances on one ring therefore never both act on one frame.
 
 The addressed node replaces bits 5:4 of the COMMAND byte it passes on:
 
-* WRITE or READ: ACK when the request is taken, BUSY when it is refused
-  because an earlier request has not finished or the link to the core is
-  down. A refused request has no effect.
+* WRITE or READ: ACK when the node takes the request, BUSY when it is
+  refused because an earlier request has not finished or the link to the core
+  is down. A refused request has no effect.
 * FETCH: ACK with DATA when the posted read has finished, BUSY while it is
   pending. With no read posted since the ring reset, neither bit is set and
   DATA passes unchanged.
+
+Both bits, and whether a FETCH replaces DATA, are decided at the COMMAND
+byte. A WRITE or READ is carried out only if its frame reaches the DATA byte,
+so a frame cut short by a reset upstream has no effect, whatever its COMMAND
+bits say. The controller must treat a returned frame of fewer than four bytes
+as failed.
+
+A request that the node has taken crosses to the core as a four-phase
+handshake. The node raises the request at the DATA byte. The core takes it
+at the first ``clk`` edge at which it sees the request high with the link up
+and its previous access finished, carries out the access, raises the
+acknowledge and holds it until it sees the request low. The node drops the
+request when it sees the acknowledge, and the request counts as unfinished,
+so that later WRITE and READ frames are answered BUSY, until the node has
+seen the acknowledge low.
 * NOP: both bits clear.
 
 Reads are posted: a READ loads the address and starts the read, and a later
@@ -114,9 +129,10 @@ both clocks at their periods   down during a reset and for a few cycles after it
 ``clk`` slower than specified  the same exchange, with each ``clk`` step taking longer. No
                                request is lost or taken twice
 ``clk`` stopped                a request taken before the stop is carried out once ``clk``
-                               runs. A ring reset while ``clk`` is stopped keeps the link
-                               down until ``clk`` runs again. It then comes up with no
-                               reset, and every later request is taken
+                               runs, unless ``rst_n`` is asserted meanwhile. A ring reset
+                               while ``clk`` is stopped keeps the link down until ``clk``
+                               runs again. It then comes up with no reset, and every later
+                               request is taken
 ``rst_n`` asserted             down until the core has left its reset and seen any request
                                from before it fall
 ============================== ==============================================================
@@ -264,14 +280,17 @@ two strobes in one COMMAND write         done in the order of their bit numbers
 strobe after a firmware SRAM access      LOAD_ZONE, READ_COEF and every SRAM access wait for it to
 still in flight                          finish, so READ_DATA holds the last read in bit order.
                                          SWAP_WINDOW and WRITE_COEF do not wait for it
-ring request while a request is pending  refused with BUSY, no effect. Since a COMMAND write is
+WRITE or READ while a request is pending refused with BUSY, no effect. Since a COMMAND write is
                                          pending until its last strobe has started, every strobe
                                          uses the registers as they were written before it
 ring request against a core reset        the node answers BUSY to WRITE and READ while the link is
                                          down (Ring protocol). A taken write is done unless ``rst_n``
-                                         asserts before the core acknowledges it. A READ whose core
+                                         asserts before the core acknowledges it. The node drops a
+                                         raised request, and discards a taken one not yet raised, when
+                                         it sees the core's flag low. A READ whose core
                                          access is lost leaves FETCH answering BUSY until a later
-                                         READ completes, and strobes not yet started are dropped
+                                         READ, which the node takes as usual, completes, and strobes
+                                         not yet started are dropped
 ring request against a ring reset        a write that the core has taken completes without an
                                          acknowledge, and one that it has not taken does not happen.
                                          The posted read and the holding register are cleared. A

@@ -354,7 +354,8 @@ A zone load is timed from cycle L, in which the adaptation engine sees it
 start. L is six cycles after the COMMAND write reaches the register file, or
 later if the LOAD_ZONE strobe waits (interface, COMMAND strobes). The load
 writes the FIR taps in cycles L-1 to L+14, one tap a cycle from tap 7 down,
-reader a before reader b. A tap at or above FIR_TAPS is passed over in its
+each tap of reader a followed by the same tap of reader b. A tap at or above
+FIR_TAPS is passed over in its
 cycle, so with five taps the writes fall in L+5 to L+14. The load writes the
 other working registers in cycles L+6 to L+13 and marks the bank stale in
 cycle L+15. Metrics that leave in cycles L to L+31 of a zone load may use any
@@ -425,10 +426,15 @@ either clock slow or stopped:
 
 When the link comes up the core has therefore dropped every request and
 acknowledge from before either reset. The core also acts only on a request
-that it has seen low since it last saw the ring ready, so a request from before
-either reset is never taken. The address, data and direction of a request are
-held by flops outside the ring reset, so they stay stable until the core has
-seen the request fall.
+that it has seen low since its last take and since it last saw the node's
+flag rise, so a request from before either reset is never taken. It takes a
+request only once the access before it has finished (a COMMAND write once its
+last strobe has started), so a ring reset cannot let a later write overtake an
+earlier strobe. The synchronizer flops of every crossing signal are outside
+both resets, so that each side's view of the other is always a real sample.
+The address, data and direction of a request are held by flops outside the
+ring reset, and the core's read data register is outside the core reset, so
+each stays stable until the other side has seen its handshake signal fall.
 
 After a ring reset the link is down for the exchange of the flags, two
 synchronizer delays each way, and it stays down while ``clk`` is stopped. After
@@ -439,8 +445,11 @@ run. The interface gives what the ring sees meanwhile (Ring protocol).
 Both resets must be held for at least 32 ns. That is three ``ring_clk``
 periods, which lets the far domain see the ready flag fall through its
 synchronizer, plus two ``clk`` cycles for the near domain's own synchronizer,
-rounded up. A reset ends at the second rising edge of its domain's clock
-after the pin is released, when the synchronizer lets go. A ring frame may
+rounded up. With a slower ``ring_clk`` the bound is three of its periods plus
+two ``clk`` cycles, and each reset takes effect only while its own clock runs.
+A reset ends at the second rising edge of its domain's clock after the pin is
+released, when the synchronizer lets go, or at the third where the release
+falls close to an edge. A ring frame may
 start in the first ``ring_clk`` cycle after that edge, and a sample pair in the
 first ``clk`` cycle after it. A frame that was under way at the release is
 dropped whole, so the next node never reads a frame without its HOP byte.
