@@ -11,7 +11,15 @@ RESULTS := $(WORK_HOME)/results/asap7/npml/base
 REPORTS := $(WORK_HOME)/reports/asap7/npml/base
 LOGS := $(WORK_HOME)/logs/asap7/npml/base
 STAMPS := $(WORK_HOME)/stamps
-VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+
+# RELEASES
+# rtl/ holds release 1.1. Release 1.0.1's RTL is rtl/ with flow/rtl_1_1.patch reversed, written into the build
+# folder. The base flow builds release 1.0.1 from it up to its final database, and the change stage makes release
+# 1.1 from that database by an ECO.
+RTL_PATCH = flow/rtl_1_1.patch
+BASE_RTL = $(PROJECT)/build/base_rtl
+CHANGE_VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+VERILOG_FILES ?= $(addprefix $(BASE_RTL)/,$(notdir $(CHANGE_VERILOG_FILES)))
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is barred from the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -37,6 +45,28 @@ ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constra
   eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl \
   grt_prepare.tcl cell_padding.tcl eco_v1_markers.py eco_via_patch.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
+CHANGE_SYNTH_INPUTS = $(CHANGE_VERILOG_FILES) flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
+CHANGE_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/change.mk flow/settings/finish.mk \
+  constraints/npml_shift.sdc $(addprefix flow/scripts/,eco_cones.py eco_change.tcl change_route.tcl eco_common.tcl \
+  eco_timing.tcl eco_shift_report.tcl cell_padding.tcl final_prepare.tcl eco_v1_markers.py eco_via_patch.tcl)
+CHANGE_RESULTS = $(WORK_HOME)/results/asap7/npml/change
+# The change stage's settings reach the flow from here, so that the base flow's inputs stay those of release 1.0.1.
+include flow/settings/change.mk
+CHANGE_LOGS = $(WORK_HOME)/logs/asap7/npml/change
+
+# The release that the own checks, views and hand-off package are made from
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+FINAL_RESULTS = $(CHANGE_RESULTS)
+FINAL_STAMP = $(STAMPS)/change.done
+SIGNOFF_CONFIG = signoff/npml_eco.toml
+else ifeq ($(RELEASE),1.0.1)
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_STAMP = $(STAMPS)/eco.done
+SIGNOFF_CONFIG = signoff/npml.toml
+else
+$(error RELEASE is 1.1 or 1.0.1)
+endif
 
 .PHONY: all synth floorplan place-global place cts route finish eco check-floorplan test-check-floorplan lint FORCE
 all: check-floorplan
@@ -51,7 +81,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: base-rtl FORCE
 	$(call content_sum,$(SYNTH_INPUTS))
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
@@ -74,6 +104,55 @@ $(STAMPS)/finish.sum: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call content_sum,$(ECO_INPUTS) $(STAMPS)/route.sum,route form $(ROUTE_FORM))
+
+$(STAMPS)/change_synth.sum: FORCE
+	$(call content_sum,$(CHANGE_SYNTH_INPUTS),$(CHANGE_VERILOG_FILES))
+
+$(STAMPS)/change.sum: $(STAMPS)/eco.done $(STAMPS)/change_synth.done FORCE
+	$(call content_sum,$(CHANGE_INPUTS) $(STAMPS)/eco.sum $(STAMPS)/change_synth.sum)
+
+# BASE RTL
+# The files are replaced only when their content changes, so that the base flow's stamps keep their dates. Release
+# 1.0.1's design file names them in place of rtl/.
+define BASE_DESIGN
+import json, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = [sys.argv[3] + "/" + name.split("/")[-1] for name in design["files"]]
+json.dump(design, open(sys.argv[2], "w"), indent=2)
+endef
+export BASE_DESIGN
+
+base-rtl:
+	rm -rf $(BASE_RTL).new
+	mkdir -p $(BASE_RTL).new/rtl
+	cp $(CHANGE_VERILOG_FILES) $(BASE_RTL).new/rtl
+	patch --quiet -R -p1 -d $(BASE_RTL).new < $(RTL_PATCH)
+	python3 -c "$$BASE_DESIGN" design.json $(BASE_RTL).new/rtl/design.json build/base_rtl
+	if diff -r -q $(BASE_RTL).new/rtl $(BASE_RTL) > /dev/null 2>&1; then rm -rf $(BASE_RTL).new; \
+	else rm -rf $(BASE_RTL) && mv $(BASE_RTL).new/rtl $(BASE_RTL) && rm -rf $(BASE_RTL).new; fi
+
+# The names under the change stage's frozen exceptions are the cells that the stage removed.
+frozen-except: $(STAMPS)/change.done
+	python3 -c "$$FROZEN_EXCEPT" $(CHANGE_RESULTS)/cones/record.txt signoff/npml_eco.toml
+
+define FROZEN_EXCEPT
+import re, sys
+names = sorted(line.split()[1] for line in open(sys.argv[1]) if line.startswith("  removed "))
+text = open(sys.argv[2]).read()
+block = "except = [\n" + "".join(f'  "{name}",\n' for name in names) + "]"
+text, count = re.subn(r"except = \[[^\]]*\]", lambda match: block, text, count=1)
+if count != 1:
+    sys.exit("frozen except: no except list in " + sys.argv[2])
+open(sys.argv[2], "w").write(text)
+endef
+export FROZEN_EXCEPT
+
+# The patch is written from the release tags, with git history.
+rtl-patch:
+	{ echo 'RTL change of release 1.1 against release 1.0.1, written by make rtl-patch (git diff v1.0.1 -- rtl).'; \
+	  git diff v1.0.1 -- rtl; } > $(RTL_PATCH)
+
+.PHONY: base-rtl rtl-patch frozen-except
 
 # SYNTHESIS
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -195,7 +274,25 @@ finish: $(STAMPS)/finish.done
 
 # The router can leave a V1 cut at a pin's end with less M1 around it than the kit's deck wants. The deck's rule is
 # run on the final GDS, each marked cut gets an M1 patch, and the block is finished again and must then be clean.
-v1_markers = python3 flow/scripts/eco_v1_markers.py $(FLOW_HOME)/platforms/asap7 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/v1 $(ECO_RESULTS)/v1/$(1).txt
+v1_markers = python3 flow/scripts/eco_v1_markers.py $(FLOW_HOME)/platforms/asap7 $(1)/6_final.gds $(1)/v1 $(1)/v1/$(2).txt
+
+# Final database, GDS and V1 patch of a flow variant: variant, results folder, log name of the patch step
+define finish_variant
+	$(ORFS) FLOW_VARIANT=$(1) do-finish
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+	$(call v1_markers,$(2),markers)
+	if [ -s $(2)/v1/markers.txt ]; then \
+	  $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_via_patch.tcl \
+	    NPML_V1_MARKERS=$(2)/v1/markers.txt RUN_LOG_NAME_STEM=$(3) run > /dev/null; \
+	  grep -qx "eco via patch: $$(wc -l < $(2)/v1/markers.txt) V1 cuts patched" \
+	    $(WORK_HOME)/logs/asap7/npml/$(1)/$(3).log || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(1) do-finish && $(ORFS) FLOW_VARIANT=$(1) do-gds || exit 1; \
+	  $(call v1_markers,$(2),markers_final) || exit 1; \
+	else \
+	  cp $(2)/v1/markers.txt $(2)/v1/markers_final.txt; \
+	fi
+	test ! -s $(2)/v1/markers_final.txt
+endef
 
 # ECO
 # The last repair on the routed block, on its own extracted parasitics: cells on the worst setup paths take their
@@ -230,23 +327,58 @@ else
 	cat $(WORK_HOME)/reports/asap7/npml/eco/npml_eco_shift.txt
 endif
 	test -f $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish
-	$(ORFS) FLOW_VARIANT=eco do-gds
-	$(call v1_markers,markers)
-	if [ -s $(ECO_RESULTS)/v1/markers.txt ]; then \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_via_patch.tcl \
-	    NPML_V1_MARKERS=$(ECO_RESULTS)/v1/markers.txt RUN_LOG_NAME_STEM=eco_3_via_patch run > /dev/null; \
-	  grep -qx "eco via patch: $$(wc -l < $(ECO_RESULTS)/v1/markers.txt) V1 cuts patched" \
-	    $(WORK_HOME)/logs/asap7/npml/eco/eco_3_via_patch.log || exit 1; \
-	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds || exit 1; \
-	  $(call v1_markers,markers_final) || exit 1; \
-	else \
-	  cp $(ECO_RESULTS)/v1/markers.txt $(ECO_RESULTS)/v1/markers_final.txt; \
-	fi
-	test ! -s $(ECO_RESULTS)/v1/markers_final.txt
+	$(call finish_variant,eco,$(ECO_RESULTS),eco_3_via_patch)
 	@touch $@
 
 eco: $(STAMPS)/eco.done
+
+# CHANGE
+# Release 1.1 by a functional ECO on release 1.0.1's final database. The new RTL is synthesized as the base was,
+# and the registers, macro pins and ports whose input function changed are found against the base netlist. Their
+# new cones are built in the routed database, the dead gates go, and only the new cells are placed. Then only the
+# nets whose pins changed are routed, the touched paths are repaired by swaps on the extracted route, and the block
+# is filled and finished as in the ECO stage.
+CHANGE_ORFS = $(ORFS) FLOW_VARIANT=change
+CHANGE_LIBS = $(sort $(filter-out %x1p% %DFFHQx4%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+$(STAMPS)/change_synth.done: $(STAMPS)/change_synth.sum
+	$(CHANGE_ORFS) VERILOG_FILES='$(CHANGE_VERILOG_FILES)' do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E 'cells$$|Chip area' $(WORK_HOME)/reports/asap7/npml/change/synth_stat.txt
+	@touch $@
+
+change-synth: $(STAMPS)/change_synth.done
+
+$(STAMPS)/change.done: $(STAMPS)/change.sum
+	rm -f $@
+	rm -rf $(CHANGE_RESULTS)/cones $(addprefix $(CHANGE_RESULTS)/,6_final_base.odb change_placed.odb 5_route_base.odb \
+	  5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds) $(CHANGE_RESULTS)/v1
+	mkdir -p $(CHANGE_RESULTS)/cones
+	cp $(ECO_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_final_base.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_final_base.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/5_route.sdc
+	python3 flow/scripts/eco_cones.py --liberty $(CHANGE_LIBS) --base $(RESULTS)/1_2_yosys.v \
+	  --new $(CHANGE_RESULTS)/1_2_yosys.v --patch $(CHANGE_RESULTS)/cones/patch.tcl \
+	  --report $(CHANGE_RESULTS)/cones/cones.txt --work $(CHANGE_RESULTS)/cones
+	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_change.tcl NPML_CHANGE_IN=6_final_base.odb \
+	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_PATCH=$(CHANGE_RESULTS)/cones/patch.tcl \
+	  NPML_CHANGE_OUT=change_placed.odb NPML_CHANGE_RECORD=$(CHANGE_RESULTS)/cones/record.txt \
+	  RUN_LOG_NAME_STEM=change_1_patch run > /dev/null
+	test -f $(CHANGE_RESULTS)/change_placed.odb
+	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
+	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb RUN_LOG_NAME_STEM=change_2_route run > /dev/null
+	test -f $(CHANGE_RESULTS)/5_route_base.odb
+	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=change_3_timing run > /dev/null
+	test -f $(CHANGE_RESULTS)/5_route.odb
+	rm -f $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt
+	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=change_4_shift run > /dev/null
+	cat $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt
+	$(call finish_variant,change,$(CHANGE_RESULTS),change_5_via_patch)
+	@touch $@
+
+change: $(STAMPS)/change.done
+
+.PHONY: change change-synth
 
 # STAGE CHECKS
 # Unconstrained endpoints, SDC names that match nothing, illegal macros or placement and unconnected supplies fail
@@ -283,14 +415,14 @@ test-check-floorplan: $(STAMPS)/place_global_db.done
 # the project constraints past the run-time copy, since its driving cells and loads would then go into their arcs.
 VIEWS = $(PROJECT)/build/views
 VIEW_FILES = npml.lef npml_slow.lib npml_fast.lib npml.v npml_slow.spef npml_fast.spef npml_func.sdc npml_shift.sdc
-VIEW_RUN = $(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/views.tcl NPML_VIEW_ODB=$(ECO_RESULTS)/6_final.odb
+VIEW_RUN = $(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/views.tcl NPML_VIEW_ODB=$(FINAL_RESULTS)/6_final.odb
 
 define view_run
 	$(VIEW_RUN) NPML_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=npml_views_$(1) $(2) run > $(VIEWS)/logs/$(1).log 2>&1 \
 	  || { grep -v STA-1212 $(VIEWS)/logs/$(1).log | tail -5; exit 1; }
 endef
 
-views: $(STAMPS)/eco.done
+views: $(FINAL_STAMP)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/tests
 	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	$(call view_run,slow,NPML_VIEW_CORNER=slow NPML_VIEW_OUTPUTS='lib lef verilog')
@@ -317,7 +449,7 @@ views: $(STAMPS)/eco.done
 HANDOFF = $(PROJECT)/build/handoff
 HANDOFF_WORK = $(WORK_HOME)/handoff
 HANDOFF_TESTS = $(WORK_HOME)/tests/handoff
-HANDOFF_ODB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_ODB = $(FINAL_RESULTS)/6_final.odb
 HANDOFF_VIEWS = npml.lef npml_slow.lib npml_fast.lib npml_slow.spef npml_fast.spef npml_func.sdc npml_shift.sdc
 HANDOFF_RULES = $(addprefix flow/scripts/,clock_trunk.tcl cell_padding.tcl reserved_tracks.tcl pdn_stacks.tcl) \
   scripts/compliance_report.tcl
@@ -327,7 +459,7 @@ HANDOFF_REPORT = $(REPORTS)/npml_compliance.txt
 $(HANDOFF_REPORT): $(HANDOFF_ODB)
 	$(MAKE) --no-print-directory check-compliance
 
-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(HANDOFF_ODB) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) \
+handoff: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(HANDOFF_ODB) $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) \
     $(HANDOFF_REPORT)
 	for file in $(HANDOFF_VIEWS); do \
 	  test $(VIEWS)/$$file -nt $(HANDOFF_ODB) || { echo "handoff: $$file is older than the routed database"; exit 1; }; \
@@ -338,8 +470,8 @@ handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(HANDOFF_ODB) $(ad
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/rules $(HANDOFF_WORK)
 
-	cp -p $(ECO_RESULTS)/6_final.gds $(HANDOFF)/npml.gds
-	cp -p $(ECO_RESULTS)/6_final.v $(HANDOFF)/npml.v
+	cp -p $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/npml.gds
+	cp -p $(FINAL_RESULTS)/6_final.v $(HANDOFF)/npml.v
 	cp -p $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_REPORT) $(HANDOFF)
 	cp $(HANDOFF_RULES) $(HANDOFF)/rules
 
@@ -379,12 +511,12 @@ test-check-handoff: $(HANDOFF_ODB) $(VIEWS)/npml.lef $(HANDOFF)/MANIFEST.txt
 # LAYOUT CHECKS
 # The project's own counts of the manufacturability rules and of the layout targets that signoff does not measure.
 # The rule scripts read the kit's LEFs, and the delay sessions one Liberty set each, as the flow expands them.
-ROUTED_ODB ?= $(ECO_RESULTS)/6_final.odb
+ROUTED_ODB ?= $(FINAL_RESULTS)/6_final.odb
 COMPLIANCE_ODB ?= $(ROUTED_ODB)
 COMPLIANCE_STAGE ?= routed
 TARGETS_ODB ?= $(ROUTED_ODB)
-TARGETS_SPEF_SLOW ?= $(ECO_RESULTS)/6_final.spef
-TARGETS_SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
+TARGETS_SPEF_SLOW ?= $(FINAL_RESULTS)/6_final.spef
+TARGETS_SPEF_FAST ?= $(FINAL_RESULTS)/6_final.spef
 LAYOUT_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 LAYOUT_ENV = NPML_SCRIPTS=$(PROJECT)/flow/scripts \
@@ -461,7 +593,7 @@ test-check-targets: $(TARGETS_ODB)
 # The floorplan picture colours the cells of a placed or routed database by unit, from a table of its cells and
 # nets that OpenROAD writes. The routed picture is drawn by the layout viewer, which needs a display, so it runs
 # under xvfb-run when there is none.
-PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 PICTURE_PNG ?= runs/npml_floorplan.png
 PICTURE_ROUTED_PNG ?= runs/npml_routed.png
 PICTURE_WORK = $(WORK_HOME)/picture
@@ -496,7 +628,7 @@ test-picture: $(PICTURE_ODB)
 
 # SCAN SHIFT
 # Each chain is traced in the database's netlist, then shifted through in a gate-level simulation at 100 MHz.
-NPML_SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
+NPML_SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_SHIFT_WORK = $(WORK_HOME)/scan_shift
 SCAN_CASES = $(SCAN_SHIFT_WORK)/cases
 
@@ -574,13 +706,13 @@ lint:
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
   check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x views handoff test-check-handoff
 
-signoff-run: $(STAMPS)/eco.done
-	signoff run signoff/npml.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
+signoff-run: $(FINAL_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
 
-signoff-record: $(STAMPS)/eco.done
-	signoff run signoff/npml.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/record
+signoff-record: $(FINAL_STAMP)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/record
 
-signoff: $(STAMPS)/eco.done
+signoff: $(FINAL_STAMP)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -608,7 +740,7 @@ test-placed:
 
 test-function:
 	signoff lock
-	signoff run signoff/npml.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
+	signoff run signoff/npml_eco.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
 
 test-early: $(STAMPS)/place_global_db.done
 	signoff run signoff/npml.toml --early $(GLOBAL_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -1,5 +1,5 @@
 include = "signoff/npml.limits.toml"
-design = "design.json"
+design = "build/base_rtl/design.json"
 patience = 4
 
 [files]
