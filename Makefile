@@ -378,7 +378,19 @@ $(STAMPS)/change.done: $(STAMPS)/change.sum
 
 change: $(STAMPS)/change.done
 
-.PHONY: change change-synth
+# The cone finder must find the one register whose input gate was given the other function, and no other point.
+CONES_TESTS = $(WORK_HOME)/tests/cones
+
+test-eco-cones: $(STAMPS)/synth.done
+	rm -rf $(CONES_TESTS)
+	mkdir -p $(CONES_TESTS)
+	python3 tests/cases/cone_gate_swapped.py $(RESULTS)/1_2_yosys.v $(CONES_TESTS)/swapped.v u_ring_node.fetch_hit
+	python3 flow/scripts/eco_cones.py --liberty $(CHANGE_LIBS) --base $(RESULTS)/1_2_yosys.v --new $(CONES_TESTS)/swapped.v \
+	  --patch $(CONES_TESTS)/patch.tcl --report $(CONES_TESTS)/cones.txt --work $(CONES_TESTS)
+	grep -x 'changed points: 1' $(CONES_TESTS)/cones.txt
+	grep -x '  cell u_ring_node.fetch_hit D' $(CONES_TESTS)/cones.txt
+
+.PHONY: change change-synth test-eco-cones
 
 # STAGE CHECKS
 # Unconstrained endpoints, SDC names that match nothing, illegal macros or placement and unconnected supplies fail
@@ -626,6 +638,36 @@ test-picture: $(PICTURE_ODB)
 
 .PHONY: picture picture-routed test-picture
 
+# DRC WINDOWS
+# Signoff's DRC reads 72 of the die's 360 windows a run, and --seed draws others. Each draw has a folder of its own,
+# and the windows that the draws read are mapped from their clips onto the die's grid.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_DRAWS = build/signoff/npml $(addprefix build/signoff/drc_seed,$(DRC_SEEDS))
+
+drc-draws: $(FINAL_STAMP)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out build/signoff/drc_seed$$seed \
+	    > build/signoff/drc_seed$$seed.log 2>&1; tail -1 build/signoff/drc_seed$$seed.log; \
+	done
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS)
+
+# The map must fail on a clip moved half a window and on a folder without clips.
+test-drc-windows:
+	rm -rf $(WORK_HOME)/tests/drc_windows
+	mkdir -p $(WORK_HOME)/tests/drc_windows/shifted/drc $(WORK_HOME)/tests/drc_windows/empty
+	$(PYTHON_EXE) tests/cases/drc_window_shifted.py build/signoff/npml/drc/window0.gds \
+	  $(WORK_HOME)/tests/drc_windows/shifted/drc/window0.gds
+	if $(PYTHON_EXE) scripts/drc_windows.py $(WORK_HOME)/tests/drc_windows/shifted > $(WORK_HOME)/tests/drc_windows/shifted.log 2>&1; \
+	then echo "drc windows mapped a shifted clip"; exit 1; fi
+	grep 'clip does not fall on the grid' $(WORK_HOME)/tests/drc_windows/shifted.log
+	if $(PYTHON_EXE) scripts/drc_windows.py $(WORK_HOME)/tests/drc_windows/empty > $(WORK_HOME)/tests/drc_windows/empty.log 2>&1; \
+	then echo "drc windows mapped a folder without clips"; exit 1; fi
+	grep 'no drc/window\*.gds' $(WORK_HOME)/tests/drc_windows/empty.log
+
+.PHONY: drc-draws drc-windows test-drc-windows
+
 # SCAN SHIFT
 # Each chain is traced in the database's netlist, then shifted through in a gate-level simulation at 100 MHz.
 NPML_SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
@@ -704,7 +746,8 @@ lint:
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
-  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x views handoff test-check-handoff
+  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x test-eco-cones views handoff \
+  test-check-handoff
 
 signoff-run: $(FINAL_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
