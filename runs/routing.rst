@@ -612,3 +612,54 @@ three passes, the main detailed route to 0 markers in eight iterations (48
 minutes, peak 24.7 GB) and the repair pass to 0 markers. Its ECO stage, once
 fixed to keep the router's patch shapes, made one swap, and signoff passed on
 the result (SO12). The figures and times are in ``release.rst``.
+
+Why the repair after the route saw a million markers (T28 to T30)
+-----------------------------------------------------------------
+
+The trials of the repair after the route all extracted parasitics before the
+router, and T17, which stayed clean, did not. T13 and T15 extracted in the
+router's own session, and T18's shift-mode session extracted and then wrote
+the database that its route session read::
+
+   t13.out         [INFO RCX-0045] Extract 94550 nets
+   t13.out             Completing 30% with 1154714 violations.
+   t18_shift.out   [INFO RCX-0045] ...
+   t18_route.out       Completing 30% with 1158035 violations.
+   t17.out             Completing 30% with 0 violations.
+
+Extraction orders each net's wire again and drops the router's patch shapes,
+as it did to R7's ECO stage (SO11). On release 1.0.1's final database it took
+the wire data from 10,017,891 entries to 4,514,229 and the patches from
+167,853 to 0, and the router then reads the rest as shorts, minimum areas and
+opens. The count appears at 30% because the first pass reports only when a
+quarter of its workers has finished. The other suspects changed nothing:
+
+===== ===================================================== =====================
+trial what ran, on release 1.0.1's final database           markers
+===== ===================================================== =====================
+T28   router's DRC check of a 20 x 20 um window, as built   36
+T28   the same after extraction                             45,370
+T28   after removing fill, after an incremental global      36, 36, 36
+      route pair, with the trunk held
+T29   router's first pass over 2,842 nets of a window,      0
+      every other net set aside
+T29   the same after extraction                             110,472 at 30%
+===== ===================================================== =====================
+
+The guides of untouched nets (807,270 in T13, 10,946 in T15), the held trunk,
+fill, the reserved-track blockages and pin access (no DRT-1231 in any log)
+did not move the count. The ECO stage of release 1.0.1 already writes its swaps
+onto a fresh copy of the routed database, so no released layout carries
+extracted wires.
+
+T30 routed two new buffers on the routed block with every other net's wire
+kept. With every untouched net held as special wiring the router reached 0
+markers in 3.5 minutes at four threads, and with the 1,017 nets within 5 um of
+the change kept as ordinary nets, so that the router checks every rule against
+them, it reached 0 in 22 minutes and 14.2 GB. The wires of all 95,261 untouched
+nets came out byte for byte the same. The hold step of the trunk route writes
+its boxes without a shape type, which the router reads as paths with half a
+width added at each end, so held wires looked longer than they are and the
+first form left one corner spacing that a check found afterwards. Boxes typed
+as core wiring cured that. The change stage routes in a session of its own on
+a database that no extraction has touched.
