@@ -46,9 +46,11 @@ ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constra
   grt_prepare.tcl cell_padding.tcl eco_v1_markers.py eco_via_patch.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
 CHANGE_SYNTH_INPUTS = $(CHANGE_VERILOG_FILES) flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
-CHANGE_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/change.mk flow/settings/finish.mk \
-  constraints/npml_shift.sdc $(addprefix flow/scripts/,eco_cones.py eco_change.tcl change_route.tcl eco_common.tcl \
-  eco_timing.tcl eco_shift_report.tcl cell_padding.tcl final_prepare.tcl eco_v1_markers.py eco_via_patch.tcl)
+CHANGE_ROUTE_INPUTS = flow/config.mk flow/settings/change.mk $(addprefix flow/scripts/,eco_cones.py eco_change.tcl \
+  change_route.tcl eco_common.tcl cell_padding.tcl clock_trunk.tcl trunk_route.tcl grt_prepare.tcl)
+CHANGE_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
+  $(addprefix flow/scripts/,eco_common.tcl eco_timing.tcl eco_shift_report.tcl final_prepare.tcl eco_v1_markers.py \
+  eco_via_patch.tcl)
 CHANGE_RESULTS = $(WORK_HOME)/results/asap7/npml/change
 # The change stage's settings reach the flow from here, so that the base flow's inputs stay those of release 1.0.1.
 include flow/settings/change.mk
@@ -108,8 +110,11 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 $(STAMPS)/change_synth.sum: FORCE
 	$(call content_sum,$(CHANGE_SYNTH_INPUTS),$(CHANGE_VERILOG_FILES))
 
-$(STAMPS)/change.sum: $(STAMPS)/eco.done $(STAMPS)/change_synth.done FORCE
-	$(call content_sum,$(CHANGE_INPUTS) $(STAMPS)/eco.sum $(STAMPS)/change_synth.sum)
+$(STAMPS)/change_route.sum: $(STAMPS)/eco.done $(STAMPS)/change_synth.done FORCE
+	$(call content_sum,$(CHANGE_ROUTE_INPUTS) $(STAMPS)/eco.sum $(STAMPS)/change_synth.sum)
+
+$(STAMPS)/change.sum: $(STAMPS)/change_route.done FORCE
+	$(call content_sum,$(CHANGE_INPUTS) $(STAMPS)/change_route.sum)
 
 # BASE RTL
 # The files are replaced only when their content changes, so that the base flow's stamps keep their dates. Release
@@ -349,14 +354,12 @@ $(STAMPS)/change_synth.done: $(STAMPS)/change_synth.sum
 
 change-synth: $(STAMPS)/change_synth.done
 
-$(STAMPS)/change.done: $(STAMPS)/change.sum
+$(STAMPS)/change_route.done: $(STAMPS)/change_route.sum
 	rm -f $@
-	rm -rf $(CHANGE_RESULTS)/cones $(addprefix $(CHANGE_RESULTS)/,6_final_base.odb change_placed.odb 5_route_base.odb \
-	  5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds) $(CHANGE_RESULTS)/v1
+	rm -rf $(CHANGE_RESULTS)/cones $(addprefix $(CHANGE_RESULTS)/,6_final_base.odb change_placed.odb 5_route_base.odb)
 	mkdir -p $(CHANGE_RESULTS)/cones
 	cp $(ECO_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_final_base.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_final_base.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/5_route.sdc
 	python3 flow/scripts/eco_cones.py --liberty $(CHANGE_LIBS) --base $(RESULTS)/1_2_yosys.v \
 	  --new $(CHANGE_RESULTS)/1_2_yosys.v --patch $(CHANGE_RESULTS)/cones/patch.tcl \
 	  --report $(CHANGE_RESULTS)/cones/cones.txt --work $(CHANGE_RESULTS)/cones
@@ -368,8 +371,16 @@ $(STAMPS)/change.done: $(STAMPS)/change.sum
 	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
 	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb RUN_LOG_NAME_STEM=change_2_route run > /dev/null
 	test -f $(CHANGE_RESULTS)/5_route_base.odb
+	grep '^change route: ' $(CHANGE_LOGS)/change_2_route.log
+	@touch $@
+
+$(STAMPS)/change.done: $(STAMPS)/change.sum
+	rm -f $@
+	rm -rf $(addprefix $(CHANGE_RESULTS)/,5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds) $(CHANGE_RESULTS)/v1
+	cp $(CHANGE_RESULTS)/6_final_base.sdc $(CHANGE_RESULTS)/5_route.sdc
 	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=change_3_timing run > /dev/null
 	test -f $(CHANGE_RESULTS)/5_route.odb
+	grep '^eco timing: ' $(CHANGE_LOGS)/change_3_timing.log
 	rm -f $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt
 	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=change_4_shift run > /dev/null
 	cat $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt

@@ -195,6 +195,28 @@ Resets
 Both resets assert asynchronously and must be held for at least 32 ns. The
 specification's reset section gives what a reset of one domain alone does.
 
+Core clock slow or stopped
+--------------------------
+
+``clk`` may be slowed or stopped while the block is idle or during bring-up.
+The ring node and the core bring their link up by a handshake of their ready
+flags that holds at any ratio of ``clk`` to ``ring_clk``:
+
+* With ``clk`` slow, every request is taken as at the specified period, only
+  later, and none is lost or taken twice.
+* With ``clk`` stopped, the node takes one WRITE or READ and answers BUSY to
+  the rest. The taken request is carried out once ``clk`` runs, unless
+  ``rst_n`` is asserted meanwhile.
+* A ring reset while ``clk`` is stopped keeps the link down. Every WRITE and
+  READ is then answered BUSY, with no effect, until ``clk`` runs. The link
+  comes up by itself within a few cycles of both clocks, and every later
+  request is taken, with no reset needed.
+
+Firmware therefore needs no ordering of the clocks and the resets at bring-up.
+It retries a BUSY answer, as it does while a request is pending. The bench
+runs these cases at a 50 ns ``clk`` and with ``clk`` stopped across a ring
+reset (design review R40 and R41).
+
 Scan
 ----
 

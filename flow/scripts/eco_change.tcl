@@ -10,6 +10,17 @@ remove_fillers
 set snapshot [npml_eco_snapshot]
 set cells_before [llength [$block getInsts]]
 
+# INCREMENTAL GLOBAL ROUTE
+# Only the nets whose pins change get new guides. No parasitics are extracted in this session: extraction rewrites
+# every net's wire without the router's patch shapes, which the detailed router then reports as markers.
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+source $::env(NPML_SCRIPTS)/grt_prepare.tcl
+global_route -start_incremental
+
 # NETLIST PATCH
 # The patch names leaves by register, macro pin or port, as in the synthesized netlist. A register's output is its
 # QN net. A port's net is taken after the port buffer, so that the port keeps its load.
@@ -67,12 +78,15 @@ proc npml_eco_new_inst {name master_name source} {
   return $inst
 }
 
+set ::eco_touched {}
+
 proc npml_eco_connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco change: [[$inst getMaster] getName] has no pin $pin"
   }
   $iterm connect $net
+  dict set ::eco_touched [$net getName] 1
 }
 
 proc npml_eco_move_iterm {iterm net} {
@@ -80,6 +94,8 @@ proc npml_eco_move_iterm {iterm net} {
   $iterm disconnect
   $iterm connect $net
   lappend ::eco_moved [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $old]
+  dict set ::eco_touched [$old getName] 1
+  dict set ::eco_touched [$net getName] 1
 }
 
 proc npml_eco_move_pin {owner pin net} {
@@ -144,9 +160,11 @@ while {[llength $queue]} {
     }
   }
   lappend removed [list [$driver getName] [$master getName]]
+  dict unset ::eco_touched [$net getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   foreach input $inputs {
+    dict set ::eco_touched [$input getName] 1
     if {[lsearch -exact $queue $input] < 0} {
       lappend queue $input
     }
@@ -202,6 +220,19 @@ foreach inst $::eco_new_insts {
 source $::env(NPML_SCRIPTS)/cell_padding.tcl
 npml_eco_place $snapshot
 
+# TOUCHED NETS
+# Every net that gained or lost a pin loses its wire and is routed again whole.
+set rerouted {}
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_change.rpt
+
 # RECORD
 set stream [open $::env(NPML_CHANGE_RECORD) w]
 puts $stream "cells before: $cells_before"
@@ -226,10 +257,15 @@ foreach inst [npml_eco_changed $snapshot] {
   }
 }
 puts $stream "old cells moved or resized: $moved_old"
+puts $stream "nets to route: [llength $rerouted]"
+foreach name [lsort $rerouted] {
+  puts $stream "  net $name"
+}
 close $stream
 if {$moved_old} {
   error "eco change: $moved_old cells that were not new moved or changed master"
 }
-puts "eco change: [llength $::eco_new_insts] cells added, [llength $removed] removed, [llength $::eco_moved] pins moved"
+puts "eco change: [llength $::eco_new_insts] cells added, [llength $removed] removed, [llength $::eco_moved] pins moved,\
+  [llength $rerouted] nets to route"
 
 write_db $::env(RESULTS_DIR)/$::env(NPML_CHANGE_OUT)

@@ -75,6 +75,8 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | the flow stages, each rerun only when its inputs' content changes; twelve threads unless `NUM_CORES` is given, which every recorded run from R6 on uses |
 | `make route` | global route, shift-mode hold and port buffers, then repair on the global route (10 ps of setup margin, 15 ps of functional hold, slew 15% short of its limit) with leaf moves and buffers on long scan hops, the clock trunk routed first with its stray nets again in up to four passes, every other net routed once around the held trunk, fill, and a repair pass for spacings near the trunk |
 | `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`), then the kit's V1 enclosure rule on the GDS, an M1 patch on each cut that it marks and the final database and GDS again, which the rule must then find clean. `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
+| `make change` | release 1.1 from release 1.0.1's final database: the new RTL synthesized, the registers, macro pins and ports whose input function changed found against the base netlist, their new cones built in the routed database with the dead gates removed and only the new cells placed, the nets whose pins changed routed with every other net held, then the ECO stage's swaps, finish, GDS and V1 patch (`build/flow/results/asap7/npml/change/`); `make test-eco-cones` is the cone finder's failing case |
+| `make base-rtl` | release 1.0.1's RTL in `build/base_rtl/`, from `rtl/` with `flow/rtl_1_1.patch` reversed; every stage up to `make eco` builds from it |
 | `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. From an empty build folder its steps took about 4 hours 7 minutes at twelve threads in R7, as timed stage by stage in `runs/release.rst`; the V1 patch of release 1.0.1 makes the ECO stage 16 minutes longer |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` |
