@@ -278,3 +278,27 @@ faster: the placer took 421 s against 527 s, the grid 70 s against 96 s and
 signoff's early run 112 s against 142 s. Over CI5 to CI8 the same steps took
 between 17.8 and 21.6 minutes, so the machine's speed sets whether CI ends
 under the 20 minutes aimed at; the causes of that spread were not traced.
+
+CI9 at commit 558cf42
+---------------------
+
+From release 1.1 the base flow reads release 1.0.1's RTL, written into the
+build folder from ``rtl/`` with ``flow/rtl_1_1.patch`` reversed, and the
+function checks run on release 1.1's RTL. CI9, a clean clone of 558cf42 with an
+empty build folder and an empty HOME, passed in 1,483 s (24.7 minutes). It ran
+beside the change stage of R8 and a signoff run on C2's block, so the machine
+was loaded and the time is not comparable with CI7 and CI8::
+
+   step synth: pass, 452 s
+   step floorplan-db: pass, 186 s
+   step test-placed: pass, 845 s
+   step test-function: pass, 270 s
+   step check-reset-x: pass, 2 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 29 s
+   7 passed, 0 failed of 7 steps, 1483 s
+
+The floorplan and global placement have R7's digests
+(``29b4a668dd16991fe7ca`` and ``89ae271afe5676d7ab97``), so the reversed
+patch gives release 1.0.1's netlist. The function checks now include the new
+steps of ``coef_race``, ``reset_core``, ``reset_ring`` and ``ring``.

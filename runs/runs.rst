@@ -85,6 +85,11 @@ T27  scratch V1 enclosure, R7's GDS                                    1
 SO14 eb4810c release signoff, PASS     +13.9  0       +3.1    0        0       12,984 (95,005)
 D3   eb4810c DRC, 8 draws, patched                                     0
 CI8  17361ae CI, global placement
+T28  scratch DRC window, extracted                                     45,370
+T29  scratch router pass, extracted                                    110,472
+T30  scratch 2 buffers, nets held                                      0
+C1   541b6d2 change route, trunk held                                  0
+C2   558cf42 change route, nets held                                   0
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -177,6 +182,15 @@ R7 again with the V1 patch, then SO14 and every own check. D3 is signoff's
 DRC alone on the patched GDS for draw 9 and the draws 12 to 18
 (``signoff.rst`` and ``release.rst``).
 
+T28 to T30 ran on release 1.0.1's final database. T28 is the router's DRC
+check of one window before and after parasitic extraction, T29 the router's
+first pass over the nets of a window, and T30 an incremental route of two new
+buffers with the other nets held (``routing.rst``). C1 and C2 are the change
+stage's route of release 1.1 on release 1.0.1's block, with the patch of the
+RTL at 541b6d2: C1 stopped on DRT-0300 after its router reached 0 markers, and
+C2, with the untouched nets held and the access points cleared, is the
+stage's form (``change.rst``).
+
 Records of the runs that decided something:
 
 * ``synthesis.rst``: the first cell counts and the choice of five FIR taps.
@@ -191,3 +205,4 @@ Records of the runs that decided something:
 * ``handoff.rst``: the hand-off package.
 * ``release.rst``: the one-commit ``make signoff`` from an empty build folder
   (R7, SO12) and the release.
+* ``change.rst``: release 1.1's ECO on release 1.0.1's routed block.

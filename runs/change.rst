@@ -1,0 +1,142 @@
+Release 1.1: the ring link by ECO
+=================================
+
+Release 1.1 changes the RTL of the ring link (design review R40) and makes the
+change on release 1.0.1's routed block. Every other cell and wire of release
+1.0.1 stays where it was.
+
+The change
+----------
+
+The core's ready flag now falls while the core sees the ring node not ready,
+and rises once it sees the node ready with no request. After a ring reset the
+node keeps its own ready flag low until it has seen the core's flag low, and it
+takes WRITE and READ only with both flags high. Two registers change their
+input function directly (``u_handshake.core_ready`` and
+``u_ring_node.ring_ready``), and the node's take condition moves six more. No
+register is added or removed, so the scan chains stay as they are.
+``flow/rtl_1_1.patch`` holds the change against release 1.0.1's RTL.
+
+Cones
+-----
+
+No tool computes a functional patch, so the change stage finds one
+(``flow/scripts/eco_cones.py``). It synthesizes the new RTL as the base flow
+did, then compares the input function of every register, macro pin and output
+port of the two netlists over shared leaves (register outputs, macro outputs
+and input ports):
+
+* random patterns, 4 rounds of 256, which find most changed points at once;
+* equal structure of the two cones, which proves a point unchanged;
+* ABC's combinational check on the rest, one failing output a run, until the
+  remaining outputs are proved equal.
+
+Synthesis restructures far more than it must. The two netlists differ in
+structure at 7,450 of their 23,811 compare points, so ABC does most of the
+work. It took about 6.5 minutes. Two registers that synthesis names by number
+alone were paired by the function of their inputs. The stage found the eight
+points that the RTL change moves:
+
+=========================================== ======================================
+point                                       cause
+=========================================== ======================================
+``u_handshake.core_ready``                  the new ready flag
+``u_ring_node.ring_ready``                  held low until the core's flag is seen
+``u_ring_node.reserved``                    take condition
+``u_ring_node.request_write``               take condition
+``u_ring_node.read_posted``, ``read_done``  take condition
+``u_ring_node.ring_out[4]``, ``[5]``        ACK and BUSY bits of the COMMAND byte
+=========================================== ======================================
+
+``make test-eco-cones`` gives one gate of the base netlist the other function
+(the NOR2 in front of ``u_ring_node.fetch_hit`` becomes a NAND2) and requires
+the finder to report that register and no other point.
+
+Patch and placement
+-------------------
+
+The patch session (``flow/scripts/eco_change.tcl``) reads release 1.0.1's
+final database, removes the fill and builds the eight new cones from the new
+netlist's cells, 79 in all. Each cone leaf is found in the routed database by
+register, macro pin or port, a port's net taken after its port buffer. The
+eight register D pins move to their new cones, and the gates that no longer
+drive anything are removed, 28 of them, starting from the nets that the moved
+pins left. Each new cell starts at the mean of the pins that it connects to and
+is then legalized with every other cell locked and the padding rule applied.
+The detailed placer moved the 79 cells by 1.2 um at most, and no other cell
+moved or changed master. The record lists every cell added and removed and
+every net whose pins changed (128).
+
+Route
+-----
+
+Extraction rewrites every wire without the router's patch shapes, and that was
+why the router saw a million markers in the earlier repair trials
+(``routing.rst``, T28 to T30). The patch session therefore extracts nothing,
+and the route runs in a session of its own on the database that it wrote. Two
+attempts on release 1.0.1's block, both on the same patch:
+
+===== ======================================================= =========================
+run   form                                                    result
+===== ======================================================= =========================
+C1    the 84 trunk nets held, every other net ordinary,       0 markers after the 3rd
+      guides from an incremental global route, 8 threads      pass (133, 6, 1, 0), then
+                                                              DRT-0300 and no database
+C2    the trunk and every routed net further than 5 um from   0 markers after the 3rd
+      a pin of the 128 nets held as core wiring, 7,389 near   pass, 0 nets without a
+      nets ordinary, access points cleared, global route of   wire, 25 minutes in the
+      the rest, 4 threads                                     router, 16.8 GB
+===== ======================================================= =========================
+
+C1's router reached 0 markers in 26 minutes at a peak of 22.4 GB, and then
+stopped on writing its result::
+
+   [ERROR DRT-0300] Preferred access point is not found
+
+The access points stored with release 1.0.1's instances came from its own
+route, and the trunk passes of the base flow clear them before each route for
+the same reason. C2 clears them, holds every net that the change does not
+reach, so that the router cannot move it, and leaves the nets near the new pins
+ordinary, so that the new wires are checked against them by every rule. Held
+boxes take the core wiring type, since a box without a type is read as a path
+with half its width added at each end. The stage uses C2's form.
+
+Timing and finish
+-----------------
+
+The touched paths are timed on the routed block's own extracted parasitics,
+as the ECO stage of release 1.0.1 does, and the swaps that it would make are
+written onto a fresh copy of the routed database. Release 1.1 needed none::
+
+   eco timing: slow setup WNS 13.9 ps, hold WNS 18.8 ps on the extracted route
+   eco timing: fast setup WNS 182.0 ps, hold WNS 3.1 ps on the extracted route
+   eco timing: 0 swaps written onto the routed database as read
+   eco shift: slow hold WNS 33.0 ps on the extracted route
+   eco shift: fast hold WNS 9.8 ps on the extracted route
+
+Against release 1.0.1's ECO stage, setup and hold at FF are unchanged, and
+functional hold at SS moved from +20.8 to +18.8 ps. Fill, the final database,
+the GDS and the kit's V1 enclosure rule follow as in the ECO stage. The rule
+found no cut to patch.
+
+The stage in R8
+---------------
+
+In run R8 (``release.rst``) the change stage ran at commit 558cf42 with twelve
+threads, on release 1.0.1's final database from R7's cache:
+
+============================== ======= ======= ======================================
+step                           end     minutes result
+============================== ======= ======= ======================================
+synthesis of the new RTL       10:37   7.8     91,196 cells
+cones                          10:43   6.3     8 of 23,811 points changed
+patch and placement            10:44   0.7     79 added, 28 removed, 128 nets
+route                          11:06   21.8    0 markers, router 11.6 min, 18.7 GB
+swaps on the extracted route   11:10   4.2     0 swaps
+shift-mode hold report         11:13   2.8     +9.8 ps at FF
+fill, final database, GDS      11:19   6.0
+V1 enclosure rule              11:23   3.9     0 cuts
+============================== ======= ======= ======================================
+
+The stage took 53.6 minutes in all. The cone finder's result and the patch
+equal those of C2, cell for cell.

@@ -6,7 +6,12 @@
 
 The standard cells of run R7's final database are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
 
-## Release 1.0.1
+## Release 1.1
+
+Release 1.1 fixes the ring link at any ratio of `clk` to `ring_clk` (design review R40) by a functional ECO on release 1.0.1's routed block. With `clk` slow, or stopped across the release of a ring reset, the core of release 1.0.1 could see the ring's ready flag and the first request rise together, never take that request, and leave the node answering BUSY until a reset. The two ready flags now bring the link up by a handshake of their own: after a ring reset the node keeps its flag low until it has seen the core's flag low, the core raises its flag only once it sees the node ready with no request, and the node takes WRITE and READ only with both flags high (specification, Resets; interface, Ring protocol). New bench steps at a 50 ns `clk` and with `clk` stopped across a ring reset fail on release 1.0.1's RTL and pass on this one, as do new steps for a core reset during a zone load (R33) and firmware coefficient access during a load (R36). Rows R41 to R56 of the design review come from a review of the changed text and from writing those steps.
+
+The change is made on release 1.0.1's final database by `make change` (`runs/change.rst`): the new RTL is synthesized, the eight registers whose input function changed are found against the base netlist, their cones are built in the routed database (79 cells added, 28 dead gates removed, no other cell moved), and the 128 nets whose pins changed are routed with every other routed net further than 5 um from them held as fixed wiring. The router's million markers of earlier repair trials came from parasitic extraction before the router, which rewrites every wire without the router's patch shapes (`runs/routing.rst`, T28 to T30). «RELEASE RUN»
+
 
 Release 1.0.1 is commit `eb4810c` (tag `v1.0.1`), on a maintenance branch from release 1.0 that is merged into main. Further DRC draws on release 1.0's layout found one V1 cut with too little M1 around it, in a window outside signoff's default draw (run D2). The ECO stage now runs the kit's deck lines for that rule on the final GDS, patches each marked cut in the routed database, finishes the block again and requires the rule to find nothing. At `eb4810c`, `make signoff` ran in run R7's clone and kept every stage up to the route: the ECO stage patched the one cut, SO14 gave SIGNOFF PASS with every figure equal to SO13's, every own check passed with its failing case, and signoff's DRC on the draw that had found the cut passed (`runs/release.rst`). Later work goes on top of `eb4810c` and changes nothing it needs.
 
@@ -63,7 +68,7 @@ The design is about twice the planned cell count. `runs/synthesis.rst` gives the
 
 ## RTL freeze
 
-The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a report, a review or a failing test. The one since then is the fix for design review R26 and R27 (commit `ad0132a`), which removes 107 flops. The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x 147.150 um, 34,264 um2) and is derived in the specification's Floorplan section. The flow takes it as fixed numbers, so an RTL change moves the utilization and not the outline.
+The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a report, a review or a failing test. Two have been made since then: the fix for design review R26 and R27 (commit `ad0132a`), which removes 107 flops, and release 1.1's ring link fix for R40 (commit `541b6d2`), which changes the input logic of eight registers and adds or removes none. `rtl/` holds release 1.1, and `flow/rtl_1_1.patch` (written by `make rtl-patch` from the release tags) turns it back into release 1.0.1's RTL for the base flow. The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x 147.150 um, 34,264 um2) and is derived in the specification's Floorplan section. The flow takes it as fixed numbers, so an RTL change moves the utilization and not the outline.
 
 ## Use
 
