@@ -127,14 +127,14 @@ json.dump(design, open(sys.argv[2], "w"), indent=2)
 endef
 export BASE_DESIGN
 
+# Each make writes into a folder of its own first, since several can run at once in one clone.
 base-rtl:
-	rm -rf $(BASE_RTL).new
-	mkdir -p $(BASE_RTL).new/rtl
-	cp $(CHANGE_VERILOG_FILES) $(BASE_RTL).new/rtl
-	patch --quiet -R -p1 -d $(BASE_RTL).new < $(RTL_PATCH)
-	python3 -c "$$BASE_DESIGN" design.json $(BASE_RTL).new/rtl/design.json build/base_rtl
-	if diff -r -q $(BASE_RTL).new/rtl $(BASE_RTL) > /dev/null 2>&1; then rm -rf $(BASE_RTL).new; \
-	else rm -rf $(BASE_RTL) && mv $(BASE_RTL).new/rtl $(BASE_RTL) && rm -rf $(BASE_RTL).new; fi
+	@mkdir -p build
+	new=$$(mktemp -d $(PROJECT)/build/base_rtl.XXXXXX) && mkdir $$new/rtl && cp $(CHANGE_VERILOG_FILES) $$new/rtl && \
+	patch --quiet --batch -R -p1 -d $$new < $(RTL_PATCH) && \
+	python3 -c "$$BASE_DESIGN" design.json $$new/rtl/design.json build/base_rtl && \
+	if diff -r -q $$new/rtl $(BASE_RTL) > /dev/null 2>&1; then rm -rf $$new; \
+	else rm -rf $(BASE_RTL) && mv $$new/rtl $(BASE_RTL) && rm -rf $$new; fi
 
 # The names under the change stage's frozen exceptions are the cells that the stage removed.
 frozen-except: $(STAMPS)/change.done

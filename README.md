@@ -27,42 +27,44 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 
 ## Status
 
-- **Closed.** Every target in the table below, on the current RTL (the fix of design review R26 and R27, commit `ad0132a`) and the route-once flow, in run R7: `make signoff` in a clean clone from an empty build folder, finished from its cache after two fixes as the release 1.0 section says, and its ECO stage run again with the V1 patch of release 1.0.1.
-- **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. The ECO stage moves no wire. It swaps cells on the worst setup and hold paths to twins of another threshold voltage and the same width (one swap in R7), because the detailed router could not route changed nets on a routed block in five trials (`runs/routing.rst`, sections Route once and A repair after the route). It also puts an M1 patch on each V1 cut that the kit's deck finds short of M1 (one in R7). `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
-- **Previous RTL.** The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10). Its rows stay in `runs/runs.rst` as history.
-- **Open.** The DRC deck reads 72 of the die's 360 windows in each run. Besides the default draw, 10 draws were read on release 1.0's layout (D2) and 8 on release 1.0.1's (D3); the one marker that they found is fixed, and no run reads every window. Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. CI took 17.8 to 21.6 minutes in four clean-clone runs on the same work, against the 20 aimed at (CI5 to CI8). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
+- **Closed.** Every target in the table below, on release 1.1's RTL, in run R8: `make signoff` in a clean clone at commit `558cf42`, with the stages up to release 1.0.1's final database taken from run R7's cache and the change stage, signoff and every own check run at that commit. SO16 gave SIGNOFF PASS with the release bars.
+- **Functional ECO.** The block takes a functional change on its routed database (`make change`, `runs/change.rst`). The nets whose pins change are routed with every other routed net further than 5 um from them held as fixed wiring, and no parasitics are extracted before the router, since extraction rewrites every wire without the router's patch shapes. The ECO stage of release 1.0.1 still swaps cells to twins of another threshold voltage and patches short V1 enclosures, and found nothing to do in R8.
+- **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
+- **Earlier releases.** Release 1.0.1's layout is rebuilt by every stage up to `make eco`. Its own signoff run (SO14) is at its tag; with this checkout's bench its runs `reset_ring` and `ring` fail on its RTL, since they now test R40. The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10), and its rows stay in `runs/runs.rst` as history.
+- **Open.** «D4» Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. The one-commit `make signoff` of release 1.1 from an empty build folder was not run: its base stages came from R7's cache, built at `eb4810c` from the same RTL and stage settings. CI took 17.8 to 21.6 minutes in four clean-clone runs on a quiet machine (CI5 to CI8), and 24.7 minutes for CI9 on a loaded one. Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
-Figures from run R7 at commit `eb4810c` (release 1.0.1): SO14 is its signoff run, and the make targets named are its own checks; `runs/runs.rst` lists every run with its commit. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
+Figures from run R8 at commit `558cf42` (release 1.1): SO16 is its signoff run, and the make targets named are its own checks; `runs/runs.rst` lists every run with its commit. Figures from signoff rest on the typical-only SRAM views and the specified SRAM powers, so timing through an SRAM, power and IR drop are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | +13.9 ps (func SS), every endpoint | SO14 |
-| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | SO14 |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO14 |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 13.5 ps | SO14 |
+| core clock, setup | 909 ps at SS | +13.9 ps (func SS), every endpoint | SO16 |
+| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.3 ps at SS, func and shift | SO16 |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO16 |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 13.5 ps | SO16 |
 | clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every flop, latch and SRAM clock pin | `make check-targets`, R7 at `eb4810c` |
-| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | SO14 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode (worst 302.7 ps at FF) | SO14 |
+| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | SO16 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode | SO16 |
 | SLVT share | 35% | 10.4% of 95,005 cells | `make check-targets`, R7 at `eb4810c` |
 | outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | R7 |
 | pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R7 |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops; every chain shifts in the gate-level simulation | `make check-scan-shift`, R7 |
-| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO14 |
-| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | SO14 |
-| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO14 |
-| metric to update | 27 cycles | 21 | bench `workload`, SO14 |
-| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO14 |
+| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO16 |
+| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | SO16 |
+| sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO16 |
+| metric to update | 27 cycles | 21 | bench `workload`, SO16 |
+| throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO16 |
 | rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R7 |
 | rule: cell padding | 0 violations | 0 (132 padded masters and 6,800 instances by the stricter reading, 0 by the literal one) | `make check-compliance`, R7 |
 | rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R7 |
-| DRC | no class beyond a stock block's | 0 markers judged, on 72 of the 360 windows; the draw that found the V1 cut passes on the patched layout | SO14, D3 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass; the gate-level runs include every bench run, `zone_gaps` too | SO14 |
-| planned size | about 48,000 cells | 91,437 synthesized, 95,005 placed | SO14 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the draws `--seed 2` (30 of 30, 17 of 20) and `--seed 3` (28 of 30, 19 of 20) are in `runs/mutants.rst` | SO14 |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | SO14 |
-| power | no limit | 50.4 mW at TT, estimate | SO14 |
+| DRC | no class beyond a stock block's | 0 markers judged on the default 72 of the 360 windows; «D4TABLE» | SO16, D4 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass; equivalence against the new RTL's netlist, and the gate-level runs include every bench run with the steps for R33, R36 and R40 | SO16 |
+| planned size | about 48,000 cells | 91,182 synthesized, 95,056 placed | SO16 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the draws `--seed 2` (30 of 30, 17 of 20) and `--seed 3` (28 of 30, 19 of 20) on earlier RTL are in `runs/mutants.rst` | SO16 |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | SO16 |
+| power | no limit | 50.4 mW at TT, estimate | SO16 |
+| frozen layout | release 1.0.1's ports, pins, pin order, outline, clock tree and placement | 79 cells added, 28 removed (listed under `except`), 0 moved or resized, 158 nets rerouted | SO16 |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown, and the specification's Size section the planned size by unit: the metric array alone is 42,000 cells at five taps.
 
