@@ -9,7 +9,11 @@ or a signoff check with the run that passed it. Every bench phase also runs on
 both netlists in signoff's ``gatesim`` check. Both ``bench`` and ``gatesim``
 passed in SO12, SO13 and SO14, the signoff runs of R7 at commits 30a9aac,
 3c85354 and eb4810c, whose gate-level runs include ``zone_gaps`` and the last steps of
-``coef_race`` and ``overflow``. Where a row names a signoff check or a make
+``coef_race`` and ``overflow``. On release 1.1's RTL both passed in SO16, the
+signoff run of R8 at commit 558cf42, whose runs include the new steps of
+``coef_race``, ``reset_core``, ``reset_ring`` and ``ring``. Every check that
+a row names passed in SO16 as well, with the same figures but for the cell
+count of ``size`` (83,944 against 84,158 cells, buffers and ties aside). Where a row names a signoff check or a make
 target with a figure, the figure is that of SO13 or of the own checks that
 ``make signoff`` ran on R7 at commit 3c85354, on the current RTL, and SO14
 and the own checks at eb4810c gave the same figures; runs before

@@ -139,4 +139,6 @@ V1 enclosure rule              11:23   3.9     0 cuts
 ============================== ======= ======= ======================================
 
 The stage took 53.6 minutes in all. The cone finder's result and the patch
-equal those of C2, cell for cell.
+equal those of C2, cell for cell. Besides the 128 nets whose pins changed, the
+router moved two ordinary nets near the change, and the other 95,184 nets kept
+their wires exactly (``signoff.rst``, SO16).

@@ -82,3 +82,20 @@ ECO database with the V1 patch, after the views. Its lines::
 
 Both failing cases of ``make test-check-handoff`` failed as they must, with
 the same lines as in H2.
+
+H4 at commit 558cf42 (release 1.1)
+----------------------------------
+
+``make signoff`` in R8 built the package from the change stage's final
+database, after the views::
+
+   abstract pins: 0 of 267 disagree, npml.lef against 6_final.odb, grid 0.001 um
+   abstract pins: PASS
+   handoff: .../build/handoff/MANIFEST.txt, 18 files, commit 558cf426a54960e024a722e3590801269c3a469f, working tree clean
+
+The rule lists are those of release 1.0.1: 132 padded masters under the
+stricter reading and none under the literal one, 575 and 910 reserved tracks,
+and 84 trunk nets. Both failing cases of ``make test-check-handoff`` failed as
+they must, with the same lines as in H2. The manifest of H4 still names
+``make eco`` as the stage that wrote the GDS and the netlist, although the
+change stage wrote them; later commits name both stages.

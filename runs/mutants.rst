@@ -444,3 +444,16 @@ control logic                17 of 20             70%
 proved equivalent, redrawn   6, 24                --
 survivors                    93, 98, 102          --
 ============================ ==================== ====
+
+Release 1.1
+-----------
+
+Release 1.1 changes the handshake and the ring node (design review R40), so
+the argument above for survivor 102, which rests on the old ready flags, no
+longer describes the RTL. The default draw on release 1.1's RTL, in SO16,
+caught 29 of 30 and 20 of 20, with the predictor LMS clock gate's test enable
+stuck at 1 as its one survivor, as before. The same draw run alone on the new
+RTL before the layout, with the bench's new steps, gave the same counts, and
+coverage stayed at 99.44% of lines and 99.25% of branches. The seed-2 and
+seed-3 draws were not rerun on release 1.1's RTL, so whether the new steps
+catch survivor 102 is not known.

@@ -233,3 +233,42 @@ Global placement used about three cores at twelve threads. The detailed
 router, which is the longest step, was not run at eight threads on this RTL;
 E6's main detailed route at eight threads took 78 minutes, against 48 here at
 twelve, on another netlist.
+
+Release 1.1 (run R8)
+--------------------
+
+R8 is ``make signoff`` in a clean clone of 558cf42, at the Makefile's twelve
+threads. Its build folder started from a copy of R7's, which holds every
+stage up to release 1.0.1's final database, built at eb4810c. A script wrote
+each stage's content sum at 558cf42 and then its done stamp, so make ran none
+of those stages again, and a ``make eco`` before the run was seen to run
+nothing. Their inputs are the same as at eb4810c but for two things that
+leave the databases as they were: the grid's stack script reads each via's
+shapes once (T26, same digest), and the RTL comes from ``rtl/`` through the
+reversed patch, which gives release 1.0.1's files byte for byte. CI9, at the
+same commit from an empty build folder, wrote R7's floorplan and global
+placement digests.
+
+Everything after release 1.0.1's final database ran at 558cf42:
+
+============================== ===== ======= ===================================
+step                           start minutes result
+============================== ===== ======= ===================================
+change stage                   10:29 53.6    79 cells added, 28 removed, 0 swaps
+signoff run SO16               11:23 23.5    SIGNOFF PASS, release bars
+own checks, views, package     11:47 48.3    every check and failing case
+============================== ===== ======= ===================================
+
+The invocation took 7,440 s (2 hours 4 minutes) and ended with every signoff
+step passed. The own checks gave release 1.0.1's figures: insertion delay
+286.3 ps at SS and 191.0 ps at FF, SLVT 10.5% of 95,056 cells, 53.4% routed,
+0 violations of each rule, 0 of 267 ports misplaced, and 16 chains of 689 or
+690 flops that all shift, with the clocks in phase and with ``clk`` 1 ns
+behind ``ring_clk``. ``make test-eco-cones`` found the one planted register.
+The hand-off package H4 lists 18 files (``handoff.rst``). Taken with R7's
+stages up to release 1.0.1's final database (about 3 hours 30 minutes), one
+``make signoff`` of release 1.1 from an empty build folder would take about 5
+hours 35 minutes at twelve threads; it was not run in one invocation. The
+change stage's steps are in ``change.rst``. CI9 and signoff's DRC draws
+of D4 ran beside parts of R8, and SO15 beside its change stage, so the times
+are those of a loaded machine.

@@ -490,3 +490,59 @@ stock markers, which signoff does not judge, came to between 32,220 and
 windows that D2 and D3 read were not mapped, so how many of the 360 windows
 some run has read on R7's layout is not known. D1's map was made on E9's
 layout and was not made again.
+
+Release 1.1 on the changed block (SO15, SO16)
+---------------------------------------------
+
+Release 1.1's configuration is ``signoff/npml_eco.toml``. It includes the
+locked limits unchanged and takes the name ``npml``, so the lock and the
+record check read them as before. Its netlist for ``equiv`` is the change
+stage's synthesis of the new RTL, ``rtl`` compares the layout with
+``rtl/``, and a ``[frozen]`` table holds the block to release 1.0.1's final
+database: ports, pins, pin order, outline, clock tree and placement, with the
+28 removed gates listed under ``except`` (``make frozen-except`` writes the
+list from the stage's record). ``signoff/npml.toml`` stays release 1.0.1's.
+
+SO15 ran every check, without the release bars, on C2's block through a
+scratch copy of that configuration pointing at C2's files, and passed. SO16
+is the release run of R8 at 558cf42, with the release bars::
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 28 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS npml: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+SO15 and SO16 gave the same figures:
+
+============================== =============== ===============
+figure                         SO14 (1.0.1)    SO16 (1.1)
+============================== =============== ===============
+setup, func SS                 +13.9 ps        +13.9 ps
+hold, FF and SS                +3.1, +20.8 ps  +3.1, +20.3 ps
+clock skew, slew               30.4, 28.0 ps   30.4, 28.0 ps
+IR drop                        1.84%           1.84%
+power at TT                    50.4 mW         50.4 mW
+DRC markers judged             0               0
+mutants, control               29/30, 20/20    29/30, 20/20
+lines, branches                99.4%, 99.2%    99.4%, 99.2%
+cells synthesized, placed      91,437, 95,005  91,182, 95,056
+cells added, removed           none            79, 28
+cells moved, resized           none            0, 0
+nets rerouted                  none            158
+============================== =============== ===============
+
+The new RTL synthesizes to 255 fewer cells than the old, since synthesis
+restructures far beyond the change, but the layout takes only the changed
+cones. A scratch comparison of every net's wire data between the two final
+databases, not kept in the repository, accounts for the 158 nets rerouted:
+the 128 nets whose pins changed (79 of them new), the 28 output nets of the
+removed gates, and two ordinary nets near the change that the router moved
+(``net11522``, and ``net12884``, the scan enable of the core ready flag's
+flop). The other 95,184 nets kept their wires exactly. Timing through the
+SRAMs, IR drop and power rest on the typical-only SRAM views and are
+estimates.

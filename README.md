@@ -10,7 +10,7 @@ The standard cells of run R7's final database are coloured by unit, registers by
 
 Release 1.1 fixes the ring link at any ratio of `clk` to `ring_clk` (design review R40) by a functional ECO on release 1.0.1's routed block. With `clk` slow, or stopped across the release of a ring reset, the core of release 1.0.1 could see the ring's ready flag and the first request rise together, never take that request, and leave the node answering BUSY until a reset. The two ready flags now bring the link up by a handshake of their own: after a ring reset the node keeps its flag low until it has seen the core's flag low, the core raises its flag only once it sees the node ready with no request, and the node takes WRITE and READ only with both flags high (specification, Resets; interface, Ring protocol). New bench steps at a 50 ns `clk` and with `clk` stopped across a ring reset fail on release 1.0.1's RTL and pass on this one, as do new steps for a core reset during a zone load (R33) and firmware coefficient access during a load (R36). Rows R41 to R56 of the design review come from a review of the changed text and from writing those steps.
 
-The change is made on release 1.0.1's final database by `make change` (`runs/change.rst`): the new RTL is synthesized, the eight registers whose input function changed are found against the base netlist, their cones are built in the routed database (79 cells added, 28 dead gates removed, no other cell moved), and the 128 nets whose pins changed are routed with every other routed net further than 5 um from them held as fixed wiring. The router's million markers of earlier repair trials came from parasitic extraction before the router, which rewrites every wire without the router's patch shapes (`runs/routing.rst`, T28 to T30). «RELEASE RUN»
+The change is made on release 1.0.1's final database by `make change` (`runs/change.rst`): the new RTL is synthesized, the eight registers whose input function changed are found against the base netlist, their cones are built in the routed database (79 cells added, 28 dead gates removed, no other cell moved), and the 128 nets whose pins changed are routed with every other routed net further than 5 um from them held as fixed wiring. The router's million markers of earlier repair trials came from parasitic extraction before the router, which rewrites every wire without the router's patch shapes (`runs/routing.rst`, T28 to T30). Release 1.1 is commit `558cf42` (tag `v1.1`). In run R8, `make signoff` in a clean clone of that commit took the stages up to release 1.0.1's final database from run R7's cache and ran the change stage (54 minutes), SO16 (SIGNOFF PASS with the release bars, and the `[frozen]` table of `signoff/npml_eco.toml` against release 1.0.1's database), every own check with its failing case, the views and the hand-off package (`runs/release.rst`). Later commits change no stage input.
 
 
 Release 1.0.1 is commit `eb4810c` (tag `v1.0.1`), on a maintenance branch from release 1.0 that is merged into main. Further DRC draws on release 1.0's layout found one V1 cut with too little M1 around it, in a window outside signoff's default draw (run D2). The ECO stage now runs the kit's deck lines for that rule on the final GDS, patches each marked cut in the routed database, finishes the block again and requires the rule to find nothing. At `eb4810c`, `make signoff` ran in run R7's clone and kept every stage up to the route: the ECO stage patched the one cut, SO14 gave SIGNOFF PASS with every figure equal to SO13's, every own check passed with its failing case, and signoff's DRC on the draw that had found the cut passed (`runs/release.rst`). Later work goes on top of `eb4810c` and changes nothing it needs.
@@ -43,21 +43,21 @@ Figures from run R8 at commit `558cf42` (release 1.1): SO16 is its signoff run, 
 | hold at SS and FF | 0 ps | +3.1 ps at FF, +20.3 ps at SS, func and shift | SO16 |
 | uncertainty | setup 27 ps, hold 8 ps | in the SDC; signoff `sdc` passes | SO16 |
 | port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | signoff `sdc`, `constrained` and `clocks` pass; port skew 13.5 ps | SO16 |
-| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every flop, latch and SRAM clock pin | `make check-targets`, R7 at `eb4810c` |
+| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every flop, latch and SRAM clock pin | `make check-targets`, R8 |
 | clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | SO16 |
 | data slew and capacitance | 320 ps, Liberty capacitance | no pin over, in either mode | SO16 |
-| SLVT share | 35% | 10.4% of 95,005 cells | `make check-targets`, R7 at `eb4810c` |
-| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | R7 |
-| pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R7 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops; every chain shifts in the gate-level simulation | `make check-scan-shift`, R7 |
+| SLVT share | 35% | 10.5% of 95,056 cells | `make check-targets`, R8 |
+| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | R7, R8 |
+| pin edges, macro orientation, chains | plan | floorplan check passes; 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R8 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops, as in release 1.0.1; every chain shifts in the gate-level simulation | `make check-scan-shift`, R8 |
 | layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9; signoff `routing` passes | SO16 |
 | static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | SO16 |
 | sample to metric | 17 cycles plus skew | 16 | bench `workload`, SO16 |
 | metric to update | 27 cycles | 21 | bench `workload`, SO16 |
 | throughput | one pair a cycle | 1.000 metrics a cycle | bench `workload`, SO16 |
-| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R7 |
-| rule: cell padding | 0 violations | 0 (132 padded masters and 6,800 instances by the stricter reading, 0 by the literal one) | `make check-compliance`, R7 |
-| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R7 |
+| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R8 |
+| rule: cell padding | 0 violations | 0 (132 padded masters and 6,800 instances by the stricter reading, 0 by the literal one) | `make check-compliance`, R8 |
+| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R8 |
 | DRC | no class beyond a stock block's | 0 markers judged on the default 72 of the 360 windows; «D4TABLE» | SO16, D4 |
 | LVS, equivalence, crossings, gate-level runs | pass | pass; equivalence against the new RTL's netlist, and the gate-level runs include every bench run with the steps for R33, R36 and R40 | SO16 |
 | planned size | about 48,000 cells | 91,182 synthesized, 95,056 placed | SO16 |
@@ -84,7 +84,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make eco` | on the routed block's extracted parasitics, cells on the worst setup paths swapped to their SLVT twins and cells on the worst hold paths to slower twins, which changes no wire, and shift-mode hold reported; the final database and the GDS (`build/flow/results/asap7/npml/eco/`), then the kit's V1 enclosure rule on the GDS, an M1 patch on each cut that it marks and the final database and GDS again, which the rule must then find clean. `ROUTE_FORM=twice` keeps the earlier form, whose ECO stage routed the block again |
 | `make change` | release 1.1 from release 1.0.1's final database: the new RTL synthesized, the registers, macro pins and ports whose input function changed found against the base netlist, their new cones built in the routed database with the dead gates removed and only the new cells placed, the nets whose pins changed routed with every other net held, then the ECO stage's swaps, finish, GDS and V1 patch (`build/flow/results/asap7/npml/change/`); `make test-eco-cones` is the cone finder's failing case |
 | `make base-rtl` | release 1.0.1's RTL in `build/base_rtl/`, from `rtl/` with `flow/rtl_1_1.patch` reversed; every stage up to `make eco` builds from it |
-| `make signoff` | the flow to GDS with the ECO, `signoff run signoff/npml.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with its failing cases. From an empty build folder its steps took about 4 hours 7 minutes at twelve threads in R7, as timed stage by stage in `runs/release.rst`; the V1 patch of release 1.0.1 makes the ECO stage 16 minutes longer |
+| `make signoff` | release 1.1: the flow to GDS with the ECO stage and the change stage, `signoff run signoff/npml_eco.toml --release` in both modes (held to `runs/signoff.csv`), the project's own checks with their failing cases, the scan shift simulation on the placed database, then the views and the hand-off package with their failing cases. `RELEASE=1.0.1` makes the own checks, views and package of release 1.0.1's final database instead, with `signoff/npml.toml`. In R8, with every stage up to release 1.0.1's final database from R7's cache, the change stage took 54 minutes and the signoff steps 72 minutes; from an empty build folder the stages up to that database took about 3 hours 30 minutes in R7 (3 hours 4 minutes to the route, 26.5 minutes for the ECO stage with the V1 patch, `runs/release.rst`) |
 | `make signoff-record` | a signoff run that writes `runs/signoff.csv` again, after a change that moves its figures |
 | `make views` | abstract LEF with the reserved M6 and M7 tracks left free, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, in `build/views/` |
 | `make handoff` | gathers the GDS, routed netlist, views, rule scripts with the lists they write from the routed database, and the compliance report into `build/handoff/` with `MANIFEST.txt`, after comparing the abstract's pins with the database's; builds nothing of the flow |
