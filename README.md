@@ -4,7 +4,7 @@
 
 ![cells by unit](runs/npml_floorplan.png)
 
-The standard cells of run R7's final database are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
+The standard cells of run R8's final database (release 1.1) are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey. The routed wires are in `runs/npml_routed.png`.
 
 ## Release 1.1
 
