@@ -90,6 +90,11 @@ T29  scratch router pass, extracted                                    110,472
 T30  scratch 2 buffers, nets held                                      0
 C1   541b6d2 change route, trunk held                                  0
 C2   558cf42 change route, nets held                                   0
+SO15 558cf42 signoff on C2, PASS       +13.9  0       +3.1    0        0       12,987 (95,056)
+R8   558cf42 change stage, 1.1         +13.9          +3.1             0
+SO16 558cf42 release signoff, PASS     +13.9  0       +3.1    0        0       12,987 (95,056)
+CI9  558cf42 CI, global placement
+D4   558cf42 DRC, 8 draws on R8                                        0
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -190,6 +195,12 @@ stage's route of release 1.1 on release 1.0.1's block, with the patch of the
 RTL at 541b6d2: C1 stopped on DRT-0300 after its router reached 0 markers, and
 C2, with the untouched nets held and the access points cleared, is the
 stage's form (``change.rst``).
+
+R8 is ``make signoff`` of release 1.1 in a clean clone of 558cf42, with the
+stages up to release 1.0.1's final database from R7's cache. Its change stage
+row gives the extracted timing before the swaps, of which there were none.
+SO15 ran every check without the release bars on C2's block, and SO16 is R8's
+release run (``release.rst``, ``signoff.rst``).
 
 Records of the runs that decided something:
 

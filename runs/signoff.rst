@@ -546,3 +546,33 @@ removed gates, and two ordinary nets near the change that the router moved
 flop). The other 95,184 nets kept their wires exactly. Timing through the
 SRAMs, IR drop and power rest on the typical-only SRAM views and are
 estimates.
+
+DRC windows of release 1.1 (D4)
+-------------------------------
+
+D4 ran ``signoff run --only drc --seed N`` on R8's final GDS for the draws 1
+to 8, four jobs each and two draws at a time, beside R8's own checks and its
+record run. Every draw passed with 0 markers judged, in 879 to 1,066 s a
+draw, with 32,255 to 33,657 stock markers, which signoff does not judge.
+
+``make drc-windows`` places each draw's clips on the die's grid of 24 x 15
+windows of 9.70 x 9.81 um, numbered row by row from the lower left corner
+(``scripts/drc_windows.py``). Each clip holds the shapes that touch its window
+grown by 0.6 um. No file of a draw names its windows, so the script finds each
+one from where the clip's shapes lie and fails on a clip that does not fall on
+the grid. The default draw of SO16 and the eight draws read 259 of the 360
+windows (``drc_windows_d4.txt``). The 101 windows that no draw read are:
+
+* 26 that lie mostly under the SRAMs, which have no layout of their own here;
+  no draw on any layout has read one of them;
+* 33 along the die's edges, which hold mostly taps and fill;
+* 42 beside the SRAM rows and the core's edge, with few cells.
+
+The draws do not take windows evenly. Each seed reads the same windows on
+release 1.0.1's and release 1.1's layouts, the busy windows of the logic come
+up in about a third of the draws, and the sparse ones near the SRAMs and the
+edges seldom or never. On release 1.0.1's layouts the default draw and the
+draws of D2 and D3 read 284 windows, and the windows that they left unread
+overlap those above. Reading every window by further draws is not practical
+at about 16 minutes a draw, and the windows under the SRAMs may never be
+drawn, so no run has read all 360 windows of release 1.1's layout.

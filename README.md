@@ -31,7 +31,7 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 - **Functional ECO.** The block takes a functional change on its routed database (`make change`, `runs/change.rst`). The nets whose pins change are routed with every other routed net further than 5 um from them held as fixed wiring, and no parasitics are extracted before the router, since extraction rewrites every wire without the router's patch shapes. The ECO stage of release 1.0.1 still swaps cells to twins of another threshold voltage and patches short V1 enclosures, and found nothing to do in R8.
 - **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
 - **Earlier releases.** Release 1.0.1's layout is rebuilt by every stage up to `make eco`. Its own signoff run (SO14) is at its tag; with this checkout's bench its runs `reset_ring` and `ring` fail on its RTL, since they now test R40. The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10), and its rows stay in `runs/runs.rst` as history.
-- **Open.** «D4» Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. The one-commit `make signoff` of release 1.1 from an empty build folder was not run: its base stages came from R7's cache, built at `eb4810c` from the same RTL and stage settings. CI took 17.8 to 21.6 minutes in four clean-clone runs on a quiet machine (CI5 to CI8), and 24.7 minutes for CI9 on a loaded one. Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
+- **Open.** Signoff's DRC reads 72 of the die's 360 windows a run, and its draws favour busy windows. On release 1.1's layout the default draw and eight more (D4) read 259 windows with 0 markers; the 101 that no draw read are 26 windows mostly under the SRAMs, which no draw on any layout has read, and 75 sparse ones at the die's edges and beside the SRAMs (`runs/signoff.rst`, `runs/drc_windows_d4.txt`). Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. The one-commit `make signoff` of release 1.1 from an empty build folder was not run: its base stages came from R7's cache, built at `eb4810c` from the same RTL and stage settings. CI took 17.8 to 21.6 minutes in four clean-clone runs on a quiet machine (CI5 to CI8), and 24.7 minutes for CI9 on a loaded one. Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
@@ -58,7 +58,7 @@ Figures from run R8 at commit `558cf42` (release 1.1): SO16 is its signoff run, 
 | rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R8 |
 | rule: cell padding | 0 violations | 0 (132 padded masters and 6,800 instances by the stricter reading, 0 by the literal one) | `make check-compliance`, R8 |
 | rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R8 |
-| DRC | no class beyond a stock block's | 0 markers judged on the default 72 of the 360 windows; «D4TABLE» | SO16, D4 |
+| DRC | no class beyond a stock block's | 0 markers judged on the default 72 of the 360 windows, and on each of eight more draws; 259 windows read in all | SO16, D4 |
 | LVS, equivalence, crossings, gate-level runs | pass | pass; equivalence against the new RTL's netlist, and the gate-level runs include every bench run with the steps for R33, R36 and R40 | SO16 |
 | planned size | about 48,000 cells | 91,182 synthesized, 95,056 placed | SO16 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the draws `--seed 2` (30 of 30, 17 of 20) and `--seed 3` (28 of 30, 19 of 20) on earlier RTL are in `runs/mutants.rst` | SO16 |
@@ -98,7 +98,7 @@ CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks sid
 
 ## What signoff does not measure
 
-signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop and the bench. The project's own scripts cover the rest, and each has a failing case in `tests/cases/`: the rule compliance report (`scripts/compliance_report.tcl`), the targets report (`scripts/targets_report.tcl`), the scan shift simulation (`scripts/scan_shift.sh`) and the four-state reset simulation (`scripts/reset_x_sim.sh`).
+signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the bench and a frozen layout. The project's own scripts cover the rest, and each has a failing case in `tests/cases/`: the rule compliance report (`scripts/compliance_report.tcl`), the targets report (`scripts/targets_report.tcl`), the scan shift simulation (`scripts/scan_shift.sh`) and the four-state reset simulation (`scripts/reset_x_sim.sh`). The change stage's cone finder (`flow/scripts/eco_cones.py`) must find a register whose input gate was given another function (`make test-eco-cones`), and the map of the windows that signoff's DRC draws read (`scripts/drc_windows.py`, `make drc-windows`) must refuse a clip moved off the grid and a folder without clips (`make test-drc-windows`).
 
 The hand-off views are checked where they are written (`scripts/views.tcl`). The abstract must leave every reserved M6 and M7 track free and cover every other track, and the same check must find the tracks of the stock abstract obstructed. The timing models must come from constraints without driving cells or loads, and a mode file that sets them must be refused (`tests/cases/views_root_sdc.sdc`). The hand-off package compares the abstract's pins with the routed database's block pins (`scripts/check_abstract_pins.tcl`), and the comparison must fail on the abstract with one pin moved (`tests/cases/abstract_pin_moved.py`).
 
