@@ -94,6 +94,8 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 | `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
+Both releases build from this checkout, without git history. `make eco` builds release 1.0.1's final database in `build/flow/results/asap7/npml/eco/`, from release 1.0.1's RTL, which `make base-rtl` writes into `build/base_rtl/` by reversing `flow/rtl_1_1.patch` on `rtl/`. `make change` then builds release 1.1 from that database in `build/flow/results/asap7/npml/change/`, and `make signoff` signs it off. `make RELEASE=1.0.1 signoff` runs the signoff run, own checks, views and package on release 1.0.1's database with `signoff/npml.toml` instead. It was not run: with this checkout's bench its signoff run cannot pass, since the bench runs `reset_ring` and `ring` fail on release 1.0.1's RTL (design review R40), and release 1.0.1's own signoff record is SO14 at tag `v1.0.1`.
+
 CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. Clean clones with an empty build folder passed it in 1,068 s (17.8 minutes, commit `17361ae`, run CI8) and 1,263 s (21.0 minutes, commit `ef451d9`, run CI7) at the default twelve threads, with no other run on the machine, against the 20 minutes that the requirements aim at; the same steps ran at different speeds on the machine (`runs/ci.rst`). Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
 
 ## What signoff does not measure
