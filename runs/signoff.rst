@@ -547,6 +547,18 @@ flop). The other 95,184 nets kept their wires exactly. Timing through the
 SRAMs, IR drop and power rest on the typical-only SRAM views and are
 estimates.
 
+Signoff record of release 1.1 (SO17)
+------------------------------------
+
+``runs/signoff.csv`` held E9's figures on the previous RTL (setup 4.7 ps,
+92,702 synthesized cells, 50.74 mW), within whose 2% SO13 to SO16 passed.
+SO17 is ``make signoff-record`` in R8's clone after SO16, on the same
+database, and wrote the file again: setup 13.9 ps, hold 3.1 ps, 91,182
+synthesized cells, 50.40 mW, 46,452 timed endpoints and 527,150 um of wire.
+It passed every check but ``record``, which a recording run does not judge::
+
+   SIGNOFF PASS npml: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 DRC windows of release 1.1 (D4)
 -------------------------------
 
