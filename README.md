@@ -12,6 +12,7 @@ Release 1.1 fixes the ring link at any ratio of `clk` to `ring_clk` (design revi
 
 The change is made on release 1.0.1's final database by `make change` (`runs/change.rst`): the new RTL is synthesized, the eight registers whose input function changed are found against the base netlist, their cones are built in the routed database (79 cells added, 28 dead gates removed, no other cell moved), and the 128 nets whose pins changed are routed with every other routed net further than 5 um from them held as fixed wiring. The router's million markers of earlier repair trials came from parasitic extraction before the router, which rewrites every wire without the router's patch shapes (`runs/routing.rst`, T28 to T30). Release 1.1 is commit `558cf42` (tag `v1.1`). In run R8, `make signoff` in a clean clone of that commit took the stages up to release 1.0.1's final database from run R7's cache and ran the change stage (54 minutes), SO16 (SIGNOFF PASS with the release bars, and the `[frozen]` table of `signoff/npml_eco.toml` against release 1.0.1's database), every own check with its failing case, the views and the hand-off package (`runs/release.rst`). Later commits change no stage input.
 
+## Release 1.0.1
 
 Release 1.0.1 is commit `eb4810c` (tag `v1.0.1`), on a maintenance branch from release 1.0 that is merged into main. Further DRC draws on release 1.0's layout found one V1 cut with too little M1 around it, in a window outside signoff's default draw (run D2). The ECO stage now runs the kit's deck lines for that rule on the final GDS, patches each marked cut in the routed database, finishes the block again and requires the rule to find nothing. At `eb4810c`, `make signoff` ran in run R7's clone and kept every stage up to the route: the ECO stage patched the one cut, SO14 gave SIGNOFF PASS with every figure equal to SO13's, every own check passed with its failing case, and signoff's DRC on the draw that had found the cut passed (`runs/release.rst`). Later work goes on top of `eb4810c` and changes nothing it needs.
 
