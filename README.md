@@ -109,13 +109,13 @@ The hand-off views are checked where they are written (`scripts/views.tcl`). The
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `rtl/` | SystemVerilog of release 1.1, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | testbench, cycle-level reference model, SRAM models |
 | `tests/` | two-instance ring test, scan shift and reset testbenches, test inputs in `tests/cases/` |
 | `constraints/` | SDC for the flow and for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, settings by stage, and Tcl hooks: floorplan, pins, macros, power grid, rule scripts, scan, clock tree, routing, ECO |
-| `scripts/` | own checks, hand-off views, layout pictures |
-| `signoff/` | signoff configuration and the locked limits (no open item is left, so there is no `signoff/pending`) |
+| `flow/` | ORFS configuration, settings by stage, and Tcl hooks: floorplan, pins, macros, power grid, rule scripts, scan, clock tree, routing, ECO, the change stage and its cone finder; `rtl_1_1.patch`, release 1.1's RTL change |
+| `scripts/` | own checks, hand-off views, layout pictures, DRC window map |
+| `signoff/` | signoff configurations, `npml_eco.toml` for release 1.1 and `npml.toml` for release 1.0.1, and the locked limits (no open item is left, so there is no `signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, signoff record |
 
