@@ -302,3 +302,25 @@ The floorplan and global placement have R7's digests
 (``29b4a668dd16991fe7ca`` and ``89ae271afe5676d7ab97``), so the reversed
 patch gives release 1.0.1's netlist. The function checks now include the new
 steps of ``coef_race``, ``reset_core``, ``reset_ring`` and ``ring``.
+
+CI10 at commit d4ac34d
+----------------------
+
+CI10 ran ``.ci/run`` in a clean clone of d4ac34d, which adds the records of
+release 1.1 and a ``base-rtl`` that writes into a folder of its own, with
+nothing else on the machine. It passed in 1,482 s (24.7 minutes)::
+
+   step synth: pass, 436 s
+   step floorplan-db: pass, 227 s
+   step test-placed: pass, 819 s
+   step test-function: pass, 236 s
+   step check-reset-x: pass, 2 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 24 s
+   7 passed, 0 failed of 7 steps, 1482 s
+
+The floorplan and global placement have R7's digests. The steps are those of
+CI8 on the same netlist, but every one of them ran slower: synthesis 436 s
+against 381 s, the floorplan step 227 s against 151 s and the placement track
+819 s against 536 s. So the machine, not the work, set the 24.7 minutes, over
+the 20 aimed at, and the cause of the spread was not traced.

@@ -96,6 +96,7 @@ SO16 558cf42 release signoff, PASS     +13.9  0       +3.1    0        0       1
 CI9  558cf42 CI, global placement
 D4   558cf42 DRC, 8 draws on R8                                        0
 SO17 558cf42 signoff record on R8      +13.9  0       +3.1    0        0       12,987 (95,056)
+CI10 d4ac34d CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack

@@ -32,7 +32,7 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 - **Functional ECO.** The block takes a functional change on its routed database (`make change`, `runs/change.rst`). The nets whose pins change are routed with every other routed net further than 5 um from them held as fixed wiring, and no parasitics are extracted before the router, since extraction rewrites every wire without the router's patch shapes. The ECO stage of release 1.0.1 still swaps cells to twins of another threshold voltage and patches short V1 enclosures, and found nothing to do in R8.
 - **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
 - **Earlier releases.** Release 1.0.1's layout is rebuilt by every stage up to `make eco`. Its own signoff run (SO14) is at its tag; with this checkout's bench its runs `reset_ring` and `ring` fail on its RTL, since they now test R40. The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10), and its rows stay in `runs/runs.rst` as history.
-- **Open.** Signoff's DRC reads 72 of the die's 360 windows a run, and its draws favour busy windows. On release 1.1's layout the default draw and eight more (D4) read 259 windows with 0 markers; the 101 that no draw read are 26 windows mostly under the SRAMs, which no draw on any layout has read, and 75 sparse ones at the die's edges and beside the SRAMs (`runs/signoff.rst`, `runs/drc_windows_d4.txt`). Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. The one-commit `make signoff` of release 1.1 from an empty build folder was not run: its base stages came from R7's cache, built at `eb4810c` from the same RTL and stage settings. CI took 17.8 to 21.6 minutes in four clean-clone runs on a quiet machine (CI5 to CI8), and 24.7 minutes for CI9 on a loaded one. Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
+- **Open.** Signoff's DRC reads 72 of the die's 360 windows a run, and its draws favour busy windows. On release 1.1's layout the default draw and eight more (D4) read 259 windows with 0 markers; the 101 that no draw read are 26 windows mostly under the SRAMs, which no draw on any layout has read, and 75 sparse ones at the die's edges and beside the SRAMs (`runs/signoff.rst`, `runs/drc_windows_d4.txt`). Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. The one-commit `make signoff` of release 1.1 from an empty build folder was not run: its base stages came from R7's cache, built at `eb4810c` from the same RTL and stage settings. CI took 17.8 to 21.6 minutes in four clean-clone runs on a quiet machine (CI5 to CI8), and 24.7 minutes both for CI9 on a loaded machine and for CI10 on a quiet one, whose every step ran slower than CI8's on the same netlist (`runs/ci.rst`). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
 
@@ -97,7 +97,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 
 Both releases build from this checkout, without git history. `make eco` builds release 1.0.1's final database in `build/flow/results/asap7/npml/eco/`, from release 1.0.1's RTL, which `make base-rtl` writes into `build/base_rtl/` by reversing `flow/rtl_1_1.patch` on `rtl/`. `make change` then builds release 1.1 from that database in `build/flow/results/asap7/npml/change/`, and `make signoff` signs it off. `make RELEASE=1.0.1 signoff` runs the signoff run, own checks, views and package on release 1.0.1's database with `signoff/npml.toml` instead. It was not run: with this checkout's bench its signoff run cannot pass, since the bench runs `reset_ring` and `ring` fail on release 1.0.1's RTL (design review R40), and release 1.0.1's own signoff record is SO14 at tag `v1.0.1`.
 
-CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. Clean clones with an empty build folder passed it in 1,068 s (17.8 minutes, commit `17361ae`, run CI8) and 1,263 s (21.0 minutes, commit `ef451d9`, run CI7) at the default twelve threads, with no other run on the machine, against the 20 minutes that the requirements aim at; the same steps ran at different speeds on the machine (`runs/ci.rst`). Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
+CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. Clean clones with an empty build folder passed it in 1,068 s (17.8 minutes, commit `17361ae`, run CI8), 1,263 s (21.0 minutes, commit `ef451d9`, run CI7) and 1,482 s (24.7 minutes, commit `d4ac34d`, run CI10) at the default twelve threads, with no other run on the machine, against the 20 minutes that the requirements aim at; the same steps ran at different speeds on the machine (`runs/ci.rst`). Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
 
 ## What signoff does not measure
 
