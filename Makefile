@@ -27,6 +27,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads 1
 
 SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/settings/floorplan.mk $(addprefix flow/scripts/,floorplan.tcl scan_common.tcl scan_swap.tcl pins.tcl \
@@ -50,8 +51,9 @@ CHANGE_ROUTE_INPUTS = flow/config.mk flow/settings/change.mk $(addprefix flow/sc
   change_route.tcl eco_common.tcl cell_padding.tcl clock_trunk.tcl trunk_route.tcl grt_prepare.tcl)
 CHANGE_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
   $(addprefix flow/scripts/,eco_common.tcl eco_timing.tcl eco_shift_report.tcl final_prepare.tcl eco_v1_markers.py \
-  eco_via_patch.tcl)
+  eco_via_patch.tcl change_wires.py)
 CHANGE_RESULTS = $(WORK_HOME)/results/asap7/npml/change
+CHANGE_NEAR_NETS = $(CHANGE_RESULTS)/cones/near_nets.txt
 # The change stage's settings reach the flow from here, so that the base flow's inputs stay those of release 1.0.1.
 include flow/settings/change.mk
 CHANGE_LOGS = $(WORK_HOME)/logs/asap7/npml/change
@@ -152,10 +154,12 @@ open(sys.argv[2], "w").write(text)
 endef
 export FROZEN_EXCEPT
 
-# The patch is written from the release tags, with git history.
+# The patch is written from release 1.0.1's commit, with git history.
+BASE_COMMIT = eb4810c
+
 rtl-patch:
-	{ echo 'RTL change of release 1.1 against release 1.0.1, written by make rtl-patch (git diff v1.0.1 -- rtl).'; \
-	  git diff v1.0.1 -- rtl; } > $(RTL_PATCH)
+	{ echo 'RTL change of release 1.1 against release 1.0.1, written by make rtl-patch (git diff $(BASE_COMMIT) -- rtl).'; \
+	  git diff $(BASE_COMMIT) -- rtl; } > $(RTL_PATCH)
 
 .PHONY: base-rtl rtl-patch frozen-except
 
@@ -369,8 +373,10 @@ $(STAMPS)/change_route.done: $(STAMPS)/change_route.sum
 	  RUN_LOG_NAME_STEM=change_1_patch run > /dev/null
 	test -f $(CHANGE_RESULTS)/change_placed.odb
 	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
-	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb RUN_LOG_NAME_STEM=change_2_route run > /dev/null
+	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb NPML_CHANGE_NEAR_NETS=$(CHANGE_NEAR_NETS) \
+	  RUN_LOG_NAME_STEM=change_2_route run > /dev/null
 	test -f $(CHANGE_RESULTS)/5_route_base.odb
+	test -f $(CHANGE_NEAR_NETS)
 	grep '^change route: ' $(CHANGE_LOGS)/change_2_route.log
 	@touch $@
 
@@ -385,6 +391,8 @@ $(STAMPS)/change.done: $(STAMPS)/change.sum
 	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=change_4_shift run > /dev/null
 	cat $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt
 	$(call finish_variant,change,$(CHANGE_RESULTS),change_5_via_patch)
+	$(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $(CHANGE_RESULTS)/6_final_base.odb \
+	  --new $(CHANGE_RESULTS)/6_final.odb --near $(CHANGE_NEAR_NETS) --record $(CHANGE_RESULTS)/cones/wires.txt
 	@touch $@
 
 change: $(STAMPS)/change.done
@@ -401,7 +409,23 @@ test-eco-cones: $(STAMPS)/synth.done
 	grep -x 'changed points: 1' $(CONES_TESTS)/cones.txt
 	grep -x '  cell u_ring_node.fetch_hit D' $(CONES_TESTS)/cones.txt
 
-.PHONY: change change-synth test-eco-cones
+# The wire comparison must find an untouched net whose wire was moved by one track.
+WIRES_TESTS = $(WORK_HOME)/tests/wires
+
+test-change-wires: $(STAMPS)/change.done
+	rm -rf $(WIRES_TESTS)
+	mkdir -p $(WIRES_TESTS)
+	$(OPENROAD_PYTHON) tests/cases/wire_moved.py $(CHANGE_RESULTS)/6_final_base.odb $(CHANGE_RESULTS)/6_final.odb \
+	  $(WIRES_TESTS)/moved.odb $(CHANGE_NEAR_NETS) | tee $(WIRES_TESTS)/moved.log
+	moved=$$(sed -n 's/^wire moved: \([^ ]*\) by .*/\1/p' $(WIRES_TESTS)/moved.log) && test -n "$$moved" && \
+	if $(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $(CHANGE_RESULTS)/6_final_base.odb \
+	  --new $(WIRES_TESTS)/moved.odb --near $(CHANGE_NEAR_NETS) --record $(WIRES_TESTS)/wires.txt \
+	  > $(WIRES_TESTS)/check.log 2>&1; then \
+	  echo "change wires passed a database in which the wire of $$moved was moved"; exit 1; fi && \
+	grep -x 'change wires: other 1' $(WIRES_TESTS)/check.log && \
+	sed -n '/^other /,/^[a-z]/p' $(WIRES_TESTS)/wires.txt | grep -x "  $$moved"
+
+.PHONY: change change-synth test-eco-cones test-change-wires
 
 # STAGE CHECKS
 # Unconstrained endpoints, SDC names that match nothing, illegal macros or placement and unconnected supplies fail
@@ -757,7 +781,8 @@ lint:
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
-  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x test-eco-cones views handoff \
+  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x test-eco-cones test-change-wires \
+  views handoff \
   test-check-handoff
 
 signoff-run: $(FINAL_STAMP)

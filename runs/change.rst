@@ -139,6 +139,38 @@ V1 enclosure rule              11:23   3.9     0 cuts
 ============================== ======= ======= ======================================
 
 The stage took 53.6 minutes in all. The cone finder's result and the patch
-equal those of C2, cell for cell. Besides the 128 nets whose pins changed, the
-router moved two ordinary nets near the change, and the other 95,184 nets kept
-their wires exactly (``signoff.rst``, SO16).
+equal those of C2, cell for cell.
+
+Wire comparison
+---------------
+
+The stage ends with ``flow/scripts/change_wires.py``, which compares every
+signal net of the final database with release 1.0.1's by its pins and by the
+raw encoding of its wire. Each net whose wire or pins changed is filed by
+cause, and the record (``change/cones/wires.txt``) lists them by name. A net
+with its old pins and a new wire is allowed only if the route left it
+ordinary, since its route guides come within 5 um of a changed pin. The route writes that
+list (``cones/near_nets.txt``), and any other such net fails the stage.
+``make test-change-wires`` moves the wire of one untouched net by one track
+(``tests/cases/wire_moved.py``) and requires the comparison to fail on that
+net alone.
+
+R8's route did not yet write its near list, so we ran the script on R8's two
+final databases with the two near nets that had moved given by hand. Its
+record accounts for the 158 nets that SO16 counts as rerouted:
+
+=================================== ======
+nets                                R8
+=================================== ======
+pins changed                        49
+added with the new cells            79
+removed with their gates            28
+near the change, new wire           2
+other, new wire                     0
+kept exactly                        95,200
+=================================== ======
+
+The two near nets are ``net11522`` and ``net12884``, the scan enable of the
+core ready flag's flop. On R8's databases the failing case moved the M1 wire
+of ``_000002_`` by 36 nm and the comparison failed with ``other 1``, naming
+that net. A release run writes the record from the stage itself.

@@ -538,12 +538,12 @@ nets rerouted                  none            158
 
 The new RTL synthesizes to 255 fewer cells than the old, since synthesis
 restructures far beyond the change, but the layout takes only the changed
-cones. A scratch comparison of every net's wire data between the two final
-databases, not kept in the repository, accounts for the 158 nets rerouted:
-the 128 nets whose pins changed (79 of them new), the 28 output nets of the
-removed gates, and two ordinary nets near the change that the router moved
-(``net11522``, and ``net12884``, the scan enable of the core ready flag's
-flop). The other 95,184 nets kept their wires exactly. Timing through the
+cones. The change stage's wire comparison (``change.rst``, Wire comparison),
+run on R8's two final databases, accounts for the 158 nets rerouted: 49 nets
+whose pins changed, 79 new nets, the 28 nets of the removed gates, and two
+ordinary nets near the change that the router moved (``net11522``, and
+``net12884``, the scan enable of the core ready flag's flop). The other 95,200
+signal nets kept their wires exactly. Timing through the
 SRAMs, IR drop and power rest on the typical-only SRAM views and are
 estimates.
 

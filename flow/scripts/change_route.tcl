@@ -61,7 +61,7 @@ foreach net [npml_clock_trunk_nets] {
   dict set trunk [$net getName] 1
 }
 set held 0
-set near 0
+set near_nets {}
 set shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -78,7 +78,7 @@ foreach net [$block getNets] {
     }
   }
   if {$close} {
-    incr near
+    lappend near_nets [$net getName]
     continue
   }
   set wire [$net getWire]
@@ -90,7 +90,12 @@ foreach net [$block getNets] {
   $net clearGuides
   incr held
 }
-puts "change route: $held nets held as $shapes special shapes, $near routed nets near the change kept ordinary"
+puts "change route: $held nets held as $shapes special shapes, [llength $near_nets] routed nets near the change kept ordinary"
+
+# The wire comparison after the stage allows a new wire only on these nets and on those whose pins changed.
+set stream [open $::env(NPML_CHANGE_NEAR_NETS) w]
+puts $stream [join $near_nets \n]
+close $stream
 
 # ROUTING
 # Guides for the nets to route alone, then the router with the main route's V1 blockages at the clock gates' pin
