@@ -10,15 +10,15 @@ The standard cells of run R8's final database (release 1.1) are coloured by unit
 
 Release 1.1 fixes the ring link at any ratio of `clk` to `ring_clk` (design review R40) by a functional ECO on release 1.0.1's routed block. With `clk` slow, or stopped across the release of a ring reset, the core of release 1.0.1 could see the ring's ready flag and the first request rise together, never take that request, and leave the node answering BUSY until a reset. The two ready flags now bring the link up by a handshake of their own: after a ring reset the node keeps its flag low until it has seen the core's flag low, the core raises its flag only once it sees the node ready with no request, and the node takes WRITE and READ only with both flags high (specification, Resets; interface, Ring protocol). New bench steps at a 50 ns `clk` and with `clk` stopped across a ring reset fail on release 1.0.1's RTL and pass on this one, as do new steps for a core reset during a zone load (R33) and firmware coefficient access during a load (R36). Rows R41 to R56 of the design review come from a review of the changed text and from writing those steps.
 
-The change is made on release 1.0.1's final database by `make change` (`runs/change.rst`): the new RTL is synthesized, the eight registers whose input function changed are found against the base netlist, their cones are built in the routed database (79 cells added, 28 dead gates removed, no other cell moved), and the 128 nets whose pins changed are routed with every other routed net further than 5 um from them held as fixed wiring. The router's million markers of earlier repair trials came from parasitic extraction before the router, which rewrites every wire without the router's patch shapes (`runs/routing.rst`, T28 to T30). Release 1.1 is commit `558cf42` (tag `v1.1`). In run R8, `make signoff` in a clean clone of that commit took the stages up to release 1.0.1's final database from run R7's cache and ran the change stage (54 minutes), SO16 (SIGNOFF PASS with the release bars, and the `[frozen]` table of `signoff/npml_eco.toml` against release 1.0.1's database), every own check with its failing case, the views and the hand-off package (`runs/release.rst`). Later commits change no stage input.
+The change is made on release 1.0.1's final database by `make change` (`runs/change.rst`): the new RTL is synthesized, the eight registers whose input function changed are found against the base netlist, their cones are built in the routed database (79 cells added, 28 dead gates removed, no other cell moved), and the 128 nets whose pins changed are routed with every other routed net further than 5 um from them held as fixed wiring. The router's million markers of earlier repair trials came from parasitic extraction before the router, which rewrites every wire without the router's patch shapes (`runs/routing.rst`, T28 to T30). Release 1.1 is commit `558cf42`. In run R8, `make signoff` in a clean clone of that commit took the stages up to release 1.0.1's final database from run R7's cache and ran the change stage (54 minutes), SO16 (SIGNOFF PASS with the release bars, and the `[frozen]` table of `signoff/npml_eco.toml` against release 1.0.1's database), every own check with its failing case, the views and the hand-off package (`runs/release.rst`). Later commits change no stage input.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit `eb4810c` (tag `v1.0.1`), on a maintenance branch from release 1.0 that is merged into main. Further DRC draws on release 1.0's layout found one V1 cut with too little M1 around it, in a window outside signoff's default draw (run D2). The ECO stage now runs the kit's deck lines for that rule on the final GDS, patches each marked cut in the routed database, finishes the block again and requires the rule to find nothing. At `eb4810c`, `make signoff` ran in run R7's clone and kept every stage up to the route: the ECO stage patched the one cut, SO14 gave SIGNOFF PASS with every figure equal to SO13's, every own check passed with its failing case, and signoff's DRC on the draw that had found the cut passed (`runs/release.rst`). Later work goes on top of `eb4810c` and changes nothing it needs.
+Release 1.0.1 is commit `eb4810c`, on a maintenance branch from release 1.0 that is merged into main. Further DRC draws on release 1.0's layout found one V1 cut with too little M1 around it, in a window outside signoff's default draw (run D2). The ECO stage now runs the kit's deck lines for that rule on the final GDS, patches each marked cut in the routed database, finishes the block again and requires the rule to find nothing. At `eb4810c`, `make signoff` ran in run R7's clone and kept every stage up to the route: the ECO stage patched the one cut, SO14 gave SIGNOFF PASS with every figure equal to SO13's, every own check passed with its failing case, and signoff's DRC on the draw that had found the cut passed (`runs/release.rst`). Later work goes on top of `eb4810c` and changes nothing it needs.
 
 ## Release 1.0
 
-Release 1.0 is commit `3c85354` (tag `v1.0`). In a clean clone with an empty build folder, `make signoff` at twelve threads built the block and ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check passed with its failing case (run R7). It took three invocations in the same clone, since two faults showed on the way, and `runs/release.rst` gives each stage's commit and time:
+Release 1.0 is commit `3c85354`. In a clean clone with an empty build folder, `make signoff` at twelve threads built the block and ended in SIGNOFF PASS with the release bars, 29 checks passed and none pending, and every own check passed with its failing case (run R7). It took three invocations in the same clone, since two faults showed on the way, and `runs/release.rst` gives each stage's commit and time:
 
 - at `aa826e9`, every stage from the empty build folder to the first signoff run (SO11), which failed because the ECO stage wrote its extracted database without the router's patch shapes;
 - at `30a9aac`, the fixed ECO stage and every signoff step: SIGNOFF PASS (SO12), and every own check passed but the scan shift check's failing cases, whose test still held them to the chain lengths of the previous RTL;
@@ -31,7 +31,7 @@ Taken once each, the steps come to about 4 hours 7 minutes at twelve threads: 3 
 - **Closed.** Every target in the table below, on release 1.1's RTL, in run R8: `make signoff` in a clean clone at commit `558cf42`, with the stages up to release 1.0.1's final database taken from run R7's cache and the change stage, signoff and every own check run at that commit. SO16 gave SIGNOFF PASS with the release bars.
 - **Functional ECO.** The block takes a functional change on its routed database (`make change`, `runs/change.rst`). The nets whose pins change are routed with every other routed net further than 5 um from them held as fixed wiring, and no parasitics are extracted before the router, since extraction rewrites every wire without the router's patch shapes. The ECO stage of release 1.0.1 still swaps cells to twins of another threshold voltage and patches short V1 enclosures, and found nothing to do in R8.
 - **Route once.** The flow repairs the block on its global route and routes it once: the clock trunk first, then the rest, then a repair pass for spacings near the trunk. `ROUTE_FORM=twice` keeps the earlier form, which E9 used.
-- **Earlier releases.** Release 1.0.1's layout is rebuilt by every stage up to `make eco`. Its own signoff run (SO14) is at its tag; with this checkout's bench its runs `reset_ring` and `ring` fail on its RTL, since they now test R40. The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10), and its rows stay in `runs/runs.rst` as history.
+- **Earlier releases.** Release 1.0.1's layout is rebuilt by every stage up to `make eco`. Its own signoff run (SO14) is at commit `eb4810c`; with this checkout's bench its runs `reset_ring` and `ring` fail on its RTL, since they now test R40. The RTL frozen at commit `a44a9a7` was signed off on ECO run E9 (SO9, SO10), and its rows stay in `runs/runs.rst` as history.
 - **Open.** Signoff's DRC reads 72 of the die's 360 windows a run, and its draws favour busy windows. On release 1.1's layout the default draw and eight more (D4) read 259 windows with 0 markers; the 101 that no draw read are 26 windows mostly under the SRAMs, which no draw on any layout has read, and 75 sparse ones at the die's edges and beside the SRAMs (`runs/signoff.rst`, `runs/drc_windows_d4.txt`). Timing through the SRAMs, IR drop and power rest on the typical-only SRAM views and are estimates. The one-commit `make signoff` of release 1.1 from an empty build folder was not run: its base stages came from R7's cache, built at `eb4810c` from the same RTL and stage settings. CI took 17.8 to 21.6 minutes in four clean-clone runs on a quiet machine (CI5 to CI8), and 24.7 minutes both for CI9 on a loaded machine and for CI10 on a quiet one, whose every step ran slower than CI8's on the same netlist (`runs/ci.rst`). Twelve threads against eight was not measured on a quiet machine (`runs/release.rst`). Mutant survivors and design review rows without a cover are listed in `runs/mutants.rst` and `doc/design_review.rst`.
 
 ## Targets
@@ -71,7 +71,7 @@ The design is about twice the planned cell count. `runs/synthesis.rst` gives the
 
 ## RTL freeze
 
-The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a report, a review or a failing test. Two have been made since then: the fix for design review R26 and R27 (commit `ad0132a`), which removes 107 flops, and release 1.1's ring link fix for R40 (commit `541b6d2`), which changes the input logic of eight registers and adds or removes none. `rtl/` holds release 1.1, and `flow/rtl_1_1.patch` (written by `make rtl-patch` from the release tags) turns it back into release 1.0.1's RTL for the base flow. The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x 147.150 um, 34,264 um2) and is derived in the specification's Floorplan section. The flow takes it as fixed numbers, so an RTL change moves the utilization and not the outline.
+The RTL was frozen at commit `a44a9a7`. Later RTL changes need a reason from a report, a review or a failing test. Two have been made since then: the fix for design review R26 and R27 (commit `ad0132a`), which removes 107 flops, and release 1.1's ring link fix for R40 (commit `541b6d2`), which changes the input logic of eight registers and adds or removes none. `rtl/` holds release 1.1, and `flow/rtl_1_1.patch` (written by `make rtl-patch` from release 1.0.1's commit `eb4810c`) turns it back into release 1.0.1's RTL for the base flow. The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x 147.150 um, 34,264 um2) and is derived in the specification's Floorplan section. The flow takes it as fixed numbers, so an RTL change moves the utilization and not the outline.
 
 ## Use
 
@@ -95,7 +95,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 | `make picture` | `runs/npml_floorplan.png` from `PICTURE_ODB` (the ECO database unless given), with the cells coloured by unit and the SRAMs named; `make test-picture` is its failing case, and `make picture-routed` draws the wires to `runs/npml_routed.png` |
 
-Both releases build from this checkout, without git history. `make eco` builds release 1.0.1's final database in `build/flow/results/asap7/npml/eco/`, from release 1.0.1's RTL, which `make base-rtl` writes into `build/base_rtl/` by reversing `flow/rtl_1_1.patch` on `rtl/`. `make change` then builds release 1.1 from that database in `build/flow/results/asap7/npml/change/`, and `make signoff` signs it off. `make RELEASE=1.0.1 signoff` runs the signoff run, own checks, views and package on release 1.0.1's database with `signoff/npml.toml` instead. It was not run: with this checkout's bench its signoff run cannot pass, since the bench runs `reset_ring` and `ring` fail on release 1.0.1's RTL (design review R40), and release 1.0.1's own signoff record is SO14 at tag `v1.0.1`.
+Both releases build from this checkout, without git history. `make eco` builds release 1.0.1's final database in `build/flow/results/asap7/npml/eco/`, from release 1.0.1's RTL, which `make base-rtl` writes into `build/base_rtl/` by reversing `flow/rtl_1_1.patch` on `rtl/`. `make change` then builds release 1.1 from that database in `build/flow/results/asap7/npml/change/`, and `make signoff` signs it off. `make RELEASE=1.0.1 signoff` runs the signoff run, own checks, views and package on release 1.0.1's database with `signoff/npml.toml` instead. It was not run: with this checkout's bench its signoff run cannot pass, since the bench runs `reset_ring` and `ring` fail on release 1.0.1's RTL (design review R40), and release 1.0.1's own signoff record is SO14 at commit `eb4810c`.
 
 CI runs `.ci/run`, which checks the tools and runs `make test` in two tracks side by side. The flow track runs synthesis and the floorplan, then global placement beside the floorplan's stage checks, then the placement's stage checks, the floorplan and scan check with its failing case and signoff's early run beside each other. The other track runs the function checks, the reset simulation with its failing case and the ring test. Clean clones with an empty build folder passed it in 1,068 s (17.8 minutes, commit `17361ae`, run CI8), 1,263 s (21.0 minutes, commit `ef451d9`, run CI7) and 1,482 s (24.7 minutes, commit `d4ac34d`, run CI10) at the default twelve threads, with no other run on the machine, against the 20 minutes that the requirements aim at; the same steps ran at different speeds on the machine (`runs/ci.rst`). Synthesis's ABC on one thread, the placer and signoff's early run take most of it, and none of them can be shortened without changing the flow's results. Release 1.0's own CI took 22.0 minutes (CI4).
 
