@@ -1,5 +1,24 @@
-One make signoff from an empty build folder
-============================================
+Release runs
+============
+
+Each release is named by its commit. Release 1.0.1 was made on a maintenance
+branch from release 1.0 and merged into main, and release 1.1 is a functional
+ECO on release 1.0.1's routed block.
+
+======= ======= ===================================== ==================
+release commit  build                                 signoff run
+======= ======= ===================================== ==================
+1.0     3c85354 R7, from an empty build folder        SO13, SIGNOFF PASS
+1.0.1   eb4810c R7's clone, ECO stage and signoff     SO14, SIGNOFF PASS
+1.1     558cf42 R8, base stages from R7's cache       SO16, SIGNOFF PASS
+======= ======= ===================================== ==================
+
+Release 1.0 (run R7)
+--------------------
+
+Release 1.0 is commit 3c85354. Its signoff run SO13 gave SIGNOFF PASS with
+the release bars, 29 checks passed and no item pending, and every own check
+passed with its failing case. No target was missed.
 
 Run R7 is ``make signoff`` in a clean clone with an empty build folder, at the
 Makefile's defaults: twelve threads, twelve signoff jobs and the route-once
@@ -21,7 +40,7 @@ form. The machine has 15 cores and 48 GB. It took three invocations of
   minutes.
 
 Stage times
------------
+~~~~~~~~~~~
 
 The times are from the clock at each step of the log. No other run used the
 machine except trial T24, which ran global placement on eight threads from
@@ -58,7 +77,7 @@ at twelve threads, inside the four and a half hours aimed at. No single
 invocation ran all of them.
 
 The route stage
----------------
+~~~~~~~~~~~~~~~
 
 The global route is the same as R6's (the flow's digest of ``5_1_grt.odb`` is
 ``05ced4566e86e385064b`` in both), and every figure below up to the main
@@ -83,7 +102,7 @@ detailed route is R6's too.
 * Repair pass with the trunk released: 0 markers.
 
 The ECO stage
--------------
+~~~~~~~~~~~~~
 
 On the extracted route, setup met its 5 ps margin with nothing to swap, and
 one cell on the worst hold path took a slower twin::
@@ -96,7 +115,7 @@ one cell on the worst hold path took a slower twin::
    eco shift: fast hold WNS 8.5 ps on the extracted route
 
 SO11: the fault of the ECO stage
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The signoff run on the ECO database of aa826e9 failed three checks, and
 passed 26, timing among them (setup +13.9 ps, hold +3.1 ps)::
@@ -169,8 +188,21 @@ lines and branches                      99.4%, 99.2%         99.4%, 99.2%
 Timing through the SRAMs, power and IR drop rest on the typical-only SRAM
 views and the specified SRAM powers, and are estimates.
 
-Release 1.0.1: the ECO stage again at eb4810c
-----------------------------------------------
+Thread count
+~~~~~~~~~~~~
+
+T24 ran global placement of R7's floorplan on eight threads, in a clone of
+aa826e9 beside R7's route stage, and wrote the same database as R7's twelve
+threads (digest ``89ae271afe5676d7ab97``). It took 649 s against R7's 471 s,
+but its one-thread steps also took half as long again as R7's (31 s against
+21 s), so R7 loaded the machine and the trial does not measure the gain.
+Global placement used about three cores at twelve threads. The detailed
+router, which is the longest step, was not run at eight threads on this RTL;
+E6's main detailed route at eight threads took 78 minutes, against 48 here at
+twelve, on another netlist.
+
+Release 1.0.1 (commit eb4810c)
+------------------------------
 
 Further DRC draws on release 1.0's layout (D2 in ``signoff.rst``) found one
 V1 cut with too little M1 around it, in a window outside the default draw.
@@ -221,21 +253,36 @@ same port table. The hand-off package H3 lists 18 files at eb4810c with a
 clean tree, and its pin check found 0 of 267 pins in disagreement
 (``handoff.rst``).
 
-Thread count
-------------
-
-T24 ran global placement of R7's floorplan on eight threads, in a clone of
-aa826e9 beside R7's route stage, and wrote the same database as R7's twelve
-threads (digest ``89ae271afe5676d7ab97``). It took 649 s against R7's 471 s,
-but its one-thread steps also took half as long again as R7's (31 s against
-21 s), so R7 loaded the machine and the trial does not measure the gain.
-Global placement used about three cores at twelve threads. The detailed
-router, which is the longest step, was not run at eight threads on this RTL;
-E6's main detailed route at eight threads took 78 minutes, against 48 here at
-twelve, on another netlist.
+Later work goes on top of eb4810c and changes nothing that release 1.0.1
+needs. Every stage up to ``make eco`` still builds release 1.0.1's layout from
+this checkout. The bench runs ``reset_ring`` and ``ring`` now test design
+review R40 and fail on release 1.0.1's RTL, so a signoff run of release 1.0.1
+with the current bench cannot pass. ``make RELEASE=1.0.1 signoff`` was
+therefore not run, and the signoff record of release 1.0.1 stays SO14 at
+eb4810c.
 
 Release 1.1 (run R8)
 --------------------
+
+Release 1.1 is commit 558cf42. It fixes the ring link at any ratio of ``clk``
+to ``ring_clk`` (design review R40) by a functional ECO on release 1.0.1's
+routed block. With ``clk`` slow, or stopped across the release of a ring
+reset, the core of release 1.0.1 could see the ring's ready flag and the first
+request rise together, never take that request, and leave the node answering
+BUSY until a reset. The two ready flags now bring the link up by a handshake
+of their own (specification, Resets, and interface, Ring protocol), which
+``change.rst`` describes. The new bench steps at a 50 ns ``clk`` and with
+``clk`` stopped across a ring reset fail on release 1.0.1's RTL and pass on
+release 1.1's. The new steps for a core reset during a zone load (R33) and for
+firmware coefficient access during a load (R36) passed on release 1.0.1's RTL
+and pass on release 1.1's. Rows R41 to R56 of the design review come from a
+review of the changed text and from writing those steps.
+
+The change is made by ``make change`` on release 1.0.1's final database
+(``change.rst``). The million markers of the earlier repair trials came from
+parasitic extraction before the router, which rewrites every wire without the
+router's patch shapes (``routing.rst``, T28 to T30), so the change stage
+extracts nothing before its route. Later commits change no stage input.
 
 R8 is ``make signoff`` in a clean clone of 558cf42, at the Makefile's twelve
 threads. Its build folder started from a copy of R7's, which holds every
@@ -260,15 +307,43 @@ own checks, views, package     11:47 48.3    every check and failing case
 ============================== ===== ======= ===================================
 
 The invocation took 7,440 s (2 hours 4 minutes) and ended with every signoff
-step passed. The own checks gave release 1.0.1's figures: insertion delay
-286.3 ps at SS and 191.0 ps at FF, SLVT 10.5% of 95,056 cells, 53.4% routed,
-0 violations of each rule, 0 of 267 ports misplaced, and 16 chains of 689 or
-690 flops that all shift, with the clocks in phase and with ``clk`` 1 ns
-behind ``ring_clk``. ``make test-eco-cones`` found the one planted register.
-The hand-off package H4 lists 18 files (``handoff.rst``). Taken with R7's
-stages up to release 1.0.1's final database (about 3 hours 30 minutes), one
-``make signoff`` of release 1.1 from an empty build folder would take about 5
-hours 35 minutes at twelve threads; it was not run in one invocation. The
-change stage's steps are in ``change.rst``. CI9 and signoff's DRC draws
-of D4 ran beside parts of R8, and SO15 beside its change stage, so the times
-are those of a loaded machine.
+step passed. Rounded, the change stage took 54 minutes and the signoff steps
+after it 72 minutes. The own checks gave release 1.0.1's figures: insertion
+delay 286.3 ps at SS and 191.0 ps at FF, SLVT 10.5% of 95,056 cells, 53.4%
+routed, 0 violations of each rule, 0 of 267 ports misplaced, and 16 chains of
+689 or 690 flops that all shift, with the clocks in phase and with ``clk`` 1
+ns behind ``ring_clk``. ``make test-eco-cones`` found the one planted
+register. The hand-off package H4 lists 18 files (``handoff.rst``). Taken with
+R7's stages up to release 1.0.1's final database (about 3 hours 30 minutes),
+one ``make signoff`` of release 1.1 from an empty build folder would take
+about 5 hours 35 minutes at twelve threads; it was not run in one invocation.
+The change stage's steps are in ``change.rst``. CI9 and signoff's DRC draws of
+D4 ran beside parts of R8, and SO15 beside its change stage, so the times are
+those of a loaded machine.
+
+RTL changes since the freeze
+----------------------------
+
+The RTL was frozen at commit a44a9a7 (specification, RTL freeze). Later RTL
+changes need a reason from a report, a review or a failing test. Two have been
+made since:
+
+======= ====================================== ================================
+commit  change                                 effect
+======= ====================================== ================================
+ad0132a zone load skip rule, design review R26 removes 107 flops
+        and R27
+541b6d2 ring link handshake, design review R40 changes the input logic of eight
+        (release 1.1)                          registers, adds or removes none
+======= ====================================== ================================
+
+The RTL as frozen at a44a9a7 was signed off on ECO run E9 (SO9 and SO10 in
+``signoff.rst``), and its rows stay in ``runs.rst`` as history. ``rtl/`` holds
+release 1.1, and ``flow/rtl_1_1.patch``, written by ``make rtl-patch`` from
+release 1.0.1's commit eb4810c, turns it back into release 1.0.1's RTL for the
+base flow.
+
+The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x
+147.150 um, 34,264 um2) and is derived in the specification's Floorplan
+section. The flow takes it as fixed numbers, so an RTL change moves the
+utilization and not the outline.
