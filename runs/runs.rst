@@ -216,6 +216,5 @@ Records of the runs that decided something:
 * ``views.rst``: the hand-off views.
 * ``ci.rst``: CI from an empty build folder and where its time goes.
 * ``handoff.rst``: the hand-off package.
-* ``release.rst``: the one-commit ``make signoff`` from an empty build folder
-  (R7, SO12) and the release.
+* ``release.rst``: each release, how it was built and its release run.
 * ``change.rst``: release 1.1's ECO on release 1.0.1's routed block.
