@@ -64,10 +64,12 @@ ifeq ($(RELEASE),1.1)
 FINAL_RESULTS = $(CHANGE_RESULTS)
 FINAL_STAMP = $(STAMPS)/change.done
 SIGNOFF_CONFIG = signoff/npml_eco.toml
+CHANGE_CHECKS = test-change-wires
 else ifeq ($(RELEASE),1.0.1)
 FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_STAMP = $(STAMPS)/eco.done
 SIGNOFF_CONFIG = signoff/npml.toml
+CHANGE_CHECKS =
 else
 $(error RELEASE is 1.1 or 1.0.1)
 endif
@@ -781,7 +783,7 @@ lint:
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
-  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x test-eco-cones test-change-wires \
+  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x test-eco-cones $(CHANGE_CHECKS) \
   views handoff \
   test-check-handoff
 
