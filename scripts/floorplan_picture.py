@@ -3,9 +3,6 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-import klayout.db as db
-import klayout.lay as lay
-
 # UNITS
 # A unit owns the cells whose names begin with one of its instance paths. The input register goes with the aligner,
 # the metric output register with the metric array and the pair pipes with adaptation.
@@ -31,6 +28,8 @@ SRAM_LABELS = [
 
 # Scan and clock pins tie the registers of different units together, so the walk ignores them.
 SKIPPED_PINS = {"SI", "SE", "CLK", "GCLK"}
+FANOUT_LIMIT = 40
+DEPTH_LIMIT = 8
 
 
 def unit_of(name):
@@ -153,7 +152,11 @@ def sram_label(name):
     return name
 
 
+# The layout viewer's module is loaded only here, so that the unit assignment can be used without it.
 def draw(outline, insts, png, width_px, oversampling):
+    import klayout.db as db
+    import klayout.lay as lay
+
     micron = outline["dbu"][0]
     layout = db.Layout()
     layout.dbu = 1.0 / micron
@@ -253,8 +256,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--oversampling", type=int, default=2)
-    parser.add_argument("--fanout-limit", type=int, default=40)
-    parser.add_argument("--depth-limit", type=int, default=8)
+    parser.add_argument("--fanout-limit", type=int, default=FANOUT_LIMIT)
+    parser.add_argument("--depth-limit", type=int, default=DEPTH_LIMIT)
     args = parser.parse_args()
 
     outline, insts, nets = read_table(args.table)
