@@ -705,6 +705,41 @@ test-drc-windows:
 
 .PHONY: drc-draws drc-windows test-drc-windows
 
+# POWER BREAKDOWN
+# signoff's power check leaves each instance's power at its typical corner in its folder. The tables split it by
+# unit as the layout picture assigns cells, by clock gate, by buffer origin and by threshold voltage, and must
+# agree with the check's own figures.
+POWER_SIGNOFF ?= build/signoff/npml
+POWER_ODB ?= $(FINAL_RESULTS)/6_final.odb
+POWER_LIMITS ?= signoff/npml.limits.toml
+POWER_OUT ?= build/power
+POWER_INPUTS = --report $(POWER_SIGNOFF)/report.json --instances $(POWER_SIGNOFF)/power/instances.tsv \
+  --activity $(POWER_SIGNOFF)/activity/activity.tcl --limits $(POWER_LIMITS) \
+  --cells $(POWER_OUT)/cells.txt --clocks $(POWER_OUT)/clocks.txt
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	rm -f $(POWER_OUT)/cells.txt $(POWER_OUT)/clocks.txt
+	NPML_PICTURE_ODB=$(POWER_ODB) NPML_PICTURE_TABLE=$(POWER_OUT)/cells.txt NPML_POWER_CLOCKS=$(POWER_OUT)/clocks.txt \
+	  $(OPENROAD) scripts/power_clocks.tcl > $(POWER_OUT)/table.log
+	python3 scripts/power_breakdown.py $(POWER_INPUTS) --out $(POWER_OUT)
+
+# The breakdown must refuse a power table without its leakage column and an activity file cut short.
+POWER_TESTS = $(POWER_OUT)/tests
+
+test-power-breakdown:
+	rm -rf $(POWER_TESTS)
+	mkdir -p $(POWER_TESTS)
+	if python3 scripts/power_breakdown.py $(POWER_INPUTS) --instances tests/cases/power_no_leakage.tsv --out $(POWER_TESTS) \
+	    > $(POWER_TESTS)/no_leakage.log 2>&1; then echo "power breakdown read a table without leakage"; exit 1; fi
+	grep -x 'power breakdown: tests/cases/power_no_leakage.tsv: no column leakage_w' $(POWER_TESTS)/no_leakage.log
+	head -n 1000 $(POWER_SIGNOFF)/activity/activity.tcl > $(POWER_TESTS)/activity_cut.tcl
+	if python3 scripts/power_breakdown.py $(POWER_INPUTS) --activity $(POWER_TESTS)/activity_cut.tcl --out $(POWER_TESTS) \
+	    > $(POWER_TESTS)/activity_cut.log 2>&1; then echo "power breakdown read an activity file cut short"; exit 1; fi
+	grep 'activity_cut.tcl: no setter block after line 1000, so the file is cut short' $(POWER_TESTS)/activity_cut.log
+
+.PHONY: power-breakdown test-power-breakdown
+
 # SCAN SHIFT
 # Each chain is traced in the database's netlist, then shifted through in a gate-level simulation at 100 MHz.
 NPML_SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
@@ -782,10 +817,9 @@ lint:
 # what the command does not measure. Every step runs, and the target fails if any of them failed. The signoff run
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
-SIGNOFF_STEPS = signoff-run check-floorplan check-compliance test-check-compliance check-targets test-check-targets \
-  check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x test-eco-cones $(CHANGE_CHECKS) \
-  views handoff \
-  test-check-handoff
+SIGNOFF_STEPS = signoff-run power-breakdown test-power-breakdown check-floorplan check-compliance test-check-compliance \
+  check-targets test-check-targets check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x \
+  test-eco-cones $(CHANGE_CHECKS) views handoff test-check-handoff
 
 signoff-run: $(FINAL_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/npml
