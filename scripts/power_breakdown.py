@@ -466,6 +466,34 @@ def main():
     sections.append(table("Clock gates", ["gate", "registers", "SRAMs", "enable high", "pulses a cycle", "tree mW",
                                           "registers mW"], rows))
 
+    # Clock tree cells by level
+    sinks = set(registers) | {inst["id"] for inst in srams}
+    levels = defaultdict(Counter)
+    for ident, inst in insts.items():
+        if inst["group"] != "clock":
+            continue
+        outputs = [net for net, (driver, _) in trace.driver.items() if driver == ident]
+        if CLOCK_GATE.match(inst["master"]):
+            level = "clock gates"
+        elif not outputs:
+            level = "dummy loads"
+        elif any(other in sinks for net in outputs for other, _, _ in clock_nets[net]):
+            level = "leaf buffers, gated" if trace.up(outputs[0])[1] else "leaf buffers, ungated"
+        else:
+            level = "trunk buffers and inverters"
+        flavour = FLAVOURS[KIT_CELL.match(inst["master"]).group(1)]
+        levels[level]["count"] += 1
+        levels[level][flavour] += 1
+        for key in ("internal", "switching", "leakage", "total"):
+            levels[level][key] += inst["power"][key]
+    rows = [[level, levels[level]["count"], "/".join(str(levels[level][flavour]) for flavour in FLAVOURS.values()),
+             milliwatts(levels[level]["internal"]), milliwatts(levels[level]["switching"]),
+             milliwatts(levels[level]["leakage"]), milliwatts(levels[level]["total"])]
+            for level in ["trunk buffers and inverters", "clock gates", "leaf buffers, ungated", "leaf buffers, gated",
+                          "dummy loads"]]
+    sections.append(table("Clock tree cells", ["level", "cells", "RVT/LVT/SLVT", "internal mW", "switching mW",
+                                               "leakage mW", "total mW"], rows))
+
     # Registers behind a gate, and idle ones without
     leaf_share = {}
     for ident in registers:
