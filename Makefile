@@ -721,7 +721,8 @@ power-breakdown:
 	@mkdir -p $(POWER_OUT)
 	rm -f $(POWER_OUT)/cells.txt $(POWER_OUT)/clocks.txt
 	NPML_PICTURE_ODB=$(POWER_ODB) NPML_PICTURE_TABLE=$(POWER_OUT)/cells.txt NPML_POWER_CLOCKS=$(POWER_OUT)/clocks.txt \
-	  $(OPENROAD) scripts/power_clocks.tcl > $(POWER_OUT)/table.log
+	  $(OPENROAD) scripts/power_clocks.tcl > $(POWER_OUT)/table.log 2>&1 \
+	  || { tail -3 $(POWER_OUT)/table.log; exit 1; }
 	python3 scripts/power_breakdown.py $(POWER_INPUTS) --out $(POWER_OUT)
 
 # The breakdown must refuse a power table without its leakage column and an activity file cut short.

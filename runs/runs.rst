@@ -218,3 +218,5 @@ Records of the runs that decided something:
 * ``handoff.rst``: the hand-off package.
 * ``release.rst``: each release, how it was built and its release run.
 * ``change.rst``: release 1.1's ECO on release 1.0.1's routed block.
+* ``power.rst``: where release 1.1's power goes at signoff's power corner,
+  and what a later change could recover.

@@ -79,6 +79,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make signoff-record` | a signoff run that rewrites `runs/signoff.csv` |
 | `make views` | abstract with the reserved M6 and M7 tracks free, Liberty, netlist, SPEF and SDC in `build/views/` |
 | `make handoff` | GDS, views, rule lists and compliance report in `build/handoff/` with a manifest |
+| `make power-breakdown` | signoff's power split by unit, clock gate, idle register, buffer origin and threshold voltage into `build/power/` (`runs/power.rst`) |
 | `make picture`, `picture-routed` | the two pictures in `runs/` from `PICTURE_ODB` (the final database by default) |
 
 CI runs `.ci/run`, which checks the tools and runs `make test` (`runs/ci.rst`).
