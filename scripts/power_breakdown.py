@@ -358,7 +358,7 @@ def main():
         return None
 
     unit_names = [name for name, _, _ in picture.UNITS]
-    by_unit = defaultdict(lambda: Counter())
+    by_unit = defaultdict(Counter)
     for inst in insts.values():
         if inst["class"] == "neutral" or inst["unit"] is None:
             if inst["class"] == "gate":
