@@ -90,7 +90,7 @@ CI runs `.ci/run`, which checks the tools and runs `make test` (`runs/ci.rst`).
 
 ## What signoff does not measure
 
-signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the bench and a frozen layout. The project's own checks cover the rest. Each must refuse its failing case, which `make test-<check>` runs (`test-eco-cones` for the cone finder, `test-change-wires` for the wire comparison, `test-check-handoff` for the package), and the views refuse theirs inside `make views`.
+signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the bench and a frozen layout. The project's own checks cover the rest. Each must refuse its failing case, which `make test-<check>` runs (`test-eco-cones` for the cone finder, `test-change-wires` for the wire comparison, `test-power-breakdown` for the power split, `test-check-handoff` for the package), and the views refuse theirs inside `make views`.
 
 | check | failing case |
 |---|---|
@@ -101,6 +101,7 @@ signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the 
 | `check-reset-x`, four-state reset simulation | `bm_valid` without its reset |
 | the change stage's cone finder | the gate before `u_ring_node.fetch_hit` given the other function |
 | the change stage's wire comparison, every net's wire against release 1.0.1's | one untouched net's wire moved by one track |
+| `power-breakdown`, signoff's power by unit, clock gate and threshold voltage | a power table without its leakage column, an activity file cut short |
 | `drc-windows`, the windows that DRC draws read | a clip moved off the grid, a folder without clips |
 | `views`, reserved tracks and timing models | the stock abstract with M6 and M7 covered, a mode file that sets driving cells or loads |
 | `handoff`, abstract pins and package | the abstract with one pin moved, a package with one file missing and one empty |
