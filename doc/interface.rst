@@ -90,12 +90,15 @@ The addressed node replaces bits 5:4 of the COMMAND byte it passes on:
 * FETCH: ACK with DATA when the posted read has finished, BUSY while it is
   pending. With no read posted since the ring reset, neither bit is set and
   DATA passes unchanged.
+* NOP: both bits clear.
 
 Both bits, and whether a FETCH replaces DATA, are decided at the COMMAND
 byte. A WRITE or READ is carried out only if its frame reaches the DATA byte,
 so a frame cut short by a reset upstream has no effect, whatever its COMMAND
-bits say. The controller must treat a returned frame of fewer than four bytes
-as failed.
+bits say. In particular a READ posts its read at the DATA byte, so a READ
+frame cut before it leaves the posted read, the holding register and the
+answer to the next FETCH as they were. The controller must treat a returned
+frame of fewer than four bytes as failed.
 
 A request that the node has taken crosses to the core as a four-phase
 handshake. The node raises the request at the DATA byte. The core takes it
@@ -105,7 +108,6 @@ acknowledge and holds it until it sees the request low. The node drops the
 request when it sees the acknowledge, and the request counts as unfinished,
 so that later WRITE and READ frames are answered BUSY, until the node has
 seen the acknowledge low.
-* NOP: both bits clear.
 
 Reads are posted: a READ loads the address and starts the read, and a later
 FETCH returns the data. A read of the holding register by FETCH does not clear
