@@ -149,14 +149,16 @@ module npml_ring_node (
   end
 
   // HOLDING REGISTER
-  // The core holds acknowledge_data while acknowledge is high, so it is
-  // sampled only once the synchronized acknowledge is seen.
+  // A read is posted at the data byte, so a READ frame cut short upstream
+  // leaves the previous read and its data for FETCH. The core holds
+  // acknowledge_data while acknowledge is high, so it is sampled only once the
+  // synchronized acknowledge is seen.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       read_posted <= 1'b0;
       read_done <= 1'b0;
       holding <= '0;
-    end else if (take && operation == OPERATION_READ) begin
+    end else if (reserved && data_byte && !request_write) begin
       read_posted <= 1'b1;
       read_done <= 1'b0;
     end else if (request && acknowledge_seen && !request_write) begin
