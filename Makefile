@@ -13,13 +13,14 @@ LOGS := $(WORK_HOME)/logs/asap7/npml/base
 STAMPS := $(WORK_HOME)/stamps
 
 # RELEASES
-# rtl/ holds release 1.1. Release 1.0.1's RTL is rtl/ with flow/rtl_1_1.patch reversed, written into the build
-# folder. The base flow builds release 1.0.1 from it up to its final database, and the change stage makes release
-# 1.1 from that database by an ECO.
-RTL_PATCH = flow/rtl_1_1.patch
+# rtl/ holds release 1.1.1. Release 1.1's RTL is rtl/ with flow/rtl_1_1_1.patch reversed, and release 1.0.1's is
+# release 1.1's with flow/rtl_1_1.patch reversed, both written into the build folder. The base flow builds release
+# 1.0.1 up to its final database, the change stage makes release 1.1 from that database by an ECO, and a second
+# change stage makes release 1.1.1 from release 1.1's.
+RTL_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+RTL_1_1 = $(PROJECT)/build/rtl_1_1
 BASE_RTL = $(PROJECT)/build/base_rtl
-CHANGE_VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
-VERILOG_FILES ?= $(addprefix $(BASE_RTL)/,$(notdir $(CHANGE_VERILOG_FILES)))
+VERILOG_FILES ?= $(addprefix $(BASE_RTL)/,$(notdir $(RTL_FILES)))
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is barred from the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -46,33 +47,34 @@ ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constra
   eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl \
   grt_prepare.tcl cell_padding.tcl eco_v1_markers.py eco_via_patch.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
-CHANGE_SYNTH_INPUTS = $(CHANGE_VERILOG_FILES) flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
+CHANGE_SYNTH_INPUTS = flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
 CHANGE_ROUTE_INPUTS = flow/config.mk flow/settings/change.mk $(addprefix flow/scripts/,eco_cones.py eco_change.tcl \
   change_route.tcl eco_common.tcl cell_padding.tcl clock_trunk.tcl trunk_route.tcl grt_prepare.tcl)
 CHANGE_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
   $(addprefix flow/scripts/,eco_common.tcl eco_timing.tcl eco_shift_report.tcl final_prepare.tcl eco_v1_markers.py \
   eco_via_patch.tcl change_wires.py)
-CHANGE_RESULTS = $(WORK_HOME)/results/asap7/npml/change
-CHANGE_NEAR_NETS = $(CHANGE_RESULTS)/cones/near_nets.txt
 # The change stage's settings reach the flow from here, so that the base flow's inputs stay those of release 1.0.1.
 include flow/settings/change.mk
-CHANGE_LOGS = $(WORK_HOME)/logs/asap7/npml/change
 
 # The release that the own checks, views and hand-off package are made from
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
-FINAL_RESULTS = $(CHANGE_RESULTS)
-FINAL_STAMP = $(STAMPS)/change.done
+RELEASE ?= 1.1.1
+ifeq ($(RELEASE),1.1.1)
+FINAL_STAGE = change_1_1_1
+SIGNOFF_CONFIG = signoff/npml_1_1_1.toml
+CHANGE_CHECKS = test-change-wires
+else ifeq ($(RELEASE),1.1)
+FINAL_STAGE = change
 SIGNOFF_CONFIG = signoff/npml_eco.toml
 CHANGE_CHECKS = test-change-wires
 else ifeq ($(RELEASE),1.0.1)
-FINAL_RESULTS = $(ECO_RESULTS)
-FINAL_STAMP = $(STAMPS)/eco.done
+FINAL_STAGE = eco
 SIGNOFF_CONFIG = signoff/npml.toml
 CHANGE_CHECKS =
 else
-$(error RELEASE is 1.1 or 1.0.1)
+$(error RELEASE is 1.1.1, 1.1 or 1.0.1)
 endif
+FINAL_RESULTS = $(WORK_HOME)/results/asap7/npml/$(FINAL_STAGE)
+FINAL_STAMP = $(STAMPS)/$(FINAL_STAGE).done
 
 .PHONY: all synth floorplan place-global place cts route finish eco check-floorplan test-check-floorplan lint FORCE
 all: check-floorplan
@@ -111,18 +113,9 @@ $(STAMPS)/finish.sum: $(STAMPS)/route.done FORCE
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call content_sum,$(ECO_INPUTS) $(STAMPS)/route.sum,route form $(ROUTE_FORM))
 
-$(STAMPS)/change_synth.sum: FORCE
-	$(call content_sum,$(CHANGE_SYNTH_INPUTS),$(CHANGE_VERILOG_FILES))
-
-$(STAMPS)/change_route.sum: $(STAMPS)/eco.done $(STAMPS)/change_synth.done FORCE
-	$(call content_sum,$(CHANGE_ROUTE_INPUTS) $(STAMPS)/eco.sum $(STAMPS)/change_synth.sum)
-
-$(STAMPS)/change.sum: $(STAMPS)/change_route.done FORCE
-	$(call content_sum,$(CHANGE_INPUTS) $(STAMPS)/change_route.sum)
-
-# BASE RTL
-# The files are replaced only when their content changes, so that the base flow's stamps keep their dates. Release
-# 1.0.1's design file names them in place of rtl/.
+# EARLIER RELEASES' RTL
+# Release 1.1's RTL and release 1.0.1's, each with a design file that names its folder in place of rtl/. The files
+# are replaced only when their content changes, so that the stages' stamps keep their dates.
 define BASE_DESIGN
 import json, sys
 design = json.load(open(sys.argv[1]))
@@ -132,17 +125,22 @@ endef
 export BASE_DESIGN
 
 # Each make writes into a folder of its own first, since several can run at once in one clone.
+define earlier_rtl
+	new=$$(mktemp -d $(PROJECT)/build/rtl.XXXXXX) && mkdir $$new/rtl && cp $(1)/*.sv $$new/rtl && \
+	patch --quiet --batch -R -p1 -d $$new < $(2) && \
+	python3 -c "$$BASE_DESIGN" design.json $$new/rtl/design.json build/$(3) && \
+	if diff -r -q $$new/rtl build/$(3) > /dev/null 2>&1; then rm -rf $$new; \
+	else rm -rf build/$(3) && mv $$new/rtl build/$(3) && rm -rf $$new; fi
+endef
+
 base-rtl:
 	@mkdir -p build
-	new=$$(mktemp -d $(PROJECT)/build/base_rtl.XXXXXX) && mkdir $$new/rtl && cp $(CHANGE_VERILOG_FILES) $$new/rtl && \
-	patch --quiet --batch -R -p1 -d $$new < $(RTL_PATCH) && \
-	python3 -c "$$BASE_DESIGN" design.json $$new/rtl/design.json build/base_rtl && \
-	if diff -r -q $$new/rtl $(BASE_RTL) > /dev/null 2>&1; then rm -rf $$new; \
-	else rm -rf $(BASE_RTL) && mv $$new/rtl $(BASE_RTL) && rm -rf $$new; fi
+	$(call earlier_rtl,rtl,flow/rtl_1_1_1.patch,rtl_1_1)
+	$(call earlier_rtl,build/rtl_1_1,flow/rtl_1_1.patch,base_rtl)
 
-# The names under the change stage's frozen exceptions are the cells that the stage removed.
-frozen-except: $(STAMPS)/change.done
-	python3 -c "$$FROZEN_EXCEPT" $(CHANGE_RESULTS)/cones/record.txt signoff/npml_eco.toml
+# The names under a change stage's frozen exceptions are the cells that the stage removed.
+frozen-except: $(FINAL_STAMP)
+	python3 -c "$$FROZEN_EXCEPT" $(FINAL_RESULTS)/cones/record.txt $(SIGNOFF_CONFIG)
 
 define FROZEN_EXCEPT
 import re, sys
@@ -156,12 +154,17 @@ open(sys.argv[2], "w").write(text)
 endef
 export FROZEN_EXCEPT
 
-# The patch is written from release 1.0.1's commit, with git history.
+# The patches are written from the releases' commits, with git history.
 BASE_COMMIT = eb4810c
+RELEASE_1_1_COMMIT = 558cf42
 
 rtl-patch:
-	{ echo 'RTL change of release 1.1 against release 1.0.1, written by make rtl-patch (git diff $(BASE_COMMIT) -- rtl).'; \
-	  git diff $(BASE_COMMIT) -- rtl; } > $(RTL_PATCH)
+	{ echo 'RTL change of release 1.1 against release 1.0.1, written by make rtl-patch' \
+	    '(git diff $(BASE_COMMIT) $(RELEASE_1_1_COMMIT) -- rtl).'; \
+	  git diff $(BASE_COMMIT) $(RELEASE_1_1_COMMIT) -- rtl; } > flow/rtl_1_1.patch
+	{ echo 'RTL change of release 1.1.1 against release 1.1, written by make rtl-patch' \
+	    '(git diff $(RELEASE_1_1_COMMIT) -- rtl).'; \
+	  git diff $(RELEASE_1_1_COMMIT) -- rtl; } > flow/rtl_1_1_1.patch
 
 .PHONY: base-rtl rtl-patch frozen-except
 
@@ -344,60 +347,83 @@ endif
 eco: $(STAMPS)/eco.done
 
 # CHANGE
-# Release 1.1 by a functional ECO on release 1.0.1's final database. The new RTL is synthesized as the base was,
-# and the registers, macro pins and ports whose input function changed are found against the base netlist. Their
-# new cones are built in the routed database, the dead gates go, and only the new cells are placed. Then only the
-# nets whose pins changed are routed, the touched paths are repaired by swaps on the extracted route, and the block
-# is filled and finished as in the ECO stage.
-CHANGE_ORFS = $(ORFS) FLOW_VARIANT=change
+# A release by a functional ECO on the release before it. The new RTL is synthesized as the base was, and the
+# registers, macro pins and ports whose input function changed are found against the earlier netlist. Their new
+# cones are built in the earlier release's routed database, the dead gates go, and only the new cells are placed.
+# Then only the nets whose pins changed are routed, the touched paths are repaired by swaps on the extracted route,
+# the block is filled and finished as in the ECO stage, and every net's wire is compared with the earlier release's.
 CHANGE_LIBS = $(sort $(filter-out %x1p% %DFFHQx4%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-$(STAMPS)/change_synth.done: $(STAMPS)/change_synth.sum
-	$(CHANGE_ORFS) VERILOG_FILES='$(CHANGE_VERILOG_FILES)' do-yosys-canonicalize do-yosys do-1_synth
-	@grep -E 'cells$$|Chip area' $(WORK_HOME)/reports/asap7/npml/change/synth_stat.txt
-	@touch $@
+# The stage for one release: its name, which is also its flow variant, the folder of its RTL, the earlier stage, and
+# the earlier release's synthesized netlist.
+define change_stage
+$(1)_RESULTS = $$(WORK_HOME)/results/asap7/npml/$(1)
+$(1)_LOGS = $$(WORK_HOME)/logs/asap7/npml/$(1)
+$(1)_REPORTS = $$(WORK_HOME)/reports/asap7/npml/$(1)
+$(1)_FILES = $$(addprefix $(2)/,$$(notdir $$(RTL_FILES)))
+$(1)_ORFS = $$(ORFS) FLOW_VARIANT=$(1)
+$(1)_EARLIER = $$(WORK_HOME)/results/asap7/npml/$(3)
 
-change-synth: $(STAMPS)/change_synth.done
+$$(STAMPS)/$(1)_synth.sum: base-rtl FORCE
+	$$(call content_sum,$$($(1)_FILES) $$(CHANGE_SYNTH_INPUTS),$$($(1)_FILES))
 
-$(STAMPS)/change_route.done: $(STAMPS)/change_route.sum
-	rm -f $@
-	rm -rf $(CHANGE_RESULTS)/cones $(addprefix $(CHANGE_RESULTS)/,6_final_base.odb change_placed.odb 5_route_base.odb)
-	mkdir -p $(CHANGE_RESULTS)/cones
-	cp $(ECO_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_final_base.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_final_base.sdc
-	python3 flow/scripts/eco_cones.py --liberty $(CHANGE_LIBS) --base $(RESULTS)/1_2_yosys.v \
-	  --new $(CHANGE_RESULTS)/1_2_yosys.v --patch $(CHANGE_RESULTS)/cones/patch.tcl \
-	  --report $(CHANGE_RESULTS)/cones/cones.txt --work $(CHANGE_RESULTS)/cones
-	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_change.tcl NPML_CHANGE_IN=6_final_base.odb \
-	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_PATCH=$(CHANGE_RESULTS)/cones/patch.tcl \
-	  NPML_CHANGE_OUT=change_placed.odb NPML_CHANGE_RECORD=$(CHANGE_RESULTS)/cones/record.txt \
-	  RUN_LOG_NAME_STEM=change_1_patch run > /dev/null
-	test -f $(CHANGE_RESULTS)/change_placed.odb
-	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
-	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb NPML_CHANGE_NEAR_NETS=$(CHANGE_NEAR_NETS) \
-	  RUN_LOG_NAME_STEM=change_2_route run > /dev/null
-	test -f $(CHANGE_RESULTS)/5_route_base.odb
-	test -f $(CHANGE_NEAR_NETS)
-	grep '^change route: ' $(CHANGE_LOGS)/change_2_route.log
-	@touch $@
+$$(STAMPS)/$(1)_route.sum: $$(STAMPS)/$(3).done $$(STAMPS)/$(1)_synth.done FORCE
+	$$(call content_sum,$$(CHANGE_ROUTE_INPUTS) $$(STAMPS)/$(3).sum $$(STAMPS)/$(1)_synth.sum)
 
-$(STAMPS)/change.done: $(STAMPS)/change.sum
-	rm -f $@
-	rm -rf $(addprefix $(CHANGE_RESULTS)/,5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds) $(CHANGE_RESULTS)/v1
-	cp $(CHANGE_RESULTS)/6_final_base.sdc $(CHANGE_RESULTS)/5_route.sdc
-	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=change_3_timing run > /dev/null
-	test -f $(CHANGE_RESULTS)/5_route.odb
-	grep '^eco timing: ' $(CHANGE_LOGS)/change_3_timing.log
-	rm -f $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt
-	-$(CHANGE_ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=change_4_shift run > /dev/null
-	cat $(WORK_HOME)/reports/asap7/npml/change/npml_eco_shift.txt
-	$(call finish_variant,change,$(CHANGE_RESULTS),change_5_via_patch)
-	$(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $(CHANGE_RESULTS)/6_final_base.odb \
-	  --new $(CHANGE_RESULTS)/6_final.odb --near $(CHANGE_NEAR_NETS) --record $(CHANGE_RESULTS)/cones/wires.txt
-	@touch $@
+$$(STAMPS)/$(1).sum: $$(STAMPS)/$(1)_route.done FORCE
+	$$(call content_sum,$$(CHANGE_INPUTS) $$(STAMPS)/$(1)_route.sum)
 
-change: $(STAMPS)/change.done
+$$(STAMPS)/$(1)_synth.done: $$(STAMPS)/$(1)_synth.sum
+	$$($(1)_ORFS) VERILOG_FILES='$$($(1)_FILES)' do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E 'cells$$$$|Chip area' $$($(1)_REPORTS)/synth_stat.txt
+	@touch $$@
+
+$$(STAMPS)/$(1)_route.done: $$(STAMPS)/$(1)_route.sum
+	rm -f $$@
+	rm -rf $$($(1)_RESULTS)/cones $$(addprefix $$($(1)_RESULTS)/,6_final_base.odb change_placed.odb 5_route_base.odb)
+	mkdir -p $$($(1)_RESULTS)/cones
+	cp $$($(1)_EARLIER)/6_final.odb $$($(1)_RESULTS)/6_final_base.odb
+	cp $$($(1)_EARLIER)/6_final.sdc $$($(1)_RESULTS)/6_final_base.sdc
+	python3 flow/scripts/eco_cones.py --liberty $$(CHANGE_LIBS) --base $(4) \
+	  --new $$($(1)_RESULTS)/1_2_yosys.v --patch $$($(1)_RESULTS)/cones/patch.tcl \
+	  --report $$($(1)_RESULTS)/cones/cones.txt --work $$($(1)_RESULTS)/cones --prefix $(5)
+	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/eco_change.tcl NPML_CHANGE_IN=6_final_base.odb \
+	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_PATCH=$$($(1)_RESULTS)/cones/patch.tcl \
+	  NPML_CHANGE_OUT=change_placed.odb NPML_CHANGE_RECORD=$$($(1)_RESULTS)/cones/record.txt \
+	  RUN_LOG_NAME_STEM=$(1)_patch run > /dev/null
+	test -f $$($(1)_RESULTS)/change_placed.odb
+	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
+	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb \
+	  NPML_CHANGE_NEAR_NETS=$$($(1)_RESULTS)/cones/near_nets.txt RUN_LOG_NAME_STEM=$(1)_route run > /dev/null
+	test -f $$($(1)_RESULTS)/5_route_base.odb
+	test -f $$($(1)_RESULTS)/cones/near_nets.txt
+	grep '^change route: ' $$($(1)_LOGS)/$(1)_route.log
+	@touch $$@
+
+$$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sum
+	rm -f $$@
+	rm -rf $$(addprefix $$($(1)_RESULTS)/,5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds) $$($(1)_RESULTS)/v1
+	cp $$($(1)_RESULTS)/6_final_base.sdc $$($(1)_RESULTS)/5_route.sdc
+	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing run > /dev/null
+	test -f $$($(1)_RESULTS)/5_route.odb
+	grep '^eco timing: ' $$($(1)_LOGS)/$(1)_timing.log
+	rm -f $$($(1)_REPORTS)/npml_eco_shift.txt
+	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=$(1)_shift run > /dev/null
+	cat $$($(1)_REPORTS)/npml_eco_shift.txt
+	$$(call finish_variant,$(1),$$($(1)_RESULTS),$(1)_via_patch)
+	$$(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $$($(1)_RESULTS)/6_final_base.odb \
+	  --new $$($(1)_RESULTS)/6_final.odb --near $$($(1)_RESULTS)/cones/near_nets.txt \
+	  --record $$($(1)_RESULTS)/cones/wires.txt
+	@touch $$@
+endef
+
+# Release 1.1 from release 1.0.1, and release 1.1.1 from release 1.1
+$(eval $(call change_stage,change,$(RTL_1_1),eco,$(RESULTS)/1_2_yosys.v,eco))
+$(eval $(call change_stage,change_1_1_1,$(PROJECT)/rtl,change,$(change_RESULTS)/1_2_yosys.v,eco_1_1_1))
+
+change-1.1: $(STAMPS)/change.done
+change: $(STAMPS)/change_1_1_1.done
 
 # The cone finder must find the one register whose input gate was given the other function, and no other point.
 CONES_TESTS = $(WORK_HOME)/tests/cones
@@ -414,20 +440,20 @@ test-eco-cones: $(STAMPS)/synth.done
 # The wire comparison must find an untouched net whose wire was moved by one track.
 WIRES_TESTS = $(WORK_HOME)/tests/wires
 
-test-change-wires: $(STAMPS)/change.done
+test-change-wires: $(FINAL_STAMP)
 	rm -rf $(WIRES_TESTS)
 	mkdir -p $(WIRES_TESTS)
-	$(OPENROAD_PYTHON) tests/cases/wire_moved.py $(CHANGE_RESULTS)/6_final_base.odb $(CHANGE_RESULTS)/6_final.odb \
-	  $(WIRES_TESTS)/moved.odb $(CHANGE_NEAR_NETS) | tee $(WIRES_TESTS)/moved.log
+	$(OPENROAD_PYTHON) tests/cases/wire_moved.py $(FINAL_RESULTS)/6_final_base.odb $(FINAL_RESULTS)/6_final.odb \
+	  $(WIRES_TESTS)/moved.odb $(FINAL_RESULTS)/cones/near_nets.txt | tee $(WIRES_TESTS)/moved.log
 	moved=$$(sed -n 's/^wire moved: \([^ ]*\) by .*/\1/p' $(WIRES_TESTS)/moved.log) && test -n "$$moved" && \
-	if $(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $(CHANGE_RESULTS)/6_final_base.odb \
-	  --new $(WIRES_TESTS)/moved.odb --near $(CHANGE_NEAR_NETS) --record $(WIRES_TESTS)/wires.txt \
+	if $(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $(FINAL_RESULTS)/6_final_base.odb \
+	  --new $(WIRES_TESTS)/moved.odb --near $(FINAL_RESULTS)/cones/near_nets.txt --record $(WIRES_TESTS)/wires.txt \
 	  > $(WIRES_TESTS)/check.log 2>&1; then \
 	  echo "change wires passed a database in which the wire of $$moved was moved"; exit 1; fi && \
 	grep -x 'change wires: other 1' $(WIRES_TESTS)/check.log && \
 	sed -n '/^other /,/^[a-z]/p' $(WIRES_TESTS)/wires.txt | grep -x "  $$moved"
 
-.PHONY: change change-synth test-eco-cones test-change-wires
+.PHONY: change change-1.1 test-eco-cones test-change-wires
 
 # STAGE CHECKS
 # Unconstrained endpoints, SDC names that match nothing, illegal macros or placement and unconnected supplies fail
@@ -856,7 +882,7 @@ test-placed:
 
 test-function:
 	signoff lock
-	signoff run signoff/npml_eco.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
+	signoff run signoff/npml_1_1_1.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
 
 test-early: $(STAMPS)/place_global_db.done
 	signoff run signoff/npml.toml --early $(GLOBAL_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early

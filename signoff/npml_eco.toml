@@ -1,6 +1,6 @@
 name = "npml"
 include = "signoff/npml.limits.toml"
-design = "design.json"
+design = "build/rtl_1_1/design.json"
 patience = 4
 
 [files]
