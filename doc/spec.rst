@@ -447,7 +447,10 @@ periods, which lets the far domain see the ready flag fall through its
 synchronizer, plus two ``clk`` cycles for the near domain's own synchronizer,
 rounded up. With a slower ``ring_clk`` the bound is three of its periods plus
 two ``clk`` cycles, and each reset takes effect only while its own clock runs.
-A reset ends at the second rising edge of its domain's clock after the pin is
+A reset asserted while its clock is stopped is held by its synchronizer, so
+it is not lost even if the pin is released before the clock runs again. The
+domain then clears on the first two edges of its clock, and no port of the
+domain takes a transfer until the reset has ended. A reset ends at the second rising edge of its domain's clock after the pin is
 released, when the synchronizer lets go, or at the third where the release
 falls close to an edge. A ring frame may
 start in the first ``ring_clk`` cycle after that edge, and a sample pair in the
