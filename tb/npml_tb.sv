@@ -107,10 +107,18 @@ module npml_tb;
     end
   end
 
+  // A test may slow ring_clk or hold it low, in the same way as clk.
+  real ring_half_ns = 4.0;
+  bit  ring_clk_hold = 0;
+
   initial begin
     ring_clk = 0;
     #3.1416;
-    forever #4.0 ring_clk = ~ring_clk;
+    forever begin
+      #(ring_half_ns);
+      if (ring_clk || !ring_clk_hold)
+        ring_clk = ~ring_clk;
+    end
   end
 
   // RANDOM NUMBERS
@@ -1082,6 +1090,8 @@ module npml_tb;
       npml_model m;
       clk_hold = 0;
       clk_period_ns = period_ns;
+      ring_clk_hold = 0;
+      ring_half_ns = 4.0;
       stimulus_defaults();
       @(negedge clk);
       m = new();
@@ -3059,6 +3069,553 @@ module npml_tb;
       $display("writes cut by a ring reset with clk stopped: %0d of 3 completed", completed);
     endtask
 
+    // LINK AFTER A CORE RESET
+    // READ of ID until one is taken, then FETCH until it returns. A READ lost to the reset may still be posted, so
+    // FETCH may answer BUSY until the new read completes.
+    task read_id_after_reset(input int limit, output int refused, output int pending);
+      bit ack;
+      bit busy;
+      logic [7:0] d;
+      refused = 0;
+      do begin
+        ring_op(OP_READ, A_ID, 8'(rnd()), ack, busy, d);
+        if (!ack && !busy)
+          fail("READ after a core reset answered with neither ACK nor BUSY");
+        if (!ack)
+          refused++;
+        if (refused >= limit)
+          fail($sformatf("READ of ID refused %0d times after a core reset", limit));
+      end while (!ack);
+      pending = 0;
+      do begin
+        ring_op(OP_FETCH, 8'(rnd()), 8'h3c, ack, busy, d);
+        if (!ack && !busy)
+          fail("FETCH of the READ of ID found no read posted");
+        if (busy)
+          pending++;
+        if (pending >= limit)
+          fail($sformatf("FETCH of the READ of ID pending %0d times after a core reset", limit));
+      end while (!ack);
+      if (d !== 8'ha7)
+        fail($sformatf("FETCH of the READ of ID after a core reset returned %h", d));
+      ring_op(OP_FETCH, 8'(rnd()), 8'h3c, ack, busy, d);
+      if (!ack || d !== 8'ha7)
+        fail($sformatf("second FETCH of the READ of ID answered ACK %0d BUSY %0d DATA %h", ack, busy, d));
+    endtask
+
+    // CORE RESET AGAINST A READ
+    // A READ of ZONE is cut by a core reset in each clk cycle from just after its COMMAND byte to 56 ns after its
+    // DATA byte, which spans the core's acknowledge and the node's sample of the read data. A reset before the
+    // DATA byte must lose the read. A later one may lose it or return its data, never cleared data.
+    task test_reset_read();
+      logic [7:0] d;
+      logic [7:0] value;
+      bit ack;
+      bit busy;
+      int lost;
+      int returned;
+      int lost_after_data;
+      int refused;
+      int pending;
+      int pending_most;
+      realtime data_time;
+      realtime reset_time;
+      realtime last_lost;
+      realtime first_returned;
+      lost = 0;
+      returned = 0;
+      lost_after_data = 0;
+      pending_most = 0;
+      last_lost = -1000.0;
+      first_returned = 1000.0;
+      for (int k = 0; k < 80; k++) begin
+        value = 8'(k % 31 + 1);
+        rwrite(A_ZONE, value);
+        ring_sync();
+        @(negedge ring_clk);
+        fork
+          ring_op(OP_READ, A_ZONE, 8'(rnd()), ack, busy, d);
+          begin
+            repeat (3)
+              @(posedge ring_clk);
+            data_time = $realtime + 4.0 * ring_half_ns;
+            #(real'(k) * 0.909 + 0.23);
+            reset_time = $realtime;
+            rst_n_drive = 1'b0;
+            #32.0;
+            rst_n_drive = 1'b1;
+          end
+        join
+        if (!ack)
+          fail("READ before the core reset was not taken");
+
+        // Read's data or BUSY
+        ring_op(OP_FETCH, 8'(rnd()), 8'h3c, ack, busy, d);
+        if (!ack && !busy)
+          fail("FETCH after a READ cut by a core reset found no read posted");
+        if (ack && d !== value)
+          fail($sformatf("FETCH after a core reset %0.2f ns from the DATA byte of a READ of ZONE (%h) returned %h",
+                         reset_time - data_time, value, d));
+        if (ack && reset_time < data_time)
+          fail($sformatf("READ cut by a core reset %0.2f ns before its DATA byte returned data", data_time - reset_time));
+        if (ack) begin
+          returned++;
+          if (reset_time - data_time < first_returned)
+            first_returned = reset_time - data_time;
+        end
+        else begin
+          lost++;
+          if (reset_time > data_time)
+            lost_after_data++;
+          if (reset_time - data_time > last_lost)
+            last_lost = reset_time - data_time;
+        end
+
+        // Later READ of another address
+        read_id_after_reset(LINK_FRAMES, refused, pending);
+        if (pending > pending_most)
+          pending_most = pending;
+        check_reg(A_ZONE);
+      end
+      $display("core reset against a READ: %0d reads lost (%0d with the reset after the DATA byte, the latest %0.2f ns after it), %0d returned (the earliest with the reset %0.2f ns after the DATA byte), FETCH of the next read pending at most %0d times",
+               lost, lost_after_data, last_lost, returned, first_returned, pending_most);
+      if (lost_after_data == 0 || returned == 0)
+        fail("the sweep did not reach both a read lost after its DATA byte and a read returned");
+    endtask
+
+    // CORE RESET WITH CLK STOPPED
+    // A WRITE of STEP_PRED is taken with clk stopped, or raised 0, 1 or 2 clk edges before the stop, and rst_n is
+    // asserted and released while clk stays stopped. The core cannot acknowledge the write before the third edge,
+    // so it must not be done.
+    task test_clk_stop_reset();
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      logic [7:0] d;
+      logic [7:0] value;
+      int stop_cycle;
+      int release_cycle;
+      int refused;
+      int pending;
+      int busy_frames;
+      int reset_pairs;
+      refuse_limit = LINK_FRAMES;
+      for (int edges = -1; edges < 3; edges++) begin
+        rwrite(A_CONTROL, 8'h05);
+        rwrite(A_STEP_PRED, 8'h93);
+        ring_sync();
+        value = 8'h93 ^ 8'h33;
+        if (edges < 0) begin
+          @(posedge clk);
+          clk_hold = 1;
+          @(negedge clk);
+          stop_cycle = cyc;
+          @(negedge ring_clk);
+          ring_op(OP_WRITE, A_STEP_PRED, value, ack, busy, r);
+          if (!ack)
+            fail("WRITE with clk stopped and the link up was not taken");
+        end
+        else begin
+          @(negedge ring_clk);
+          fork
+            ring_op(OP_WRITE, A_STEP_PRED, value, ack, busy, r);
+            begin
+              repeat (5)
+                @(posedge ring_clk);
+              repeat (edges)
+                @(posedge clk);
+              clk_hold = 1;
+            end
+          join
+          stop_cycle = cyc;
+          if (!ack)
+            fail("WRITE before the clk stop was not taken");
+          if (stop_cycle - cyc_at_data_byte != edges || clk !== 1'b0)
+            fail($sformatf("clk stopped %0d edges after the DATA byte of the WRITE, not %0d",
+                           stop_cycle - cyc_at_data_byte, edges));
+        end
+
+        // Core reset with clk stopped
+        @(posedge ring_clk);
+        #0.5;
+        rst_n_drive = 1'b0;
+        #40.0;
+        rst_n_drive = 1'b1;
+        ring_op(OP_WRITE, A_ZONE, 8'h0b, ack, busy, r);
+        if (ack)
+          fail("a second WRITE was taken with clk stopped");
+        if (cyc != stop_cycle || clk !== 1'b0)
+          fail("clk ran during the core reset");
+
+        // Clk restarted
+        clk_hold = 0;
+        read_id_after_reset(LINK_FRAMES, refused, pending);
+        rread(A_STEP_PRED, d);
+        $display("WRITE %0d clk edges after its DATA byte, core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
+                 edges, stop_cycle, d, refused);
+        if (d === value)
+          fail($sformatf("STEP_PRED reads %h: the WRITE taken before a core reset with clk stopped was done after it", d));
+        check_reg(A_STEP_PRED);
+        check_reg(A_CONTROL);
+      end
+
+      // Reset held across the restart, in traffic
+      make_zone_real(90, 38, 0);
+      program_zone(8);
+      load_zone(8);
+      set_adaptation(7, 9, 9, 3);
+      sigma_a = 24;
+      sigma_b = 32;
+      isi_pct = 10;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(200);
+      @(posedge clk);
+      clk_hold = 1;
+      @(negedge clk);
+      stop_cycle = cyc;
+      #3.7;
+      rst_n_drive = 1'b0;
+      #60.0;
+      if (cyc != stop_cycle)
+        fail("clk ran before the core reset");
+      clk_hold = 0;
+
+      // Requests once the node has seen the reset
+      repeat (4)
+        @(posedge ring_clk);
+      busy_frames = 0;
+      for (int i = 0; i < 3; i++) begin
+        ring_op(OP_WRITE, A_ZONE, 8'h0e, ack, busy, r);
+        if (ack)
+          fail("WRITE taken while the core was in reset after clk ran again");
+        ring_op(OP_READ, A_ID, 8'h00, ack, busy, r);
+        if (ack)
+          fail("READ taken while the core was in reset after clk ran again");
+        busy_frames += 2;
+      end
+      release_cycle = cyc;
+      rst_n_drive = 1'b1;
+      reset_pairs = 0;
+      for (int c = stop_cycle; c < release_cycle; c++)
+        if (drv_history[c & 4095])
+          reset_pairs++;
+      wait_cycles(300);
+      stop_traffic();
+      $display("core reset asserted with clk stopped in cycle %0d and held to cycle %0d: %0d pairs presented and %0d requests refused during it",
+               stop_cycle, release_cycle, reset_pairs, busy_frames);
+      if (reset_pairs == 0 || release_cycle - stop_cycle > 4000)
+        fail("no pairs presented during the core reset, or too long a reset to count them");
+      read_id_after_reset(LINK_FRAMES, refused, pending);
+      check_reg(A_CONTROL);
+      check_reg(A_STEP_PRED);
+      check_reg(A_ZONE);
+      check_counters();
+    endtask
+
+    // SLOW RING_CLK AGAINST A CORE RESET OF MINIMUM LENGTH
+    // At a ring_clk period P the minimum core reset is 3 P plus two clk cycles. The reset starts between the HOP
+    // and DATA bytes of a WRITE of ZONE, after the node has judged the WRITE and before the core can see it.
+    // The write must not be done, and the link must come up again.
+    task test_slow_ring_reset();
+      real ring_ns;
+      real reset_ns;
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int refused;
+      int pending;
+      int refused_most;
+      if (!$value$plusargs("ring_ns=%f", ring_ns))
+        ring_ns = 40.0;
+      reset_ns = 3.0 * ring_ns + 2.0 * period_ns;
+      @(negedge ring_clk);
+      ring_half_ns = ring_ns / 2.0;
+      refuse_limit = LINK_FRAMES;
+      refused_most = 0;
+      for (int k = 0; k < 18; k++) begin
+        rwrite(A_ZONE, 8'(k + 1));
+        ring_sync();
+        @(negedge ring_clk);
+        fork
+          ring_op(OP_WRITE, A_ZONE, 8'(k + 11), ack, busy, r);
+          begin
+            repeat (2)
+              @(posedge ring_clk);
+            #(real'(k) * ring_ns / 6.0 + 0.37);
+            rst_n_drive = 1'b0;
+            #(reset_ns);
+            rst_n_drive = 1'b1;
+          end
+        join
+        if (!ack)
+          fail("WRITE before the core reset was not taken");
+        read_id_after_reset(LINK_FRAMES, refused, pending);
+        if (refused > refused_most)
+          refused_most = refused;
+        check_reg(A_ZONE);
+      end
+      $display("ring_clk of %0.1f ns, core resets of %0.2f ns across 18 WRITE frames: no write done, link up after at most %0d refused frames",
+               ring_ns, reset_ns, refused_most);
+      @(negedge ring_clk);
+      ring_half_ns = 4.0;
+    endtask
+
+    // RING RESET WITH RING_CLK STOPPED
+    // ring_clk is held low, ring_rst_n asserted, and ring_clk runs again with the reset still asserted. The
+    // reset acts from the first ring_clk edge: frames from the first ring cycle are dropped whole, and the read
+    // posted before the reset is gone.
+    task test_ring_clk_stop_reset();
+      logic [7:0] r0;
+      logic [7:0] r1;
+      logic [7:0] r2;
+      logic [7:0] r3;
+      logic [7:0] d;
+      bit seen;
+      bit ack;
+      bit busy;
+      int bytes;
+      int next;
+      int refused;
+      int stop_cycle;
+      refuse_limit = LINK_FRAMES;
+      rwrite(A_CONTROL, 8'h05);
+      rwrite(A_ZONE, 8'h09);
+      ring_sync();
+      @(posedge ring_clk);
+      ring_clk_hold = 1;
+      @(negedge ring_clk);
+      stop_cycle = cyc;
+      ring_rst_n_drive = 1'b0;
+      wait_cycles(80);
+      bytes = ring_out_bytes;
+      ring_clk_hold = 0;
+
+      // Frames from the first ring cycle after the restart, reset still asserted
+      ring_frame(8'd0, {6'd0, OP_WRITE}, A_ZONE, 8'h1a, r0, r1, r2, r3, seen);
+      if (seen || ring_out_bytes != bytes)
+        fail($sformatf("%0d bytes of a WRITE passed the node in a ring reset asserted with ring_clk stopped",
+                       ring_out_bytes - bytes));
+      ring_frame(8'd0, {6'd0, OP_FETCH}, 8'h00, 8'h3c, r0, r1, r2, r3, seen);
+      if (seen || ring_out_bytes != bytes)
+        fail("a FETCH passed the node in a ring reset asserted with ring_clk stopped");
+      ring_rst_n_drive = 1'b1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      $display("ring_clk stopped and ring reset asserted in cycle %0d, released in cycle %0d after two frames", stop_cycle,
+               ring_release_cycle);
+
+      // No read posted since the reset, registers kept
+      ring_op(OP_FETCH, 8'h00, 8'h3c, ack, busy, d);
+      if (ack || busy || d !== 8'h3c)
+        fail($sformatf("FETCH after a ring reset asserted with ring_clk stopped answered ACK %0d BUSY %0d DATA %h, as if the read of ID were still posted",
+                       ack, busy, d));
+      next = 0;
+      link_up(LINK_FRAMES, next, refused);
+      $display("link up after %0d refused frames", refused);
+      check_witnesses(next);
+      check_reg(A_CONTROL);
+      ring_traffic();
+    endtask
+
+    // RING RESET BEHIND A COMMAND WRITE WITH CLK SLOW
+    // LOAD_ZONE and WRITE_COEF of branch 3 in one COMMAND write, so the coefficient write waits for the load to end.
+    // At a 50 ns clk that wait outlasts a ring reset and the return of the link, so a WRITE of COEF_SELECT taken
+    // after the reset reaches the core while the strobe still waits. The core must hold it until the strobe has
+    // started, so branch 3 takes WRITE_DATA and branch 5 keeps its loaded value.
+    task test_ring_reset_command();
+      logic [63:0] d;
+      logic [7:0] r;
+      bit ack;
+      bit busy;
+      int command_cycle;
+      int write_cycle;
+      int tries;
+      int taken;
+      int reached;
+      int base;
+      bit done;
+      npml_model next[$];
+      make_zone_real(90, 38, 0);
+      program_zone(14);
+      make_zone_real(70, 58, 0);
+      program_zone(15);
+      load_zone(14);
+      @(negedge clk);
+      clk_period_ns = 50.0;
+      taken = 0;
+      reached = 0;
+      for (int k = 0; k < 8; k++) begin
+        int zone;
+        zone = k % 2 == 0 ? 15 : 14;
+        d = {rnd(), rnd()};
+        d[63:42] = 0;
+        rwrite(A_ZONE, zone[7:0]);
+        rwrite(A_COEF_SELECT, 8'd3);
+        for (int b = 0; b < 6; b++)
+          rwrite(A_WRITE_DATA + b, d[8 * b +: 8]);
+        ring_sync();
+        if (d[41:0] == model_item(3)[41:0] || d[41:0] == model_item(5, zone)[41:0])
+          fail("the written value equals branch 3 before the command or branch 5 after the load");
+
+        // COMMAND write, ring reset k clk edges after its DATA byte
+        @(negedge ring_clk);
+        fork
+          ring_op(OP_WRITE, A_COMMAND, 8'h09, ack, busy, r);
+          begin
+            repeat (5)
+              @(posedge ring_clk);
+            repeat (k)
+              @(posedge clk);
+            #0.3;
+            ring_rst_n_drive = 1'b0;
+            #32.0;
+            ring_rst_n_drive = 1'b1;
+          end
+        join
+        command_cycle = cyc_at_data_byte;
+        if (!ack)
+          fail("COMMAND write before the ring reset was not taken");
+        repeat (3)
+          @(posedge ring_clk);
+
+        // Candidates with the command done and not done
+        base = cands[0].loads.size();
+        next.delete();
+        foreach (cands[i]) begin
+          npml_model m;
+          m = cands[i].clone();
+          m.write_reg(A_COMMAND, 8'h09);
+          next.push_back(m);
+          next.push_back(cands[i]);
+        end
+        cands = next;
+
+        // WRITE of COEF_SELECT once the link is up
+        tries = 0;
+        do begin
+          ring_op(OP_WRITE, A_COEF_SELECT, 8'd5, ack, busy, r);
+          if (!ack && !busy)
+            fail("WRITE after the ring reset answered with neither ACK nor BUSY");
+          tries++;
+          if (!ack && tries >= LINK_FRAMES)
+            fail($sformatf("WRITE of COEF_SELECT refused %0d times after the ring reset", tries));
+        end while (!ack);
+        write_cycle = cyc_at_data_byte;
+        apply_write(A_COEF_SELECT, 8'd5);
+
+        // Branches 3 and 5
+        read_coef(3);
+        read_coef(5);
+        done = cands[0].loads.size() > base;
+        foreach (cands[i])
+          if ((cands[i].loads.size() > base) != done)
+            fail("the read-back does not tell whether the COMMAND write was done");
+        if (done)
+          taken++;
+        // The coefficient write starts after L+15, and L is at least six cycles after the command's two-flop
+        // crossing, so a WRITE whose DATA byte comes less than 22 cycles after the command's is in the core first.
+        if (done && write_cycle + 2 < command_cycle + 24)
+          reached++;
+        $display("ring reset %0d clk edges after the DATA byte of LOAD_ZONE and WRITE_COEF: command done %0d, WRITE of COEF_SELECT taken after %0d frames with its DATA byte %0d cycles after the command's",
+                 k, done, tries, write_cycle - command_cycle);
+      end
+      $display("ring resets behind a COMMAND write: %0d of 8 commands done, %0d with the next WRITE at the core before the coefficient write could start",
+               taken, reached);
+      if (reached == 0)
+        fail("no WRITE reached the core while the coefficient write was waiting");
+      @(negedge clk);
+      clk_period_ns = period_ns;
+      check_counters();
+    endtask
+
+    // FRAMES CUT SHORT
+    // The strobe falls after the COMMAND or ADDRESS byte of a WRITE or READ of ZONE for this node.
+    task cut_frame(input logic [7:0] command, input logic [7:0] data, input int bytes, output logic [7:0] status,
+                   output int passed);
+      int first_count;
+      first_count = ring_out_bytes;
+      for (int i = 0; i < 6; i++) begin
+        @(posedge ring_clk);
+        if (i == 3)
+          status = ring_out_sample;
+        ring_next_frame = i < bytes;
+        ring_next = i == 0 ? 8'd0 : i == 1 ? command : i == 2 ? 8'(A_ZONE) : i == 3 ? data : 8'(rnd());
+      end
+      repeat (ring_gap)
+        @(posedge ring_clk);
+      passed = ring_out_bytes - first_count;
+    endtask
+
+    // No write done, no read posted, and the next whole frame taken. Every case runs, and the step fails at its
+    // end with the first fault seen.
+    task test_cut_frames();
+      string faults[$];
+      logic [7:0] status;
+      logic [7:0] old_value;
+      logic [7:0] new_value;
+      logic [7:0] d;
+      bit ack;
+      bit busy;
+      int passed;
+      int tries;
+      for (int bytes = 2; bytes <= 3; bytes++)
+        for (int read = 0; read < 2; read++) begin
+          string name;
+          if (read)
+            name = bytes == 2 ? "READ cut after its COMMAND byte" : "READ cut after its ADDRESS byte";
+          else
+            name = bytes == 2 ? "WRITE cut after its COMMAND byte" : "WRITE cut after its ADDRESS byte";
+          old_value = 8'(rnd_range(1, 15));
+          new_value = old_value ^ 8'h10;
+          rwrite(A_ZONE, old_value);
+          ring_sync();
+          cut_frame({6'd0, read ? OP_READ : OP_WRITE}, new_value, bytes, status, passed);
+          if (passed != bytes)
+            fail($sformatf("%s: %0d bytes passed on, not %0d", name, passed, bytes));
+          if (status[5:4] != 2'b01)
+            fail($sformatf("%s: COMMAND byte came back as %h, so the node did not take it", name, status));
+
+          // Holding register of the read of ID
+          ring_op(OP_FETCH, 8'h00, 8'h3c, ack, busy, d);
+          if (!ack || d !== 8'ha7) begin
+            faults.push_back($sformatf("cycle %0d, %s: FETCH answered ACK %0d BUSY %0d DATA %h, not the read of ID (a7)",
+                                       cyc, name, ack, busy, d));
+            $display("%s", faults[$]);
+          end
+
+          // Next whole frame
+          ring_op(OP_READ, A_ZONE, 8'(rnd()), ack, busy, d);
+          if (!ack) begin
+            faults.push_back($sformatf("cycle %0d, %s: the next whole frame, a READ of ZONE, was answered BUSY %0d",
+                                       cyc, name, busy));
+            $display("%s", faults[$]);
+            rread(A_ZONE, d);
+          end
+          else begin
+            tries = 0;
+            do begin
+              ring_op(OP_FETCH, 8'h00, 8'h3c, ack, busy, d);
+              tries++;
+              if (!ack && !busy)
+                fail($sformatf("%s: FETCH of the READ of ZONE found no read posted", name));
+              if (tries >= refuse_limit)
+                fail($sformatf("%s: FETCH of the READ of ZONE pending %0d times", name, tries));
+            end while (!ack);
+          end
+          if (d[4:0] !== old_value[4:0]) begin
+            faults.push_back($sformatf("cycle %0d, %s: ZONE reads %h, written %h before the cut frame",
+                                       cyc, name, d, old_value));
+            $display("%s", faults[$]);
+            apply_write(A_ZONE, d);
+          end
+          check_reg(A_ZONE);
+          $display("%s: %0d bytes passed on, COMMAND returned %h, ZONE reads %h", name, passed, status, d);
+        end
+      if (faults.size() > 0)
+        fail($sformatf("%0d faults in 4 cut frames, the first at %s", faults.size(), faults[0]));
+    endtask
+
   endclass
 
   // WATCHDOG
@@ -3128,17 +3685,26 @@ module npml_tb;
         drive.test_reset_core();
         drive.fresh_start();
         drive.test_reset_load();
+        drive.fresh_start();
+        drive.test_reset_read();
+        drive.test_clk_stop_reset();
+        drive.test_slow_ring_reset();
       end
       "reset_ring": begin
         drive.test_reset_ring();
         drive.fresh_start();
         drive.test_ring_clk_stop();
         drive.test_ring_stop_write();
+        drive.fresh_start();
+        drive.test_ring_clk_stop_reset();
+        drive.test_ring_reset_command();
       end
       "ring": begin
         drive.test_ring();
         drive.fresh_start();
         drive.test_ring_slow_clk();
+        drive.fresh_start();
+        drive.test_cut_frames();
       end
 
       // Later steps of the runs above, each alone, for a run by hand
@@ -3147,6 +3713,12 @@ module npml_tb;
       "ring_clk_stop": drive.test_ring_clk_stop();
       "ring_slow_clk": drive.test_ring_slow_clk();
       "ring_stop_write": drive.test_ring_stop_write();
+      "reset_read": drive.test_reset_read();
+      "clk_stop_reset": drive.test_clk_stop_reset();
+      "slow_ring_reset": drive.test_slow_ring_reset();
+      "ring_clk_stop_reset": drive.test_ring_clk_stop_reset();
+      "ring_reset_command": drive.test_ring_reset_command();
+      "cut_frames": drive.test_cut_frames();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
