@@ -3577,7 +3577,8 @@ module npml_tb;
             fail($sformatf("%s: COMMAND byte came back as %h, so the node did not take it", name, status));
 
           // Holding register of the read of ID
-          ring_op(OP_FETCH, 8'h00, 8'h3c, ack, busy, d);
+          // The FETCH carries ZONE and a third value, so that a request left over from the cut frame shows in ZONE.
+          ring_op(OP_FETCH, 8'(A_ZONE), old_value ^ 8'h08, ack, busy, d);
           if (!ack || d !== 8'ha7) begin
             faults.push_back($sformatf("cycle %0d, %s: FETCH answered ACK %0d BUSY %0d DATA %h, not the read of ID (a7)",
                                        cyc, name, ack, busy, d));
