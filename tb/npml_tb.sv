@@ -3069,6 +3069,76 @@ module npml_tb;
       $display("writes cut by a ring reset with clk stopped: %0d of 3 completed", completed);
     endtask
 
+    // LMS STATE READ IN TRAFFIC
+    // Candidates for each cycle Q in which a READ_LMS strobe can take the LMS SRAM's read port. The read returns
+    // the word of cycle Q and displaces the update of the pair decided in Q.
+    task fork_lms_read(int lo, int hi);
+      npml_model next[$];
+      foreach (cands[i])
+        for (int c = lo; c <= hi; c++) begin
+          npml_model m;
+          if (c < cands[i].t)
+            continue;
+          m = cands[i].clone();
+          m.schedule(EV_READ_SKIP, c, 0, 0);
+          m.schedule(EV_REG, c, A_COMMAND, 64'h80);
+          next.push_back(m);
+        end
+      if (next.size() > MAX_CANDIDATES)
+        fail($sformatf("%0d model candidates, too many to follow", next.size()));
+      cands = next;
+    endtask
+
+    // In a run of ones every pair updates entry {2, 15}, and the update after the displaced one shows whether a
+    // skipped update was forwarded. Branch 15 starts with a mean of 20 over quiet samples and a small step, so
+    // its mean falls by one step on every pair for about 1,000 pairs and the word read pins Q. A small k keeps
+    // branch 15 the best branch meanwhile.
+    task test_lms_read();
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      int entry;
+      make_zone_real(90, 38, 0);
+      zone_words[1][7] = branch_word(4, 2, 20, 8, 0);
+      program_zone(22);
+      load_zone(22);
+      set_adaptation(7, 9, 6, 3);
+      sigma_a = 4;
+      sigma_b = 6;
+      isi_pct = 10;
+      entry = 2 * 16 + 15;
+      rwrite(A_LMS_ADDRESS, entry[7:0]);
+      ones_mode = 1;
+      gap_pct = 0;
+      traffic = 1;
+      wait_cycles(60);
+      ring_sync();
+      @(negedge ring_clk);
+      event_start = cyc;
+      fork_lms_read(cyc + 20, cyc + 100);
+      ring_op(OP_WRITE, A_COMMAND, 8'h80, ack, busy, r);
+      if (!ack)
+        fail("READ_LMS in traffic was not taken");
+      wait_cycles(200);
+      stop_traffic();
+      ones_mode = 0;
+      check_read_data(8);
+      check_counters();
+      foreach (cands[i])
+        if (cands[i].skip_read != 1 || !cands[i].lms_known[entry])
+          fail("the LMS state read did not displace exactly one update, or its entry was never updated");
+      if (cands.size() != 1)
+        fail($sformatf("%0d cycles of the LMS state read fit the word read and the counters", cands.size()));
+      foreach (cands[0].events[e])
+        if (cands[0].events[e].kind == EV_READ_SKIP)
+          $display("LMS state read in traffic: port taken %0d cycles after the COMMAND write started, %0d model candidates left",
+                   cands[0].events[e].cycle - event_start, cands.size());
+      read_lms(entry);
+      read_coef(15);
+      read_coef(16);
+      read_coef(24);
+    endtask
+
     // LINK AFTER A CORE RESET
     // READ of ID until one is taken, then FETCH until it returns. A READ lost to the reset may still be posted, so
     // FETCH may answer BUSY until the new read completes.
@@ -3673,7 +3743,11 @@ module npml_tb;
       "skew": drive.test_skew();
       "zone_traffic": drive.test_zone_traffic();
       "zone_gaps": drive.test_zone_gaps();
-      "window": drive.test_window();
+      "window": begin
+        drive.test_window();
+        drive.fresh_start();
+        drive.test_lms_read();
+      end
       "r1_gain": drive.test_r1_gain();
       "r2_variance": drive.test_r2_variance();
       "overflow": drive.test_overflow();
@@ -3720,6 +3794,7 @@ module npml_tb;
       "ring_clk_stop_reset": drive.test_ring_clk_stop_reset();
       "ring_reset_command": drive.test_ring_reset_command();
       "cut_frames": drive.test_cut_frames();
+      "lms_read": drive.test_lms_read();
       default: fail({"unknown test ", test});
     endcase
     drive.wait_cycles(20);
