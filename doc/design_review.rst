@@ -29,6 +29,18 @@ sections. R55 and R56 came up while the bench steps for R33, R36 and R40 were
 written. Where another section of the specification or the
 interface already answered a finding, the row names it.
 
+After release 1.1 the rows that were not covered, wholly or in part, were
+given bench steps where the ports can show the case, or a reason where they
+cannot. The new steps are later steps of existing runs, so the bench keeps
+its 12 runs. Their outcomes on release 1.1's RTL come from the signoff bench
+run (``--only lock,design,bench``) at the commit of this table, which is not
+one of the numbered runs. In it every run passed but ``ring``, whose last step
+fails on a fault of the ring node (R47). A step run alone by hand, as
+``+test=`` with its own name, starts from the state of a run's start, so its
+cycle numbers differ from those in its run. Each step was also seen to fail on
+a copy of the RTL, or of its expectation, broken for its case. The new steps
+have not been run at gate level (``gatesim``).
+
 Findings
 --------
 
@@ -281,9 +293,11 @@ Findings
        update in the same cycle (FIR LMS, Skipped updates). Coefficient use
        now says that taps at or above ``FIR_TAPS`` are passed over, so with
        five taps the first tap write falls in L+5 and nothing meets in L-1.
-     - not covered, since the bench is built with five taps. A simulation
-       with ``FIR_TAPS`` = 8 that is not kept saw the two writes meet in L-1
-       in 12 of 12 loads, and the loaded value kept each time.
+     - not reachable in the built block. With five taps the first tap write
+       falls in L+5, after the last FIR update that a load lets land (L-1),
+       so the two never meet, and the bench may not override ``FIR_TAPS``.
+       A simulation with ``FIR_TAPS`` = 8 that is not kept saw the two writes
+       meet in L-1 in 12 of 12 loads, and the loaded value kept each time.
    * - R29
      - A predictor update dropped by a firmware write of branch j, or
        displaced by a firmware read, could be forwarded to the next update
@@ -300,7 +314,13 @@ Findings
        that meet).
      - ``+test=coef_race`` (write of branch 15 in a run of ones, LMS state
        read back), ``+test=zone_traffic`` and ``+test=zone_gaps`` (LMS state
-       after loads in traffic). An LMS-state read in traffic is not covered.
+       after loads in traffic), and ``+test=window``, last step
+       ``lms_read``: a READ_LMS strobe in a run of ones, where every pair
+       updates entry {2, 15}, so the displaced update is followed at once by
+       one that must start from the last kept state. It passed on release
+       1.1's RTL in the bench run at this commit. Run alone, it fails at
+       cycle 15,567 (metric 15 is 128, model 144) on a copy of the RTL that
+       does not mark the displaced pair.
    * - R30
      - SKIP_READ skips the pair whose read falls in the firmware read's
        cycle, but no read cycle was given. A read in D+2 would come after
@@ -311,7 +331,12 @@ Findings
        in Q-1 before its FIR write, which is then not made (Skipped
        updates).
      - ``+test=window`` (statistics read in traffic, skip count and sums
-       against the model). An LMS-state read in traffic is not covered.
+       against the model), and its last step ``lms_read`` for the LMS state.
+       Branch 15 starts from a mean of 20 with a small step, so its state
+       moves on every pair, and the word read, SKIP_READ (1) and the later
+       metrics fit only one read cycle, 44 cycles after the COMMAND write
+       started. The step fails unless exactly one cycle fits. It passed on
+       release 1.1's RTL in the bench run at this commit.
    * - R31
      - The section did not cover a window swap: a pair decided before the
        swap that writes after it, the window of a pair that waits in the
@@ -407,8 +432,13 @@ Findings
        needs only the taps, because ``y[n-1]`` is kept as filtered and the
        tables are applied at the pair's own metric. The load's other
        register writes were given one cycle late and are now L+6 to L+13.
-     - not covered, since the model leaves the metrics of L to L+31
-       unknown. The cycles were read from a simulation that is not kept.
+     - not reachable at the ports. Coefficient use lets the metrics of L to
+       L+31 use any mix of old and new coefficients, so the tables' read
+       cycle has no outcome that a test can hold the block to, and the model
+       leaves those metrics unknown. The parts with an outcome are covered:
+       metrics from L+32 on by ``+test=zone_traffic``, and the lagged-sample
+       bound by ``+test=zone_gaps``, part ``lagged_sample`` (R26). The cycles
+       were read from a simulation that is not kept.
    * - R38
      - SKIP_FW counts pairs whose statistics did land, an FIR step lost to
        a firmware tap write is counted nowhere, and after a reset the first
@@ -434,8 +464,12 @@ Findings
        fields of a branch write are named, and taps at or above
        ``FIR_TAPS`` are passed over in their cycles.
      - ``+test=zone_traffic`` and ``+test=zone_gaps`` (the load rule). The
-       count of L from the COMMAND write is not covered, since the bench
-       follows every candidate load cycle.
+       count of L from the COMMAND write is not reachable at the ports: the
+       cycle in which a write reaches the register file lies behind the
+       ring crossing, whose length in ``clk`` cycles the text does not give,
+       so the bench follows every candidate load cycle. ``+test=reset_core``
+       measures L from the start of the COMMAND frame at a fixed ring phase
+       and fails if a second measurement differs.
    * - R40
      - With ``clk`` slow, or stopped across the release of a ring reset, the
        core can see the ring's ready flag and the first request after the
@@ -499,7 +533,15 @@ Findings
      - high
      - Text gap. A later READ is taken as usual, and FETCH answers BUSY only
        until it completes.
-     - not covered
+     - ``+test=reset_core``, step ``reset_read``: a READ of ZONE cut by a
+       32 ns core reset in each ``clk`` cycle from just after its COMMAND
+       byte to 56 ns after its DATA byte (80 resets), then a FETCH, a READ of
+       ID and FETCH until it returns. A reset before the DATA byte must lose
+       the read. It passed on release 1.1's RTL in the bench run at this
+       commit: 26 reads were lost, FETCH answered BUSY after each, and the
+       READ of ID was taken and returned at its first FETCH every time. Run
+       alone, it fails at cycle 2,874 (READ of ID refused 24 times) on a
+       copy of the ring node that counts a lost read as pending
    * - R45
      - If ``rst_n`` asserts just after the core raises the acknowledge of a
        READ, the holding register could take cleared read data.
@@ -507,7 +549,13 @@ Findings
      - Not a fault of the RTL. The core's read data register is outside the
        core reset and holds while the acknowledge is high. Resets now says
        so.
-     - not covered
+     - ``+test=reset_core``, step ``reset_read`` (R44), whose resets span the
+       core's acknowledge and the node's sample of the data. On release
+       1.1's RTL in the bench run at this commit the latest lost read had
+       its reset 6.96 ns after the DATA byte and the earliest returned one
+       7.86 ns after it. All 54 returned reads gave their own data. Run
+       alone, the step fails at cycle 23,621 (FETCH returned 00 for a read
+       of 1b) on a copy whose read data register is in the core reset
    * - R46
      - The node can ACK a WRITE in the ring cycles before it sees a core
        reset, and with ``clk`` stopped the core's flag stays high through
@@ -521,7 +569,35 @@ Findings
        at a slower ``ring_clk`` and says that each reset takes effect only
        while its own clock runs.
      - ``+test=reset_core`` (a core reset in each cycle of a ring-to-core
-       write, at the specified clocks). The other cases are not covered
+       write, at the specified clocks), and three later steps, all passed on
+       release 1.1's RTL in the bench run at this commit:
+
+       * ``clk_stop_reset``: a WRITE taken with ``clk`` stopped, or raised
+         0, 1 or 2 edges before the stop, then ``rst_n`` for 40 ns with
+         ``clk`` still stopped. The write is never done and the reset clears
+         the registers once ``clk`` runs. Run alone, it fails at cycle 1,205
+         (STEP_PRED reads a0) when the handshake's arm flag has no reset.
+       * ``clk_stop_reset``, second part: ``rst_n`` asserted with ``clk``
+         stopped in traffic and held for 556 cycles after ``clk`` runs. The
+         556 pairs presented are ignored, six WRITE and READ frames are
+         refused, and the registers read as cleared. Run alone, it fails at
+         cycle 20,286 when the node takes requests without the core's flag.
+         In ``+test=reset_ring``, step ``ring_clk_stop_reset``, a ring reset
+         asserted with ``ring_clk`` stopped drops the frames of the first
+         ring cycles after the restart and the read posted before it. Run
+         alone, that step fails at cycle 1,045 (FETCH returns the old read's
+         a7) when the holding register is outside the ring reset.
+       * ``slow_ring_reset``: ``ring_clk`` at 40 ns and core resets of 3 ring
+         periods plus two ``clk`` cycles (121.82 ns), started at 18 points
+         between the HOP and DATA bytes of a WRITE. No write is done and the
+         link comes back at the first READ. With 32 ns resets it fails at
+         cycle 4,254 (ZONE reads 0b, model 00), a write that the node took
+         and the core did after the reset.
+
+       Resets does not say whether a reset asserted and released while its
+       clock is stopped acts at all. The steps take the synchronizer's
+       reading, that it acts on the first edges once the clock runs, which
+       the model and the RTL share
    * - R47
      - A frame cut short by a reset upstream after its COMMAND byte would
        reach the addressed node without its ADDRESS and DATA.
@@ -529,14 +605,26 @@ Findings
      - Text gap. A WRITE or READ is carried out only if its frame reaches the
        DATA byte, and the controller must treat a returned frame of fewer
        than four bytes as failed.
-     - not covered
+     - ``+test=ring``, last step ``cut_frames``: a WRITE and a READ of ZONE
+       for this node cut after the COMMAND byte and after the ADDRESS byte,
+       each followed by a FETCH, a whole READ of ZONE and its FETCH. It fails
+       on release 1.1's RTL in the bench run at this commit, at cycle
+       197,643. Both cut WRITEs pass, but after each cut READ (the first at
+       cycle 195,709) FETCH answers BUSY in place of the holding register
+       (a7). The ring node posts the read at the COMMAND byte, so a READ
+       that never reaches its DATA byte leaves FETCH answering BUSY until a
+       later READ. Posting it at the DATA byte instead passed every run.
+       With the cut WRITE kept reserved in a copy of the node, all four cases
+       fail
    * - R48
      - A reset can end at the third clock edge after the pin's release, not
        the second, when the release falls close to an edge.
      - medium
      - Text fixed (Resets).
      - ``+test=reset_ring`` (frames at the end of a ring reset), with the
-       release away from the edge only
+       release away from the edge only. A release close to the edge is not
+       reachable in simulation, where a flop takes the level present at the
+       edge and never resolves late
    * - R49
      - A COMMAND write whose strobes have not started when a ring reset comes
        could be overtaken by a write taken after the link comes up again.
@@ -544,7 +632,17 @@ Findings
      - Not a fault of the RTL. The core takes a request only once the access
        before it has finished, and a COMMAND write only finishes once its
        last strobe has started. Resets now says so.
-     - not covered
+     - ``+test=reset_ring``, step ``ring_reset_command``, at a 50 ns ``clk``
+       so that the strobe's wait outlasts the link's return: LOAD_ZONE and
+       WRITE_COEF of branch 3 in one COMMAND write, a ring reset 0 to 7
+       ``clk`` edges after its DATA byte, then a WRITE of COEF_SELECT once
+       the link is up. It passed on release 1.1's RTL in the bench run at
+       this commit. Seven of the eight commands were done, each with the
+       later WRITE at the core 10 to 15 cycles after the command's DATA byte,
+       before the coefficient write could start, and branch 3 took the write
+       while branch 5 kept its loaded value. It fails at cycle 30,185
+       (READ_DATA byte 0 reads 04, model 67) on a copy of the handshake that
+       takes a request while an access is active
    * - R50
      - The row on a request while another is pending read as if FETCH and NOP
        were refused too.
@@ -567,7 +665,9 @@ Findings
      - low
      - Text fixed: since its last take and since it last saw the node's flag
        rise.
-     - none needed
+     - none needed, since only the wording changed. The arming it describes
+       is what the R40 and R42 steps of ``+test=ring`` and
+       ``+test=reset_ring`` exercise
    * - R53
      - HOP at 255 or below after passing its node said nothing.
      - low

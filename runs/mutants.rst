@@ -457,3 +457,101 @@ RTL before the layout, with the bench's new steps, gave the same counts, and
 coverage stayed at 99.44% of lines and 99.25% of branches. The seed-2 and
 seed-3 draws were not rerun on release 1.1's RTL, so whether the new steps
 catch survivor 102 is not known.
+
+Bench for the ring review rows (release 1.1 RTL)
+------------------------------------------------
+
+Design review rows R29, R30, R44 to R47 and R49 were not covered. We added a
+later step for each to four of the 12 runs, so the bench keeps its 12 runs.
+Each step counts the cases it reaches and fails if its case did not occur,
+and each was seen to fail on a copy of the RTL, or of its expectation, broken
+for its case. The design review gives each step, its outcome and its break.
+
+======================= ============== ==========================================
+step                    run            rows
+======================= ============== ==========================================
+``lms_read``            ``window``     R29, R30: LMS state read in traffic
+``reset_read``          ``reset_core`` R44, R45: core resets across a READ
+``clk_stop_reset``      ``reset_core`` R46: core reset with ``clk`` stopped
+``slow_ring_reset``     ``reset_core`` R46: minimum core reset at a 40 ns ``ring_clk``
+``ring_clk_stop_reset`` ``reset_ring`` R46: ring reset with ``ring_clk`` stopped
+``ring_reset_command``  ``reset_ring`` R49: ring reset behind a COMMAND write
+``cut_frames``          ``ring``       R47: frames cut after COMMAND and ADDRESS
+======================= ============== ==========================================
+
+Every step passes on release 1.1's RTL except ``cut_frames``, the last step of
+``ring``, which fails at cycle 197,643. After a READ frame cut after its
+COMMAND byte (cycle 195,709) or its ADDRESS byte, FETCH answers BUSY where
+it should return the holding register (a7). The ring node sets its posted-read
+flags when it takes the READ at the COMMAND byte, so a READ that never reaches
+its DATA byte still posts a read that no request will finish. Setting the
+flags at the DATA byte of the taken READ fixes it, a one-line change that
+passed all 12 runs in a scratch copy. The RTL is not changed here.
+
+signoff's coverage and mutant checks need every run to pass with no mutant
+on, so on this commit both stop at once::
+
+   error run: with no mutant on, run test=ring,seed=1 of npml_tb does not pass
+   on the RTL as Yosys reads it: BENCH FAIL cycle 197643: 2 faults in 4 cut
+   frames, the first at cycle 195709, READ cut after its COMMAND byte: FETCH
+   answered ACK 0 BUSY 1 DATA 04, not the read of ID (a7)
+
+The three draws below were therefore run on a scratch copy of this commit with
+that one line of the ring node changed, and nothing else. A draw is taken from
+each expression's own text, and the changed line moved the default draw a
+little: in control logic it now holds mutant 93 in the statistics pipeline in
+place of a register file mutant. The same draw on release 1.1's RTL with the
+bench before these steps gave 29 of 30 and 20 of 20 again, with survivor 18.
+
+============================ ================ ================ ================
+figure                       default draw     seed 2           seed 3
+============================ ================ ================ ================
+all modules                  29 of 30         30 of 30         28 of 30
+control logic                19 of 20         18 of 20         19 of 20
+proved equivalent            9, 15            6, 24            29, 30
+set aside by rule            31               --               10
+survivors, all               18               none             5, 15
+survivors, control           93               93, 98           96
+lines, branches              99.44%, 99.25%   99.44%, 99.25%   99.44%, 99.25%
+============================ ================ ================ ================
+
+Both bars are met in every draw, and coverage is at the recorded figures. The
+seed-2 survivor 102 of the earlier record, the handshake's copy of the ring
+ready flag stuck at 1, is now caught in ``r1_gain`` at cycle 35,489 (a WRITE
+refused 400 times). After a ring reset release 1.1's node waits for the
+core's flag to fall, and with the mutant the core never lowers it. The survivors are the ones argued above, under Survivors (18), Second
+draw (93 and 98 of seed 2) and Third draw (5, 15 and 96), except the new
+mutant 93 of the default draw:
+
+* 93, the window compare in the statistics pipeline's drop of an update in
+  flight (``entry_window != active``) stuck at 0 where stage 3 is loaded. An
+  update carries the window that is active in its decision cycle, and it
+  reaches stage 3 three cycles later. At a swap, every update in flight
+  therefore writes the active window, the compare is false, and the mutant
+  changes nothing, unless a second swap follows within those cycles. Each swap
+  is a strobe of its own COMMAND write, and the next COMMAND write is taken
+  only after the first one's acknowledge has gone round the handshake, 70
+  cycles at the earliest (design review R34). No bench from the ports can
+  reach the case. It was not proved equivalent by a tool.
+
+The bench figures did not move: 16 cycles from sample to metric, 21 from
+metric to update and 1.0 metrics per cycle, before and after. The runs'
+times come from one signoff bench run before the steps (commit a60c7f6) and
+one after (the commit that added ``lms_read``), on a machine with another job
+on 12 of its 15 cores, so wall times vary by about 20% from run to run. The
+``ring`` run stops at its failing last step, about 2 us short of its end.
+
+=============== ============= ============= ============ ============
+run             simulated     simulated     wall         wall
+                before (us)   after (us)    before (s)   after (s)
+=============== ============= ============= ============ ============
+``reset_core``  217           369           1.78         3.39
+``reset_ring``  92            220           0.90         1.03
+``ring``        212           214           1.58         1.32
+``window``      99            121           1.90         2.24
+other eight     899           899           9.04         8.76
+all 12          1,419         1,823         15.2         16.7
+=============== ============= ============= ============ ============
+
+Not checked: the new steps were not run at gate level (``gatesim``), and no
+draw was run on this commit's own RTL, for the reason above.
