@@ -572,16 +572,18 @@ Findings
        write, at the specified clocks), and three later steps, all passed on
        release 1.1's RTL in the bench run at this commit:
 
-       * ``clk_stop_reset``: a WRITE taken with ``clk`` stopped, or raised
-         0, 1 or 2 edges before the stop, then ``rst_n`` for 40 ns with
-         ``clk`` still stopped. The write is never done and the reset clears
-         the registers once ``clk`` runs. Run alone, it fails at cycle 1,205
-         (STEP_PRED reads a0) when the handshake's arm flag has no reset.
+       * ``clk_stop_reset``: a WRITE taken with ``clk`` stopped, before
+         ``rst_n`` or while it is asserted, or raised 0, 1 or 2 edges before
+         the stop, with ``rst_n`` released while ``clk`` is still stopped.
+         The node takes the write each time, the write is never done, and
+         the reset clears the registers once ``clk`` runs. Run alone, it
+         fails at cycle 1,205 (STEP_PRED reads a0) when the handshake's arm
+         flag has no reset.
        * ``clk_stop_reset``, second part: ``rst_n`` asserted with ``clk``
          stopped in traffic and held for 556 cycles after ``clk`` runs. The
          556 pairs presented are ignored, six WRITE and READ frames are
          refused, and the registers read as cleared. Run alone, it fails at
-         cycle 20,286 when the node takes requests without the core's flag.
+         cycle 21,598 when the node takes requests without the core's flag.
          In ``+test=reset_ring``, step ``ring_clk_stop_reset``, a ring reset
          asserted with ``ring_clk`` stopped drops the frames of the first
          ring cycles after the restart and the read posted before it. Run

@@ -3254,9 +3254,9 @@ module npml_tb;
     endtask
 
     // CORE RESET WITH CLK STOPPED
-    // A WRITE of STEP_PRED is taken with clk stopped, or raised 0, 1 or 2 clk edges before the stop, and rst_n is
-    // asserted and released while clk stays stopped. The core cannot acknowledge the write before the third edge,
-    // so it must not be done.
+    // A WRITE of STEP_PRED is taken with clk stopped, before rst_n or while it is asserted, or raised 0, 1 or 2 clk
+    // edges before the stop, and rst_n is released while clk stays stopped. The core cannot acknowledge the write
+    // before the third edge, so it must not be done.
     task test_clk_stop_reset();
       bit ack;
       bit busy;
@@ -3270,7 +3270,7 @@ module npml_tb;
       int busy_frames;
       int reset_pairs;
       refuse_limit = LINK_FRAMES;
-      for (int edges = -1; edges < 3; edges++) begin
+      for (int edges = -2; edges < 3; edges++) begin
         rwrite(A_CONTROL, 8'h05);
         rwrite(A_STEP_PRED, 8'h93);
         ring_sync();
@@ -3280,6 +3280,8 @@ module npml_tb;
           clk_hold = 1;
           @(negedge clk);
           stop_cycle = cyc;
+          if (edges == -2)
+            rst_n_drive = 1'b0;
           @(negedge ring_clk);
           ring_op(OP_WRITE, A_STEP_PRED, value, ack, busy, r);
           if (!ack)
@@ -3321,10 +3323,17 @@ module npml_tb;
         clk_hold = 0;
         read_id_after_reset(LINK_FRAMES, refused, pending);
         rread(A_STEP_PRED, d);
-        $display("WRITE %0d clk edges after its DATA byte, core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
-                 edges, stop_cycle, d, refused);
+        if (edges == -2)
+          $display("WRITE taken during a core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
+                   stop_cycle, d, refused);
+        else if (edges == -1)
+          $display("WRITE taken with clk stopped from cycle %0d, then a core reset: STEP_PRED reads %h, link up after %0d refused frames",
+                   stop_cycle, d, refused);
+        else
+          $display("WRITE %0d clk edges after its DATA byte, core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
+                   edges, stop_cycle, d, refused);
         if (d === value)
-          fail($sformatf("STEP_PRED reads %h: the WRITE taken before a core reset with clk stopped was done after it", d));
+          fail($sformatf("STEP_PRED reads %h: the WRITE taken before or during a core reset with clk stopped was done after it", d));
         check_reg(A_STEP_PRED);
         check_reg(A_CONTROL);
       end
