@@ -640,9 +640,11 @@ Findings
        ``clk`` edges after its DATA byte, then a WRITE of COEF_SELECT once
        the link is up. It passed on release 1.1's RTL in the bench run at
        this commit. Seven of the eight commands were done, each with the
-       later WRITE at the core 10 to 15 cycles after the command's DATA byte,
-       before the coefficient write could start, and branch 3 took the write
-       while branch 5 kept its loaded value. It fails at cycle 30,185
+       later WRITE's DATA byte 10 to 15 cycles after the command's, so the
+       WRITE reached the core before the coefficient write could start,
+       which is 24 cycles after the command's DATA byte at the earliest (two
+       for the crossing, six to L, and the wait past L+15 in Coefficient
+       use). Branch 3 took the write and branch 5 kept its loaded value. It fails at cycle 30,185
        (READ_DATA byte 0 reads 04, model 67) on a copy of the handshake that
        takes a request while an access is active
    * - R50

@@ -496,8 +496,8 @@ on, so on this commit both stop at once::
    frames, the first at cycle 195709, READ cut after its COMMAND byte: FETCH
    answered ACK 0 BUSY 1 DATA 04, not the read of ID (a7)
 
-The three draws below were therefore run on a scratch copy of this commit with
-that one line of the ring node changed, and nothing else. A draw is taken from
+The three draws below were therefore run on a scratch copy of the bench at
+commit 472d486 with that one line of the ring node changed, and nothing else. A draw is taken from
 each expression's own text, and the changed line moved the default draw a
 little: in control logic it now holds mutant 93 in the statistics pipeline in
 place of a register file mutant. The same draw on release 1.1's RTL with the
@@ -516,9 +516,10 @@ lines, branches              99.44%, 99.25%   99.44%, 99.25%   99.44%, 99.25%
 ============================ ================ ================ ================
 
 Both bars are met in every draw, and coverage is at the recorded figures. The
+three signoff runs took 8.1, 7.2 and 8.7 minutes on 4 threads. The
 seed-2 survivor 102 of the earlier record, the handshake's copy of the ring
-ready flag stuck at 1, is now caught in ``r1_gain`` at cycle 35,489 (a WRITE
-refused 400 times). After a ring reset release 1.1's node waits for the
+ready flag stuck at 1, is now caught at cycle 35,489 of the first run tried
+(a WRITE refused 400 times). After a ring reset release 1.1's node waits for the
 core's flag to fall, and with the mutant the core never lowers it. The survivors are the ones argued above, under Survivors (18), Second
 draw (93 and 98 of seed 2) and Third draw (5, 15 and 96), except the new
 mutant 93 of the default draw:
@@ -536,21 +537,23 @@ mutant 93 of the default draw:
 
 The bench figures did not move: 16 cycles from sample to metric, 21 from
 metric to update and 1.0 metrics per cycle, before and after. The runs'
-times come from one signoff bench run before the steps (commit a60c7f6) and
-one after (the commit that added ``lms_read``), on a machine with another job
-on 12 of its 15 cores, so wall times vary by about 20% from run to run. The
+times come from two signoff bench runs made back to back, before the steps
+(commit a60c7f6, in a scratch copy) and after them (commit 472d486). Another
+job had 12 of the machine's 15 cores, so wall times vary by up to half from
+one run to the next. An earlier pair on a quieter machine, before the steps
+and at the commit that added ``lms_read``, took 15.2 s and 16.7 s in all. The
 ``ring`` run stops at its failing last step, about 2 us short of its end.
 
 =============== ============= ============= ============ ============
 run             simulated     simulated     wall         wall
                 before (us)   after (us)    before (s)   after (s)
 =============== ============= ============= ============ ============
-``reset_core``  217           369           1.78         3.39
-``reset_ring``  92            220           0.90         1.03
-``ring``        212           214           1.58         1.32
-``window``      99            121           1.90         2.24
-other eight     899           899           9.04         8.76
-all 12          1,419         1,823         15.2         16.7
+``reset_core``  217           371           2.99         4.06
+``reset_ring``  92            220           0.77         1.01
+``ring``        212           214           2.33         2.44
+``window``      99            121           2.01         2.15
+other eight     899           899           12.82        12.06
+all 12          1,419         1,825         20.9         21.7
 =============== ============= ============= ============ ============
 
 Not checked: the new steps were not run at gate level (``gatesim``), and no
