@@ -38,8 +38,10 @@ one of the numbered runs. In it every run passed but ``ring``, whose last step
 fails on a fault of the ring node (R47). A step run alone by hand, as
 ``+test=`` with its own name, starts from the state of a run's start, so its
 cycle numbers differ from those in its run. Each step was also seen to fail on
-a copy of the RTL, or of its expectation, broken for its case. The new steps
-have not been run at gate level (``gatesim``).
+a copy of the RTL, or of its expectation, broken for its case. R47 found a
+fault of the RTL, which release 1.1.1 fixes, and on release 1.1.1's RTL every
+run passes, ``cut_frames`` included. The new steps have not yet been run at
+gate level (``gatesim``), which the release run of release 1.1.1 does.
 
 Findings
 --------
@@ -596,28 +598,30 @@ Findings
          cycle 4,254 (ZONE reads 0b, model 00), a write that the node took
          and the core did after the reset.
 
-       Resets does not say whether a reset asserted and released while its
+       Resets did not say whether a reset asserted and released while its
        clock is stopped acts at all. The steps take the synchronizer's
        reading, that it acts on the first edges once the clock runs, which
-       the model and the RTL share
+       the model and the RTL share, and Resets now says so
    * - R47
      - A frame cut short by a reset upstream after its COMMAND byte would
        reach the addressed node without its ADDRESS and DATA.
      - medium
      - Text gap. A WRITE or READ is carried out only if its frame reaches the
        DATA byte, and the controller must treat a returned frame of fewer
-       than four bytes as failed.
+       than four bytes as failed. The cover then found a fault of the RTL
+       for a cut READ, fixed in release 1.1.1.
      - ``+test=ring``, last step ``cut_frames``: a WRITE and a READ of ZONE
        for this node cut after the COMMAND byte and after the ADDRESS byte,
        each followed by a FETCH, a whole READ of ZONE and its FETCH. It fails
        on release 1.1's RTL in the bench run at this commit, at cycle
        197,643. Both cut WRITEs pass, but after each cut READ (the first at
        cycle 195,709) FETCH answers BUSY in place of the holding register
-       (a7). The ring node posts the read at the COMMAND byte, so a READ
-       that never reaches its DATA byte leaves FETCH answering BUSY until a
-       later READ. Posting it at the DATA byte instead passed every run.
-       With the cut WRITE kept reserved in a copy of the node, all four cases
-       fail
+       (a7). The ring node posted the read at the COMMAND byte, so a READ
+       that never reaches its DATA byte left FETCH answering BUSY until a
+       later READ. Release 1.1.1 fixes the RTL: the node posts the read at
+       the DATA byte, which the interface now states (Ring protocol), and
+       the step passes on its RTL. With the cut WRITE kept reserved in a
+       copy of the node, all four cases fail
    * - R48
      - A reset can end at the third clock edge after the pin's release, not
        the second, when the release falls close to an edge.
