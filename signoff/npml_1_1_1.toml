@@ -15,6 +15,39 @@ gds = "build/flow/results/asap7/npml/change_1_1_1/6_final.gds"
 start = "build/flow/results/asap7/npml/change/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+  "_107179_",
+  "_107180_",
+  "_107183_",
+  "_107184_",
+  "_107186_",
+  "_107187_",
+  "_107188_",
+  "_107190_",
+  "_107191_",
+  "_107192_",
+  "_107194_",
+  "_107195_",
+  "_107196_",
+  "_107198_",
+  "_107199_",
+  "_107200_",
+  "_107202_",
+  "_107203_",
+  "_107204_",
+  "_107206_",
+  "_107207_",
+  "_107208_",
+  "_164773_",
+  "_164774_",
+  "_164775_",
+  "eco_58",
+  "eco_59",
+  "eco_60",
+  "eco_61",
+  "eco_70",
+  "eco_71",
+  "eco_72",
+  "place9725",
 ]
 reason = "gates of the old input cones of the changed registers, dead once the new cones drive those registers"
 
