@@ -174,3 +174,61 @@ The two near nets are ``net11522`` and ``net12884``, the scan enable of the
 core ready flag's flop. On R8's databases the failing case moved the M1 wire
 of ``_000002_`` by 36 nm and the comparison failed with ``other 1``, naming
 that net. A release run writes the record from the stage itself.
+
+Release 1.1.1: the posted read by ECO
+-------------------------------------
+
+The bench step for design review R47 (``cut_frames`` in ``ring``) failed on
+release 1.1's RTL at cycle 197,643. The ring node set its posted-read flags at
+the COMMAND byte of a taken READ, so a READ frame cut short upstream left
+FETCH answering BUSY where it should return the previous read. Release 1.1.1
+posts the read at the DATA byte, which the interface now states (Ring
+protocol). No register is added or removed. ``flow/rtl_1_1_1.patch`` holds the
+change against release 1.1's RTL.
+
+The change stage is written once in the Makefile and made twice: ``change``
+builds release 1.1 from release 1.0.1's final database, and
+``change_1_1_1`` builds release 1.1.1 from release 1.1's, with its new cells
+named ``eco_1_1_1_*``. ``signoff/npml_1_1_1.toml`` holds release 1.1.1 to
+release 1.1's final database under ``[frozen]``.
+
+In run C3 the second stage ran at commit 4edebd7 on release 1.1's final
+database from R8's cache, with six threads beside two other jobs, so its times
+are longer than a release run's. The cone finder found ten changed points:
+``read_posted`` and ``read_done``, and the eight bits of ``holding``, whose
+load condition follows the posting condition in the same ``if`` chain and so
+changes as a function, though not in any reachable state.
+
+============================== ======= ===================================
+step                           minutes result
+============================== ======= ===================================
+synthesis of the new RTL       7.2     91,429 cells
+cones                          7.1     10 of 23,811 points changed
+patch and placement            0.8     54 added, 33 removed, 93 nets
+route                          35.6    0 markers, router 22.9 min, 15.7 GB
+swaps on the extracted route   6.1     0 swaps
+shift-mode hold report         3.5     +9.6 ps at FF
+fill, final database, GDS      9.2
+V1 enclosure rule              5.9     0 cuts
+wire comparison                1.2     0 other nets changed
+============================== ======= ===================================
+
+The route held 91,041 nets as special wiring and left 4,201 near the change
+ordinary. The 33 removed gates include seven cells of release 1.1's own patch
+(``eco_58`` to ``eco_61`` and ``eco_70`` to ``eco_72``) and one repair buffer
+of the base flow (``place9725``). They stand under ``except`` in the signoff
+configuration. The wire comparison against release 1.1's final database:
+
+=================================== ======
+nets                                C3
+=================================== ======
+pins changed                        39
+added with the new cells            54
+removed with their gates            33
+near the change, new wire           7
+other, new wire                     0
+kept exactly                        95,251
+=================================== ======
+
+On the extracted route the slow corner gave +13.9 ps of setup and the fast
+corner +3.1 ps of hold, as before the change.

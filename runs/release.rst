@@ -325,8 +325,8 @@ RTL changes since the freeze
 ----------------------------
 
 The RTL was frozen at commit a44a9a7 (specification, RTL freeze). Later RTL
-changes need a reason from a report, a review or a failing test. Two have been
-made since:
+changes need a reason from a report, a review or a failing test. Three have
+been made since:
 
 ======= ====================================== ================================
 commit  change                                 effect
@@ -335,13 +335,17 @@ ad0132a zone load skip rule, design review R26 removes 107 flops
         and R27
 541b6d2 ring link handshake, design review R40 changes the input logic of eight
         (release 1.1)                          registers, adds or removes none
+76cc446 READ posted at its DATA byte, design   changes the input logic of ten
+        review R47 (release 1.1.1)             registers, adds or removes none
 ======= ====================================== ================================
 
 The RTL as frozen at a44a9a7 was signed off on ECO run E9 (SO9 and SO10 in
 ``signoff.rst``), and its rows stay in ``runs.rst`` as history. ``rtl/`` holds
-release 1.1, and ``flow/rtl_1_1.patch``, written by ``make rtl-patch`` from
-release 1.0.1's commit eb4810c, turns it back into release 1.0.1's RTL for the
-base flow.
+release 1.1.1. ``make rtl-patch`` writes ``flow/rtl_1_1_1.patch`` against
+release 1.1's commit 558cf42 and ``flow/rtl_1_1.patch`` from release 1.0.1's
+commit eb4810c to 558cf42. ``make base-rtl`` reverses the first to give release
+1.1's RTL for its change stage, and then the second to give release 1.0.1's
+for the base flow.
 
 The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x
 147.150 um, 34,264 um2) and is derived in the specification's Floorplan
