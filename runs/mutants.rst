@@ -558,3 +558,25 @@ all 12          1,419         1,825         20.9         21.7
 
 Not checked: the new steps were not run at gate level (``gatesim``), and no
 draw was run on this commit's own RTL, for the reason above.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 carries the fix for R47 (``change.rst``), the same line as the
+scratch copy above with a comment of two more lines. The three draws ran again
+at commit 0ed8ac3, one after another at four jobs, each with coverage:
+
+============================ ================ ================ ================
+figure                       default draw     seed 2           seed 3
+============================ ================ ================ ================
+all modules                  29 of 30         30 of 30         28 of 30
+control logic                19 of 20         18 of 20         19 of 20
+survivors, all               18               none             5, 15
+survivors, control           93               93, 98           96
+lines, branches              99.44%, 99.25%   99.44%, 99.25%   99.44%, 99.25%
+minutes                      9.2              8.8              10.9
+============================ ================ ================ ================
+
+The draws and survivors are those of the scratch copy, each argued above, and
+every bar is met. The bench figures are again 16 cycles from sample to
+metric, 21 from metric to update and 1.0 metrics per cycle.
