@@ -8,7 +8,7 @@ The standard cells of run R8's final database (release 1.1) are coloured by unit
 
 ## Current release
 
-Release 1.1 is commit `558cf42`. It fixes the ring link at any ratio of `clk` to `ring_clk` (design review R40) by a functional ECO on release 1.0.1's routed block (`make change`, `runs/change.rst`). It was built in run R8, a `make signoff` in a clean clone of `558cf42` that took the stages up to release 1.0.1's final database from run R7's cache and ran the change stage, signoff run SO16, every own check with its failing case, the views and the hand-off package. SO16 gave SIGNOFF PASS with the release bars, and its `[frozen]` table (`signoff/npml_eco.toml`) held the block to release 1.0.1's database. `runs/release.rst` records R8 and the releases 1.0 (`3c85354`) and 1.0.1 (`eb4810c`).
+Release 1.1.1 fixes a fault that a new bench step found in release 1.1's ring node (design review R47). A READ frame cut short upstream left FETCH answering BUSY, because the node posted the read at the COMMAND byte. It now posts it at the DATA byte, as the interface states. The fix is a functional ECO on release 1.1's routed block, made by the change stage: 54 cells added, 33 removed, 133 nets rerouted and every other net's wire kept exactly (`runs/change.rst`). In run R9 the stage ran on release 1.1's database from run R8's cache, and its signoff run SO18 gave SIGNOFF PASS with the release bars and the `[frozen]` table of `signoff/npml_1_1_1.toml` against release 1.1's database. The release has not yet been built by one `make signoff` from an empty build folder. Release 1.1 is commit `558cf42` (run R8), release 1.0.1 `eb4810c` and release 1.0 `3c85354` (`runs/release.rst`).
 
 ## Targets
 
