@@ -192,7 +192,7 @@ builds release 1.1 from release 1.0.1's final database, and
 named ``eco_1_1_1_*``. ``signoff/npml_1_1_1.toml`` holds release 1.1.1 to
 release 1.1's final database under ``[frozen]``.
 
-In run C3 the second stage ran at commit 4edebd7 on release 1.1's final
+In run R9 the second stage ran at commit 4edebd7 on release 1.1's final
 database from R8's cache, with six threads beside two other jobs, so its times
 are longer than a release run's. The cone finder found ten changed points:
 ``read_posted`` and ``read_done``, and the eight bits of ``holding``, whose
@@ -220,7 +220,7 @@ of the base flow (``place9725``). They stand under ``except`` in the signoff
 configuration. The wire comparison against release 1.1's final database:
 
 =================================== ======
-nets                                C3
+nets                                R9
 =================================== ======
 pins changed                        39
 added with the new cells            54

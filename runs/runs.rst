@@ -97,6 +97,9 @@ CI9  558cf42 CI, global placement
 D4   558cf42 DRC, 8 draws on R8                                        0
 SO17 558cf42 signoff record on R8      +13.9  0       +3.1    0        0       12,987 (95,056)
 CI10 d4ac34d CI, global placement
+R9   4edebd7 change stage, 1.1.1       +13.9          +3.1             0
+SO18 18a458b release signoff, PASS     +13.9  0       +3.1    0        0       12,988 (95,077)
+CI11 1e5e2b3 CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -203,6 +206,13 @@ stages up to release 1.0.1's final database from R7's cache. Its change stage
 row gives the extracted timing before the swaps, of which there were none.
 SO15 ran every check without the release bars on C2's block, and SO16 is R8's
 release run (``release.rst``, ``signoff.rst``).
+
+R9 is release 1.1.1 made from R8's cache in a clean clone: the change stage
+on release 1.1's final database at 4edebd7, then ``make signoff`` at 18a458b,
+both with six threads beside other jobs. Its change stage row gives the
+extracted timing before the swaps, of which there were none, and SO18 is its
+release signoff run (``change.rst``, ``signoff.rst``). CI11 ran beside R9 and
+other jobs (``ci.rst``).
 
 Records of the runs that decided something:
 

@@ -588,3 +588,39 @@ draws of D2 and D3 read 284 windows, and the windows that they left unread
 overlap those above. Reading every window by further draws is not practical
 at about 16 minutes a draw, and the windows under the SRAMs may never be
 drawn, so no run has read all 360 windows of release 1.1's layout.
+
+Release 1.1.1 on R8's cache (SO18)
+----------------------------------
+
+SO18 is the release signoff run of release 1.1.1 in run R9, ``make signoff``
+at commit 18a458b with six threads and six jobs, on the change stage's result
+on release 1.1's final database from R8's cache (``change.rst``). The
+``[frozen]`` table holds it to release 1.1's database, with the 33 removed
+gates under ``except``. The gate-level runs include every new bench step::
+
+   PASS  frozen       7 of 7 items passed, 700 s
+           note: placement: frozen.except allows 33 changes
+   PASS  gatesim      24 of 24 items passed, 2407 s
+   PASS  drc          3 of 3 items passed, 2496 s
+   SIGNOFF PASS npml: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+============================== =============== ===============
+figure                         SO16 (1.1)      SO18 (1.1.1)
+============================== =============== ===============
+setup WNS, func SS             +13.9 ps        +13.9 ps
+hold WNS, FF and SS            +3.1, +20.3 ps  +3.1, +20.8 ps
+clock skew, slew               30.4, 28.0 ps   30.4, 28.0 ps
+static IR drop                 1.84%           1.84%
+power at TT                    50.40 mW        50.40 mW
+DRC markers judged             0               0
+mutants, control               29/30, 20/20    29/30, 19/20
+lines, branches                99.4%, 99.2%    99.4%, 99.2%
+cells synthesized, placed      91,182, 95,056  91,415, 95,077
+cells added, removed           79, 28          54, 33
+nets rerouted                  158             133
+============================== =============== ===============
+
+The control draw's one survivor is mutant 93, argued in ``mutants.rst``. The
+``record`` check held every recorded figure within its margin, so
+``runs/signoff.csv`` stays as SO17 wrote it. The figures that rest on the
+typical-only SRAM views are estimates.
