@@ -324,3 +324,25 @@ CI8 on the same netlist, but every one of them ran slower: synthesis 436 s
 against 381 s, the floorplan step 227 s against 151 s and the placement track
 819 s against 536 s. So the machine, not the work, set the 24.7 minutes, over
 the 20 aimed at, and the cause of the spread was not traced.
+
+CI11 at commit 1e5e2b3
+----------------------
+
+CI11 ran ``.ci/run`` in a clean clone of 1e5e2b3, which carries release
+1.1.1's RTL, its bench and the two-level ``base-rtl``. Another flow run on
+twelve threads and R9's signoff steps on six shared the machine, so its
+times are those of a loaded machine. It passed in 1,646 s (27.4 minutes)::
+
+   step synth: pass, 567 s
+   step floorplan-db: pass, 208 s
+   step test-placed: pass, 871 s
+   step test-function: pass, 362 s
+   step check-reset-x: pass, 2 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 34 s
+   7 passed, 0 failed of 7 steps, 1646 s
+
+Release 1.0.1's RTL now comes from ``rtl/`` through both patches reversed, and
+the floorplan and global placement still have R7's digests. The function
+checks run the bench with the new steps, whose mutant draw caught 29 of 30
+and 19 of 20.

@@ -294,6 +294,17 @@ It passed in 3 s, and the two runs ended with::
    power breakdown: tests/cases/power_no_leakage.tsv: no column leakage_w
    power breakdown: build/power/tests/activity_cut.tcl: no setter block after line 1000, so the file is cut short
 
+Release 1.1.1
+-------------
+
+``make signoff`` ran both targets in run R9, on SO18's power folder and
+release 1.1.1's final database, and both passed. Every table is within
+0.001 mW of R8's but for the register ring, whose change adds 22 gates and
+0.001 mW, and the total is 50.398 mW. The fix moves no power that these
+tables can show, so the figures above stand for release 1.1.1 as well. The
+release run of release 1.1.1 from an empty build folder will write them
+again.
+
 Not checked
 -----------
 
@@ -306,5 +317,5 @@ Not checked
 * A real SRAM's power. The views are fake and typical-only.
 * The recovery estimates. They rest on the tables and on Liberty energies at
   one table point, and no changed netlist was timed or analysed.
-* ``make signoff`` with the two new steps in a clean clone. Both targets ran
-  once on R8's files.
+* ``make signoff`` with the two new steps in a clean clone from an empty build
+  folder. They ran on R8's files by hand and in R9 on its cached build.

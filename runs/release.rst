@@ -11,6 +11,7 @@ release commit  build                                 signoff run
 1.0     3c85354 R7, from an empty build folder        SO13, SIGNOFF PASS
 1.0.1   eb4810c R7's clone, ECO stage and signoff     SO14, SIGNOFF PASS
 1.1     558cf42 R8, base stages from R7's cache       SO16, SIGNOFF PASS
+1.1.1   18a458b R9, release 1.1 from R8's cache       SO18, SIGNOFF PASS
 ======= ======= ===================================== ==================
 
 Release 1.0 (run R7)
@@ -320,6 +321,30 @@ about 5 hours 35 minutes at twelve threads; it was not run in one invocation.
 The change stage's steps are in ``change.rst``. CI9 and signoff's DRC draws of
 D4 ran beside parts of R8, and SO15 beside its change stage, so the times are
 those of a loaded machine.
+
+Release 1.1.1 (run R9)
+----------------------
+
+Release 1.1.1 fixes the fault that a new bench step found in release 1.1's
+ring node (design review R47): a READ frame cut short upstream left FETCH
+answering BUSY until a later READ. The node now posts a read at the frame's
+DATA byte (interface, Ring protocol). The other rows that had no cover got
+bench steps or a reason, all as later steps of the 12 runs, and every step
+passes on release 1.1.1's RTL (``doc/design_review.rst``, ``mutants.rst``).
+The change stage makes the fix on release 1.1's final database
+(``change.rst``).
+
+R9 made release 1.1.1 in a clean clone from R8's cache, with every stage up
+to release 1.1's final database re-stamped at the clone's commit, at six
+threads beside other jobs. Its change stage ran at 4edebd7 and its ``make
+signoff`` at 18a458b: SO18 gave SIGNOFF PASS with the release bars, and every
+own check passed with its failing case. Its figures are in ``signoff.rst``
+and the README.
+
+Release 1.1.1 has not been built by one ``make signoff`` from an empty build
+folder. That run takes about 6 hours 40 minutes at twelve threads on the
+times so far: 3 hours 30 minutes for release 1.0.1's stages (R7), 54 minutes
+for each change stage (R8) and 72 minutes for the signoff steps (R8).
 
 RTL changes since the freeze
 ----------------------------
