@@ -8,8 +8,8 @@ rm -f "$package/MANIFEST.txt"
 # PACKAGE CONTENTS
 # file, stage that writes it, content
 contents=$(cat <<'EOF'
-npml.gds|make change, or make eco for release 1.0.1 (do-gds)|final layout, 6_final.gds, streamed with the platform's layer map
-npml.v|make change, or make eco for release 1.0.1 (do-finish)|routed netlist, 6_final.v, without physical-only cells
+npml.gds|make change, or make change-1.1 or make eco for an earlier release (do-gds)|final layout, 6_final.gds, streamed with the platform's layer map
+npml.v|make change, or make change-1.1 or make eco for an earlier release (do-finish)|routed netlist, 6_final.v, without physical-only cells
 npml.lef|make views|abstract: pins, supply straps, obstructions with the reserved M6 and M7 tracks left free
 npml_slow.lib|make views|timing model, slow corner, func mode
 npml_fast.lib|make views|timing model, fast corner, func mode
