@@ -99,3 +99,18 @@ and 84 trunk nets. Both failing cases of ``make test-check-handoff`` failed as
 they must, with the same lines as in H2. The manifest of H4 still names
 ``make eco`` as the stage that wrote the GDS and the netlist, although the
 change stage wrote them; later commits name both stages.
+
+H5 at commit 18a458b (release 1.1.1)
+------------------------------------
+
+``make signoff`` in R9 built the package from release 1.1.1's final database,
+after its views::
+
+   abstract pins: 0 of 267 disagree, npml.lef against 6_final.odb, grid 0.001 um
+   abstract pins: PASS
+   handoff: .../build/handoff/MANIFEST.txt, 18 files, commit 18a458ba9d1d5d184c3cd19f9c0e689dadbc58f1, working tree clean
+
+The rule lists equal H4's, and both failing cases of ``make test-check-handoff``
+failed as they must. The manifest names ``make change, or make eco for release
+1.0.1`` as the stage of the GDS and the netlist. At 18a458b ``make change``
+is release 1.1.1's stage, and later commits name ``make change-1.1`` as well.
