@@ -341,6 +341,19 @@ signoff`` at 18a458b: SO18 gave SIGNOFF PASS with the release bars, and every
 own check passed with its failing case. Its figures are in ``signoff.rst``
 and the README.
 
+============================== ===== ======= ===================================
+step                           start minutes result
+============================== ===== ======= ===================================
+change stage of release 1.1.1  14:37 76.6    54 cells added, 33 removed, 0 swaps
+signoff run SO18               15:55 43.4    SIGNOFF PASS, release bars
+own checks, views, package     16:38 53.4    every check and failing case
+============================== ===== ======= ===================================
+
+At six threads, with a flow run on twelve threads and other jobs beside it,
+these times are longer than a release run's. ``make signoff`` ended with::
+
+   signoff steps passed: signoff-run power-breakdown test-power-breakdown check-floorplan ...
+
 Release 1.1.1 has not been built by one ``make signoff`` from an empty build
 folder. That run takes about 6 hours 40 minutes at twelve threads on the
 times so far: 3 hours 30 minutes for release 1.0.1's stages (R7), 54 minutes
