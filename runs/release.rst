@@ -355,7 +355,31 @@ these times are longer than a release run's. ``make signoff`` ended with::
    signoff steps passed: signoff-run power-breakdown test-power-breakdown check-floorplan ...
 
 Release 1.1.1 has not been built by one ``make signoff`` from an empty build
-folder. That run takes about 6 hours 40 minutes at twelve threads on the
+folder. Run R10 rehearsed the first part of one. It is ``make signoff`` in a
+clean clone of a60c7f6 with an empty build folder at twelve threads, started
+at 14:01 and stopped at 18:05, once its ECO stage had written release 1.0.1's
+final database, since its later steps were those of an earlier commit. R9,
+CI11, the mutant draws of ``mutants.rst`` and the bench work shared the
+machine with it:
+
+============================== ===== ======= ===================================
+stage                          end   minutes result
+============================== ===== ======= ===================================
+synthesis                      14:08 7       netlist from the reversed patches
+floorplan                      14:12 4       R7's database
+global placement, checks       14:24 12      R7's database
+placement                      14:29 5       R7's database
+clock tree                     14:34 5       R7's database
+route                          17:39 185     R7's database
+ECO stage, finish, GDS, V1     18:05 25.5    R7's final database
+============================== ===== ======= ===================================
+
+Every database from the floorplan to the ECO stage's final one has R7's
+digest, so the base stages rebuild release 1.0.1 exactly from this checkout.
+The GDS equals R7's but for the dates in its library and structure headers.
+The netlist differs from R7's only in the source paths of its attributes,
+since the RTL now comes from ``build/base_rtl/``. The route took 185 minutes
+against R7's 155 on a machine that it did not have to itself. That run takes about 6 hours 40 minutes at twelve threads on the
 times so far: 3 hours 30 minutes for release 1.0.1's stages (R7), 54 minutes
 for each change stage (R8) and 72 minutes for the signoff steps (R8).
 

@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Release 1.1.1 has not been built by one `make signoff` from an empty build folder. R9 took release 1.1's database from R8's cache, which took release 1.0.1's from R7's (`runs/release.rst`). Run R10 rebuilt release 1.0.1's stages from an empty folder in one invocation at an earlier commit (`runs/release.rst`).
+- Release 1.1.1 has not been built by one `make signoff` from an empty build folder. R9 took release 1.1's database from R8's cache, which took release 1.0.1's from R7's (`runs/release.rst`). Run R10, one `make signoff` from an empty folder at an earlier commit, rebuilt release 1.0.1's final database with R7's digest before it was stopped (`runs/release.rst`).
 - Signoff's DRC reads 72 of the die's 360 windows a run and favours busy ones. On release 1.1's layout nine draws read 259, and 26 windows under the SRAMs have never been drawn (`runs/signoff.rst`, `runs/drc_windows_d4.txt`).
 - Timing through the SRAMs, IR drop and power are estimates, since they rest on typical-only SRAM views and the specified SRAM powers.
 - Clean-clone CI took 17.8 minutes (CI8) to 27.4 minutes (CI11, on a loaded machine) against the 20 aimed at (`runs/ci.rst`).
