@@ -8,7 +8,7 @@ The standard cells of run R8's final database (release 1.1) are coloured by unit
 
 ## Current release
 
-Release 1.1.1 is commit `18a458b`. It fixes a fault that a new bench step found in release 1.1's ring node (design review R47): a READ frame cut short upstream left FETCH answering BUSY, because the node posted the read at the COMMAND byte and now posts it at the DATA byte. The change stage made the fix as a functional ECO on release 1.1's routed block, with 54 cells added, 33 removed and every net's wire but 133 kept exactly (`runs/change.rst`). In run R9 it ran on release 1.1's database from R8's cache, and SO18 gave SIGNOFF PASS with the release bars and `[frozen]` against release 1.1's database. One `make signoff` from an empty build folder is still to be run. Release 1.1 is commit `558cf42` (R8), release 1.0.1 `eb4810c` and release 1.0 `3c85354` (`runs/release.rst`).
+Release 1.1.1's design and flow are those of commit `18a458b`, and later commits change only records and the hand-off manifest's stage names. It fixes a fault that a new bench step found in release 1.1's ring node (design review R47): a READ frame cut short upstream left FETCH answering BUSY, because the node posted the read at the COMMAND byte and now posts it at the DATA byte. The change stage made the fix as a functional ECO on release 1.1's routed block, with 54 cells added, 33 removed and every net's wire but 133 kept exactly (`runs/change.rst`). In run R9 it ran on release 1.1's database from R8's cache, and SO18 gave SIGNOFF PASS with the release bars and `[frozen]` against release 1.1's database. One `make signoff` from an empty build folder is still to be run. Release 1.1 is commit `558cf42` (R8), release 1.0.1 `eb4810c` and release 1.0 `3c85354` (`runs/release.rst`).
 
 ## Targets
 
