@@ -12,7 +12,7 @@ Release 1.1.1's design and flow are those of commit `18a458b`, and later commits
 
 ## Targets
 
-The figures are release 1.1.1's, from run R9 at `18a458b`: SO18 is its signoff run, and the make targets are its own checks. Its build is release 1.1's database from R8's cache with release 1.1.1's change stage on it, at six threads. The other checks named are signoff's. `runs/runs.rst` lists every run with its commit.
+Release 1.1.1's figures come from run R9 at `18a458b`, release 1.1's database from R8's cache with release 1.1.1's change stage on it. SO18 is its signoff run, and the make targets are its own checks. `runs/runs.rst` lists every run.
 
 | target | limit | measured | check, run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Closed:
 
 - Every target above, on release 1.1.1 in run R9 (SO18 and the own checks).
 - Every row of the design review names a cover, or why the ports cannot reach its case (`doc/design_review.rst`). The steps for R44 to R49 were run on release 1.1's RTL first, and the one that failed (R47) is fixed in release 1.1.1.
-- The change stage compares every net's wire with the earlier release's and fails on any other change (`make test-change-wires`).
+- The change stage compares every net's wire with the earlier release's and fails on a new wire away from the change (`make test-change-wires`).
 - The ring link comes up at any clock ratio (design review R40, release 1.1).
 
 Open:
