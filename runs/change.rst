@@ -173,7 +173,15 @@ kept exactly                        95,200
 The two near nets are ``net11522`` and ``net12884``, the scan enable of the
 core ready flag's flop. On R8's databases the failing case moved the M1 wire
 of ``_000002_`` by 36 nm and the comparison failed with ``other 1``, naming
-that net. A release run writes the record from the stage itself.
+that net.
+
+Trial T31 then ran release 1.1's stage in the Makefile's present form, with
+the route's own near list and the comparison, at commit 984eb5b and twelve
+threads, on release 1.0.1's final database from R8's cache. It took 43.7
+minutes on an otherwise idle machine. The patch, the routed database, the
+final database and the GDS (but for its header dates) equal R8's, and the
+route's list holds the same two near nets, so the record above is the
+stage's own.
 
 Release 1.1.1: the posted read by ECO
 -------------------------------------
