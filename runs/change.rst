@@ -240,3 +240,10 @@ kept exactly                        95,251
 
 On the extracted route the slow corner gave +13.9 ps of setup and the fast
 corner +3.1 ps of hold, as before the change.
+
+Trial T32 ran release 1.1.1's stage again at commit fcfb58d with twelve
+threads, on T31's release 1.1 database, on an otherwise idle machine. Its
+patch record, with the same 33 removed gates, and its routed database equal
+R9's, so the route did not depend on the thread count here. The router took
+8.8 minutes and 16.7 GB, and the stage up to the routed database 28.4
+minutes.

@@ -102,6 +102,7 @@ SO18 18a458b release signoff, PASS     +13.9  0       +3.1    0        0       1
 CI11 1e5e2b3 CI, global placement
 R10  a60c7f6 ECO stage, from empty     +13.9          +3.1             0
 T31  984eb5b change stage, 1.1 again                                   0
+T32  fcfb58d change route, 1.1.1 again                                 0
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -219,7 +220,9 @@ in a clean clone of a60c7f6, stopped after its ECO stage had written release
 1.0.1's final database with R7's digest. Its row gives the ECO stage's
 extracted timing after its one swap, with hold at -0.2 ps before it, as in R7
 (``release.rst``). T31 ran release 1.1's change stage again in its present
-form on R8's cache and wrote R8's final database (``change.rst``).
+form on R8's cache and wrote R8's final database, and T32 release 1.1.1's
+stage on T31's database at twelve threads, whose route equals R9's
+(``change.rst``).
 
 Records of the runs that decided something:
 
