@@ -245,5 +245,5 @@ Trial T32 ran release 1.1.1's stage again at commit fcfb58d with twelve
 threads, on T31's release 1.1 database, on an otherwise idle machine. Its
 patch record, with the same 33 removed gates, and its routed database equal
 R9's, so the route did not depend on the thread count here. The router took
-8.8 minutes and 16.7 GB, and the stage up to the routed database 28.4
-minutes.
+8.8 minutes and 16.7 GB. The whole stage took 43.7 minutes, and its final
+database, its GDS (but for the header dates) and its wire record equal R9's.
