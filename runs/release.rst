@@ -379,9 +379,12 @@ digest, so the base stages rebuild release 1.0.1 exactly from this checkout.
 The GDS equals R7's but for the dates in its library and structure headers.
 The netlist differs from R7's only in the source paths of its attributes,
 since the RTL now comes from ``build/base_rtl/``. The route took 185 minutes
-against R7's 155 on a machine that it did not have to itself. That run takes about 6 hours 40 minutes at twelve threads on the
-times so far: 3 hours 30 minutes for release 1.0.1's stages (R7), 54 minutes
-for each change stage (R8) and 72 minutes for the signoff steps (R8).
+against R7's 155 on a machine that it did not have to itself.
+
+One release run of release 1.1.1 from an empty build folder takes about 6
+hours 10 minutes at twelve threads on the times so far: 3 hours 30 minutes
+for release 1.0.1's stages (R7), 44 minutes for each change stage (T31 and
+T32, on an idle machine) and 72 minutes for the signoff steps (R8).
 
 RTL changes since the freeze
 ----------------------------
