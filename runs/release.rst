@@ -365,7 +365,7 @@ machine with it:
 ============================== ===== ======= ===================================
 stage                          end   minutes result
 ============================== ===== ======= ===================================
-synthesis                      14:08 7       netlist from the reversed patches
+synthesis                      14:08 7       netlist from the reversed patch
 floorplan                      14:12 4       R7's database
 global placement, checks       14:24 12      R7's database
 placement                      14:29 5       R7's database
