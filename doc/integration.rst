@@ -5,8 +5,9 @@ NPML front end: integration notes
 SoC carries two of them, one for each actuator. These notes give what chip
 integration needs to place, connect, time and test the block. The ports and
 their protocols are in the interface document (NPML front end: interface), and
-the figures below come from the views that ``make signoff`` built in run R9
-at commit 18a458b (release 1.1.1), on the changed block (``runs/release.rst``).
+the figures below come from the views that ``make signoff`` built in run R11
+at commit 5864db6 (release 1.1.1) from an empty build folder
+(``runs/release.rst``).
 Releases 1.1 and 1.1.1 change the ring node's and the handshake's logic only,
 so only the ring ports' rows moved against release 1.0.1's views. Timing through the SRAMs rests on their
 typical-only views, so every timing figure here is an estimate.
@@ -55,7 +56,7 @@ report again first when the report is older than the database.
 
 The padded cell list holds every master that the stricter reading of the
 padding rule selects, and marks those that the literal reading selects as
-well. On R9 these are 132 and 0. The track list gives each reserved track's
+well. On R11 these are 132 and 0. The track list gives each reserved track's
 coordinate across its layer from the die's lower left corner, and the trunk
 list the 84 trunk nets of ``clk`` (82) and ``ring_clk`` (2). The compliance
 report can be run again from ``rules/`` in OpenROAD on a routed database, with
@@ -118,7 +119,7 @@ Every fourth track of M6 and M7 is reserved for the SoC's own routing over the
 block. In block coordinates the reserved M6 tracks lie at y = 0.016 + 0.256 k
 um (575 tracks) and the reserved M7 tracks at x = 0.016 + 0.256 k um (910
 tracks). The block must be placed so that these fall on the SoC's reserved
-tracks. No shape of the block lies on them (compliance report on R9). The
+tracks. No shape of the block lies on them (compliance report on R11). The
 stock abstract would obstruct M6 and M7 over the whole outline, so
 ``npml.lef`` obstructs them in strips over the block's own tracks and leaves
 each reserved track free, with one spacing of 32 nm on both sides. M1 to M5,
@@ -161,7 +162,7 @@ figure (timing model, ps)           slow          fast
 
 Ranges are over the pins of a group and the first column of each table,
 which for an output is its smallest load, rounded to the nearest ps. The
-table is written by ``scripts/lib_table.py`` from the two models of R9
+table is written by ``scripts/lib_table.py`` from the two models of R11
 (release 1.1.1). The
 sample inputs need about 101 ps of hold after the ``clk`` edge at the pin,
 because the edge reaches the capture registers about 190 ps after the pin.
@@ -174,7 +175,7 @@ The block's own constraints budget 410 ps of input delay on the samples,
 and 4.0 ns on the ring ports, each against a BUFx4 driver and a 10 fF load.
 The SoC's paths to and from the block must fit in what is left of the period.
 The project's check of insertion delay to every sink, SRAM clock pins too,
-read 286.3 ps at SS and 191.0 ps at the fast corner on R9, with the SDC's
+read 286.3 ps at SS and 191.0 ps at the fast corner on R11, with the SDC's
 derates and the port's driving cell counted.
 
 Two instances

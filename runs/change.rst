@@ -247,3 +247,11 @@ patch record, with the same 33 removed gates, and its routed database equal
 R9's, so the route did not depend on the thread count here. The router took
 8.8 minutes and 16.7 GB. The whole stage took 43.7 minutes, and its final
 database, its GDS (but for the header dates) and its wire record equal R9's.
+
+Release run R11 made both stages at twelve threads in a clean clone of
+5864db6, after release 1.0.1's stages from an empty build folder
+(``release.rst``). The first took 33.7 minutes and wrote R8's final
+database, and the second 32.1 minutes, with 10 of 23,811 points changed, 54
+new gates, a router pass of 6.4 minutes at 17.1 GB, and R9's final database
+and wire record. Each database has the digest of the run it is compared with,
+so neither stage depends on the cache that R8 and R9 started from.

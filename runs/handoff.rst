@@ -114,3 +114,18 @@ The rule lists equal H4's, and both failing cases of ``make test-check-handoff``
 failed as they must. The manifest names ``make change, or make eco for release
 1.0.1`` as the stage of the GDS and the netlist. At 18a458b ``make change``
 is release 1.1.1's stage, and later commits name ``make change-1.1`` as well.
+
+H6 in run R11 (release 1.1.1)
+-----------------------------
+
+``make signoff`` in R11 built the package from release 1.1.1's final
+database in a clean clone from an empty build folder, after its views::
+
+   abstract pins: 0 of 267 disagree, npml.lef against 6_final.odb, grid 0.001 um
+   abstract pins: PASS
+   handoff: .../build/handoff/MANIFEST.txt, 18 files, commit 5864db6d6731c30718dfbe460155e8b4e495da26, working tree clean
+
+The rule lists equal H5's (135, 1,488 and 87 lines), and both failing cases
+of ``make test-check-handoff`` failed as they must. The manifest names ``make
+change, or make change-1.1 or make eco for an earlier release`` as the stage
+of the GDS and the netlist.

@@ -1,7 +1,8 @@
-Power breakdown of release 1.1
-==============================
+Power breakdown of release 1.1.1
+================================
 
-Release 1.1 draws 50.4 mW in signoff's power check of run R8 (SO16). The
+Release 1.1.1 draws 50.4 mW in signoff's power check SO19, in run R11, the
+release run from an empty build folder (``release.rst``). The
 check analyses the final netlist at its typical corner (TT, 0.7 V, 25 C) in
 mode ``func``, with the TT Liberty of the RVT, LVT and SLVT cells, the SRAM
 views and the extracted TT parasitics. Its activity comes from the bench run
@@ -35,14 +36,10 @@ It also stops unless its own groups give each of signoff's figures within
 0.005 mW. A clock cell drives a clock net or loads one without being a
 register or SRAM, a sequential cell is a flop or latch, and a macro is an
 SRAM. With these rules the groups land on signoff's figures to the microwatt.
-We ran it on R8's files, with ``$R8`` the build folder of R8's clone::
+``make signoff`` runs it after the signoff run. In R11 it took 20 s and ended
+with::
 
-   make power-breakdown NUM_CORES=3 POWER_SIGNOFF=$R8/signoff/npml \
-     POWER_ODB=$R8/flow/results/asap7/npml/change/6_final.odb
-
-It took 33 s and ended with::
-
-   power breakdown: 231731 instances, 3827 idle ungated registers, tables in build/power
+   power breakdown: 231773 instances, 3827 idle ungated registers, tables in build/power
 
 Signoff's split
 ---------------
@@ -66,7 +63,7 @@ combinational            1.882     1.882
 macro                    29.405    29.405
 macro, Liberty views               15.305
 macro, specified figures           14.100
-total                    50.397    50.397
+total                    50.398    50.398
 ======================== ========= ================
 
 The views of the two aligner SRAMs (``fakeregfile_128x64``) charge 1.345 pJ
@@ -99,7 +96,7 @@ once, passes through buffers, skips scan and clock pins and nets with more
 than 40 cells, and stops after 8 levels. Clock tree cells, the buffers added by
 the flow (source type TIMING), tie cells, taps and fill belong to no unit.
 
-In R8, 9.2 mW (18.3%) fall in no unit, and nearly all of it is the clock tree.
+In R11, 9.2 mW (18.3%) fall in no unit, and nearly all of it is the clock tree.
 Only 41 gates (9 uW) were reached by no register.
 
 ================================ ====== ======== ===== ======== ===== =============== ================= ======== =======
@@ -112,13 +109,13 @@ metric array                     3249   4.476    29687 0.285    0     0.000     
 detector (Viterbi)               267    0.369    1887  0.034    0     0.000           0.000             0.403    0.8
 adaptation                       5601   2.652    20552 0.234    8     2.682           5.100             10.668   21.2
 coefficients                     1367   1.396    14820 0.211    4     0.541           6.400             8.548    17.0
-register ring                    343    0.392    1859  0.020    0     0.000           0.000             0.411    0.8
+register ring                    343    0.392    1881  0.020    0     0.000           0.000             0.412    0.8
 clock tree                       1205   8.700                                                           8.700    17.3
-repair, hold and port buffers    9096   0.511                                                           0.511    1.0
-fill, taps, ties and other cells 136662 0.000                                                           0.000    0.0
+repair, hold and port buffers    9095   0.511                                                           0.511    1.0
+fill, taps, ties and other cells 136683 0.000                                                           0.000    0.0
 gates reached by no register     41     0.009                                                           0.009    0.0
 no unit, together                                                                                       9.219    18.3
-total                                                                                                   50.397   100.0
+total                                                                                                   50.398   100.0
 ================================ ====== ======== ===== ======== ===== =============== ================= ======== =======
 
 Clock gating
@@ -139,7 +136,7 @@ u_adapt.u_fir_lms.u_gate.u_cell 180       0     0.0341      0.0341         0.012
 u_adapt.u_lms.u_gate.u_cell     652       1     0.0347      0.0347         0.031   0.044
 u_adapt.u_stats.u_gate.u_cell   2610      7     0.0348      0.0348         0.108   0.198
 u_coeff.u_loader_gate.u_cell    349       4     0.0021      0.0021         0.004   0.002
-no gate                         7256      2                 1.0000         8.545   10.153
+no gate                         7256      2                 1.0000         8.546   10.153
 =============================== ========= ===== =========== ============== ======= ============
 
 =========================== ===== ============ =========== ============ ========== ========
@@ -197,7 +194,7 @@ added by the flow cost 0.5 mW together.
 kind                                     name prefix                                                                                         cells total mW leakage mW
 ======================================== =================================================================================================== ===== ======== ==========
 hold repair                              ``hold``                                                                                            4774  0.243    0.001
-setup and electrical repair              ``place``, ``rebuffer``, ``split``, ``clone``, ``wire``, ``max_cap``, ``max_length``, ``load_slew`` 4082  0.256    0.008
+setup and electrical repair              ``place``, ``rebuffer``, ``split``, ``clone``, ``wire``, ``max_cap``, ``max_length``, ``load_slew`` 4081  0.256    0.008
 port buffers of the flow                 ``input``, ``output``                                                                               231   0.013    0.000
 port and scan hop buffers of the project ``npml_port_buffer_``, ``npml_scan_hop_``                                                           9     0.000    0.000
 other buffers of the flow                                                                                                                    0     0.000    0.000
@@ -212,9 +209,9 @@ the cell counts leave out fill, decaps and taps.
 ======= ===== ========== ============ ================= ==================== ========
 flavour cells leakage mW of leakage % clock internal mW register internal mW total mW
 ======= ===== ========== ============ ================= ==================== ========
-RVT     68205 0.008      0.4          0.061             0.000                1.271
-LVT     16916 0.037      1.9          0.115             10.183               10.810
-SLVT    9935  0.161      8.0          4.423             0.000                8.911
+RVT     68220 0.008      0.4          0.061             0.000                1.271
+LVT     16915 0.037      1.9          0.115             10.183               10.810
+SLVT    9942  0.161      8.0          4.423             0.000                8.912
 SRAM    14    1.805      89.7         0.000             0.000                15.305
 ======= ===== ========== ============ ================= ==================== ========
 
@@ -282,28 +279,23 @@ Failing cases
 -------------
 
 ``make test-power-breakdown`` runs the script on a power table without its
-``leakage_w`` column (``tests/cases/power_no_leakage.tsv``) and on R8's
-activity file cut after 1,000 lines, with R8's other files. It passes only if
-both runs fail with their own message. We ran it with the same variables::
-
-   make test-power-breakdown NUM_CORES=3 POWER_SIGNOFF=$R8/signoff/npml \
-     POWER_ODB=$R8/flow/results/asap7/npml/change/6_final.odb
-
-It passed in 3 s, and the two runs ended with::
+``leakage_w`` column (``tests/cases/power_no_leakage.tsv``) and on the run's
+activity file cut after 1,000 lines, with the run's other files. It passes
+only if both runs fail with their own message. In R11 it passed in 1 s, and
+the two runs ended with::
 
    power breakdown: tests/cases/power_no_leakage.tsv: no column leakage_w
    power breakdown: build/power/tests/activity_cut.tcl: no setter block after line 1000, so the file is cut short
 
-Release 1.1.1
--------------
+Earlier runs
+------------
 
-``make signoff`` ran both targets in run R9, on SO18's power folder and
-release 1.1.1's final database, and both passed. Every table is within
-0.001 mW of R8's but for the register ring, whose change adds 22 gates and
-0.001 mW, and the total is 50.398 mW. The fix moves no power that these
-tables can show, so the figures above stand for release 1.1.1 as well. The
-release run of release 1.1.1 from an empty build folder will write them
-again.
+The script first ran by hand on release 1.1's files from R8 (SO16), and then
+in R9's ``make signoff`` on SO18's power folder and release 1.1.1's final
+database. Each figure of R8's tables is within 0.001 mW of R11's, with a
+total of 50.397 mW, and only the cell counts that release 1.1.1's change
+moves differ (54 cells added, 33 removed, 22 more gates in the register ring).
+R9's final database has R11's digest, and its total is R11's 50.398 mW.
 
 Not checked
 -----------
@@ -317,5 +309,3 @@ Not checked
 * A real SRAM's power. The views are fake and typical-only.
 * The recovery estimates. They rest on the tables and on Liberty energies at
   one table point, and no changed netlist was timed or analysed.
-* ``make signoff`` with the two new steps in a clean clone from an empty build
-  folder. They ran on R8's files by hand and in R9 on its cached build.

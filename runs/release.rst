@@ -2,8 +2,8 @@ Release runs
 ============
 
 Each release is named by its commit. Release 1.0.1 was made on a maintenance
-branch from release 1.0 and merged into main, and release 1.1 is a functional
-ECO on release 1.0.1's routed block.
+branch from release 1.0 and merged into main, release 1.1 is a functional
+ECO on release 1.0.1's routed block, and release 1.1.1 one on release 1.1's.
 
 ======= ======= ===================================== ==================
 release commit  build                                 signoff run
@@ -11,7 +11,7 @@ release commit  build                                 signoff run
 1.0     3c85354 R7, from an empty build folder        SO13, SIGNOFF PASS
 1.0.1   eb4810c R7's clone, ECO stage and signoff     SO14, SIGNOFF PASS
 1.1     558cf42 R8, base stages from R7's cache       SO16, SIGNOFF PASS
-1.1.1   18a458b R9, release 1.1 from R8's cache       SO18, SIGNOFF PASS
+1.1.1   18a458b R11, from an empty build folder       SO19, SIGNOFF PASS
 ======= ======= ===================================== ==================
 
 Release 1.0 (run R7)
@@ -338,8 +338,8 @@ R9 made release 1.1.1 in a clean clone from R8's cache, with every stage up
 to release 1.1's final database re-stamped at the clone's commit, at six
 threads beside other jobs. Its change stage ran at 4edebd7 and its ``make
 signoff`` at 18a458b: SO18 gave SIGNOFF PASS with the release bars, and every
-own check passed with its failing case. Its figures are in ``signoff.rst``
-and the README.
+own check passed with its failing case. Its figures are in ``signoff.rst``,
+and R11 gave the same (below).
 
 ============================== ===== ======= ===================================
 step                           start minutes result
@@ -354,8 +354,8 @@ these times are longer than a release run's. ``make signoff`` ended with::
 
    signoff steps passed: signoff-run power-breakdown test-power-breakdown check-floorplan ...
 
-Release 1.1.1 has not been built by one ``make signoff`` from an empty build
-folder. Run R10 rehearsed the first part of one. It is ``make signoff`` in a
+Run R10 rehearsed the first part of a release run from an empty build folder
+before R11 made one. R10 is ``make signoff`` in a
 clean clone of a60c7f6 with an empty build folder at twelve threads, started
 at 14:01 and stopped at 18:05, once its ECO stage had written release 1.0.1's
 final database, since its later steps were those of an earlier commit. R9,
@@ -381,10 +381,85 @@ The netlist differs from R7's only in the source paths of its attributes,
 since the RTL now comes from ``build/base_rtl/``. The route took 185 minutes
 against R7's 155 on a machine that it did not have to itself.
 
-One release run of release 1.1.1 from an empty build folder takes about 6
-hours 10 minutes at twelve threads on the times so far: 3 hours 30 minutes
-for release 1.0.1's stages (R7), 44 minutes for each change stage (T31 and
-T32, on an idle machine) and 72 minutes for the signoff steps (R8).
+On these times a release run of release 1.1.1 from an empty build folder was
+expected to take about 6 hours 10 minutes at twelve threads: 3 hours 30
+minutes for release 1.0.1's stages (R7), 44 minutes for each change stage (T31
+and T32, on an idle machine) and 72 minutes for the signoff steps (R8).
+
+Release 1.1.1 from an empty build folder (run R11)
+--------------------------------------------------
+
+R11 is one ``make signoff`` in a clean clone of 5864db6, whose design and flow
+inputs are those of 18a458b, with ``build/`` a link to an empty folder, an
+empty home folder and the Makefile's defaults of twelve threads and twelve
+signoff jobs. Nothing else ran on the machine. It built release 1.0.1 from the
+reversed patches, release 1.1 and release 1.1.1 by the two change stages, and
+then ran the signoff run SO19 with the release bars, the own checks with their
+failing cases, the views and the hand-off package. It started at 20:37:19 and
+ended at 00:38:06, after 4 hours 1 minute, with exit status 0 and::
+
+   signoff steps passed: signoff-run power-breakdown test-power-breakdown check-floorplan ...
+   SIGNOFF PASS npml: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The machine was of the same kind as R7's (15 cores, 48 GB, OpenROAD 26Q2,
+Yosys 0.69, signoff 1.6d) but had been set up anew, and each stage took about
+60% of R7's time, so the estimate above does not carry over to it. A first
+start of R11 at the same commit, on the machine before it, ended in global
+placement when that machine was stopped. Nothing of it was kept, and it is not
+counted.
+
+=============================== ===== ======= ======================================
+stage                           start minutes result
+=============================== ===== ======= ======================================
+synthesis                       20:37 4.0     netlist from the reversed patches
+floorplan                       20:41 1.9     R7's digest
+global placement, checks        20:43 6.2     R7's digest
+placement                       20:49 2.8
+clock tree                      20:52 2.4
+route: global route             20:54 6.5     R6's and R7's digest
+route: shift-mode hold          21:00 3.0
+route: repair, trunk            21:04 29.3
+route: stray trunk nets         21:33 14.5    four passes
+route: main detailed route      21:47 32.6    8 iterations to 0 markers, 24.9 GB
+route: repair pass              22:20 10.2    0 markers
+ECO stage, finish, GDS          22:30 14.3    one swap, as in R7
+change stage, release 1.1       22:44 33.7    R8's final database
+change stage, release 1.1.1     23:18 32.1    R9's final database
+signoff run SO19                23:50 14.7    SIGNOFF PASS, release bars
+own checks, views, package      00:05 32.5    every check and failing case
+=============================== ===== ======= ======================================
+
+Every stage ran at 5864db6. The floorplan and global placement have R7's
+digests (sha1 ``29b4a668dd16991fe7ca`` and ``89ae271afe5676d7ab97``) and the
+global route R6's and R7's (``05ced4566e86e385064b``). The ECO stage read
+hold at -0.2 ps at FF on the extracted route and made one swap to +3.1 ps, as
+in R7 and R10. The change stages wrote release 1.1's final database with the
+digest of R8's (md5 ``d67b5657bbe9``) and release 1.1.1's with that of R9's
+(md5 ``e9c2b4be212e``), so one invocation in a clean clone rebuilds the
+released block exactly. Their wire records are those of ``change.rst``:
+
+=========================== ============ ==============
+nets                        release 1.1  release 1.1.1
+=========================== ============ ==============
+cells added, removed        79, 28       54, 33
+pins changed                49           39
+near the change             2            7
+other                       0            0
+kept exactly                95,200       95,251
+=========================== ============ ==============
+
+Every figure of SO19 and of the own checks equals R9's, which the README's
+targets table gave, so the table now names R11 and SO19 and no figure in it
+moved. ``record`` held SO19 to ``runs/signoff.csv`` (20 of 20 items), which
+stays as SO17 wrote it. The own checks gave insertion delay 286.3 ps at SS and
+191.0 ps at FF, SLVT 10.5% (9,942 of 95,077 cells), 51.6% utilization at the
+start and 53.4% routed, 0 of 267 ports misplaced, 0 violations of each rule
+(132 padded masters and 6,823 instances under the stricter reading), and 16
+chains of 689 or 690 flops that shift with the clocks in phase and with
+``clk`` 1 ns behind ``ring_clk``. The hand-off package H6 lists 18 files
+(``handoff.rst``), and ``power.rst`` gives the power breakdown of this run.
+R11's ECO stage wrote release 1.0.1's final database with md5
+``11fd66f87dea``, for later runs to compare.
 
 RTL changes since the freeze
 ----------------------------

@@ -103,6 +103,8 @@ CI11 1e5e2b3 CI, global placement
 R10  a60c7f6 ECO stage, from empty     +13.9          +3.1             0
 T31  984eb5b change stage, 1.1 again                                   0
 T32  fcfb58d change route, 1.1.1 again                                 0
+R11  5864db6 change stage, from empty  +13.9          +3.1             0
+SO19 5864db6 release signoff, PASS     +13.9  0       +3.1    0        0       12,988 (95,077)
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -223,6 +225,13 @@ extracted timing after its one swap, with hold at -0.2 ps before it, as in R7
 form on R8's cache and wrote R8's final database, and T32 release 1.1.1's
 stage on T31's database at twelve threads, whose route equals R9's
 (``change.rst``).
+
+R11 is release 1.1.1's release run: one ``make signoff`` in a clean clone of
+5864db6 from an empty build folder at twelve threads, on an idle machine. It
+rebuilt R7's, R8's and R9's final databases and ended in SIGNOFF PASS (SO19)
+with every own check, the views and the package. Its row gives release
+1.1.1's change stage, with extracted timing before the swaps, of which there
+were none (``release.rst``).
 
 Records of the runs that decided something:
 

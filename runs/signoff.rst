@@ -624,3 +624,44 @@ The control draw's one survivor is mutant 93, argued in ``mutants.rst``. The
 ``record`` check held every recorded figure within its margin, so
 ``runs/signoff.csv`` stays as SO17 wrote it. The figures that rest on the
 typical-only SRAM views are estimates.
+
+Release 1.1.1 from an empty build folder (SO19)
+-----------------------------------------------
+
+SO19 is the release signoff run of release 1.1.1 in run R11, one ``make
+signoff`` at commit 5864db6 in a clean clone from an empty build folder, at
+twelve threads and twelve jobs on an idle machine (``release.rst``). The
+``[frozen]`` table holds it to release 1.1's database as in SO18, and the
+run took 14.7 minutes::
+
+   PASS  frozen       7 of 7 items passed, 394 s
+           note: placement: frozen.except allows 33 changes
+   PASS  gatesim      24 of 24 items passed, 764 s
+   PASS  drc          3 of 3 items passed, 872 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+============================== =============== ===============
+figure                         SO18 (R9)       SO19 (R11)
+============================== =============== ===============
+setup WNS, func SS             +13.9 ps        +13.9 ps
+hold WNS, FF and SS            +3.1, +20.8 ps  +3.1, +20.8 ps
+clock skew, slew               30.4, 28.0 ps   30.4, 28.0 ps
+port skew, clk                 13.5 ps         13.5 ps
+static IR drop                 1.84%           1.84%
+power at TT                    50.40 mW        50.40 mW
+DRC markers judged             0               0
+mutants, control               29/30, 19/20    29/30, 19/20
+lines, branches                99.4%, 99.2%    99.4%, 99.2%
+cells synthesized, placed      91,415, 95,077  91,415, 95,077
+cells added, removed           54, 33          54, 33
+nets rerouted                  133             133
+============================== =============== ===============
+
+Every figure equals SO18's, since the final database has R9's digest. The
+skew is the spread of the ``clk`` sinks' latencies at FF in signoff's timing
+table (140.8 to 171.1 ps). The survivors are mutant 18 of the main draw and
+mutant 93 of the control draw, both argued in ``mutants.rst``. The
+``record`` check held every figure within its margin, so
+``runs/signoff.csv`` stays as SO17 wrote it. The figures that rest on the
+typical-only SRAM views are estimates.

@@ -4,44 +4,44 @@
 
 ![cells by unit](runs/npml_floorplan.png)
 
-The standard cells of run R8's final database (release 1.1) are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey (the routed wires are in `runs/npml_routed.png`).
+The standard cells of run R11's final database (release 1.1.1) are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey (the routed wires are in `runs/npml_routed.png`).
 
 ## Current release
 
-Release 1.1.1's design and flow are those of commit `18a458b`, and later commits change only records and the hand-off manifest's stage names. It fixes a fault that a new bench step found in release 1.1's ring node (design review R47): a READ frame cut short upstream left FETCH answering BUSY, because the node posted the read at the COMMAND byte and now posts it at the DATA byte. The change stage made the fix as a functional ECO on release 1.1's routed block, with 54 cells added, 33 removed and every net's wire but 133 kept exactly (`runs/change.rst`). In run R9 it ran on release 1.1's database from R8's cache, and SO18 gave SIGNOFF PASS with the release bars and `[frozen]` against release 1.1's database. One `make signoff` from an empty build folder is still to be run. Release 1.1 is commit `558cf42` (R8), release 1.0.1 `eb4810c` and release 1.0 `3c85354` (`runs/release.rst`).
+Release 1.1.1's design and flow are those of commit `18a458b`, and later commits change only records and the hand-off manifest's stage names. It fixes a fault that a bench step found in release 1.1's ring node (design review R47): a READ frame cut short upstream left FETCH answering BUSY, because the node posted the read at the COMMAND byte. It now posts it at the DATA byte. The change stage makes the fix as a functional ECO on release 1.1's routed block, with 54 cells added, 33 removed and every net's wire but 133 kept exactly (`runs/change.rst`). Run R11 built the release by one `make signoff` in a clean clone of `5864db6` from an empty build folder, in 4 hours 1 minute at twelve threads: release 1.0.1 from the reversed patches, releases 1.1 and 1.1.1 by the change stages, then SO19 (SIGNOFF PASS with the release bars and `[frozen]` against release 1.1's database), the own checks, the views and the package (`runs/release.rst`). Release 1.1 is commit `558cf42`, release 1.0.1 `eb4810c` and release 1.0 `3c85354`.
 
 ## Targets
 
-Release 1.1.1's figures come from run R9 at `18a458b`, release 1.1's database from R8's cache with release 1.1.1's change stage on it. SO18 is its signoff run, and the make targets are its own checks. `runs/runs.rst` lists every run.
+Release 1.1.1's figures come from run R11 at `5864db6`. SO19 is its signoff run, and the make targets are its own checks. `runs/runs.rst` lists every run.
 
 | target | limit | measured | check, run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | +13.9 ps at func SS, every endpoint | `slack`, SO18 |
-| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | `slack`, SO18 |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC | `sdc`, SO18 |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | met, port skew 13.5 ps | `sdc`, `constrained`, `clocks`, SO18 |
-| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every clock sink | `make check-targets`, R9 |
-| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | `clocks`, SO18 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over in either mode | `electrical`, SO18 |
-| SLVT share | 35% | 10.5% of 95,077 cells | `make check-targets`, R9 |
-| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | `make check-floorplan`, `check-targets`, R9 |
-| pin edges, macro orientation, chains | plan | met, 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R9 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops, each shifts in gate-level simulation | `make check-scan-shift`, R9 |
-| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9 | `routing`, SO18 |
-| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | `ir`, SO18 |
-| sample to metric | 17 cycles plus skew | 16 | `bench` run `workload`, SO18 |
-| metric to update | 27 cycles | 21 | `bench` run `workload`, SO18 |
-| throughput | one pair a cycle | 1.000 metrics a cycle | `bench` run `workload`, SO18 |
-| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R9 |
-| rule: cell padding | 0 violations | 0 by the literal reading, 132 padded masters and 6,823 instances by the stricter one | `make check-compliance`, R9 |
-| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R9 |
-| DRC | no class beyond a stock block's | 0 judged in the default draw of 72 of 360 windows; on release 1.1's layout eight more draws read 259 windows in all | `drc`, SO18, D4 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass, equivalence to release 1.1.1's netlist, gate-level runs with every new bench step | `lvs`, `equiv`, `crossings`, `gatesim`, SO18 |
-| planned size | about 48,000 cells | 91,415 synthesized, 95,077 placed | SO18 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; `--seed 2` 30 of 30 and 18 of 20, `--seed 3` 28 of 30 and 19 of 20 | `mutants`, SO18, `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | `coverage`, SO18 |
-| power | no limit | 50.4 mW at TT, estimate (`runs/power.rst`) | `power`, SO18 |
-| frozen layout | release 1.1's ports, pins, pin order, outline, clock tree and placement | 54 cells added, 33 removed (listed under `except`), 0 moved or resized, 133 nets rerouted | `frozen`, SO18 |
+| core clock, setup | 909 ps at SS | +13.9 ps at func SS, every endpoint | `slack`, SO19 |
+| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | `slack`, SO19 |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC | `sdc`, SO19 |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | met, port skew 13.5 ps | `sdc`, `constrained`, `clocks`, SO19 |
+| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every clock sink | `make check-targets`, R11 |
+| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | `clocks`, SO19 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over in either mode | `electrical`, SO19 |
+| SLVT share | 35% | 10.5% of 95,077 cells | `make check-targets`, R11 |
+| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | `make check-floorplan`, `check-targets`, R11 |
+| pin edges, macro orientation, chains | plan | met, 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R11 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops, each shifts in gate-level simulation | `make check-scan-shift`, R11 |
+| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9 | `routing`, SO19 |
+| static IR drop | 3% per rail | 1.84% (12.9 mV), estimate | `ir`, SO19 |
+| sample to metric | 17 cycles plus skew | 16 | `bench` run `workload`, SO19 |
+| metric to update | 27 cycles | 21 | `bench` run `workload`, SO19 |
+| throughput | one pair a cycle | 1.000 metrics a cycle | `bench` run `workload`, SO19 |
+| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R11 |
+| rule: cell padding | 0 violations | 0 by the literal reading, 132 padded masters and 6,823 instances by the stricter one | `make check-compliance`, R11 |
+| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R11 |
+| DRC | no class beyond a stock block's | 0 judged in the default draw of 72 of 360 windows; on release 1.1's layout eight more draws read 259 windows in all | `drc`, SO19, D4 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass, equivalence to release 1.1.1's netlist, gate-level runs with every new bench step | `lvs`, `equiv`, `crossings`, `gatesim`, SO19 |
+| planned size | about 48,000 cells | 91,415 synthesized, 95,077 placed | SO19 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; `--seed 2` 30 of 30 and 18 of 20, `--seed 3` 28 of 30 and 19 of 20 | `mutants`, SO19, seed draws in `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | `coverage`, SO19 |
+| power | no limit | 50.4 mW at TT, estimate (`runs/power.rst`) | `power`, SO19 |
+| frozen layout | release 1.1's ports, pins, pin order, outline, clock tree and placement | 54 cells added, 33 removed (listed under `except`), 0 moved or resized, 133 nets rerouted | `frozen`, SO19 |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown, and the specification's Size section the planned size by unit, in which the metric array alone is 42,000 cells at five taps.
 
@@ -49,14 +49,13 @@ The design is about twice the planned cell count. `runs/synthesis.rst` gives the
 
 Closed:
 
-- Every target above, on release 1.1.1 in run R9 (SO18 and the own checks).
+- Every target above, on release 1.1.1 built by one `make signoff` from an empty build folder in run R11 (SO19 and the own checks).
 - Every row of the design review names a cover, or why the ports cannot reach its case (`doc/design_review.rst`). The steps for R44 to R49 were run on release 1.1's RTL first, and the one that failed (R47) is fixed in release 1.1.1.
 - The change stage compares every net's wire with the earlier release's and fails on a new wire away from the change (`make test-change-wires`).
 - The ring link comes up at any clock ratio (design review R40, release 1.1).
 
 Open:
 
-- Release 1.1.1 has not been built by one `make signoff` from an empty build folder. R9 took release 1.1's database from R8's cache, which took release 1.0.1's from R7's (`runs/release.rst`). Run R10, one `make signoff` from an empty folder at an earlier commit, rebuilt release 1.0.1's final database with R7's digest before it was stopped (`runs/release.rst`).
 - Signoff's DRC reads 72 of the die's 360 windows a run and favours busy ones. On release 1.1's layout nine draws read 259, and 26 windows under the SRAMs have never been drawn (`runs/signoff.rst`, `runs/drc_windows_d4.txt`).
 - Timing through the SRAMs, IR drop and power are estimates, since they rest on typical-only SRAM views and the specified SRAM powers.
 - Clean-clone CI took 17.8 minutes (CI8) to 27.4 minutes (CI11, on a loaded machine) against the 20 aimed at (`runs/ci.rst`).
