@@ -407,27 +407,29 @@ Yosys 0.69, signoff 1.6d) but had been set up anew, and each stage took about
 start of R11 at the same commit, on the machine before it, ended in global
 placement when that machine was stopped. Nothing of it was kept, and it is not
 counted.
+The times below are UTC, from the clock stamped on each line of the run's
+log, and the run went past midnight.
 
-=============================== ===== ======= ======================================
-stage                           start minutes result
-=============================== ===== ======= ======================================
-synthesis                       20:37 4.0     netlist from the reversed patches
-floorplan                       20:41 1.9     R7's digest
-global placement, checks        20:43 6.2     R7's digest
-placement                       20:49 2.8
-clock tree                      20:52 2.4
-route: global route             20:54 6.5     R6's and R7's digest
-route: shift-mode hold          21:00 3.0
-route: repair, trunk            21:04 29.3
-route: stray trunk nets         21:33 14.5    four passes
-route: main detailed route      21:47 32.6    8 iterations to 0 markers, 24.9 GB
-route: repair pass              22:20 10.2    0 markers
-ECO stage, finish, GDS          22:30 14.3    one swap, as in R7
-change stage, release 1.1       22:44 33.7    R8's final database
-change stage, release 1.1.1     23:18 32.1    R9's final database
-signoff run SO19                23:50 14.7    SIGNOFF PASS, release bars
-own checks, views, package      00:05 32.5    every check and failing case
-=============================== ===== ======= ======================================
+=============================== ======== ======== ======= ====================================
+stage                           start    end      minutes result
+=============================== ======== ======== ======= ====================================
+synthesis                       20:37:19 20:41:17 4.0     netlist from the reversed patches
+floorplan                       20:41:17 20:43:10 1.9     R7's digest
+global placement, checks        20:43:10 20:49:19 6.2     R7's digest
+placement                       20:49:19 20:52:04 2.8
+clock tree                      20:52:04 20:54:30 2.4
+route: global route             20:54:30 21:00:59 6.5     R6's and R7's digest
+route: shift-mode hold          21:00:59 21:04:01 3.0
+route: repair, trunk            21:04:01 21:33:19 29.3
+route: stray trunk nets         21:33:19 21:47:47 14.5    four passes
+route: main detailed route      21:47:47 22:20:21 32.6    8 iterations to 0 markers, 24.9 GB
+route: repair pass              22:20:21 22:30:33 10.2    0 markers
+ECO stage, finish, GDS          22:30:33 22:44:53 14.3    one swap, as in R7
+change stage, release 1.1       22:44:53 23:18:34 33.7    R8's final database
+change stage, release 1.1.1     23:18:34 23:50:42 32.1    R9's final database
+signoff run SO19                23:50:43 00:05:24 14.7    SIGNOFF PASS, release bars
+own checks, views, package      00:05:39 00:38:06 32.5    every check and failing case
+=============================== ======== ======== ======= ====================================
 
 Every stage ran at 5864db6. The floorplan and global placement have R7's
 digests (sha1 ``29b4a668dd16991fe7ca`` and ``89ae271afe5676d7ab97``) and the
