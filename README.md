@@ -84,7 +84,7 @@ CI runs `.ci/run`, which checks the tools and runs `make test` (`runs/ci.rst`).
 
 ## Building each release
 
-`rtl/` holds release 1.1.1. `make base-rtl` reverses `flow/rtl_1_1_1.patch` to write release 1.1's RTL and then `flow/rtl_1_1.patch` to write release 1.0.1's (`make rtl-patch` writes both from the commits `558cf42` and `eb4810c`). The stages up to `make eco` build release 1.0.1, `make change-1.1` release 1.1 on its database, and `make change` release 1.1.1 on release 1.1's. `make signoff` signs off release 1.1.1, and `RELEASE=1.1` or `RELEASE=1.0.1` selects an earlier release's database and signoff configuration (`signoff/npml_eco.toml`, `signoff/npml.toml`) instead. Neither was run, and with this checkout's bench release 1.0.1's signoff run cannot pass, since its RTL fails the R40 steps. Their own records are SO16 and SO14 (`runs/release.rst`). Release 1.0 is built from its commit `3c85354`.
+`rtl/` holds release 1.1.1. `make base-rtl` reverses `flow/rtl_1_1_1.patch` to write release 1.1's RTL and then `flow/rtl_1_1.patch` to write release 1.0.1's (`make rtl-patch` writes both from the commits `558cf42` and `eb4810c`). The stages up to `make eco` build release 1.0.1, `make change-1.1` release 1.1 on its database, and `make change` release 1.1.1 on release 1.1's. `make signoff` signs off release 1.1.1, and `RELEASE=1.1` or `RELEASE=1.0.1` selects an earlier release's database and signoff configuration (`signoff/npml_eco.toml`, `signoff/npml.toml`) instead. Neither was run, and with this checkout's bench release 1.0.1's signoff run cannot pass, since its RTL fails the R40 steps. Their own records are SO16 and SO14 (`runs/release.rst`). Release 1.0 is built from its commit `3c85354`. One `make signoff` from an empty build folder took 4 hours 1 minute at twelve threads in R11.
 
 ## What signoff does not measure
 
@@ -103,7 +103,3 @@ signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the 
 | `drc-windows`, the windows that DRC draws read | a clip moved off the grid, a folder without clips |
 | `views`, reserved tracks and timing models | the stock abstract with M6 and M7 covered, a mode file that sets driving cells or loads |
 | `handoff`, abstract pins and package | the abstract with one pin moved, a package with one file missing and one empty |
-
-## Layout of the repository
-
-`rtl/` holds release 1.1.1 and `tb/` its testbench and reference model, `tests/` the failing cases, `constraints/` the SDC, `flow/` the ORFS configuration, stage hooks and RTL patches, `scripts/` the own checks, views and pictures, `signoff/` the signoff configurations and locked limits, `doc/` the specification, interface, integration notes and design review, and `runs/` the run records.
