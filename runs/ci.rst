@@ -346,3 +346,24 @@ Release 1.0.1's RTL now comes from ``rtl/`` through both patches reversed, and
 the floorplan and global placement still have R7's digests. The function
 checks run the bench with the new steps, whose mutant draw caught 29 of 30
 and 19 of 20.
+
+CI12 at commit 7c31ab0
+----------------------
+
+CI12 ran ``.ci/run`` in a clean clone of 7c31ab0, with an empty build folder
+and an empty home folder, on the machine that R11 ran on, with nothing else
+running. It passed in 972 s (16.2 minutes), inside the 20 aimed at::
+
+   step synth: pass, 328 s
+   step floorplan-db: pass, 135 s
+   step test-placed: pass, 509 s
+   step test-function: pass, 239 s
+   step check-reset-x: pass, 1 s
+   step test-check-reset-x: pass, 2 s
+   step test-ring-chain: pass, 21 s
+   7 passed, 0 failed of 7 steps, 972 s
+
+The commit changes only records against R11's 5864db6, and the floorplan
+and global placement have R7's digests. The machine is faster
+than the one of CI8 to CI11 (``release.rst``, run R11), so these times do not
+compare with theirs.

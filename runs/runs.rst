@@ -105,6 +105,7 @@ T31  984eb5b change stage, 1.1 again                                   0
 T32  fcfb58d change route, 1.1.1 again                                 0
 R11  5864db6 change stage, from empty  +13.9          +3.1             0
 SO19 5864db6 release signoff, PASS     +13.9  0       +3.1    0        0       12,988 (95,077)
+CI12 7c31ab0 CI, global placement
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack

@@ -58,7 +58,7 @@ Open:
 
 - Signoff's DRC reads 72 of the die's 360 windows a run and favours busy ones. On release 1.1's layout nine draws read 259, and 26 windows under the SRAMs have never been drawn (`runs/signoff.rst`, `runs/drc_windows_d4.txt`).
 - Timing through the SRAMs, IR drop and power are estimates, since they rest on typical-only SRAM views and the specified SRAM powers.
-- Clean-clone CI took 17.8 minutes (CI8) to 27.4 minutes (CI11, on a loaded machine) against the 20 aimed at (`runs/ci.rst`).
+- Clean-clone CI took 16.2 minutes (CI12) on an idle machine but up to 27.4 minutes (CI11) on a loaded one, against the 20 aimed at (`runs/ci.rst`).
 - Mutant survivors are argued, not proved equivalent (`runs/mutants.rst`).
 
 ## Use
