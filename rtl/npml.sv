@@ -53,6 +53,11 @@ module npml #(
   assign reset = ~core_reset_n;
   assign ring_reset = ~ring_reset_n;
 
+  // The ring node sees rst_n through a synchronizer of its own, since clk may be stopped during the core reset
+  logic core_reset_input_n;
+
+  assign core_reset_input_n = rst_n | test_mode;
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -69,6 +74,7 @@ module npml #(
   npml_ring_node u_ring_node (
     .ring_clk         (ring_clk),
     .ring_reset       (ring_reset),
+    .core_reset_n     (core_reset_input_n),
     .ring_in          (ring_in),
     .ring_in_frame    (ring_in_frame),
     .ring_out         (ring_out),

@@ -2,6 +2,7 @@
 module npml_ring_node (
   input  logic       ring_clk,
   input  logic       ring_reset,
+  input  logic       core_reset_n,      // rst_n, not synchronized
   input  logic [7:0] ring_in,
   input  logic       ring_in_frame,
   output logic [7:0] ring_out,
@@ -27,6 +28,7 @@ module npml_ring_node (
   // CROSSING
   logic acknowledge_seen;
   logic core_ready_seen;
+  logic core_reset_seen_n;
 
   npml_sync u_acknowledge_sync (
     .clk (ring_clk),
@@ -38,6 +40,12 @@ module npml_ring_node (
     .clk (ring_clk),
     .d   (core_ready),
     .q   (core_ready_seen)
+  );
+
+  npml_sync u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (core_reset_n),
+    .q   (core_reset_seen_n)
   );
 
   // FRAME POSITION
@@ -195,9 +203,11 @@ module npml_ring_node (
   // After a ring reset the flag stays low until the core's ready flag is seen
   // low, which the core gives only once it has seen this flag low. The core
   // then cannot hold a request or an acknowledge from before the reset when
-  // the link comes up, however slow or stopped clk was.
+  // the link comes up, however slow or stopped clk was. The core's flag falls
+  // only on a clk edge, so rst_n itself takes the link down while it is seen,
+  // and the node answers BUSY even with clk stopped.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_reset || !core_reset_seen_n) begin
       ring_ready <= 1'b0;
     end else if (!core_ready_seen) begin
       ring_ready <= 1'b1;

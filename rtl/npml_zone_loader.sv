@@ -134,6 +134,8 @@ module npml_zone_loader (
   assign tap_address = {zone, ~step[3:1]};
   assign word_address = {zone, word_read_step};
 
+  // The enables take no reset term. rst_n asserts the reset asynchronously, and an enable that falls at the SRAM's
+  // clock edge could leave the addressed word corrupt. The reset clears busy and the pending access at its first edge.
   always_comb begin
     zone_enable = '0;
     zone_write_enable = '0;
@@ -144,9 +146,6 @@ module npml_zone_loader (
       zone_enable[firmware_select] = 1'b1;
       zone_write_enable[firmware_select] = firmware_write;
       zone_address = {4{firmware_address}};
-    end
-    if (reset) begin
-      zone_enable = '0;
     end
   end
 
