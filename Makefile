@@ -13,11 +13,15 @@ LOGS := $(WORK_HOME)/logs/asap7/npml/base
 STAMPS := $(WORK_HOME)/stamps
 
 # RELEASES
-# rtl/ holds release 1.1.1. Release 1.1's RTL is rtl/ with flow/rtl_1_1_1.patch reversed, and release 1.0.1's is
-# release 1.1's with flow/rtl_1_1.patch reversed, both written into the build folder. The base flow builds release
-# 1.0.1 up to its final database, the change stage makes release 1.1 from that database by an ECO, and a second
-# change stage makes release 1.1.1 from release 1.1's.
+# rtl/, constraints/ and flow/ hold release 1.1.2. Release 1.1.1's are the same folders with
+# flow/release_1_1_2.patch reversed, written into build/release_1_1_1, and every stage of the earlier releases reads
+# its inputs from there. Release 1.1's RTL is release 1.1.1's with flow/rtl_1_1_1.patch reversed, and release
+# 1.0.1's is release 1.1's with flow/rtl_1_1.patch reversed. The base flow builds release 1.0.1 up to its final
+# database, and change stages make release 1.1 from that database by an ECO, release 1.1.1 from release 1.1's and
+# release 1.1.2 from release 1.1.1's.
 RTL_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+EARLIER = $(PROJECT)/build/release_1_1_1
+RTL_1_1_1 = $(EARLIER)/rtl
 RTL_1_1 = $(PROJECT)/build/rtl_1_1
 BASE_RTL = $(PROJECT)/build/base_rtl
 VERILOG_FILES ?= $(addprefix $(BASE_RTL)/,$(notdir $(RTL_FILES)))
@@ -25,40 +29,59 @@ VERILOG_FILES ?= $(addprefix $(BASE_RTL)/,$(notdir $(RTL_FILES)))
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is barred from the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+# The flow for one release's inputs: the folder that holds its flow/ and constraints/
+orfs_in = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS = $(call orfs_in,$(EARLIER))
+ORFS_NOW = $(call orfs_in,$(PROJECT))
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads 1
 
-SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = flow/config.mk flow/settings/floorplan.mk $(addprefix flow/scripts/,floorplan.tcl scan_common.tcl scan_swap.tcl pins.tcl \
-  reserved_tracks.tcl macro_place.tcl macro_halos.tcl pdn.tcl pdn_stacks.tcl stage_checks.tcl)
-PLACE_GLOBAL_INPUTS = flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,cell_padding.tcl scan_common.tcl \
-  clock_trunk.tcl scan_stitch.tcl stage_checks.tcl)
-PLACE_INPUTS = flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,cell_padding.tcl scan_common.tcl clock_trunk.tcl \
-  scan_stitch.tcl supply_connect.tcl stage_checks.tcl)
-CTS_INPUTS = flow/config.mk flow/settings/cts.mk $(addprefix flow/scripts/,cell_padding.tcl cts_prepare.tcl cts_finish.tcl)
-ROUTE_INPUTS = flow/config.mk flow/settings/route.mk constraints/npml_shift.sdc $(addprefix flow/scripts/,cell_padding.tcl \
-  clock_trunk.tcl grt_prepare.tcl grt_shift.tcl eco_common.tcl port_buffers.tcl route_repair.tcl trunk_route.tcl \
-  eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl)
-FINISH_INPUTS = flow/config.mk flow/settings/finish.mk flow/scripts/final_prepare.tcl
-ECO_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
+# Each stage's inputs, named from the folder of the release that it builds. The earlier releases' constraints are
+# listed by name, since their folder is written only when make runs.
+CONSTRAINTS_1_1_1 = $(addprefix $(EARLIER)/constraints/,npml.sdc npml_common.sdc npml_crossings.sdc npml_func.sdc npml_shift.sdc)
+in_earlier = $(addprefix $(EARLIER)/,$(1))
+SYNTH_INPUTS = $(VERILOG_FILES) $(call in_earlier,flow/config.mk flow/settings/synth.mk) $(CONSTRAINTS_1_1_1)
+FLOORPLAN_INPUTS = $(call in_earlier,flow/config.mk flow/settings/floorplan.mk $(addprefix flow/scripts/,floorplan.tcl \
+  scan_common.tcl scan_swap.tcl pins.tcl reserved_tracks.tcl macro_place.tcl macro_halos.tcl pdn.tcl pdn_stacks.tcl \
+  stage_checks.tcl))
+PLACE_GLOBAL_INPUTS = $(call in_earlier,flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,cell_padding.tcl \
+  scan_common.tcl clock_trunk.tcl scan_stitch.tcl stage_checks.tcl))
+PLACE_INPUTS = $(call in_earlier,flow/config.mk flow/settings/place.mk $(addprefix flow/scripts/,cell_padding.tcl \
+  scan_common.tcl clock_trunk.tcl scan_stitch.tcl supply_connect.tcl stage_checks.tcl))
+CTS_INPUTS = $(call in_earlier,flow/config.mk flow/settings/cts.mk $(addprefix flow/scripts/,cell_padding.tcl \
+  cts_prepare.tcl cts_finish.tcl))
+ROUTE_INPUTS = $(call in_earlier,flow/config.mk flow/settings/route.mk constraints/npml_shift.sdc \
+  $(addprefix flow/scripts/,cell_padding.tcl clock_trunk.tcl grt_prepare.tcl grt_shift.tcl eco_common.tcl \
+  port_buffers.tcl route_repair.tcl trunk_route.tcl eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl))
+FINISH_INPUTS = $(call in_earlier,flow/config.mk flow/settings/finish.mk flow/scripts/final_prepare.tcl)
+ECO_INPUTS = $(call in_earlier,flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
   $(addprefix flow/scripts/,eco_common.tcl eco_shift.tcl eco_timing.tcl eco_shift_report.tcl eco_route.tcl \
   eco_trunk_clean.tcl eco_detail.tcl eco_repair.tcl port_buffers.tcl final_prepare.tcl trunk_route.tcl clock_trunk.tcl \
-  grt_prepare.tcl cell_padding.tcl eco_v1_markers.py eco_via_patch.tcl)
+  grt_prepare.tcl cell_padding.tcl eco_v1_markers.py eco_via_patch.tcl))
 ECO_RESULTS = $(WORK_HOME)/results/asap7/npml/eco
-CHANGE_SYNTH_INPUTS = flow/config.mk flow/settings/synth.mk $(wildcard constraints/*.sdc)
-CHANGE_ROUTE_INPUTS = flow/config.mk flow/settings/change.mk $(addprefix flow/scripts/,eco_cones.py eco_change.tcl \
-  change_route.tcl eco_common.tcl cell_padding.tcl clock_trunk.tcl trunk_route.tcl grt_prepare.tcl)
-CHANGE_INPUTS = flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
+
+# A change stage's inputs, named from its release's folder: $(PROJECT) for release 1.1.2, $(EARLIER) for the others
+change_synth_inputs = $(addprefix $(1)/,flow/config.mk flow/settings/synth.mk) \
+  $(if $(filter $(EARLIER),$(1)),$(CONSTRAINTS_1_1_1),$(sort $(wildcard $(1)/constraints/*.sdc)))
+change_route_inputs = $(addprefix $(1)/,flow/config.mk flow/settings/change.mk $(addprefix flow/scripts/,eco_cones.py \
+  eco_change.tcl change_route.tcl eco_common.tcl cell_padding.tcl clock_trunk.tcl trunk_route.tcl grt_prepare.tcl) \
+  $(2))
+change_inputs = $(addprefix $(1)/,flow/config.mk flow/settings/eco.mk flow/settings/finish.mk constraints/npml_shift.sdc \
   $(addprefix flow/scripts/,eco_common.tcl eco_timing.tcl eco_shift_report.tcl final_prepare.tcl eco_v1_markers.py \
-  eco_via_patch.tcl change_wires.py)
+  eco_via_patch.tcl change_wires.py))
 # The change stage's settings reach the flow from here, so that the base flow's inputs stay those of release 1.0.1.
 include flow/settings/change.mk
 
-# The release that the own checks, views and hand-off package are made from
-RELEASE ?= 1.1.1
-ifeq ($(RELEASE),1.1.1)
+# The release that the own checks, views and hand-off package are made from. The function checks always take the
+# present RTL and bench.
+CURRENT_CONFIG = signoff/npml_1_1_2.toml
+RELEASE ?= 1.1.2
+ifeq ($(RELEASE),1.1.2)
+FINAL_STAGE = change_1_1_2
+SIGNOFF_CONFIG = signoff/npml_1_1_2.toml
+CHANGE_CHECKS = test-change-wires
+else ifeq ($(RELEASE),1.1.1)
 FINAL_STAGE = change_1_1_1
 SIGNOFF_CONFIG = signoff/npml_1_1_1.toml
 CHANGE_CHECKS = test-change-wires
@@ -71,7 +94,7 @@ FINAL_STAGE = eco
 SIGNOFF_CONFIG = signoff/npml.toml
 CHANGE_CHECKS =
 else
-$(error RELEASE is 1.1.1, 1.1 or 1.0.1)
+$(error RELEASE is 1.1.2, 1.1.1, 1.1 or 1.0.1)
 endif
 FINAL_RESULTS = $(WORK_HOME)/results/asap7/npml/$(FINAL_STAGE)
 FINAL_STAMP = $(STAMPS)/$(FINAL_STAGE).done
@@ -133,9 +156,20 @@ define earlier_rtl
 	else rm -rf build/$(3) && mv $$new/rtl build/$(3) && rm -rf $$new; fi
 endef
 
+# Release 1.1.1's rtl/, constraints/ and flow/, with a design file in its rtl/
+define earlier_release
+	new=$$(mktemp -d $(PROJECT)/build/release.XXXXXX) && cp -r rtl constraints flow $$new && \
+	patch --quiet --batch -R -p1 -d $$new < $(1) && \
+	if find $$new -name '*.orig' -o -name '*.rej' | grep -q .; then echo "$(1) does not reverse cleanly"; exit 1; fi && \
+	python3 -c "$$BASE_DESIGN" design.json $$new/rtl/design.json build/$(2)/rtl && \
+	if diff -r -q $$new build/$(2) > /dev/null 2>&1; then rm -rf $$new; \
+	else rm -rf build/$(2) && mv $$new build/$(2); fi
+endef
+
 base-rtl:
 	@mkdir -p build
-	$(call earlier_rtl,rtl,flow/rtl_1_1_1.patch,rtl_1_1)
+	$(call earlier_release,flow/release_1_1_2.patch,release_1_1_1)
+	$(call earlier_rtl,$(RTL_1_1_1),flow/rtl_1_1_1.patch,rtl_1_1)
 	$(call earlier_rtl,build/rtl_1_1,flow/rtl_1_1.patch,base_rtl)
 
 # The names under a change stage's frozen exceptions are the cells that the stage removed.
@@ -157,16 +191,23 @@ export FROZEN_EXCEPT
 # The patches are written from the releases' commits, with git history.
 BASE_COMMIT = eb4810c
 RELEASE_1_1_COMMIT = 558cf42
+RELEASE_1_1_1_COMMIT = 18a458b
 
 rtl-patch:
 	{ echo 'RTL change of release 1.1 against release 1.0.1, written by make rtl-patch' \
 	    '(git diff $(BASE_COMMIT) $(RELEASE_1_1_COMMIT) -- rtl).'; \
 	  git diff $(BASE_COMMIT) $(RELEASE_1_1_COMMIT) -- rtl; } > flow/rtl_1_1.patch
 	{ echo 'RTL change of release 1.1.1 against release 1.1, written by make rtl-patch' \
-	    '(git diff $(RELEASE_1_1_COMMIT) -- rtl).'; \
-	  git diff $(RELEASE_1_1_COMMIT) -- rtl; } > flow/rtl_1_1_1.patch
+	    '(git diff $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_1_COMMIT) -- rtl).'; \
+	  git diff $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_1_COMMIT) -- rtl; } > flow/rtl_1_1_1.patch
 
-.PHONY: base-rtl rtl-patch frozen-except
+# Release 1.1.2's change to the RTL, constraints and flow against release 1.1.1, from the working tree
+release-patch:
+	{ echo 'Change of release 1.1.2 against release 1.1.1, written by make release-patch' \
+	    "(git diff $(RELEASE_1_1_1_COMMIT) -- rtl constraints flow, without the patches)."; \
+	  git diff $(RELEASE_1_1_1_COMMIT) -- rtl constraints flow ':(exclude)flow/*.patch'; } > flow/release_1_1_2.patch
+
+.PHONY: base-rtl rtl-patch release-patch frozen-except
 
 # SYNTHESIS
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -245,7 +286,7 @@ TRUNK_PASSES = 1 2 3 4
 
 define trunk_passes
 	for pass in $(TRUNK_PASSES); do \
-	  $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_trunk_clean.tcl NPML_TRUNK_PASS=$$pass \
+	  $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_trunk_clean.tcl NPML_TRUNK_PASS=$$pass \
 	    NPML_TRUNK_IN=$(2)_$$((pass - 1)).odb NPML_TRUNK_OUT=$(2)_$$pass.odb NPML_ROUTE_SDC=$(3) \
 	    RUN_LOG_NAME_STEM=$(4)_$$pass run > /dev/null; \
 	  test -f $(5)/$(2)_$$pass.odb || exit 1; \
@@ -255,19 +296,19 @@ endef
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	rm -f $@ $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_2_trunk_*.odb $(RESULTS)/5_3_*.odb
 	$(ORFS) do-5_1_grt
-	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift run > /dev/null
+	-$(ORFS) RUN_SCRIPT=$(EARLIER)/flow/scripts/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift run > /dev/null
 	test -f $(RESULTS)/5_1_grt_shift.odb
 ifeq ($(ROUTE_FORM),twice)
 	cp $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 else
-	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair_trunk run > /dev/null
+	-$(ORFS) RUN_SCRIPT=$(EARLIER)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair_trunk run > /dev/null
 	test -f $(RESULTS)/5_2_trunk_0.odb
 	$(call trunk_passes,base,5_2_trunk,5_1_grt.sdc,5_2_trunk_clean,$(RESULTS))
-	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=5_2_trunk_$(lastword $(TRUNK_PASSES)).odb \
+	-$(ORFS) RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=5_2_trunk_$(lastword $(TRUNK_PASSES)).odb \
 	  NPML_DETAIL_OUT=5_3_routed.odb NPML_ROUTE_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_3_detail run > /dev/null
 	test -f $(RESULTS)/5_3_routed.odb
-	-$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl NPML_REPAIR_IN=5_3_routed.odb NPML_REPAIR_OUT=5_3_fillcell.odb \
+	-$(ORFS) RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_repair.tcl NPML_REPAIR_IN=5_3_routed.odb NPML_REPAIR_OUT=5_3_fillcell.odb \
 	  NPML_ROUTE_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_3_repair run > /dev/null
 	test -f $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
@@ -288,20 +329,21 @@ finish: $(STAMPS)/finish.done
 
 # The router can leave a V1 cut at a pin's end with less M1 around it than the kit's deck wants. The deck's rule is
 # run on the final GDS, each marked cut gets an M1 patch, and the block is finished again and must then be clean.
-v1_markers = python3 flow/scripts/eco_v1_markers.py $(FLOW_HOME)/platforms/asap7 $(1)/6_final.gds $(1)/v1 $(1)/v1/$(2).txt
+v1_markers = python3 $(3)/flow/scripts/eco_v1_markers.py $(FLOW_HOME)/platforms/asap7 $(1)/6_final.gds $(1)/v1 $(1)/v1/$(2).txt
 
-# Final database, GDS and V1 patch of a flow variant: variant, results folder, log name of the patch step
+# Final database, GDS and V1 patch of a flow variant: variant, results folder, log name of the patch step, and the
+# folder of the release's flow
 define finish_variant
-	$(ORFS) FLOW_VARIANT=$(1) do-finish
-	$(ORFS) FLOW_VARIANT=$(1) do-gds
-	$(call v1_markers,$(2),markers)
+	$(call orfs_in,$(4)) FLOW_VARIANT=$(1) do-finish
+	$(call orfs_in,$(4)) FLOW_VARIANT=$(1) do-gds
+	$(call v1_markers,$(2),markers,$(4))
 	if [ -s $(2)/v1/markers.txt ]; then \
-	  $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_via_patch.tcl \
+	  $(call orfs_in,$(4)) FLOW_VARIANT=$(1) RUN_SCRIPT=$(4)/flow/scripts/eco_via_patch.tcl \
 	    NPML_V1_MARKERS=$(2)/v1/markers.txt RUN_LOG_NAME_STEM=$(3) run > /dev/null; \
 	  grep -qx "eco via patch: $$(wc -l < $(2)/v1/markers.txt) V1 cuts patched" \
 	    $(WORK_HOME)/logs/asap7/npml/$(1)/$(3).log || exit 1; \
-	  $(ORFS) FLOW_VARIANT=$(1) do-finish && $(ORFS) FLOW_VARIANT=$(1) do-gds || exit 1; \
-	  $(call v1_markers,$(2),markers_final) || exit 1; \
+	  $(call orfs_in,$(4)) FLOW_VARIANT=$(1) do-finish && $(call orfs_in,$(4)) FLOW_VARIANT=$(1) do-gds || exit 1; \
+	  $(call v1_markers,$(2),markers_final,$(4)) || exit 1; \
 	else \
 	  cp $(2)/v1/markers.txt $(2)/v1/markers_final.txt; \
 	fi
@@ -320,28 +362,28 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 ifeq ($(ROUTE_FORM),twice)
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=eco_1_shift run > /dev/null
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=eco_1_shift run > /dev/null
 	test -f $(ECO_RESULTS)/eco_shift.odb
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route run > /dev/null
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route run > /dev/null
 	test -f $(ECO_RESULTS)/eco_trunk.odb
 	cp $(ECO_RESULTS)/eco_trunk.odb $(ECO_RESULTS)/eco_trunk_clean_0.odb
 	$(call trunk_passes,eco,eco_trunk_clean,5_route.sdc,eco_2_clean,$(ECO_RESULTS))
 	cp $(ECO_RESULTS)/eco_trunk_clean_$(lastword $(TRUNK_PASSES)).odb $(ECO_RESULTS)/eco_trunk_clean.odb
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=eco_trunk_clean.odb \
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_detail.tcl NPML_DETAIL_IN=eco_trunk_clean.odb \
 	  NPML_DETAIL_OUT=eco_routed.odb NPML_ROUTE_SDC=5_route.sdc RUN_LOG_NAME_STEM=eco_3_detail run > /dev/null
 	test -f $(ECO_RESULTS)/eco_routed.odb
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl NPML_REPAIR_IN=eco_routed.odb \
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_repair.tcl NPML_REPAIR_IN=eco_routed.odb \
 	  NPML_REPAIR_OUT=5_route.odb NPML_ROUTE_SDC=5_route.sdc RUN_LOG_NAME_STEM=eco_4_repair run > /dev/null
 else
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_timing run > /dev/null
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_timing run > /dev/null
 	test -f $(ECO_RESULTS)/5_route.odb
 	rm -f $(WORK_HOME)/reports/asap7/npml/eco/npml_eco_shift.txt
-	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=eco_2_shift run \
+	-$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(EARLIER)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=eco_2_shift run \
 	  > /dev/null
 	cat $(WORK_HOME)/reports/asap7/npml/eco/npml_eco_shift.txt
 endif
 	test -f $(ECO_RESULTS)/5_route.odb
-	$(call finish_variant,eco,$(ECO_RESULTS),eco_3_via_patch)
+	$(call finish_variant,eco,$(ECO_RESULTS),eco_3_via_patch,$(EARLIER))
 	@touch $@
 
 eco: $(STAMPS)/eco.done
@@ -355,24 +397,26 @@ eco: $(STAMPS)/eco.done
 CHANGE_LIBS = $(sort $(filter-out %x1p% %DFFHQx4%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-# The stage for one release: its name, which is also its flow variant, the folder of its RTL, the earlier stage, and
-# the earlier release's synthesized netlist.
+# The stage for one release: its name, which is also its flow variant, the folder of its RTL, the earlier stage, the
+# earlier release's synthesized netlist, the prefix of new cells, the folder of the release's flow and constraints,
+# and the stage's own scripts beyond the common ones.
 define change_stage
 $(1)_RESULTS = $$(WORK_HOME)/results/asap7/npml/$(1)
 $(1)_LOGS = $$(WORK_HOME)/logs/asap7/npml/$(1)
 $(1)_REPORTS = $$(WORK_HOME)/reports/asap7/npml/$(1)
 $(1)_FILES = $$(addprefix $(2)/,$$(notdir $$(RTL_FILES)))
-$(1)_ORFS = $$(ORFS) FLOW_VARIANT=$(1)
+$(1)_ORFS = $$(call orfs_in,$(6)) FLOW_VARIANT=$(1)
 $(1)_EARLIER = $$(WORK_HOME)/results/asap7/npml/$(3)
+$(1)_SCRIPTS = $(6)/flow/scripts
 
 $$(STAMPS)/$(1)_synth.sum: base-rtl FORCE
-	$$(call content_sum,$$($(1)_FILES) $$(CHANGE_SYNTH_INPUTS),$$($(1)_FILES))
+	$$(call content_sum,$$($(1)_FILES) $$(call change_synth_inputs,$(6)),$$($(1)_FILES))
 
 $$(STAMPS)/$(1)_route.sum: $$(STAMPS)/$(3).done $$(STAMPS)/$(1)_synth.done FORCE
-	$$(call content_sum,$$(CHANGE_ROUTE_INPUTS) $$(STAMPS)/$(3).sum $$(STAMPS)/$(1)_synth.sum)
+	$$(call content_sum,$$(call change_route_inputs,$(6),$(7)) $$(STAMPS)/$(3).sum $$(STAMPS)/$(1)_synth.sum)
 
 $$(STAMPS)/$(1).sum: $$(STAMPS)/$(1)_route.done FORCE
-	$$(call content_sum,$$(CHANGE_INPUTS) $$(STAMPS)/$(1)_route.sum)
+	$$(call content_sum,$$(call change_inputs,$(6)) $$(STAMPS)/$(1)_route.sum)
 
 $$(STAMPS)/$(1)_synth.done: $$(STAMPS)/$(1)_synth.sum
 	$$($(1)_ORFS) VERILOG_FILES='$$($(1)_FILES)' do-yosys-canonicalize do-yosys do-1_synth
@@ -385,15 +429,15 @@ $$(STAMPS)/$(1)_route.done: $$(STAMPS)/$(1)_route.sum
 	mkdir -p $$($(1)_RESULTS)/cones
 	cp $$($(1)_EARLIER)/6_final.odb $$($(1)_RESULTS)/6_final_base.odb
 	cp $$($(1)_EARLIER)/6_final.sdc $$($(1)_RESULTS)/6_final_base.sdc
-	python3 flow/scripts/eco_cones.py --liberty $$(CHANGE_LIBS) --base $(4) \
+	python3 $$($(1)_SCRIPTS)/eco_cones.py --liberty $$(CHANGE_LIBS) --base $(4) \
 	  --new $$($(1)_RESULTS)/1_2_yosys.v --patch $$($(1)_RESULTS)/cones/patch.tcl \
 	  --report $$($(1)_RESULTS)/cones/cones.txt --work $$($(1)_RESULTS)/cones --prefix $(5)
-	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/eco_change.tcl NPML_CHANGE_IN=6_final_base.odb \
+	-$$($(1)_ORFS) RUN_SCRIPT=$$($(1)_SCRIPTS)/eco_change.tcl NPML_CHANGE_IN=6_final_base.odb \
 	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_PATCH=$$($(1)_RESULTS)/cones/patch.tcl \
 	  NPML_CHANGE_OUT=change_placed.odb NPML_CHANGE_RECORD=$$($(1)_RESULTS)/cones/record.txt \
 	  RUN_LOG_NAME_STEM=$(1)_patch run > /dev/null
 	test -f $$($(1)_RESULTS)/change_placed.odb
-	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
+	-$$($(1)_ORFS) RUN_SCRIPT=$$($(1)_SCRIPTS)/change_route.tcl NPML_CHANGE_IN=change_placed.odb \
 	  NPML_CHANGE_SDC=6_final_base.sdc NPML_CHANGE_OUT=5_route_base.odb \
 	  NPML_CHANGE_NEAR_NETS=$$($(1)_RESULTS)/cones/near_nets.txt RUN_LOG_NAME_STEM=$(1)_route run > /dev/null
 	test -f $$($(1)_RESULTS)/5_route_base.odb
@@ -405,25 +449,31 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sum
 	rm -f $$@
 	rm -rf $$(addprefix $$($(1)_RESULTS)/,5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds) $$($(1)_RESULTS)/v1
 	cp $$($(1)_RESULTS)/6_final_base.sdc $$($(1)_RESULTS)/5_route.sdc
-	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing run > /dev/null
+	-$$($(1)_ORFS) RUN_SCRIPT=$$($(1)_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing run > /dev/null
 	test -f $$($(1)_RESULTS)/5_route.odb
 	grep '^eco timing: ' $$($(1)_LOGS)/$(1)_timing.log
 	rm -f $$($(1)_REPORTS)/npml_eco_shift.txt
-	-$$($(1)_ORFS) RUN_SCRIPT=$$(PROJECT)/flow/scripts/eco_shift_report.tcl RUN_LOG_NAME_STEM=$(1)_shift run > /dev/null
+	-$$($(1)_ORFS) RUN_SCRIPT=$$($(1)_SCRIPTS)/eco_shift_report.tcl RUN_LOG_NAME_STEM=$(1)_shift run > /dev/null
 	cat $$($(1)_REPORTS)/npml_eco_shift.txt
-	$$(call finish_variant,$(1),$$($(1)_RESULTS),$(1)_via_patch)
-	$$(OPENROAD_PYTHON) flow/scripts/change_wires.py --base $$($(1)_RESULTS)/6_final_base.odb \
+	$$(call finish_variant,$(1),$$($(1)_RESULTS),$(1)_via_patch,$(6))
+	$$(OPENROAD_PYTHON) $$($(1)_SCRIPTS)/change_wires.py --base $$($(1)_RESULTS)/6_final_base.odb \
 	  --new $$($(1)_RESULTS)/6_final.odb --near $$($(1)_RESULTS)/cones/near_nets.txt \
 	  --record $$($(1)_RESULTS)/cones/wires.txt
 	@touch $$@
 endef
 
-# Release 1.1 from release 1.0.1, and release 1.1.1 from release 1.1
-$(eval $(call change_stage,change,$(RTL_1_1),eco,$(RESULTS)/1_2_yosys.v,eco))
-$(eval $(call change_stage,change_1_1_1,$(PROJECT)/rtl,change,$(change_RESULTS)/1_2_yosys.v,eco_1_1_1))
+# Release 1.1 from release 1.0.1, release 1.1.1 from release 1.1, and release 1.1.2 from release 1.1.1. Release
+# 1.1.2's route step also reads these.
+CHANGE_1_1_2_SCRIPTS =
+
+# Release 1.1 from release 1.0.1, release 1.1.1 from release 1.1, and release 1.1.2 from release 1.1.1
+$(eval $(call change_stage,change,$(RTL_1_1),eco,$(RESULTS)/1_2_yosys.v,eco,$(EARLIER)))
+$(eval $(call change_stage,change_1_1_1,$(RTL_1_1_1),change,$(change_RESULTS)/1_2_yosys.v,eco_1_1_1,$(EARLIER)))
+$(eval $(call change_stage,change_1_1_2,$(PROJECT)/rtl,change_1_1_1,$(change_1_1_1_RESULTS)/1_2_yosys.v,eco_1_1_2,$(PROJECT),$(CHANGE_1_1_2_SCRIPTS)))
 
 change-1.1: $(STAMPS)/change.done
-change: $(STAMPS)/change_1_1_1.done
+change-1.1.1: $(STAMPS)/change_1_1_1.done
+change: $(STAMPS)/change_1_1_2.done
 
 # The cone finder must find the one register whose input gate was given the other function, and no other point.
 CONES_TESTS = $(WORK_HOME)/tests/cones
@@ -460,7 +510,7 @@ test-change-wires: $(FINAL_STAMP)
 # the stage. The flow's run target is used for its environment, and the verdict file carries the outcome.
 define stage_checks
 	rm -f $(REPORTS)/npml_checks_$(1).txt
-	-$(ORFS) NPML_CHECK_STAGE=$(1) NPML_CHECK_ODB=$(2) RUN_SCRIPT=$(PROJECT)/flow/scripts/stage_checks.tcl \
+	-$(ORFS) NPML_CHECK_STAGE=$(1) NPML_CHECK_ODB=$(2) RUN_SCRIPT=$(EARLIER)/flow/scripts/stage_checks.tcl \
 	  RUN_LOG_NAME_STEM=npml_checks_$(1) run > /dev/null
 	@cat $(REPORTS)/npml_checks_$(1).txt
 	@grep -qx pass $(REPORTS)/npml_checks_$(1).txt
@@ -490,7 +540,7 @@ test-check-floorplan: $(STAMPS)/place_global_db.done
 # the project constraints past the run-time copy, since its driving cells and loads would then go into their arcs.
 VIEWS = $(PROJECT)/build/views
 VIEW_FILES = npml.lef npml_slow.lib npml_fast.lib npml.v npml_slow.spef npml_fast.spef npml_func.sdc npml_shift.sdc
-VIEW_RUN = $(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/views.tcl NPML_VIEW_ODB=$(FINAL_RESULTS)/6_final.odb
+VIEW_RUN = $(ORFS_NOW) RUN_SCRIPT=$(PROJECT)/scripts/views.tcl NPML_VIEW_ODB=$(FINAL_RESULTS)/6_final.odb
 
 define view_run
 	$(VIEW_RUN) NPML_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=npml_views_$(1) $(2) run > $(VIEWS)/logs/$(1).log 2>&1 \
@@ -593,7 +643,7 @@ TARGETS_ODB ?= $(ROUTED_ODB)
 TARGETS_SPEF_SLOW ?= $(FINAL_RESULTS)/6_final.spef
 TARGETS_SPEF_FAST ?= $(FINAL_RESULTS)/6_final.spef
 LAYOUT_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+orfs_value = $(shell $(ORFS_NOW) print-$(1) | sed -n 's/^$(1): //p')
 LAYOUT_ENV = NPML_SCRIPTS=$(PROJECT)/flow/scripts \
   SC_LEF='$(call orfs_value,SC_LEF)' ADDITIONAL_LEFS='$(call orfs_value,ADDITIONAL_LEFS)'
 TARGETS_ENV = $(LAYOUT_ENV) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NPML_FUNC_SDC=$(PROJECT)/constraints/npml_func.sdc \
@@ -1087,7 +1137,7 @@ test-placed:
 
 test-function:
 	signoff lock
-	signoff run signoff/npml_1_1_1.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
+	signoff run $(CURRENT_CONFIG) --only lock,design,bench,coverage,mutants -j $(TEST_SIDE_JOBS) --out build/signoff/function
 
 test-early: $(STAMPS)/place_global_db.done
 	signoff run signoff/npml.toml --early $(GLOBAL_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -9,11 +9,11 @@ gds = "build/flow/results/asap7/npml/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/npml_func.sdc"]
+sdc = ["build/release_1_1_1/constraints/npml_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/npml_shift.sdc"]
+sdc = ["build/release_1_1_1/constraints/npml_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,6 +1,6 @@
 name = "npml"
 include = "signoff/npml.limits.toml"
-design = "design.json"
+design = "build/release_1_1_1/rtl/design.json"
 patience = 4
 
 [files]
@@ -53,11 +53,11 @@ reason = "gates of the old input cones of the changed registers, dead once the n
 
 [[mode]]
 name = "func"
-sdc = ["constraints/npml_func.sdc"]
+sdc = ["build/release_1_1_1/constraints/npml_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/npml_shift.sdc"]
+sdc = ["build/release_1_1_1/constraints/npml_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
