@@ -202,12 +202,28 @@ rtl-patch:
 	  git diff $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_1_COMMIT) -- rtl; } > flow/rtl_1_1_1.patch
 
 # Release 1.1.2's change to the RTL, constraints and flow against release 1.1.1, from the working tree
+RELEASE_PATCH ?= flow/release_1_1_2.patch
+
 release-patch:
 	{ echo 'Change of release 1.1.2 against release 1.1.1, written by make release-patch' \
 	    "(git diff $(RELEASE_1_1_1_COMMIT) -- rtl constraints flow, without the patches)."; \
-	  git diff $(RELEASE_1_1_1_COMMIT) -- rtl constraints flow ':(exclude)flow/*.patch'; } > flow/release_1_1_2.patch
+	  git diff $(RELEASE_1_1_1_COMMIT) -- rtl constraints flow ':(exclude)flow/*.patch'; } > $(RELEASE_PATCH)
 
-.PHONY: base-rtl rtl-patch release-patch frozen-except
+# A stale release patch would build release 1.1.1 from other inputs, so the committed one must be the one that
+# release-patch writes from the checkout, and a copy with its last line cut must be refused.
+RELEASE_PATCH_TESTS = $(WORK_HOME)/tests/release_patch
+
+test-release-patch:
+	rm -rf $(RELEASE_PATCH_TESTS)
+	mkdir -p $(RELEASE_PATCH_TESTS)
+	$(MAKE) --no-print-directory release-patch RELEASE_PATCH=$(RELEASE_PATCH_TESTS)/written.patch
+	cmp flow/release_1_1_2.patch $(RELEASE_PATCH_TESTS)/written.patch || \
+	  { echo "release patch: flow/release_1_1_2.patch is not the checkout's change against $(RELEASE_1_1_1_COMMIT)"; exit 1; }
+	head -n -1 flow/release_1_1_2.patch > $(RELEASE_PATCH_TESTS)/cut.patch
+	if cmp -s $(RELEASE_PATCH_TESTS)/cut.patch $(RELEASE_PATCH_TESTS)/written.patch; then \
+	  echo "release patch: a patch cut short was taken"; exit 1; fi
+
+.PHONY: base-rtl rtl-patch release-patch test-release-patch frozen-except
 
 # SYNTHESIS
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -1125,7 +1141,7 @@ lockstep:
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 TEST_STEPS = synth floorplan-db test-placed
-TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-ring-chain test-lockstep
+TEST_SIDE_STEPS = test-release-patch test-function check-reset-x test-check-reset-x test-ring-chain test-lockstep
 TEST_SIDE_LOG = build/signoff/side.log
 # Eight jobs leave synthesis's one ABC thread more of the machine, and the track still ends inside synthesis.
 TEST_SIDE_JOBS ?= 8

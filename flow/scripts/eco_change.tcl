@@ -78,6 +78,21 @@ proc npml_eco_new_inst {name master_name source} {
   return $inst
 }
 
+# A new register keeps its name from the synthesized netlist, so that the equivalence check pairs it by name.
+proc npml_eco_new_register {name master_name} {
+  set inst [npml_eco_new_inst $name $master_name $name]
+  dict set ::eco_registers [regsub {\$_\w+_$} $name ""] $inst
+  return $inst
+}
+
+proc npml_eco_clock_net {owner pin} {
+  set iterm [[npml_eco_find_inst $owner] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco change: $owner has no clock net on $pin"
+  }
+  return [$iterm getNet]
+}
+
 set ::eco_touched {}
 
 proc npml_eco_connect {inst pin net} {

@@ -2,12 +2,16 @@
 import argparse
 import gzip
 import hashlib
+import os
 import random
 import re
 import subprocess
 import sys
 
 # LIBERTY FUNCTIONS
+# The kit's flip-flops take their clock on this pin
+CLOCK_PIN = "CLK"
+
 CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
 PIN = re.compile(r"^\s*(?:pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)")
 DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
@@ -505,15 +509,47 @@ def tcl_quote(name):
     return "{" + name + "}"
 
 
-def write_patch(new, points, path, prefix):
+def clock_buddy(new, instance, common_owners):
+    """A register of the base netlist on the same clock net as a new register, the one whose name shares the longest
+    start with it, so that the new register joins the same leaf of the built tree."""
+    clock = new.resolve(new.netlist.bits(new.netlist.instances[instance][1][CLOCK_PIN])[0])
+    best = None
+    for other, (cell, pins) in new.netlist.instances.items():
+        owner = register_name(other)
+        if owner not in common_owners or CLOCK_PIN not in pins:
+            continue
+        if new.resolve(new.netlist.bits(pins[CLOCK_PIN])[0]) != clock:
+            continue
+        shared = len(os.path.commonprefix([owner, register_name(instance)]))
+        if best is None or shared > best[0] or (shared == best[0] and owner < best[1]):
+            best = (shared, owner)
+    if best is None:
+        sys.exit(f"eco cones: no register of the base netlist shares the clock of the new register {instance}")
+    return best[1]
+
+
+def write_patch(new, points, path, prefix, new_registers=(), common_owners=()):
     """Tcl that builds the new cones of the changed points in the routed database. Leaves are found there by the
-    same register, macro pin or port, and each changed point's pin is moved to its new cone."""
+    same register, macro pin or port, and each changed point's pin is moved to its new cone. A register that only
+    the new netlist has is made first, with its outputs on nets of their own and its clock on the net of a
+    register beside it, and its other inputs are then connected like changed points."""
     gates = set()
     leaves = set()
     for point in points:
         new.cone(new.points[point], gates, leaves)
     net_names = {}
     lines = []
+    buddies = {}
+
+    for number, instance in enumerate(new_registers):
+        cell, pins = new.netlist.instances[instance]
+        buddy = clock_buddy(new, instance, common_owners)
+        buddies[instance] = buddy
+        lines.append(f"set eco_inst [npml_eco_new_register {tcl_quote(instance)} {cell}]")
+        lines.append(f"npml_eco_connect $eco_inst {CLOCK_PIN} [npml_eco_clock_net {tcl_quote(buddy)} {CLOCK_PIN}]")
+        for pin in sorted(new.cells[cell]["outputs"]):
+            if pin in pins:
+                lines.append(f"npml_eco_connect $eco_inst {pin} [npml_eco_new_net {prefix}_register_{number}_{pin}]")
 
     def net_for(bit):
         bit = new.resolve(bit)
@@ -539,11 +575,14 @@ def write_patch(new, points, path, prefix):
         kind, owner, pin = new.point_kind[point]
         if kind == "port":
             lines.append(f"npml_eco_move_port {tcl_quote(owner)} {net_for(new.points[point])}")
+        elif owner in new_registers:
+            lines.append(f"npml_eco_connect [npml_eco_find_inst {tcl_quote(register_name(owner))}] {pin} "
+                         f"{net_for(new.points[point])}")
         else:
             lines.append(f"npml_eco_move_pin {tcl_quote(register_name(owner))} {pin} {net_for(new.points[point])}")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    return ordered, leaves
+    return ordered, leaves, buddies
 
 
 def main():
@@ -566,12 +605,29 @@ def main():
     match_anonymous(base, new, 256, 2)
     only_base = sorted(set(base.points) - set(new.points))
     only_new = sorted(set(new.points) - set(base.points))
-    if only_base or only_new:
-        for point in only_base:
-            print(f"eco cones: only in the base netlist: {point}")
-        for point in only_new:
+
+    # New registers are added whole. Any other difference in registers, macros or ports stops the stage.
+    new_registers = set()
+    for point in only_new:
+        kind, instance, pin = new.point_kind[point]
+        cell = new.netlist.instances[instance][0] if kind == "cell" else None
+        library = cells.get(cell)
+        if library and library["sequential"] and not cell.startswith("ICG") and CLOCK_PIN in library["inputs"] \
+                and not any(key.startswith(f"cell {register_name(instance)} ") for key in base.points):
+            new_registers.add(instance)
+        else:
             print(f"eco cones: only in the new netlist: {point}")
-        sys.exit("eco cones: the two netlists do not have the same registers, macros and ports")
+            only_base.append(point)
+    for point in only_base:
+        if point in base.points:
+            print(f"eco cones: only in the base netlist: {point}")
+    if only_base:
+        sys.exit("eco cones: the two netlists do not have the same registers, macros and ports, apart from new registers")
+    new_registers = sorted(new_registers)
+    new_register_points = [point for point in only_new if new.point_kind[point][1] in new_registers
+                           and new.point_kind[point][2] != CLOCK_PIN]
+    common_owners = {register_name(new.point_kind[point][1]) for point in set(base.points) & set(new.points)
+                     if new.point_kind[point][0] == "cell"}
 
     # Random patterns find most changed points, equal structure proves most of the others, and ABC proves the rest.
     simulated, common = compare(base, new, arguments.rounds, 256, 1)
@@ -581,8 +637,12 @@ def main():
                 and signature(base, base.points[point], base_memo) != signature(new, new.points[point], new_memo)]
     proved_changed = prove(base, new, unproved, arguments.work, arguments.abc)
     changed = sorted(set(simulated) | set(proved_changed))
-    gates, leaves = write_patch(new, changed, arguments.patch, arguments.prefix)
+    gates, leaves, buddies = write_patch(new, changed + new_register_points, arguments.patch, arguments.prefix,
+                                         new_registers, common_owners)
     with open(arguments.report, "w") as stream:
+        stream.write(f"new registers: {len(new_registers)}\n")
+        for instance in new_registers:
+            stream.write(f"  {instance} {new.netlist.instances[instance][0]}, clock as {buddies[instance]}\n")
         stream.write(f"compare points: {len(common)}\n")
         stream.write(f"changed on random patterns: {len(simulated)}\n")
         stream.write(f"proved by ABC (different structure, equal on random patterns): {len(unproved)}\n")
@@ -594,7 +654,8 @@ def main():
         stream.write(f"cone leaves: {len(leaves)}\n")
         for leaf in sorted(leaves):
             stream.write(f"  {leaf}\n")
-    print(f"eco cones: {len(changed)} of {len(common)} points changed, {len(gates)} new gates, {len(leaves)} leaves")
+    print(f"eco cones: {len(changed)} of {len(common)} points changed, {len(new_registers)} new registers, "
+          f"{len(gates)} new gates, {len(leaves)} leaves")
 
 
 if __name__ == "__main__":
