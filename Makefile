@@ -992,6 +992,47 @@ test-check-reset-x:
 
 .PHONY: check-reset-x test-check-reset-x
 
+# RESET PATHS TO SRAM ENABLES
+# Yosys flattens the RTL after proc, and a path through logic from an asynchronously asserted reset to an SRAM's
+# enable, write enable or write mask fails the check. A clock gate's enable that a reset reaches is only listed.
+RESET_ENABLES_WORK = build/reset_enables
+RESET_ENABLES_CASE = $(RESET_ENABLES_WORK)_case
+
+check-reset-enables:
+	bash scripts/reset_enables.sh -o $(RESET_ENABLES_WORK)
+
+# The check must fail on a copy of the RTL whose zone loader clears the SRAM enables during the reset, and name the
+# four ce_in pins. It must also refuse to run without Yosys and on netlists with a kit latch, without a register
+# that resets asynchronously and without SRAMs.
+test-check-reset-enables:
+	rm -rf $(RESET_ENABLES_CASE)
+	mkdir -p $(RESET_ENABLES_CASE)
+	cp -r rtl $(RESET_ENABLES_CASE)/rtl
+	sed -i -f tests/cases/zone_enable_reset.sed $(RESET_ENABLES_CASE)/rtl/npml_zone_loader.sv
+	! cmp -s rtl/npml_zone_loader.sv $(RESET_ENABLES_CASE)/rtl/npml_zone_loader.sv
+	if bash scripts/reset_enables.sh -r $(RESET_ENABLES_CASE)/rtl -o $(RESET_ENABLES_CASE) \
+	    > $(RESET_ENABLES_CASE)/run.log 2>&1; then \
+	  echo "check-reset-enables passed zone SRAM enables cleared by the reset"; exit 1; fi
+	for zone in 0 1 2 3; do \
+	  grep -F ": u_core_reset.release_stable to u_coeff.gen_zone[$$zone].u_sram.u_macro.ce_in" \
+	    $(RESET_ENABLES_CASE)/run.log || exit 1; \
+	done
+	grep '^reset enables: FAIL, [0-9]* paths reach' $(RESET_ENABLES_CASE)/run.log
+	! YOSYS=yosys_missing bash scripts/reset_enables.sh -o $(RESET_ENABLES_CASE)/no_yosys \
+	  > $(RESET_ENABLES_CASE)/no_yosys.log 2>&1
+	grep -x 'reset enables: FAIL, yosys_missing not found' $(RESET_ENABLES_CASE)/no_yosys.log
+	python3 tests/cases/reset_enables_netlists.py $(RESET_ENABLES_CASE)/npml.json $(RESET_ENABLES_CASE)/netlists
+	for netlist in kit_latch no_async_flops no_srams; do \
+	  ! python3 scripts/reset_enables.py $(RESET_ENABLES_CASE)/netlists/$$netlist.json --design design.json \
+	    --memories 14 > $(RESET_ENABLES_CASE)/$$netlist.log 2>&1 || exit 1; \
+	done
+	grep -x 'reset enables: FAIL, cell types .*: DHLx1_ASAP7_75t_R' $(RESET_ENABLES_CASE)/kit_latch.log
+	grep -x 'reset enables: FAIL, no flop with an asynchronous reset or set in the netlist' \
+	  $(RESET_ENABLES_CASE)/no_async_flops.log
+	grep -x 'reset enables: FAIL, 0 SRAM instances found, expected 14' $(RESET_ENABLES_CASE)/no_srams.log
+
+.PHONY: check-reset-enables test-check-reset-enables
+
 # WRAPPERS
 # The clock gate's kit cell is read from the installed kit, whose own warnings are waived by flow/verilator_kit.vlt.
 KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

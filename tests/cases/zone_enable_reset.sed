@@ -1,0 +1,7 @@
+/^      zone_address = {4{firmware_address}};$/{
+n
+a\
+    if (reset) begin\
+      zone_enable = '0;\
+    end
+}
