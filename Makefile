@@ -1053,6 +1053,7 @@ lint:
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run power-breakdown test-power-breakdown check-floorplan check-compliance test-check-compliance \
   check-targets test-check-targets check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x \
+  check-reset-enables test-check-reset-enables \
   test-eco-cones $(CHANGE_CHECKS) views handoff test-check-handoff
 
 signoff-run: $(FINAL_STAMP)
@@ -1116,7 +1117,8 @@ lockstep:
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 TEST_STEPS = synth floorplan-db test-placed
-TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-ring-chain test-lockstep
+TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x check-reset-enables test-check-reset-enables \
+  test-ring-chain test-lockstep
 TEST_SIDE_LOG = build/signoff/side.log
 # Eight jobs leave synthesis's one ABC thread more of the machine, and the track still ends inside synthesis.
 TEST_SIDE_JOBS ?= 8

@@ -70,7 +70,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make test` | CI's test: signoff's function checks, the reset simulation, the ring test and the short lockstep test, beside the flow through global placement with its checks and signoff's early run |
+| `make test` | CI's test: signoff's function checks, the reset simulation and reset path check, the ring test and the short lockstep test, beside the flow through global placement with its checks and signoff's early run |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | release 1.0.1's stages, each rerun only when its inputs change |
 | `make route` | repair on the global route, then one detailed route with the clock trunk first (`ROUTE_FORM=twice` is the earlier form, used by E9) |
 | `make eco` | threshold-voltage swaps on the extracted route, GDS and V1 patch (`build/flow/results/asap7/npml/eco/`) |
@@ -103,6 +103,7 @@ signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the 
 | `check-floorplan`, pin edges, macros and chains | `bm_valid` on the west edge |
 | `check-scan-shift`, chains traced and shifted at gate level | a chain that skips 199 flops, a clock gate's test enable tied low, a bypassed lockup latch |
 | `check-reset-x`, four-state reset simulation | `bm_valid` without its reset |
+| `check-reset-enables`, paths through logic from the asynchronous resets to SRAM enables, write enables and masks | the zone SRAM enables cleared by the reset in the zone loader, a run without Yosys, and netlists with a kit latch, without an asynchronously reset register or without SRAMs |
 | the change stage's cone finder | the gate before `u_ring_node.fetch_hit` given the other function |
 | the change stage's wire comparison against the earlier release | one untouched net's wire moved by one track |
 | `power-breakdown`, signoff's power by unit, clock gate and threshold voltage | a power table without its leakage column, an activity file cut short, a window named by a figure the run lacks |
