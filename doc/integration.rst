@@ -107,10 +107,12 @@ groups.
 ====== ====== ==============================================================
 edge   layer  ports
 ====== ====== ==============================================================
-west   M4     ``rst_n``, ``afe_valid``, ``afe_sample_a``, ``afe_sample_b``, ``tr_*``
+west   M4     ``rst_n``, ``afe_valid``, ``afe_sample_a``, ``afe_sample_b``,
+              ``tr_*``
 west   M6     ``clk``, at y = 73.552 um
 east   M4     ``bm_valid``, ``bm_metric``
-south  M5     ``ring_rst_n``, ``ring_in``, ``ring_in_frame``, ``ring_out``, ``ring_out_frame``
+south  M5     ``ring_rst_n``, ``ring_in``, ``ring_in_frame``, ``ring_out``,
+              ``ring_out_frame``
 south  M7     ``ring_clk``, at x = 47.824 um
 north  M5     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 ====== ====== ==============================================================

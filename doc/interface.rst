@@ -25,7 +25,8 @@ port               dir   width edge   clock      meaning
 ``tr_sample_b``    out   8     west   clk        ``y_b[n]``
 ``tr_combined``    out   9     west   clk        ``z[n]``
 ``tr_ideal``       out   8     west   clk        ``sat_8(zs(P[n][2:0]))``
-``bm_valid``       out   1     east   clk        the metrics of a valid pair are on ``bm_metric``
+``bm_valid``       out   1     east   clk        the metrics of a valid pair are on
+                                                 ``bm_metric``
 ``bm_metric``      out   160   east   clk        branch j in bits 10j+9 to 10j
 ``ring_clk``       in    1     south             ring clock, 8 ns, asynchronous to ``clk``
 ``ring_rst_n``     in    1     south             ring reset, active low, asynchronous
@@ -34,9 +35,11 @@ port               dir   width edge   clock      meaning
 ``ring_out``       out   8     south  ring_clk   frame byte to the next node
 ``ring_out_frame`` out   1     south  ring_clk   ``ring_out`` holds a frame byte
 ``scan_en``        in    1     north             scan shift enable, 0 in functional use
-``test_mode``      in    1     north             holds both resets released, 0 in functional use
+``test_mode``      in    1     north             holds both resets released, 0 in
+                                                 functional use
 ``scan_in``        in    16    north  clk        scan chain inputs
-``scan_out``       out   16    north  clk        scan chain outputs, low until scan is stitched
+``scan_out``       out   16    north  clk        scan chain outputs, low until scan is
+                                                 stitched
 ================== ===== ===== ====== ========== ==========================================
 
 Sample and metric streams
@@ -150,7 +153,8 @@ read as zero and ignore writes. RO registers ignore writes. Fields marked
 address name          kind fields
 ======= ============= ==== ===========================================================
 0x00    ID            RO   0xA7
-0x01    CONTROL       RW   0 predictor LMS enable, 1 FIR LMS enable, 2 statistics enable
+0x01    CONTROL       RW   0 predictor LMS enable, 1 FIR LMS enable, 2 statistics
+                           enable
 0x02    STEP_PRED     RW   3:0 ``step_p`` (0 to 11), 7:4 ``step_mu`` (0 to 11)
 0x03    STEP_FIR      RW   2:0 ``step_f`` (0 to 5)
 0x04    SKEW_A_LO     RW   skew of reader a, bits 7:0
@@ -159,12 +163,16 @@ address name          kind fields
 0x07    SKEW_B_HI     RW   2:0 skew bits 10:8. Writing it applies the skew.
 0x08    ZONE          RW   4:0 zone for the next load
 0x09    COMMAND       WO   strobes, see below
-0x0A    STATUS        RO   0 zone load busy, 1 active window, 2 firmware read or SRAM access pending
-0x0B    SKIP_LOAD_LO  RO   updates skipped by zone loads, bits 7:0 (16 bits, saturating)
+0x0A    STATUS        RO   0 zone load busy, 1 active window, 2 firmware read or SRAM
+                           access pending
+0x0B    SKIP_LOAD_LO  RO   updates skipped by zone loads, bits 7:0 (16 bits,
+                           saturating)
 0x0C    SKIP_LOAD_HI  RO   bits 15:8
-0x0D    SKIP_READ_LO  RO   updates skipped by firmware SRAM reads, bits 7:0
+0x0D    SKIP_READ_LO  RO   updates skipped by firmware SRAM reads, bits 7:0 (16 bits,
+                           saturating)
 0x0E    SKIP_READ_HI  RO   bits 15:8
-0x0F    SKIP_FW       RO   predictor updates dropped by coefficient writes (8 bits, saturating)
+0x0F    SKIP_FW       RO   predictor updates dropped by coefficient writes (8 bits,
+                           saturating)
 0x10    COEF_SELECT   RW   item for coefficient read and write
 0x11    ZONE_SRAM     RW   1:0 zone SRAM for firmware access
 0x12    ZONE_ADDRESS  RW   address ``{zone, word}`` for firmware access
@@ -215,7 +223,7 @@ COEF_SELECT  bytes 0 to 5 of WRITE_DATA and READ_DATA                      writa
 ============ ============================================================= ===========
 
 A tap at or above FIR_TAPS reads as zero and ignores writes. Other items read
-as zero.
+as zero. READ_COEF writes zero to bytes 6 and 7.
 
 READ_DATA layouts
 ~~~~~~~~~~~~~~~~~
@@ -225,7 +233,8 @@ READ_DATA layouts
   overflow flag in byte 5 bit 6, its count in bytes 6 and 7. A cleared entry
   reads as zero.
 * READ_LMS: the 64-bit state word, ``acc_pa`` in bits 19:0, ``acc_pb`` in
-  39:20, ``acc_mu`` in 59:40. A stale entry reads as the SRAM holds it.
+  39:20, ``acc_mu`` in 59:40, and bits 63:60 are written as zero. A stale
+  entry reads as the SRAM holds it.
 
 Requests that meet
 ------------------
@@ -235,40 +244,42 @@ The outcome wherever two requests can meet on one address or resource:
 ======================================== ===========================================================
 case                                     outcome
 ======================================== ===========================================================
-read and write of one address of a       the read returns the old word. The read-modify-write
-two-port SRAM in one cycle               pipelines forward the writes still in flight, compared on the full
-                                         address, so consecutive updates of one entry add up exactly
-firmware read of a statistics or LMS     the firmware read takes the port. The update that needed it
-SRAM against an update                   in that cycle is skipped whole and counted in SKIP_READ
+same-cycle read and write of one address the read of a two-port SRAM returns the old word. The
+                                         read-modify-write pipelines forward the writes still in
+                                         flight, compared on the full address, so consecutive
+                                         updates of one entry add up exactly
+firmware SRAM read against an update     a firmware read of a statistics or LMS SRAM takes the port.
+                                         The update that needed it in that cycle is skipped whole
+                                         and counted in SKIP_READ
 zone load against adaptation updates     updates of pairs whose metrics left in cycles L-21 to L+31
                                          are skipped and counted in SKIP_LOAD. With gaps in traffic,
                                          so are those of earlier pairs decided in L-4 or later, and
-                                         of a later pair whose ``y[n-1]`` was filtered by L+14. Writes
-                                         of a skipped pair made before L are overwritten by the load,
-                                         none is made from L on, and later updates start from the
-                                         loaded values
+                                         of a later pair whose ``y[n-1]`` was filtered by L+14.
+                                         Writes of a skipped pair made before L are overwritten by
+                                         the load, none is made from L on, and later updates start
+                                         from the loaded values
 window swap against accumulation         an update goes to the window active in its decision cycle.
                                          Cleared or stale entries override forwarding, so no sum
                                          crosses into the new window
-window swap and statistics read in one   the swap acts first. READ_STATS waits until 8 cycles after
-COMMAND write                            it and then returns the final values of the window that the
+SWAP_WINDOW and READ_STATS in one write  the swap acts first. READ_STATS waits until 8 cycles after
+                                         it and then returns the final values of the window that the
                                          swap froze. A read finishes within 5 cycles of its strobe,
                                          long before the ring can bring another COMMAND write, so a
                                          later swap never meets a read in flight
-firmware read of an LMS state entry      the read returns the word that the SRAM holds in the cycle
-with updates of it in flight             it takes the port. Reads are not forwarded, so the updates
+READ_LMS against updates of its entry    the read returns the word that the SRAM holds in the cycle
+                                         it takes the port. Reads are not forwarded, so the updates
                                          of that entry by pairs decided in the 4 cycles before are
                                          not in it
-coefficient write against a predictor    the write wins. Predictor updates of that pattern landing
-update                                   in its cycle or the next three are dropped and counted in
+WRITE_COEF against a predictor update    the write wins. Predictor updates of that pattern landing
+                                         in its cycle or the next three are dropped and counted in
                                          SKIP_FW, and the next one starts from the written value
-coefficient write of an FIR tap against  the write wins in that cycle. The next update starts from
-an FIR update                            the written value
+WRITE_COEF of a tap against its update   the write wins in that cycle. The next FIR update starts
+                                         from the written value
 CONTROL, STEP_PRED or STEP_FIR write     an update takes the enable bits of its decision cycle D and
-against updates in flight                the step sizes of cycle D+1. An update already enabled
+                                         the step sizes of cycle D+1. An update already enabled
                                          completes
-WRITE_COEF or READ_COEF against a zone   waits until the load has ended, after its stale mark at
-load                                     L+15, and holds the COMMAND acknowledge. A write then
+WRITE_COEF or READ_COEF during a load    waits until the zone load has ended, after its stale mark
+                                         at L+15, and holds the COMMAND acknowledge. A write then
                                          replaces the loaded value, and a read returns it
 ZONE write during a zone load            the load keeps the zone it started with
 two zone loads                           the second waits until the first has ended. Each is a whole
@@ -279,30 +290,33 @@ skew write against traffic               the skew applies when its high byte is 
                                          reader's aligned stream is undefined for a time
                                          (specification, Aligner), and ``bm_valid`` is not lowered
 two strobes in one COMMAND write         done in the order of their bit numbers
-strobe after a firmware SRAM access      LOAD_ZONE, READ_COEF and every SRAM access wait for it to
-still in flight                          finish, so READ_DATA holds the last read in bit order.
-                                         SWAP_WINDOW and WRITE_COEF do not wait for it
+strobe while an SRAM access is in flight LOAD_ZONE, READ_COEF and every SRAM access wait for a
+                                         firmware SRAM access in flight to finish, so READ_DATA
+                                         holds the last read in bit order. SWAP_WINDOW and
+                                         WRITE_COEF do not wait for it
 WRITE or READ while a request is pending refused with BUSY, no effect. Since a COMMAND write is
                                          pending until its last strobe has started, every strobe
                                          uses the registers as they were written before it
 ring request against a core reset        the node answers BUSY to WRITE and READ while the link is
-                                         down (Ring protocol). A taken write is done unless ``rst_n``
-                                         asserts before the core acknowledges it. The node drops a
-                                         raised request, and discards a taken one not yet raised, when
-                                         it sees the core's flag low. A READ whose core
-                                         access is lost leaves FETCH answering BUSY until a later
-                                         READ, which the node takes as usual, completes, and strobes
+                                         down (Ring protocol). A taken write is done unless
+                                         ``rst_n`` asserts before the core acknowledges it. A READ
+                                         is lost when the node sees the core's flag low before it
+                                         has seen its acknowledge. FETCH then answers BUSY until a
+                                         later READ, which the node takes as usual, completes. The
+                                         node drops a raised request, and discards a taken one not
+                                         yet raised, when it sees the core's flag low, and strobes
                                          not yet started are dropped
 ring request against a ring reset        a write that the core has taken completes without an
                                          acknowledge, and one that it has not taken does not happen.
                                          The posted read and the holding register are cleared. A
                                          request from before either reset is never taken, and WRITE
                                          and READ are answered BUSY until the link is up again
-ring request with ``clk`` slow or        a request taken while ``clk`` is stopped is carried out once
-stopped                                  it runs, and a ring reset meanwhile keeps the link down until
-                                         then. No ratio of the clocks loses a request or takes one
-                                         twice
-core reset against a zone load, an SRAM  each stops and does not resume. A zone SRAM write that has
-access or an update in flight            not reached its SRAM is lost. What is cleared and what is
-                                         kept is given in the specification's Resets section
+ring request, ``clk`` slow or stopped    a request taken while ``clk`` is stopped is carried out
+                                         once it runs, and a ring reset meanwhile keeps the link
+                                         down until then. No ratio of the clocks loses a request or
+                                         takes one twice
+core reset against work in flight        a zone load, an SRAM access or an update in flight stops
+                                         and does not resume. A zone SRAM write that has not reached
+                                         its SRAM is lost. What is cleared and what is kept is given
+                                         in the specification's Resets section
 ======================================== ===========================================================

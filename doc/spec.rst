@@ -140,6 +140,8 @@ Timing-recovery outputs
 For each decided pair the block drives ``tr_bit = d[n]``,
 ``tr_sample_a = y_a[n]``, ``tr_sample_b = y_b[n]``, ``tr_combined = z[n]`` and
 ``tr_ideal = sat_8(zs(P[n][2:0]))`` with ``tr_valid`` high for one cycle.
+``tr_ideal`` takes ``zs`` from the ideal table visible in the decision cycle D
+(Decisions and updates), as the residuals of Adaptation do.
 
 Adaptation
 ----------
@@ -196,7 +198,7 @@ Predictor LMS
 
 The LMS state of each ``{bank, pattern}`` is three 20-bit accumulators. The
 working coefficient is bits 19:12 of its accumulator. The bank is bits 1:0 of
-the zone last loaded. For a decided pair with pattern p:
+the zone last loaded, and 0 after a reset. For a decided pair with pattern p:
 
     acc_pa' = sat_20( acc_pa + sgn(w) * sgn(e'_a) * 2^step_p )
     acc_pb' = sat_20( acc_pb + sgn(w) * sgn(e'_b) * 2^step_p )
@@ -209,11 +211,15 @@ Coefficients and zones), and a firmware write of branch j marks entry
 ``{bank, j}`` in the cycle of the write, so the next update of the pattern
 starts from the value loaded or written.
 
-Updates of one pattern on consecutive pairs see each other's results exactly,
-as if each completed before the next began. An update that is skipped or
-dropped (see Skipped updates) writes neither the working coefficients nor the
-LMS state and is never forwarded. The next update of its pattern starts from
-the last one kept, or from the working coefficients if the entry is stale.
+Updates of one pattern on consecutive pairs see each other's accumulators
+exactly, as if each completed before the next began. The ``w`` of each
+update takes the working coefficients of its own cycle D+1 (Adaptation),
+which are not forwarded, so an update decided one or two cycles after another
+of its pattern takes the sign of ``w`` from coefficients that do not yet hold
+the earlier update. An update that is skipped or dropped (see Skipped
+updates) writes neither the working coefficients nor the LMS state and is
+never forwarded. The next update of its pattern starts from the last one
+kept, or from the working coefficients if the entry is stale.
 
 FIR LMS
 ~~~~~~~
@@ -296,15 +302,15 @@ words of the zone from each SRAM in parallel and writes them to the working
 registers, then marks the 16 LMS entries of bank ``zone[1:0]`` stale, so each
 pattern's next update starts from the loaded value.
 
-==== ====== ===========================================================
+==== ====== =============================================================
 SRAM word   bits
-==== ====== ===========================================================
+==== ====== =============================================================
 0    w      branch w: p_a 7:0, p_b 15:8, mu 23:16, k 31:24, c 41:32
 1    w      branch 8+w, as SRAM 0
 2    k      h_a,k 9:0, h_b,k 25:16 (words at or above FIR_TAPS unused)
 3    0      g_a 8:0, g_b 24:16, t0 39:32, t1 47:40, t2 55:48, shift 59:56
 3    1..7   unused
-==== ====== ===========================================================
+==== ====== =============================================================
 
 Unused bits read back as written and have no effect.
 
@@ -863,15 +869,15 @@ it, and the block has the rest of the period. Ports are timed against the
 clock pin of a register at the mean arrival of its clock, with a BUFx4
 driver, a 10 fF load and no minimum delay.
 
-====================================== =====================================
+====================================== ===========================================
 ports                                  delay outside the block
-====================================== =====================================
+====================================== ===========================================
 ``afe_*``                              410 ps
 ``bm_*``                               455 ps
 ``tr_*``                               500 ps
 ``ring_*``                             4.0 ns
 ``scan_*``, ``scan_en``, ``test_mode`` 410 ps in, 455 ps out, 4.0 ns in shift mode
-====================================== =====================================
+====================================== ===========================================
 
 Repair in the flow works to these margins:
 
@@ -1140,9 +1146,9 @@ read window to 0.1 mV at every SRAM and at the worst standard cell. The
 steps, in read mode, fed at every strap (A to C) and at release 1.1.1's
 straps only (C0 to E):
 
-============================================= ======= ======= ==========
+============================================= ======= ======= ===========
 grid                                          VDD     VSS     worst place
-============================================= ======= ======= ==========
+============================================= ======= ======= ===========
 release 1.1.1                                 6.76%   6.80%   SRAMs
 A: extra straps over the south SRAMs          3.32%   3.22%   SRAMs
 B: and two cuts a level in SRAM stacks        2.85%   2.87%   channels
@@ -1150,7 +1156,7 @@ C: and two cuts in the channels' rail stacks  2.11%   2.13%   channels
 C0: C fed at release 1.1.1's straps only      3.91%   4.06%   SRAMs
 D: C0 with the new straps on the M8 straps    3.06%   2.76%   SRAMs
 E: D with M8 bridges over the SRAMs           2.11%   2.13%   channels
-============================================= ======= ======= ==========
+============================================= ======= ======= ===========
 
 C0 is the case of design review R64: left to the SRAMs below them, the new
 straps carry little current. D joins them to the M8 straps, which stop above
