@@ -216,16 +216,22 @@ flags that holds at any ratio of ``clk`` to ``ring_clk``:
   later, and none is lost or taken twice.
 * With ``clk`` stopped, the node takes one WRITE or READ and answers BUSY to
   the rest. The taken request is carried out once ``clk`` runs, unless
-  ``rst_n`` is asserted meanwhile.
+  ``rst_n`` asserts meanwhile.
 * A ring reset while ``clk`` is stopped keeps the link down. Every WRITE and
   READ is then answered BUSY, with no effect, until ``clk`` runs. The link
   comes up by itself within a few cycles of both clocks, and every later
   request is taken, with no reset needed.
+* A core reset takes the link down whether or not ``clk`` runs. With ``clk``
+  stopped every WRITE and READ is then answered BUSY, with no effect, until
+  ``clk`` runs and the core's reset has ended (interface, Ring protocol).
 
 Firmware therefore needs no ordering of the clocks and the resets at bring-up.
 It retries a BUSY answer, as it does while a request is pending. The bench
 runs these cases at a 50 ns ``clk`` and with ``clk`` stopped across a ring
 reset (design review R40 and R41).
+
+A request that a core reset meets in mid-transfer can be acknowledged and
+still be lost (interface, Requests that meet).
 
 Scan
 ----

@@ -122,9 +122,11 @@ frames it receives. After the release it acts on the first frame whose first
 byte arrives after the release.
 
 The node and the core bring their link up by an exchange of ready flags that
-holds at any ratio of ``clk`` to ``ring_clk`` (specification, Resets). While
-the link is down the node answers WRITE and READ with BUSY, and FETCH and NOP
-as usual:
+holds at any ratio of ``clk`` to ``ring_clk`` (specification, Resets). The
+node also sees ``rst_n`` through a two-flop synchronizer of ``ring_clk``, so a
+core reset takes the link down whatever ``clk`` does. While the link is down
+the node answers WRITE and READ with BUSY, and they have no effect. FETCH and
+NOP are answered as usual.
 
 ============================== ==============================================================
 case                           link
@@ -134,12 +136,17 @@ both clocks at their periods   down during a reset and for a few cycles after it
 ``clk`` slower than specified  the same exchange, with each ``clk`` step taking longer. No
                                request is lost or taken twice
 ``clk`` stopped                a request taken before the stop is carried out once ``clk``
-                               runs, unless ``rst_n`` is asserted meanwhile. A ring reset
-                               while ``clk`` is stopped keeps the link down until ``clk``
-                               runs again. It then comes up with no reset, and every later
-                               request is taken
-``rst_n`` asserted             down until the core has left its reset and seen any request
-                               from before it fall
+                               runs, unless ``rst_n`` asserts meanwhile. A ring reset while
+                               ``clk`` is stopped keeps the link down until ``clk`` runs
+                               again. It then comes up with no reset, and every later request
+                               is taken
+``rst_n`` asserted             down from the third ``ring_clk`` edge after ``rst_n`` asserts,
+                               or the fourth where it asserts close to an edge, with ``clk``
+                               running, slowed or stopped. A request in flight then meets the
+                               reset (Requests that meet). The link comes up again by the
+                               exchange of flags once the core has left its reset and seen
+                               any request from before it fall, so with ``clk`` stopped it
+                               stays down until ``clk`` runs and the core's reset has ended
 ============================== ==============================================================
 
 Register map
@@ -298,23 +305,25 @@ WRITE or READ while a request is pending refused with BUSY, no effect. Since a C
                                          pending until its last strobe has started, every strobe
                                          uses the registers as they were written before it
 ring request against a core reset        the node answers BUSY to WRITE and READ while the link is
-                                         down (Ring protocol). A taken write is done unless
-                                         ``rst_n`` asserts before the core acknowledges it. A READ
-                                         is lost when the node sees the core's flag low before it
-                                         has seen its acknowledge. FETCH then answers BUSY until a
-                                         later READ, which the node takes as usual, completes. The
-                                         node drops a raised request, and discards a taken one not
-                                         yet raised, when it sees the core's flag low, and strobes
-                                         not yet started are dropped
+                                         down (Ring protocol). A WRITE or READ still in flight when
+                                         ``rst_n`` asserts, or whose COMMAND byte comes before the
+                                         link goes down, meets the reset in mid-transfer. A taken
+                                         write is done unless ``rst_n`` asserts before the core
+                                         acknowledges it. A READ is lost when the node sees the
+                                         core's flag low before it has seen its acknowledge. FETCH
+                                         then answers BUSY until a later READ, which the node takes
+                                         as usual, completes. The node drops a raised request, and
+                                         discards a taken one not yet raised, when it sees the
+                                         core's flag low, and strobes not yet started are dropped
 ring request against a ring reset        a write that the core has taken completes without an
                                          acknowledge, and one that it has not taken does not happen.
                                          The posted read and the holding register are cleared. A
                                          request from before either reset is never taken, and WRITE
                                          and READ are answered BUSY until the link is up again
 ring request, ``clk`` slow or stopped    a request taken while ``clk`` is stopped is carried out
-                                         once it runs, and a ring reset meanwhile keeps the link
-                                         down until then. No ratio of the clocks loses a request or
-                                         takes one twice
+                                         once it runs, unless ``rst_n`` asserts meanwhile, and a
+                                         ring reset meanwhile keeps the link down until then. No
+                                         ratio of the clocks loses a request or takes one twice
 core reset against work in flight        a zone load, an SRAM access or an update in flight stops
                                          and does not resume. A zone SRAM write that has not reached
                                          its SRAM is lost. What is cleared and what is kept is given

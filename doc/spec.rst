@@ -410,8 +410,8 @@ A reset of ``clk`` alone clears the data path, the detector, the adaptation
 engine, the counts and valid bits, the working coefficients and every core
 register, and marks every LMS entry stale. SRAM contents are kept, but the
 statistics read as cleared. ``bm_valid`` and ``tr_valid`` are low during the
-reset and until new pairs reach the outputs. The ring node answers BUSY to
-every write and read while it knows the core is in reset.
+reset and until new pairs reach the outputs. The reset also takes the link
+between the ring node and the core down, whether or not ``clk`` runs (below).
 
 A reset of ``ring_clk`` alone clears the ring node and its holding register.
 While it is asserted ``ring_out_frame`` is low and frames are dropped. The core
@@ -420,15 +420,19 @@ already taken completes. One that it had not taken does not happen.
 
 Each domain learns of the other's reset through a ready flag, registered in
 its own domain and passed through two flops of the receiving clock for both
-edges. The two flags bring the link between the ring node and the core up by
-a handshake of their own, which holds at any ratio of the two clocks and with
+edges. The core's flag can change only on a ``clk`` edge, so the ring node
+also sees ``rst_n`` itself, through a synchronizer of ``ring_clk`` (Clocks).
+The two flags bring the link between the ring node and the core up by a
+handshake of their own, which holds at any ratio of the two clocks and with
 either clock slow or stopped:
 
-* The core's flag is low during ``rst_n`` and whenever the core sees the ring
-  node's flag low. It rises once the core sees the node's flag high and no
-  request.
-* After a ring reset the node keeps its flag low until it has seen the core's
-  flag low, and then raises it.
+* The core's flag clears on the first ``clk`` edge of a core reset and stays
+  low for the rest of it. It is also low whenever the core sees the ring
+  node's flag low. It rises once the core, out of reset, sees the node's flag
+  high and no request.
+* The node holds its flag low during a ring reset and while its synchronizer
+  shows ``rst_n`` asserted. After either it keeps the flag low until it has
+  seen the core's flag low, and then raises it.
 * The node takes a WRITE or READ only while both flags are high, and raises a
   request only while it sees the core ready. Otherwise it answers BUSY.
 
@@ -445,25 +449,29 @@ ring reset, and the core's read data register is outside the core reset, so
 each stays stable until the other side has seen its handshake signal fall.
 
 After a ring reset the link is down for the exchange of the flags, two
-synchronizer delays each way, and it stays down while ``clk`` is stopped. After
-a core reset it is down until the core has seen any request from before the
-reset fall. In each case it comes up with no further reset once both clocks
-run. The interface gives what the ring sees meanwhile (Ring protocol).
+synchronizer delays each way, and it stays down while ``clk`` is stopped. A
+core reset takes the link down through the node's own flag, with ``clk``
+running or stopped. The link then stays down until the core has left its
+reset, which needs ``clk`` edges, and has seen any request from before the
+reset fall. In each case it comes up with no further reset once
+both clocks run. The interface gives what the ring sees meanwhile (Ring
+protocol).
 
 Both resets must be held for at least 32 ns. That is three ``ring_clk``
-periods, which lets the far domain see the ready flag fall through its
-synchronizer, plus two ``clk`` cycles for the near domain's own synchronizer,
-rounded up. With a slower ``ring_clk`` the bound is three of its periods plus
-two ``clk`` cycles, and each reset takes effect only while its own clock runs.
-A reset asserted while its clock is stopped is held by its synchronizer, so
-it is not lost even if the pin is released before the clock runs again. The
-domain then clears on the first two edges of its clock, and no port of the
-domain takes a transfer until the reset has ended. A reset ends at the second rising edge of its domain's clock after the pin is
+periods, which lets the far domain see the reset, or the ready flag fall,
+through its synchronizer, plus two ``clk`` cycles for the near domain's own
+synchronizer, rounded up. With a slower ``ring_clk`` the bound is three of its
+periods plus two ``clk`` cycles. A domain clears only while its own clock
+runs. A reset asserted while its clock is stopped is held by its
+synchronizer, so it is not lost even if the pin is released before the clock
+runs again. The domain then clears on the first two edges of its clock, and
+no port of the domain takes a transfer until the reset has ended. A reset
+ends at the second rising edge of its domain's clock after the pin is
 released, when the synchronizer lets go, or at the third where the release
-falls close to an edge. A ring frame may
-start in the first ``ring_clk`` cycle after that edge, and a sample pair in the
-first ``clk`` cycle after it. A frame that was under way at the release is
-dropped whole, so the next node never reads a frame without its HOP byte.
+falls close to an edge. A ring frame may start in the first ``ring_clk``
+cycle after that edge, and a sample pair in the first ``clk`` cycle after
+it. A frame that was under way at the release is dropped whole, so the next
+node never reads a frame without its HOP byte.
 
 Clocks
 ------
@@ -480,11 +488,16 @@ Clock gates (ICG cells, test enable on ``scan_en``) sit on the adaptation
 engine, the statistics pipeline, the FIR LMS and the zone loader. Release 1.2
 adds the gates of Clock gating by function below.
 
-The only crossings are the register handshake and the two ready flags. A
-register access crosses as a four-phase request and acknowledge, each through a
-two-flop synchronizer, with the address, data and direction held stable while
-the request is high. Read data returns in a core register that is held while
-the acknowledge is high.
+The only crossings are the register handshake, the two ready flags and
+``rst_n`` into the ring node. A register access crosses as a four-phase
+request and acknowledge, each through a two-flop synchronizer, with the
+address, data and direction held stable while the request is high. Read data
+returns in a core register that is held while the acknowledge is high.
+``rst_n``, ORed with ``test_mode``, reaches the ``ring_clk`` domain through
+the two-flop synchronizer ``u_ring_node.u_core_reset_sync``. Its first stage
+is constrained like that of every synchronizer, to one core cycle with no
+hold check, and the path from the pin also takes the assertion bound of
+``rst_n``, one core cycle.
 
 Clock gating by function
 ~~~~~~~~~~~~~~~~~~~~~~~~
