@@ -409,7 +409,11 @@ synchronizers released.
 A reset of ``clk`` alone clears the data path, the detector, the adaptation
 engine, the counts and valid bits, the working coefficients and every core
 register, and marks every LMS entry stale. SRAM contents are kept, but the
-statistics read as cleared. ``bm_valid`` and ``tr_valid`` are low during the
+statistics read as cleared. No SRAM enable or write enable takes the reset
+through logic, because ``rst_n`` asserts it asynchronously and an enable that
+changed at an SRAM's clock edge could leave a word corrupt. An SRAM access in
+flight when ``rst_n`` asserts is therefore done or lost whole, and the reset
+ends the sequence behind it at its first edge. ``bm_valid`` and ``tr_valid`` are low during the
 reset and until new pairs reach the outputs. The reset also takes the link
 between the ring node and the core down, whether or not ``clk`` runs (below).
 

@@ -602,7 +602,33 @@ def main():
     base = Graph(Netlist(arguments.base), cells)
     new = Graph(Netlist(arguments.new), cells)
 
+    # Registers that synthesis makes from an array can come out under other indices when anything else in the
+    # design changes. Where an array's names differ between the netlists, all its registers are paired by function,
+    # as registers named by number are, and then take the base netlist's names.
+    def owners(graph):
+        groups = {}
+        for point in graph.points:
+            owner = owner_of(point)
+            if owner is not None:
+                groups.setdefault(re.sub(r"\[\d+\]", "[]", owner), set()).add(owner)
+        return groups
+
+    base_groups = owners(base)
+    new_groups = owners(new)
+    renamed = [group for group in sorted(set(base_groups) & set(new_groups)) if base_groups[group] != new_groups[group]]
+    for group in renamed:
+        for owner in base_groups[group]:
+            base.rename_owner(owner, owner + "#base")
+        for owner in new_groups[group]:
+            new.rename_owner(owner, owner + "#new")
     match_anonymous(base, new, 256, 2)
+    for group in renamed:
+        for owner in base_groups[group]:
+            base.rename_owner(owner + "#base", owner)
+            if any(key.startswith(f"cell {owner}#base ") for key in new.points):
+                new.rename_owner(owner + "#base", owner)
+        print(f"eco cones: array {group} named differently, {len(base_groups[group])} and {len(new_groups[group])} "
+              f"registers paired by function")
     only_base = sorted(set(base.points) - set(new.points))
     only_new = sorted(set(new.points) - set(base.points))
 
