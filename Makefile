@@ -172,13 +172,15 @@ base-rtl:
 	$(call earlier_rtl,$(RTL_1_1_1),flow/rtl_1_1_1.patch,rtl_1_1)
 	$(call earlier_rtl,build/rtl_1_1,flow/rtl_1_1.patch,base_rtl)
 
-# The names under a change stage's frozen exceptions are the cells that the stage removed.
+# The names under a change stage's frozen exceptions are the cells that the stage removed and the registers that it
+# added, which join the clock tree.
 frozen-except: $(FINAL_STAMP)
 	python3 -c "$$FROZEN_EXCEPT" $(FINAL_RESULTS)/cones/record.txt $(SIGNOFF_CONFIG)
 
 define FROZEN_EXCEPT
 import re, sys
-names = sorted(line.split()[1] for line in open(sys.argv[1]) if line.startswith("  removed "))
+names = sorted(line.split()[1] for line in open(sys.argv[1])
+               if line.startswith("  removed ") or line.startswith("  added ") and line.split()[2].startswith(("DFF", "SDF")))
 text = open(sys.argv[2]).read()
 block = "except = [\n" + "".join(f'  "{name}",\n' for name in names) + "]"
 text, count = re.subn(r"except = \[[^\]]*\]", lambda match: block, text, count=1)
