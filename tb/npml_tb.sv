@@ -587,8 +587,18 @@ module npml_tb;
   int frame_bytes_in;
   int cyc_at_data_byte;
 
+  // ring_clk edges from the last fall of rst_n to the edge that samples the COMMAND byte of the last frame
+  int ring_edges_from_rst;
+  int rst_edges_at_command;
+
+  always @(negedge rst_n)
+    ring_edges_from_rst = 0;
+
   always @(posedge ring_clk) begin
     frame_bytes_in = ring_in_frame === 1'b1 ? frame_bytes_in + 1 : 0;
+    ring_edges_from_rst++;
+    if (frame_bytes_in == 2)
+      rst_edges_at_command = ring_edges_from_rst;
     if (frame_bytes_in == 4)
       cyc_at_data_byte = cyc;
   end
@@ -3286,9 +3296,9 @@ module npml_tb;
     endtask
 
     // CORE RESET WITH CLK STOPPED
-    // A WRITE of STEP_PRED is taken with clk stopped, before rst_n or while it is asserted, or raised 0, 1 or 2 clk
-    // edges before the stop, and rst_n is released while clk stays stopped. The core cannot acknowledge the write
-    // before the third edge, so it must not be done.
+    // A WRITE of STEP_PRED is sent with clk stopped, before rst_n, or raised 0, 1 or 2 clk edges before the stop,
+    // and rst_n is released while clk stays stopped. The core cannot acknowledge the write before the third edge,
+    // so it must not be done. A WRITE sent once rst_n is asserted must be refused with BUSY.
     task test_clk_stop_reset();
       bit ack;
       bit busy;
@@ -3312,11 +3322,20 @@ module npml_tb;
           clk_hold = 1;
           @(negedge clk);
           stop_cycle = cyc;
-          if (edges == -2)
+
+          // The node sees rst_n through a two-flop synchronizer of ring_clk and may still take a COMMAND byte at
+          // the third edge of the reset, so the frame starts two edges in.
+          if (edges == -2) begin
             rst_n_drive = 1'b0;
+            repeat (2)
+              @(posedge ring_clk);
+          end
           @(negedge ring_clk);
           ring_op(OP_WRITE, A_STEP_PRED, value, ack, busy, r);
-          if (!ack)
+          if (edges == -2 && (ack || !busy))
+            fail($sformatf("WRITE with clk stopped, COMMAND byte %0d ring_clk edges into a core reset, answered ACK %0d BUSY %0d",
+                           rst_edges_at_command, ack, busy));
+          if (edges == -1 && !ack)
             fail("WRITE with clk stopped and the link up was not taken");
         end
         else begin
@@ -3356,7 +3375,7 @@ module npml_tb;
         read_id_after_reset(LINK_FRAMES, refused, pending);
         rread(A_STEP_PRED, d);
         if (edges == -2)
-          $display("WRITE taken during a core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
+          $display("WRITE refused during a core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
                    stop_cycle, d, refused);
         else if (edges == -1)
           $display("WRITE taken with clk stopped from cycle %0d, then a core reset: STEP_PRED reads %h, link up after %0d refused frames",
@@ -3365,7 +3384,7 @@ module npml_tb;
           $display("WRITE %0d clk edges after its DATA byte, core reset with clk stopped from cycle %0d: STEP_PRED reads %h, link up after %0d refused frames",
                    edges, stop_cycle, d, refused);
         if (d === value)
-          fail($sformatf("STEP_PRED reads %h: the WRITE taken before or during a core reset with clk stopped was done after it", d));
+          fail($sformatf("STEP_PRED reads %h: the WRITE sent before or during a core reset with clk stopped was done after it", d));
         check_reg(A_STEP_PRED);
         check_reg(A_CONTROL);
       end
@@ -3422,6 +3441,116 @@ module npml_tb;
       check_reg(A_STEP_PRED);
       check_reg(A_ZONE);
       check_counters();
+    endtask
+
+    // LINK DOWN DURING A CORE RESET WITH CLK STOPPED
+    // With the link up and idle and clk stopped low, rst_n is held 40 or 80 ns before a WRITE of ZONE and a READ
+    // of ZONE, in either order. Both must be answered BUSY and leave the holding register as it was. rst_n is then
+    // released before or after clk starts again, and a WRITE between the two must be refused too, because the
+    // core has not left its reset. ZONE must read its reset value once the link is up again.
+    task test_clk_stop_reset_busy();
+      bit ack;
+      bit busy;
+      logic [7:0] r;
+      logic [7:0] d;
+      real hold_ns;
+      bit release_first;
+      bit read_first;
+      int stop_cycle;
+      int refused;
+      int pending;
+      int refused_most;
+      int busy_frames;
+      int edges_least;
+      int edges_most;
+      refuse_limit = LINK_FRAMES;
+      refused_most = 0;
+      busy_frames = 0;
+      edges_least = 1000;
+      edges_most = 0;
+      for (int k = 0; k < 8; k++) begin
+        hold_ns = k[0] ? 80.0 : 40.0;
+        release_first = k[1];
+        read_first = k[2];
+
+        // Link up and idle
+        rwrite(A_ZONE, 8'(k + 17));
+        check_reg(A_ZONE);
+        ring_sync();
+        repeat (20)
+          @(posedge ring_clk);
+
+        // Core reset with clk stopped low
+        @(posedge clk);
+        clk_hold = 1;
+        @(negedge clk);
+        stop_cycle = cyc;
+        #(real'(rnd() % 8000) / 1000.0);
+        rst_n_drive = 1'b0;
+        #(hold_ns);
+        for (int i = 0; i < 2; i++) begin
+          if ((i == 1) == read_first) begin
+            ring_op(OP_WRITE, A_ZONE, 8'h05, ack, busy, r);
+            if (ack || !busy)
+              fail($sformatf("WRITE of ZONE with clk stopped, COMMAND byte %0d ring_clk edges into a core reset of %0.0f ns before the frames, answered ACK %0d BUSY %0d",
+                             rst_edges_at_command, hold_ns, ack, busy));
+          end
+          else begin
+            ring_op(OP_READ, A_ZONE, 8'(rnd()), ack, busy, r);
+            if (ack || !busy)
+              fail($sformatf("READ of ZONE with clk stopped, COMMAND byte %0d ring_clk edges into a core reset of %0.0f ns before the frames, answered ACK %0d BUSY %0d",
+                             rst_edges_at_command, hold_ns, ack, busy));
+          end
+          busy_frames++;
+          if (rst_edges_at_command < edges_least)
+            edges_least = rst_edges_at_command;
+          if (rst_edges_at_command > edges_most)
+            edges_most = rst_edges_at_command;
+        end
+
+        // Holding register as before the reset
+        ring_op(OP_FETCH, 8'(rnd()), 8'h3c, ack, busy, d);
+        if (!ack || d !== 8'ha7)
+          fail($sformatf("FETCH after the refused frames answered ACK %0d BUSY %0d DATA %h, not the read of ID before them",
+                         ack, busy, d));
+        if (cyc != stop_cycle || clk !== 1'b0)
+          fail("clk ran during the core reset");
+
+        // Release and restart in either order
+        if (release_first) begin
+          rst_n_drive = 1'b1;
+          repeat (4)
+            @(posedge ring_clk);
+          ring_op(OP_WRITE, A_ZONE, 8'h05, ack, busy, r);
+          if (ack || !busy)
+            fail($sformatf("WRITE of ZONE after rst_n was released with clk still stopped answered ACK %0d BUSY %0d",
+                           ack, busy));
+          if (cyc != stop_cycle)
+            fail("clk ran before the restart");
+          clk_hold = 0;
+        end
+        else begin
+          clk_hold = 0;
+          wait_cycles(20);
+          ring_op(OP_WRITE, A_ZONE, 8'h05, ack, busy, r);
+          if (ack || !busy)
+            fail($sformatf("WRITE of ZONE in a core reset after clk ran again answered ACK %0d BUSY %0d", ack, busy));
+          rst_n_drive = 1'b1;
+        end
+        busy_frames++;
+
+        // Link up again, ZONE at its reset value
+        read_id_after_reset(LINK_FRAMES, refused, pending);
+        if (refused > refused_most)
+          refused_most = refused;
+        rread(A_ZONE, d);
+        if (d !== 8'h00)
+          fail($sformatf("ZONE reads %h after a core reset with clk stopped (held %0.0f ns, released %s the restart), not 00",
+                         d, hold_ns, release_first ? "before" : "after"));
+        n_reg++;
+      end
+      $display("core reset with clk stopped and the link idle: 8 resets held 40 or 80 ns before the frames and released before or after the restart, %0d WRITE and READ frames answered BUSY (COMMAND byte %0d to %0d ring_clk edges after rst_n fell), ZONE read 00 after each and the link up after at most %0d refused frames",
+               busy_frames, edges_least, edges_most, refused_most);
     endtask
 
     // SLOW RING_CLK AGAINST A CORE RESET OF MINIMUM LENGTH
@@ -3771,6 +3900,8 @@ module npml_tb;
     n_refused = 0;
     ring_out_bytes = 0;
     frame_bytes_in = 0;
+    ring_edges_from_rst = 0;
+    rst_edges_at_command = -1;
     cyc_at_data_byte = -1;
     first_pair_cycle = -1;
     z_high = 0;
@@ -3804,6 +3935,7 @@ module npml_tb;
         drive.fresh_start();
         drive.test_reset_read();
         drive.test_clk_stop_reset();
+        drive.test_clk_stop_reset_busy();
         drive.test_slow_ring_reset();
       end
       "reset_ring": begin
@@ -3831,6 +3963,7 @@ module npml_tb;
       "ring_stop_write": drive.test_ring_stop_write();
       "reset_read": drive.test_reset_read();
       "clk_stop_reset": drive.test_clk_stop_reset();
+      "clk_stop_reset_busy": drive.test_clk_stop_reset_busy();
       "slow_ring_reset": drive.test_slow_ring_reset();
       "ring_clk_stop_reset": drive.test_ring_clk_stop_reset();
       "ring_reset_command": drive.test_ring_reset_command();
