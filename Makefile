@@ -992,6 +992,31 @@ test-check-reset-x:
 
 .PHONY: check-reset-x test-check-reset-x
 
+# CORE RESET WITH CLK STOPPED
+# The bench steps clk_stop_reset and clk_stop_reset_busy must fail on a copy of the RTL whose ring node keeps its
+# ready flag through rst_n, as in release 1.1.1. The binary exits 0 after BENCH FAIL, so its log is judged instead.
+CLK_STOP_WORK = build/tb/clk_stop_reset
+
+test-clk-stop-reset:
+	rm -rf $(CLK_STOP_WORK)
+	mkdir -p $(CLK_STOP_WORK)
+	cp -r rtl $(CLK_STOP_WORK)/rtl
+	sed -i -f tests/cases/ring_ready_no_core_reset.sed $(CLK_STOP_WORK)/rtl/npml_ring_node.sv
+	! cmp -s rtl/npml_ring_node.sv $(CLK_STOP_WORK)/rtl/npml_ring_node.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module npml_tb \
+	  --Mdir $(CLK_STOP_WORK)/obj -o bench $(CLK_STOP_WORK)/rtl/*.sv tb/models/*.v $(KIT_SEQ_MODEL) \
+	  tb/npml_model_pkg.sv tb/npml_tb.sv > $(CLK_STOP_WORK)/build.log 2>&1
+	for step in clk_stop_reset clk_stop_reset_busy; do \
+	  timeout 120 $(CLK_STOP_WORK)/obj/bench +test=$$step +seed=1 < /dev/null > $(CLK_STOP_WORK)/$$step.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(CLK_STOP_WORK)/$$step.log; then echo "$$step passed a ring node blind to rst_n"; exit 1; fi; \
+	done
+	grep -E '^BENCH FAIL cycle [0-9]+: WRITE with clk stopped, COMMAND byte [0-9]+ ring_clk edges into a core reset, answered ACK 1 BUSY 0$$' \
+	  $(CLK_STOP_WORK)/clk_stop_reset.log
+	grep -E '^BENCH FAIL cycle [0-9]+: (WRITE|READ) of ZONE with clk stopped, COMMAND byte [0-9]+ ring_clk edges into a core reset of (40|80) ns before the frames, answered ACK 1 BUSY 0$$' \
+	  $(CLK_STOP_WORK)/clk_stop_reset_busy.log
+
+.PHONY: test-clk-stop-reset
+
 # WRAPPERS
 # The clock gate's kit cell is read from the installed kit, whose own warnings are waived by flow/verilator_kit.vlt.
 KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -1075,7 +1100,7 @@ lockstep:
 PLACED_ODB = $(RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 TEST_STEPS = synth floorplan-db test-placed
-TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-ring-chain test-lockstep
+TEST_SIDE_STEPS = test-function check-reset-x test-check-reset-x test-clk-stop-reset test-ring-chain test-lockstep
 TEST_SIDE_LOG = build/signoff/side.log
 # Eight jobs leave synthesis's one ABC thread more of the machine, and the track still ends inside synthesis.
 TEST_SIDE_JOBS ?= 8
