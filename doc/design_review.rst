@@ -36,6 +36,9 @@ grid of release 1.2 and Estimates) against the rest of the specification,
 the RTL, the clock tree and grid scripts and the power record, by a reader
 who had no part in them. The reader ran its own simulations of the aligner
 and timing reports on R11's database for R62 and R63.
+Rows R66 to R69 are faults found in release 1.1.1 after its sign-off, each
+with a failing case on its RTL, layout or constraints. Release 1.1.2 fixes
+them in one change stage on release 1.1.1's routed block.
 Where another section of the specification or the
 interface already answered a finding, the row names it.
 
@@ -575,7 +578,7 @@ Findings
        slower ``ring_clk`` a 32 ns core reset can pass unseen by the node,
        and a reset does nothing while its own clock is stopped.
      - medium
-     - Text fixed. The outcome is the rule that a taken write is done unless
+     - Text fixed, and the logic later (R66). The outcome is the rule that a taken write is done unless
        ``rst_n`` asserts before the core acknowledges it, and the
        ``clk``-stopped row now says so. Resets gives the minimum reset length
        at a slower ``ring_clk`` and says that each reset takes effect only
@@ -840,3 +843,42 @@ Findings
        like the synchronizer (Clock gating by function, Estimates).
      - release 1.2: ``make check-scan-shift`` and ``make check-floorplan``
        (chain lengths)
+   * - R66
+     - With ``clk`` stopped the node acknowledged WRITE and READ during a core
+       reset. The core's ready flag clears only on a ``clk`` edge, so it stayed
+       high through ``rst_n``, and the node, which had no view of ``rst_n``,
+       answered ACK. Once ``clk`` ran the reset cleared the flag, the node
+       dropped the request, and the write was never done. R46 had changed the
+       text instead of the logic.
+     - high
+     - The node sees ``rst_n | test_mode`` through a two-flop synchronizer of
+       ``ring_clk`` and holds its ready flag low while it shows the reset, so
+       WRITE and READ get BUSY from the third or fourth ``ring_clk`` edge of
+       ``rst_n`` whatever ``clk`` does (Resets, Clocks; interface, Ring
+       protocol). A COMMAND byte before that edge is a request met by a reset
+       in mid-transfer.
+     - ``+test=reset_core``, step ``clk_stop_reset_busy``: eight resets with
+       ``clk`` stopped and the link idle, 24 WRITE and READ frames answered
+       BUSY and ZONE reading 00 after each. ``make test-clk-stop-reset`` runs
+       it and ``clk_stop_reset`` on a node blind to ``rst_n``, as in release
+       1.1.1, where both fail (cycle 941, a WRITE answered ACK 8 ``ring_clk``
+       edges into the reset)
+   * - R67
+     - The zone loader forced the zone SRAM enables low through logic while
+       ``reset`` was high. The reset synchronizer clears asynchronously, so
+       ``rst_n`` falling at the ``loader_clk`` edge of a firmware write could
+       change the addressed SRAM's enable at that edge and leave the word
+       corrupt across resets.
+     - high
+     - No SRAM enable or write enable takes the reset through logic. The
+       reset clears the loader's ``busy`` and pending access at its first
+       edge (Resets). The reset still reaches the enables of four clock gates
+       through logic (``u_loader_gate``, the statistics, LMS and FIR LMS
+       gates). It can only raise an enable that was low, and then every SRAM
+       behind the gate is idle with its enables low, so a short clock pulse
+       there accesses no word.
+     - ``make check-reset-enables``: no path from an asynchronously cleared
+       flop or a reset pin through logic to the enable, write enable or mask
+       of any of the 14 SRAMs. ``make test-check-reset-enables`` requires it
+       to fail on the loader with the reset term, naming the four
+       ``ce_in`` pins, as it does on release 1.1.1's RTL
