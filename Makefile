@@ -415,9 +415,21 @@ eco: $(STAMPS)/eco.done
 CHANGE_LIBS = $(sort $(filter-out %x1p% %DFFHQx4%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
+# Fill with a filler in every free padding site first, so that no decap abuts a padded cell. The route step leaves
+# the block without fill where it runs.
+define fill_step
+	rm -f $($(1)_RESULTS)/5_route_filled.odb
+	-$($(1)_ORFS) RUN_SCRIPT=$($(1)_SCRIPTS)/fill_padding.tcl NPML_FILL_IN=5_route_base.odb \
+	  NPML_FILL_SDC=$($(1)_RESULTS)/6_final_base.sdc NPML_FILL_OUT=5_route_filled.odb \
+	  RUN_LOG_NAME_STEM=$(1)_fill run > /dev/null
+	test -f $($(1)_RESULTS)/5_route_filled.odb
+	grep '^fill padding: ' $($(1)_LOGS)/$(1)_fill.log
+	mv $($(1)_RESULTS)/5_route_filled.odb $($(1)_RESULTS)/5_route_base.odb
+endef
+
 # The stage for one release: its name, which is also its flow variant, the folder of its RTL, the earlier stage, the
 # earlier release's synthesized netlist, the prefix of new cells, the folder of the release's flow and constraints,
-# and the stage's own scripts beyond the common ones.
+# the stage's own scripts beyond the common ones, and whether a fill step follows the route.
 define change_stage
 $(1)_RESULTS = $$(WORK_HOME)/results/asap7/npml/$(1)
 $(1)_LOGS = $$(WORK_HOME)/logs/asap7/npml/$(1)
@@ -461,6 +473,7 @@ $$(STAMPS)/$(1)_route.done: $$(STAMPS)/$(1)_route.sum
 	test -f $$($(1)_RESULTS)/5_route_base.odb
 	test -f $$($(1)_RESULTS)/cones/near_nets.txt
 	grep '^change route: ' $$($(1)_LOGS)/$(1)_route.log
+	$$(if $(8),$$(call fill_step,$(1)))
 	@touch $$@
 
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sum
@@ -482,12 +495,12 @@ endef
 
 # Release 1.1 from release 1.0.1, release 1.1.1 from release 1.1, and release 1.1.2 from release 1.1.1. Release
 # 1.1.2's route step also reads these.
-CHANGE_1_1_2_SCRIPTS =
+CHANGE_1_1_2_SCRIPTS = flow/scripts/fill_padding.tcl
 
 # Release 1.1 from release 1.0.1, release 1.1.1 from release 1.1, and release 1.1.2 from release 1.1.1
 $(eval $(call change_stage,change,$(RTL_1_1),eco,$(RESULTS)/1_2_yosys.v,eco,$(EARLIER)))
 $(eval $(call change_stage,change_1_1_1,$(RTL_1_1_1),change,$(change_RESULTS)/1_2_yosys.v,eco_1_1_1,$(EARLIER)))
-$(eval $(call change_stage,change_1_1_2,$(PROJECT)/rtl,change_1_1_1,$(change_1_1_1_RESULTS)/1_2_yosys.v,eco_1_1_2,$(PROJECT),$(CHANGE_1_1_2_SCRIPTS)))
+$(eval $(call change_stage,change_1_1_2,$(PROJECT)/rtl,change_1_1_1,$(change_1_1_1_RESULTS)/1_2_yosys.v,eco_1_1_2,$(PROJECT),$(CHANGE_1_1_2_SCRIPTS),fill))
 
 change-1.1: $(STAMPS)/change.done
 change-1.1.1: $(STAMPS)/change_1_1_1.done

@@ -126,10 +126,7 @@ if {$markers || $open_nets} {
   error "change route: the route is not clean"
 }
 
-# FILL
-source $::env(NPML_SCRIPTS)/cell_padding.tcl
-filler_placement $::env(FILL_CELLS)
-global_connect
+# The stage's fill step places the fill, a filler in each free padding site first.
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/$::env(NPML_CHANGE_OUT)
