@@ -609,7 +609,8 @@ check-targets: $(TARGETS_ODB)
 
 # Each case is applied to a copy of the database and must fail the report on its own rule, with more violations
 # than the database had. A placed database given as routed must fail as well.
-COMPLIANCE_CASES = trunk_wire_m3:clock_trunk padding_abut:cell_padding reserved_wire_m7:reserved_tracks
+COMPLIANCE_CASES = trunk_wire_m3:clock_trunk padding_abut:cell_padding padding_decap_abut:cell_padding \
+  reserved_wire_m7:reserved_tracks
 COMPLIANCE_TESTS = $(WORK_HOME)/tests/compliance
 
 test-check-compliance: $(COMPLIANCE_ODB) $(PLACED_ODB)

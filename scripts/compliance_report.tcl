@@ -289,8 +289,7 @@ foreach item [lrange $trunk_violations 0 [expr {$listed - 1}]] {
 # CELL PADDING
 # The rule script selects the masters, under the literal reading and under the stricter one. Its listing goes into
 # a folder beside this report rather than over the flow's own. A padded cell needs the site on its left and the site
-# on its right free of every other instance. Taps count as occupants. Filler and decap cells (class CORE SPACER) do
-# not, because they are put into the sites that placement left empty only after routing.
+# on its right free of every other instance.
 say ""
 say "CELL PADDING"
 set ::env(REPORTS_DIR) [file rootname [file normalize $report_path]]
@@ -306,12 +305,14 @@ set row [lindex [$block getRows] 0]
 set site [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
 
+# Only FILLER and FILLERxp5 leave a site empty. The kit's CDL has no subcircuit for them and their layout has no
+# active area, whereas every DECAP master holds a transistor pair and a tap holds diffusion, so both are occupants.
 set occupants {}
 set row_spans {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} continue
+  if {[$master getType] eq "CORE_SPACER" && [regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} continue
   set box [$inst getBBox]
   for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
     dict lappend occupants $y [list [$box xMin] [$box xMax] $inst]
@@ -389,7 +390,7 @@ dict for {y items} $occupants {
     }
   }
 }
-say "occupants: every instance but filler and decap cells (CORE SPACER), taps included"
+say "occupants: every instance but the fillers without transistors (FILLER, FILLERxp5), decaps and taps included"
 say "literal reading: [llength $literal_cells] masters, $literal_instances instances, [llength $literal_violations] violations"
 say "stricter reading: [llength $padded_cells] masters, $padded_instances instances, [llength $padded_violations] violations"
 say "padded cells at a row end or macro keep-out, whose outer site is no row site: $row_ends"
