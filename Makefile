@@ -665,6 +665,36 @@ test-check-targets: $(TARGETS_ODB)
 
 .PHONY: check-compliance check-targets test-check-compliance test-check-targets
 
+# PADDING FILL
+# The fill script runs on a copy of a database in a flow variant of its own and must leave every padded cell without
+# a decap beside it. Its case locks a decap against a padded cell of the filled copy. remove_fillers keeps a locked
+# spacer, so the script must stop on that decap and write no database.
+FILL_ODB ?= $(RESULTS)/3_place.odb
+FILL_SDC ?= $(RESULTS)/3_place.sdc
+FILL_TESTS = $(WORK_HOME)/results/asap7/npml/fill_test
+FILL_TEST_LOGS = $(WORK_HOME)/logs/asap7/npml/fill_test
+FILL_RUN = $(ORFS) FLOW_VARIANT=fill_test RUN_SCRIPT=$(PROJECT)/flow/scripts/fill_padding.tcl
+
+test-fill-padding:
+	rm -rf $(FILL_TESTS) $(FILL_TEST_LOGS)
+	mkdir -p $(FILL_TESTS)
+	cp $(FILL_ODB) $(FILL_TESTS)/base.odb
+	cp $(FILL_SDC) $(FILL_TESTS)/base.sdc
+	-$(FILL_RUN) NPML_FILL_IN=base.odb NPML_FILL_OUT=base_filled.odb RUN_LOG_NAME_STEM=base run > /dev/null
+	test -f $(FILL_TESTS)/base_filled.odb
+	grep '^fill padding: .*, 0 padded cells with a decap beside them$$' $(FILL_TEST_LOGS)/base.log
+	printf 'read_db %s\nsource tests/cases/fill_locked_decap.tcl\nwrite_db %s\n' $(FILL_TESTS)/base_filled.odb \
+	  $(FILL_TESTS)/locked.odb > $(FILL_TESTS)/locked_build.tcl
+	$(LAYOUT_ENV) REPORTS_DIR=$(FILL_TESTS) $(LAYOUT_OPENROAD) $(FILL_TESTS)/locked_build.tcl \
+	  > $(FILL_TESTS)/locked_build.log 2>&1 || { echo "case fill_locked_decap was not built"; exit 1; }
+	cp $(FILL_SDC) $(FILL_TESTS)/locked.sdc
+	-$(FILL_RUN) NPML_FILL_IN=locked.odb NPML_FILL_OUT=locked_filled.odb RUN_LOG_NAME_STEM=locked run > /dev/null
+	if [ -e $(FILL_TESTS)/locked_filled.odb ]; then \
+	  echo "fill padding wrote a database with a locked decap in the padding"; exit 1; fi
+	grep '^fill padding: .*, [1-9][0-9]* padded cells with a decap beside them$$' $(FILL_TEST_LOGS)/locked.log
+
+.PHONY: test-fill-padding
+
 # PICTURES
 # The floorplan picture colours the cells of a placed or routed database by unit, from a table of its cells and
 # nets that OpenROAD writes. The routed picture is drawn by the layout viewer, which needs a display, so it runs
@@ -1012,8 +1042,8 @@ lint:
 # applies the release bars, so an open item fails it, and holds the main figures to runs/signoff.csv. After a change
 # that moves them, signoff-record writes the file again in a run of its own, since a release run can't record.
 SIGNOFF_STEPS = signoff-run power-breakdown test-power-breakdown check-floorplan check-compliance test-check-compliance \
-  check-targets test-check-targets check-scan-shift test-check-scan-shift test-scan-shift check-reset-x test-check-reset-x \
-  test-eco-cones $(CHANGE_CHECKS) views handoff test-check-handoff
+  test-fill-padding check-targets test-check-targets check-scan-shift test-check-scan-shift test-scan-shift check-reset-x \
+  test-check-reset-x test-eco-cones $(CHANGE_CHECKS) views handoff test-check-handoff
 
 signoff-run: $(FINAL_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/npml

@@ -99,6 +99,7 @@ signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the 
 | check | failing case |
 |---|---|
 | `check-compliance`, the three layout rules | a trunk wire on M3, an abutted padded cell, a decap flush against a padded cell, a wire on a reserved M7 track, a placed database given as routed |
+| `fill_padding.tcl`, fill that leaves no decap in a padding site | a decap locked against a padded cell, which remove_fillers keeps |
 | `check-targets`, utilization, SLVT share, pin sides, via stacks, insertion delay | two cells in five made SLVT, `bm_valid` on the west edge |
 | `check-floorplan`, pin edges, macros and chains | `bm_valid` on the west edge |
 | `check-scan-shift`, chains traced and shifted at gate level | a chain that skips 199 flops, a clock gate's test enable tied low, a bypassed lockup latch |
