@@ -754,7 +754,7 @@ FILL_ODB ?= $(RESULTS)/3_place.odb
 FILL_SDC ?= $(RESULTS)/3_place.sdc
 FILL_TESTS = $(WORK_HOME)/results/asap7/npml/fill_test
 FILL_TEST_LOGS = $(WORK_HOME)/logs/asap7/npml/fill_test
-FILL_RUN = $(ORFS) FLOW_VARIANT=fill_test RUN_SCRIPT=$(PROJECT)/flow/scripts/fill_padding.tcl
+FILL_RUN = $(ORFS_NOW) FLOW_VARIANT=fill_test RUN_SCRIPT=$(PROJECT)/flow/scripts/fill_padding.tcl
 
 test-fill-padding:
 	rm -rf $(FILL_TESTS) $(FILL_TEST_LOGS)
