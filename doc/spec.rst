@@ -893,8 +893,17 @@ ports                                  delay outside the block
 ``bm_*``                               455 ps
 ``tr_*``                               500 ps
 ``ring_*``                             4.0 ns
-``scan_*``, ``scan_en``, ``test_mode`` 410 ps in, 455 ps out, 4.0 ns in shift mode
+``scan_in``, ``scan_out``              410 ps in, 455 ps out, 4.0 ns in shift mode
+``scan_en``                            4.0 ns in shift mode, held low in functional
+``test_mode``                          none, static in each mode
 ====================================== ===========================================
+
+``test_mode`` is set before a test and held for all of it, high for shift and
+capture and low in functional use, so each mode's constraints hold it by case
+analysis. ``scan_en`` switches between shift and capture, so shift mode times
+it as an input with the 4.0 ns budget, with no minimum delay, at the scan
+flops' and clock gates' SE pins. With ``scan_en`` free there, the functional
+paths of the scan flops are timed in shift mode too.
 
 Repair in the flow works to these margins:
 
@@ -1043,7 +1052,11 @@ query.
   cell. The width is counted less that site, which selects the compact
   multi-input gates and the small inverters at which the rule is aimed. This
   reading is stricter than the literal one, so both are met. Cells with no
-  signal pin are not selected.
+  signal pin are not selected. A padding site holds nothing or a filler
+  without transistors (FILLER or FILLERxp5). Decap cells count as occupants,
+  so the fill step puts a FILLERxp5 in each free padding site before the
+  platform's fill, which would otherwise start a gap beside a padded cell
+  with a decap.
 * Reserved tracks. One M6 track and one M7 track in four, over the whole
   outline, carry routing blockages, and no shape of the block lies on them.
 
@@ -1271,8 +1284,13 @@ Scan and test
 Every flop but the synchronizers' is swapped to a scan flop after the
 floorplan and stitched by location into 16 chains of equal length (within one
 flop) after global placement. The ring-domain flops head one chain behind a
-lockup latch. ``scan_en`` and ``test_mode`` are free in the flow's constraints
-and held by case analysis in each sign-off mode.
+lockup latch. ``scan_en`` and ``test_mode`` are free in the flow's constraints.
+Sign-off holds ``test_mode`` by case analysis in each mode and ``scan_en`` low
+in functional mode, and times ``scan_en`` in shift mode (Period budget).
+Release 1.1.2's synchronizer of ``rst_n`` in the ring node
+(``u_ring_node.u_core_reset_sync``) keeps both its flops out of the chains,
+since its change stage adds them without stitching the chains again. In test
+mode its input is held high, so its output is a constant there.
 
 In shift mode both clocks run in phase from one tester clock, so the
 functional paths from the ring node to the register handshake need hold
