@@ -239,7 +239,8 @@ Scan
 The block has 16 scan chains of 689 or 690 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, stitched after placement. ``scan_en`` and ``test_mode`` must
 be 0 in functional use. In shift mode both clocks run at 10 ns in phase from
-one tester clock. Chain 0 starts with the ring-domain flops behind a lockup
+one tester clock, ``test_mode`` is held high for the whole test, and
+``scan_en`` may switch up to 4.0 ns after a clock edge. Chain 0 starts with the ring-domain flops behind a lockup
 latch. The kit's scan flop has only an inverted output, so a chain of 689
 flops (chains 14 and 15) inverts the data it shifts and a chain of 690 (chains
 0 to 13) does not. The chain order is written by the flow to
