@@ -20,6 +20,8 @@ source [file join $constraints_dir npml_crossings.sdc]
 # scan_en and test_mode stay free here so that placement and repair see both the functional and the shift paths.
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max 410 [get_ports {scan_en test_mode}]
-# Both sign-off modes hold scan_en and test_mode by case analysis, so no setup path starts at them there. Their trees
-# reach every flop and would otherwise be repaired against the 909 ps functional clock. Hold stays checked.
+# Setup from both is cut here, since their trees reach every flop and would otherwise be repaired against the 909 ps
+# functional clock. Functional sign-off holds both low, and shift mode holds test_mode high and times scan_en with its
+# 4.0 ns budget against the 10 ns tester clock. Hold stays checked here, except at the ring_clk flops, which the
+# crossing exceptions cut, so shift mode alone times scan_en's hold there.
 set_false_path -setup -from [get_ports {scan_en test_mode}]

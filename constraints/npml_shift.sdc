@@ -1,9 +1,8 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # TEST CONTROLS
-# Shift mode: scan enable high, so every scan flop takes its scan input and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test mode high, which holds both reset synchronizers released.
+# Shift mode: test mode high, which holds both reset synchronizers released. It is static for the whole test, so it
+# carries no budget.
 set_case_analysis 1 [get_ports test_mode]
 
 # CLOCKS AND BUDGETS
@@ -16,3 +15,9 @@ set recovery_output_delay 4000
 set scan_input_delay 4000
 set scan_output_delay 4000
 source [file join $constraints_dir npml_common.sdc]
+
+# SCAN ENABLE
+# scan_en is timed here rather than held, so that the switch between shift and capture has a figure at the scan
+# flops' and clock gates' SE pins. The functional D paths of the scan flops are timed with it.
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -max $scan_input_delay [get_ports scan_en]
