@@ -70,12 +70,13 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make test` | CI's test: signoff's function checks, the reset simulation and reset path check, the ring test and the short lockstep test, beside the flow through global placement with its checks and signoff's early run |
+| `make test` | CI's test: signoff's function checks, the reset simulation and reset path check, the clk-stopped reset steps on a node blind to `rst_n`, the ring test, the short lockstep test and the release patch, beside the flow through global placement with its checks and signoff's early run |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `eco` | release 1.0.1's stages, each rerun only when its inputs change |
 | `make route` | repair on the global route, then one detailed route with the clock trunk first (`ROUTE_FORM=twice` is the earlier form, used by E9) |
 | `make eco` | threshold-voltage swaps on the extracted route, GDS and V1 patch (`build/flow/results/asap7/npml/eco/`) |
-| `make change` | release 1.1.1 by a functional ECO on release 1.1's database (`build/flow/results/asap7/npml/change_1_1_1/`), after `make change-1.1` has made release 1.1 on release 1.0.1's (`.../change/`) |
-| `make base-rtl` | release 1.1's RTL in `build/rtl_1_1/` and release 1.0.1's in `build/base_rtl/`, from `rtl/` with the two patches reversed |
+| `make change` | release 1.1.2 by a functional ECO on release 1.1.1's database (`build/flow/results/asap7/npml/change_1_1_2/`), after `make change-1.1` and `make change-1.1.1` have made releases 1.1 and 1.1.1 (`.../change/`, `.../change_1_1_1/`) |
+| `make base-rtl` | release 1.1.1's `rtl/`, `constraints/` and `flow/` in `build/release_1_1_1/`, release 1.1's RTL in `build/rtl_1_1/` and release 1.0.1's in `build/base_rtl/`, each with its patch reversed |
+| `make release-patch` | `flow/release_1_1_2.patch` from git, which `make test-release-patch` holds to the checkout |
 | `make signoff` | the flow, `signoff run signoff/npml_1_1_1.toml --release` held to `runs/signoff.csv`, own checks, views and package |
 | `make signoff-record` | a signoff run that rewrites `runs/signoff.csv` |
 | `make views` | abstract with the reserved M6 and M7 tracks free, Liberty, netlist, SPEF and SDC in `build/views/` |
@@ -90,7 +91,7 @@ CI runs `.ci/run`, which checks the tools and runs `make test` (`runs/ci.rst`).
 
 ## Building each release
 
-`rtl/` holds release 1.1.1. `make base-rtl` reverses `flow/rtl_1_1_1.patch` to write release 1.1's RTL and then `flow/rtl_1_1.patch` to write release 1.0.1's (`make rtl-patch` writes both from the commits `558cf42` and `eb4810c`). The stages up to `make eco` build release 1.0.1, `make change-1.1` release 1.1 on its database, and `make change` release 1.1.1 on release 1.1's. `make signoff` signs off release 1.1.1, and `RELEASE=1.1` or `RELEASE=1.0.1` selects an earlier release's database and signoff configuration (`signoff/npml_eco.toml`, `signoff/npml.toml`) instead. Neither was run, and with this checkout's bench release 1.0.1's signoff run cannot pass, since its RTL fails the R40 steps. Their own records are SO16 and SO14 (`runs/release.rst`). Release 1.0 is built from its commit `3c85354`. One `make signoff` from an empty build folder took 4 hours 1 minute at twelve threads in R11.
+`rtl/`, `constraints/` and `flow/` hold release 1.1.2. `make base-rtl` reverses `flow/release_1_1_2.patch` to write release 1.1.1's three folders into `build/release_1_1_1/`, and every stage of the earlier releases reads its RTL, constraints, settings and scripts from there, so that they build as they were signed off. It then reverses `flow/rtl_1_1_1.patch` to write release 1.1's RTL and `flow/rtl_1_1.patch` to write release 1.0.1's (`make rtl-patch` and `make release-patch` write the patches from the commits `eb4810c`, `558cf42` and `18a458b`). The stages up to `make eco` build release 1.0.1, `make change-1.1` release 1.1 on its database, `make change-1.1.1` release 1.1.1 on release 1.1's, and `make change` release 1.1.2 on release 1.1.1's. `make signoff` signs off release 1.1.2, and `RELEASE=1.1.1`, `RELEASE=1.1` or `RELEASE=1.0.1` selects an earlier release's database and signoff configuration (`signoff/npml_1_1_1.toml`, `signoff/npml_eco.toml`, `signoff/npml.toml`) with its own constraints instead. None of these was run with this checkout's bench, whose steps for R40 and R66 fail on the earlier RTL. Their own records are SO19, SO16 and SO14 (`runs/release.rst`). Release 1.0 is built from its commit `3c85354`.
 
 ## What signoff does not measure
 
@@ -104,6 +105,8 @@ signoff judges timing, crossings, equivalence, DRC, LVS, the grid, IR drop, the 
 | `check-floorplan`, pin edges, macros and chains | `bm_valid` on the west edge |
 | `check-scan-shift`, chains traced and shifted at gate level | a chain that skips 199 flops, a clock gate's test enable tied low, a bypassed lockup latch |
 | `check-reset-x`, four-state reset simulation | `bm_valid` without its reset |
+| `test-clk-stop-reset`, the bench steps `clk_stop_reset` and `clk_stop_reset_busy` | a ring node that keeps its ready flag through `rst_n` |
+| `test-release-patch`, the release patch against the checkout | the patch with its last line cut |
 | `check-reset-enables`, paths through logic from the asynchronous resets to SRAM enables, write enables and masks | the zone SRAM enables cleared by the reset in the zone loader, a run without Yosys, and netlists with a kit latch, without an asynchronously reset register or without SRAMs |
 | the change stage's cone finder | the gate before `u_ring_node.fetch_hit` given the other function |
 | the change stage's wire comparison against the earlier release | one untouched net's wire moved by one track |
