@@ -882,3 +882,22 @@ Findings
        of any of the 14 SRAMs. ``make test-check-reset-enables`` requires it
        to fail on the loader with the reset term, naming the four
        ``ce_in`` pins, as it does on release 1.1.1's RTL
+   * - R68
+     - Padding sites held decap cells. The fill step ran the filler placer
+       with the platform's fill list, which fills each gap from its left end
+       with the widest master that fits, so in a gap of four sites or more
+       beside a padded cell the first filler was a DECAP, flush against it.
+       The compliance report left every spacer master out of the occupants
+       and counted 0.
+     - medium
+     - Only FILLER and FILLERxp5, which have no transistor, may stand in a
+       padding site (Manufacturability rules). Release 1.1.2's change stage
+       fills in a step of its own (``flow/scripts/fill_padding.tcl``): a
+       FILLERxp5 in every free padding site first, then the platform's fill,
+       and the step stops if any padded cell has a decap beside it. The
+       report counts decaps as occupants.
+     - ``make check-compliance``: release 1.1.1's routed block, as signed
+       off, reads 4,019 violations by the stricter reading (0 by the literal
+       one). ``make test-check-compliance`` requires a DECAPx1 flush against
+       a padded cell to raise the count by one, and ``make test-fill-padding``
+       requires the fill step to stop on a decap locked in a padding site
