@@ -17,7 +17,7 @@ set scan_output_delay 4000
 source [file join $constraints_dir npml_common.sdc]
 
 # SCAN ENABLE
-# scan_en is timed here rather than held, so that the switch between shift and capture has a figure at the scan
-# flops' and clock gates' SE pins. The functional D paths of the scan flops are timed with it.
+# scan_en switches between shift and capture while the tester clock runs, so it is timed from its budget at the scan
+# flops' and clock gates' SE pins.
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max $scan_input_delay [get_ports scan_en]
