@@ -902,8 +902,7 @@ ports                                  delay outside the block
 capture and low in functional use, so each mode's constraints hold it by case
 analysis. ``scan_en`` switches between shift and capture, so shift mode times
 it as an input with the 4.0 ns budget, with no minimum delay, at the scan
-flops' and clock gates' SE pins. With ``scan_en`` free there, the functional
-paths of the scan flops are timed in shift mode too.
+flops' and clock gates' SE pins.
 
 Repair in the flow works to these margins:
 
