@@ -51,5 +51,6 @@ unfilled release 1.0.1 block the base fails with 4,008 and the case raises
 that to 4,009. ``make test-fill-padding`` gives 0 padded cells with a decap
 beside them on the placed block and stops on the case with a locked decap.
 
-Not checked: DRC, LVS and the static drop of the filled databases. The change
-stage itself still fills with ``filler_placement`` alone.
+Not checked on these copies: DRC, LVS and the static drop. Release 1.1.2's
+change stage fills with the script in a step of its own after its route
+(``change.rst``), and signoff judges that block.
