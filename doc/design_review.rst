@@ -901,3 +901,16 @@ Findings
        one). ``make test-check-compliance`` requires a DECAPx1 flush against
        a padded cell to raise the count by one, and ``make test-fill-padding``
        requires the fill step to stop on a decap locked in a padding site
+   * - R69
+     - No mode timed ``scan_en``. Both sign-off modes held it by case
+       analysis and the flow cut its setup paths, so the scan enable tree to
+       11,038 SE pins had no figure against the 4.0 ns budget of shift mode,
+       and the switch between shift and capture was never checked.
+     - medium
+     - Shift mode times ``scan_en`` as an input, 0 to 4.0 ns, with no case
+       analysis on it. ``test_mode`` is static in each mode and carries no
+       budget (Period budget, Scan and test).
+     - On release 1.1.1's routed block (X4, ``runs/scan_enable.rst``) the
+       tree met the budget with no repair: setup +3,328.8 ps at SS, hold
+       +17.4 ps at FF at the scan flops, every clock gate with over 700 ps.
+       Release 1.1.2: signoff's ``slack`` in shift mode at both corners
