@@ -43,12 +43,13 @@ foreach net $dirty {
 }
 
 proc npml_change_near {box bins margin} {
-  for {set bx [expr {[$box xMin] / $margin}]} {$bx <= [$box xMax] / $margin} {incr bx} {
-    for {set by [expr {[$box yMin] / $margin}]} {$by <= [$box yMax] / $margin} {incr by} {
+  lassign $box xmin ymin xmax ymax
+  for {set bx [expr {$xmin / $margin}]} {$bx <= $xmax / $margin} {incr bx} {
+    for {set by [expr {$ymin / $margin}]} {$by <= $ymax / $margin} {incr by} {
       if {![dict exists $bins $bx,$by]} continue
       foreach window [dict get $bins $bx,$by] {
         lassign $window x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        if {$xmax >= $x0 && $xmin <= $x1 && $ymax >= $y0 && $ymin <= $y1} {
           return 1
         }
       }
@@ -66,13 +67,33 @@ set shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   set close 0
-  if {[dict exists $trunk [$net getName]]} {
-    set guides {}
-  } else {
-    set guides [$net getGuides]
+  set boxes {}
+  if {![dict exists $trunk [$net getName]]} {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-  foreach guide $guides {
-    if {[npml_change_near [$guide getBox] $bins $margin]} {
+
+  # A net held in an earlier change stage lost its guides there, so the box of its pins stands in for them.
+  if {![llength $boxes] && ![dict exists $trunk [$net getName]]} {
+    set pins_box {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {![llength $pins_box]} {
+        set pins_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $pins_box x0 y0 x1 y1
+        set pins_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+    if {[llength $pins_box]} {
+      lappend boxes $pins_box
+    }
+  }
+  foreach box $boxes {
+    if {[npml_change_near $box $bins $margin]} {
       set close 1
       break
     }
