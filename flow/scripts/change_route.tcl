@@ -57,6 +57,77 @@ proc npml_change_near {box bins margin} {
   }
   return 0
 }
+# Boxes of a wire's segments on M1 and M2, where pins are reached, from the points of each path
+proc npml_wire_boxes {net} {
+  if {![info exists ::npml_change_decoder]} {
+    set ::npml_change_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::npml_change_decoder
+  $decoder begin [$net getWire]
+  set boxes {}
+  set last ""
+  set low 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set last ""
+      set low [expr {[[$decoder getLayer] getRoutingLevel] <= 2}]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set low [expr {[[[$decoder getVia] getTopLayer] getRoutingLevel] <= 2}]
+    } elseif {!$low} {
+      set last ""
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last eq ""} {
+        set last $point
+      }
+      lassign $last x0 y0
+      lassign $point x1 y1
+      lappend boxes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      set last $point
+    }
+  }
+  return $boxes
+}
+
+# New cells have every signal pin on a net to route. Their pins get windows of their own, one row high around each.
+set dirty_names {}
+foreach net $dirty {
+  dict set dirty_names [$net getName] 1
+}
+set new_margin [[[lindex [$block getRows] 0] getSite] getHeight]
+set new_bins {}
+set new_cells 0
+foreach inst [$block getInsts] {
+  set pins {}
+  set all_dirty 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $dirty_names [$net getName]]} {
+      set all_dirty 0
+      break
+    }
+    lappend pins $iterm
+  }
+  if {!$all_dirty || ![llength $pins]} continue
+  incr new_cells
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set window [list [expr {[$box xMin] - $new_margin}] [expr {[$box yMin] - $new_margin}] \
+      [expr {[$box xMax] + $new_margin}] [expr {[$box yMax] + $new_margin}]]
+    lassign $window x0 y0 x1 y1
+    for {set bx [expr {$x0 / $new_margin}]} {$bx <= $x1 / $new_margin} {incr bx} {
+      for {set by [expr {$y0 / $new_margin}]} {$by <= $y1 / $new_margin} {incr by} {
+        dict lappend new_bins $bx,$by $window
+      }
+    }
+  }
+}
+puts "change route: $new_cells cells with every pin on a net to route"
+
 set trunk {}
 foreach net [npml_clock_trunk_nets] {
   dict set trunk [$net getName] 1
@@ -75,21 +146,14 @@ foreach net [$block getNets] {
     }
   }
 
-  # A net held in an earlier change stage lost its guides there, so the box of its pins stands in for them.
+  # A net held in an earlier change stage lost its guides there. Its wire stays ordinary only where a segment passes
+  # within a site row of a new cell's pin, whose access it could block, since every other pin keeps its access.
   if {![llength $boxes] && ![dict exists $trunk [$net getName]]} {
-    set pins_box {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      if {![llength $pins_box]} {
-        set pins_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } else {
-        lassign $pins_box x0 y0 x1 y1
-        set pins_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    foreach box [npml_wire_boxes $net] {
+      if {[npml_change_near $box $new_bins $new_margin]} {
+        set close 1
+        break
       }
-    }
-    if {[llength $pins_box]} {
-      lappend boxes $pins_box
     }
   }
   foreach box $boxes {
@@ -125,8 +189,42 @@ source $::env(NPML_SCRIPTS)/grt_prepare.tcl
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_change.rpt
 npml_clear_pin_access
 npml_pin_end_blockages
-detailed_route -output_drc $::env(REPORTS_DIR)/change_route_drc.rpt -droute_end_iter $::env(NPML_CHANGE_ROUTE_ITERATIONS) \
-  -verbose 1
+# A near net whose pin the router finds no access to (DRT-1231) is held like the far ones, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/change_route_drc.rpt \
+      -droute_end_iter $::env(NPML_CHANGE_ROUTE_ITERATIONS) -verbose 1} message]} break
+  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+    [glob -nocomplain $::env(LOG_DIR)/*_route.log]]
+  set text $message
+  if {[llength $logs]} {
+    set stream [open [lindex $logs end]]
+    set text [read $stream]
+    close $stream
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $found]} {
+    error $message
+  }
+  lassign [lrange $found end-2 end] -> inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  puts "change route: no access to $inst_name/$pin_name, [$net getName] held and the route run again"
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  incr shapes [npml_change_sboxes $net $swire]
+  odb::dbIntProperty_create $net npml_trunk_wire [$wire getId]
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  set near_nets [lsearch -all -inline -not -exact $near_nets [$net getName]]
+}
+set stream [open $::env(NPML_CHANGE_NEAR_NETS) w]
+puts $stream [join $near_nets \n]
+close $stream
 npml_remove_pin_end_blockages
 npml_trunk_release
 
