@@ -134,6 +134,7 @@ foreach net [npml_clock_trunk_nets] {
 }
 set held 0
 set near_nets {}
+set unwired {}
 set shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -146,15 +147,19 @@ foreach net [$block getNets] {
     }
   }
 
-  # A net held in an earlier change stage lost its guides there. Its wire stays ordinary only where a segment passes
-  # within a site row of a new cell's pin, whose access it could block, since every other pin keeps its access.
+  # A net held in an earlier change stage lost its guides there, and the router cannot move a wire without guides.
+  # Where its M1 or M2 wire passes within a site row of a new cell's pin, whose access it could block, it loses the
+  # wire and is routed again whole. Every other pin keeps its access.
   if {![llength $boxes] && ![dict exists $trunk [$net getName]]} {
     foreach box [npml_wire_boxes $net] {
       if {[npml_change_near $box $new_bins $new_margin]} {
-        set close 1
+        odb::dbWire_destroy [$net getWire]
+        lappend dirty $net
+        lappend unwired [$net getName]
         break
       }
     }
+    if {[$net getWire] eq "NULL"} continue
   }
   foreach box $boxes {
     if {[npml_change_near $box $bins $margin]} {
@@ -175,7 +180,9 @@ foreach net [$block getNets] {
   $net clearGuides
   incr held
 }
-puts "change route: $held nets held as $shapes special shapes, [llength $near_nets] routed nets near the change kept ordinary"
+puts "change route: $held nets held as $shapes special shapes, [llength $near_nets] routed nets near the change kept\
+  ordinary, [llength $unwired] without guides unwired beside new cells"
+set near_nets [concat $near_nets $unwired]
 
 # The wire comparison after the stage allows a new wire only on these nets and on those whose pins changed.
 set stream [open $::env(NPML_CHANGE_NEAR_NETS) w]
