@@ -420,7 +420,7 @@ CHANGE_LIBS = $(sort $(filter-out %x1p% %DFFHQx4%,$(wildcard $(FLOW_HOME)/platfo
 define fill_step
 	rm -f $($(1)_RESULTS)/5_route_filled.odb
 	-$($(1)_ORFS) RUN_SCRIPT=$($(1)_SCRIPTS)/fill_padding.tcl NPML_FILL_IN=5_route_base.odb \
-	  NPML_FILL_SDC=$($(1)_RESULTS)/6_final_base.sdc NPML_FILL_OUT=5_route_filled.odb \
+	  NPML_FILL_SDC=6_final_base.sdc NPML_FILL_OUT=5_route_filled.odb \
 	  RUN_LOG_NAME_STEM=$(1)_fill run > /dev/null
 	test -f $($(1)_RESULTS)/5_route_filled.odb
 	grep '^fill padding: ' $($(1)_LOGS)/$(1)_fill.log
