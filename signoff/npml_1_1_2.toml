@@ -15,8 +15,26 @@ gds = "build/flow/results/asap7/npml/change_1_1_2/6_final.gds"
 start = "build/flow/results/asap7/npml/change_1_1_1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+  "_100045_",
+  "_100046_",
+  "_100051_",
+  "_100052_",
+  "_100053_",
+  "_100054_",
+  "_100055_",
+  "_166988_",
+  "_166989_",
+  "_166990_",
+  "eco_3",
+  "eco_67",
+  "place9169",
+  "place9287",
+  "place9288",
+  "place9289",
+  "u_ring_node.u_core_reset_sync.q$_DFF_P_",
+  "u_ring_node.u_core_reset_sync.sync_meta$_DFF_P_",
 ]
-reason = "gates of the old input cones of the changed registers, dead once the new cones drive those registers"
+reason = "gates of the old input cones of the changed points, dead once the new cones drive them, and the two registers of the new synchronizer, which join a leaf of the ring_clk tree"
 
 [[mode]]
 name = "func"
