@@ -255,3 +255,92 @@ database, and the second 32.1 minutes, with 10 of 23,811 points changed, 54
 new gates, a router pass of 6.4 minutes at 17.1 GB, and R9's final database
 and wire record. Each database has the digest of the run it is compared with,
 so neither stage depends on the cache that R8 and R9 started from.
+
+Release 1.1.2: the link during a core reset, SRAM enables, fill and scan enable
+-------------------------------------------------------------------------------
+
+Release 1.1.2 fixes design review rows R66 to R69 in one change stage on
+release 1.1.1's final database. The ring node takes ``rst_n | test_mode``
+through a new two-flop synchronizer of ``ring_clk`` and holds its ready flag
+low while it shows the reset, the zone SRAM enables lose their reset term, the
+stage fills with a filler in every free padding site before the platform's
+fill, and shift mode times ``scan_en``. ``flow/release_1_1_2.patch`` holds the
+change to ``rtl/``, ``constraints/`` and ``flow/`` against release 1.1.1, and
+the stages of the earlier releases read release 1.1.1's copies of all three
+(``README.md``, Building each release).
+
+The cone finder needed two additions. The new synchronizer's two registers
+exist only in the new netlist, so a register that only the new netlist has is
+now made whole: it keeps its synthesized name, its output gets a net of its
+own, and its clock joins the leaf net of the base register on the same clock
+whose name shares the longest start with it (here
+``u_ring_node.u_core_ready_sync.q``). Synthesis also gave the 208 registers of
+``u_stats.stage3_term`` other indices than in release 1.1.1's netlist, though
+that RTL did not change. Where an array's names differ, all its registers are
+now paired by the function of their inputs, as registers named by number
+were, and take the base netlist's names. All 208 paired, and 5 of 23,811
+points changed: the four zone SRAMs' ``ce_in`` and ``ring_ready``.
+
+The route needed three tries. Release 1.1.1's stage had held most nets as
+special wiring and cleared their guides, so in this stage their distance from
+the change could not be read from guides, and every such net was held again.
+
+===== ============================================================ =========================================
+try   guide-less nets                                              result
+===== ============================================================ =========================================
+C3    held as special wiring                                       1 M2 short after 20 passes: the new
+                                                                   zone-enable gate's B1 pin against
+                                                                   ``net11734``, a held net over it
+C4    ordinary where the box of their pins comes near the change   DRT-1231: no access to an SE pin of
+      (9,962 near nets)                                            ``u_coeff.targets[16]``, now on an
+                                                                   ordinary net among held ones
+C5    ordinary where an M1 or M2 segment passes within a row of a  the same short against ``_007996_``,
+      new cell's pin (3,020 near nets)                             since the router cannot move a wire
+                                                                   without guides
+C6    as C5, but those 272 nets lose their wire and are routed     0 markers after 5 passes
+      whole with the 58 nets of the change
+===== ============================================================ =========================================
+
+``flow/scripts/change_route.tcl`` now works as C6, and a near net whose pin the
+router cannot reach (DRT-1231) is held and the route runs again, which C6 did
+not need. The stage's fill step then stopped at once on an SDC path given with
+its folder, which ``load_design`` prefixes again. It was run alone with the
+corrected argument, and the stage went on from the routed database of C6.
+
+In run R12 the stage ran at commit 115bd1e with twelve threads on release
+1.1.1's final database, which R12 had rebuilt from an empty build folder:
+
+================================ ===================================================
+step                             result
+================================ ===================================================
+synthesis of the new RTL         3.1 min
+cones                            5 of 23,811 points changed, 2 new registers, 32 gates
+patch and placement              34 added, 16 removed, 0 old cells moved, 58 nets
+route (C6)                       0 markers, router 7.1 min, 17.9 GB
+fill                             13,660 padding sites given FILLERxp5, 68,140 decaps,
+                                 0 padded cells with a decap beside them
+swaps on the extracted route     0 swaps
+shift-mode hold report           +24.7 ps at SS, +3.1 ps at FF
+V1 enclosure rule, wire record   0 cuts, 0 other nets changed
+================================ ===================================================
+
+On the extracted route the slow corner gave +13.9 ps of setup and +18.9 ps of
+hold, and the fast corner +3.1 ps of hold, as release 1.1.1 did. The wire
+comparison against release 1.1.1's final database:
+
+=================================== ======
+nets                                R12
+=================================== ======
+pins changed                        24
+added with the new cells            34
+removed with their gates            16
+near the change, new wire           256
+other, new wire                     0
+kept exactly                        95,055
+=================================== ======
+
+The 256 near nets with a new wire are among the 3,020 that the route listed
+as near, 272 of which it routed again whole. The removed gates include two cells of
+release 1.1's own patch (``eco_3`` and ``eco_67``) and four repair buffers of
+the base flow, and they stand under ``except`` in the signoff configuration
+with the two new registers, which join the ``ring_clk`` tree.
