@@ -3,7 +3,8 @@ Release runs
 
 Each release is named by its commit. Release 1.0.1 was made on a maintenance
 branch from release 1.0 and merged into main, release 1.1 is a functional
-ECO on release 1.0.1's routed block, and release 1.1.1 one on release 1.1's.
+ECO on release 1.0.1's routed block, release 1.1.1 one on release 1.1's, and
+release 1.1.2 one on release 1.1.1's.
 
 ======= ======= ===================================== ==================
 release commit  build                                 signoff run
@@ -12,6 +13,7 @@ release commit  build                                 signoff run
 1.0.1   eb4810c R7's clone, ECO stage and signoff     SO14, SIGNOFF PASS
 1.1     558cf42 R8, base stages from R7's cache       SO16, SIGNOFF PASS
 1.1.1   18a458b R11, from an empty build folder       SO19, SIGNOFF PASS
+1.1.2   115bd1e R12, from an empty build folder       SO21, see below
 ======= ======= ===================================== ==================
 
 Release 1.0 (run R7)
@@ -463,11 +465,52 @@ chains of 689 or 690 flops that shift with the clocks in phase and with
 R11's ECO stage wrote release 1.0.1's final database with md5
 ``11fd66f87dea``, for later runs to compare.
 
+Release 1.1.2 from an empty build folder (run R12)
+--------------------------------------------------
+
+R12 began on a new machine with an empty cache. ``make change-1.1`` ran at
+commit 8aaf625 (release 1.1.1's inputs), and the rest at the commits that
+added release 1.1.2's stage: ``make change-1.1.1`` at df71459 and
+``make change`` at 115bd1e, where earlier releases read their inputs from
+``build/release_1_1_1``. Every earlier stage kept the content digest of its
+inputs across that move, so none ran twice. All ran at twelve threads, with
+runs of four threads beside them. Times from the stamps:
+
+=============================== ======== ======= ======================================
+stage                           end      minutes result
+=============================== ======== ======= ======================================
+synthesis                       17:51:41 3.7     netlist from the reversed patches
+floorplan, global placement     17:59:43 8.0     R7's digests
+placement, clock tree           18:05:02 5.3
+route                           19:18:31 73.5    R6's and R7's global route digest
+ECO stage, finish, GDS          19:30:33 12.0    release 1.0.1, md5 ``11fd66f87dea``
+change stage, release 1.1       19:52:50 22.3    R8's final database
+change stage, release 1.1.1     20:18:00 23.0    R9's final database
+change stage, release 1.1.2     21:51:51         four tries of its route (``change.rst``)
+=============================== ======== ======= ======================================
+
+The floorplan, global placement and global route have R7's digests (sha1
+``29b4a668dd16991fe7ca``, ``89ae271afe5676d7ab97`` and
+``05ced4566e86e385064b``), and the final databases of releases 1.0.1, 1.1
+and 1.1.1 have R11's md5 digests (``11fd66f87dea``, ``d67b5657bbe9`` and
+``e9c2b4be212e``), so the earlier releases rebuild exactly from this
+checkout. Release 1.1.2's stage ran four times on that cache. The first three
+stopped in the route (C3 to C5), and the fourth wrote the final database,
+md5 ``110c0e409d2d``. Its fill step was run alone once with its SDC argument
+corrected, and the stage then went on from the routed database
+(``change.rst``).
+
+SO20, the release signoff run of R12, passed every check but ``record``,
+whose figures for timed endpoints, exceptions and excepted endpoints moved
+with the shift-mode constraints. A recording run of the three timing checks
+alone (``--only slack,exceptions,sdc``) renewed them, and SO21 ran the release
+bars again on the same database (``signoff.rst``).
+
 RTL changes since the freeze
 ----------------------------
 
 The RTL was frozen at commit a44a9a7 (specification, RTL freeze). Later RTL
-changes need a reason from a report, a review or a failing test. Three have
+changes need a reason from a report, a review or a failing test. Four have
 been made since:
 
 ======= ====================================== ================================
@@ -479,15 +522,18 @@ ad0132a zone load skip rule, design review R26 removes 107 flops
         (release 1.1)                          registers, adds or removes none
 76cc446 READ posted at its DATA byte, design   changes the input logic of ten
         review R47 (release 1.1.1)             registers, adds or removes none
+a080ff1 the node sees ``rst_n``, and no SRAM   adds two flops, changes the
+        enable takes the reset, design review  ``ring_ready`` flop and the four
+        R66 and R67 (release 1.1.2)            zone SRAMs' enables
 ======= ====================================== ================================
 
 The RTL as frozen at a44a9a7 was signed off on ECO run E9 (SO9 and SO10 in
 ``signoff.rst``), and its rows stay in ``runs.rst`` as history. ``rtl/`` holds
-release 1.1.1. ``make rtl-patch`` writes ``flow/rtl_1_1_1.patch`` against
-release 1.1's commit 558cf42 and ``flow/rtl_1_1.patch`` from release 1.0.1's
-commit eb4810c to 558cf42. ``make base-rtl`` reverses the first to give release
-1.1's RTL for its change stage, and then the second to give release 1.0.1's
-for the base flow.
+release 1.1.2. ``make release-patch`` writes ``flow/release_1_1_2.patch``
+against release 1.1.1's commit 18a458b, and ``make rtl-patch`` writes
+``flow/rtl_1_1_1.patch`` from 558cf42 to 18a458b and ``flow/rtl_1_1.patch``
+from release 1.0.1's commit eb4810c to 558cf42. ``make base-rtl`` reverses
+them in turn.
 
 The outline was fixed at freeze (core 228.528 x 142.830 um, die 232.848 x
 147.150 um, 34,264 um2) and is derived in the specification's Floorplan

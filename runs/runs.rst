@@ -117,6 +117,17 @@ L1   8b44c3f lockstep, 500k cycles
 L2   8b44c3f lockstep, 4M cycles
 CI13 055d98f CI, global placement
 CI14 9b19069 CI, global placement
+X1   d3348db shift timing, clock tree                 -2.6
+X2   d3348db shift timing, 1.0.1                      +3.1
+X3   d3348db shift timing, 1.1                        +3.1
+X4   d3348db shift timing, 1.1.1                      +3.1
+CI15 69f5383 CI, global placement
+C3   115bd1e change route, 1.1.2                                       1
+C4   115bd1e change route, 1.1.2                                       stopped
+C5   115bd1e change route, 1.1.2                                       1
+R12  115bd1e change stage, from empty  +13.9          +3.1             0
+SO20 e236277 release signoff, record   +13.9  0       +3.1    0        0       12,990 (95,095)
+SO21 e236277 release signoff           +13.9  0       +3.1    0        0       12,990 (95,095)
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack
@@ -253,6 +264,16 @@ drop estimate for release 1.2's grid on the same database, and G2 adds the
 variants fed at release 1.1.1's straps only (``grid_trial.rst``). L1 and L2 are the lockstep test of release 1.1.1's
 RTL against itself (``lockstep.rst``).
 
+X1 to X4 are shift mode timed with ``scan_en`` free on the clock-tree
+database and on the final databases of releases 1.0.1, 1.1 and 1.1.1; the
+hold column gives the worst at FF, and X1's is at the ``scan_en`` pins
+(``scan_enable.rst``). C3 to C5 are the change route tries of release 1.1.2
+that stopped, C3 and C5 on one short and C4 on a pin without access, and R12
+is release 1.1.2's build from an empty build folder, with C6 as its route
+(``change.rst``, ``release.rst``). SO20 failed only ``record``, whose figures
+moved with the shift-mode constraints, and SO21 is the release run after
+they were recorded (``signoff.rst``).
+
 Records of the runs that decided something:
 
 * ``synthesis.rst``: the first cell counts and the choice of five FIR taps.
@@ -266,7 +287,10 @@ Records of the runs that decided something:
 * ``ci.rst``: CI from an empty build folder and where its time goes.
 * ``handoff.rst``: the hand-off package.
 * ``release.rst``: each release, how it was built and its release run.
-* ``change.rst``: release 1.1's ECO on release 1.0.1's routed block.
+* ``change.rst``: the change stages of releases 1.1, 1.1.1 and 1.1.2.
+* ``scan_enable.rst``: ``scan_en`` timed in shift mode.
+* ``padding_fill.rst``: decaps in padding sites and the fill that keeps them
+  out.
 * ``power.rst``: release 1.1.1's power and static drop in read mode, idle
   and over the whole workload, where the power goes, and what a later change
   could recover.

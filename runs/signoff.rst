@@ -665,3 +665,53 @@ mutant 93 of the control draw, both argued in ``mutants.rst``. The
 ``record`` check held every figure within its margin, so
 ``runs/signoff.csv`` stays as SO17 wrote it. The figures that rest on the
 typical-only SRAM views are estimates.
+
+Release 1.1.2 (SO20 and SO21)
+-----------------------------
+
+SO20 is the release signoff run of release 1.1.2 in run R12, ``make
+signoff`` at commit e236277 on R12's final database, at twelve threads beside
+other jobs (``release.rst``). The ``[frozen]`` table holds it to release
+1.1.1's final database, with the 16 removed gates and the two new registers
+under ``except``. Every check passed but ``record``::
+
+   PASS  crossings    11 of 11 items passed, 292 s
+   PASS  frozen       7 of 7 items passed, 337 s
+           note: placement: frozen.except allows 16 changes
+   PASS  slack        39 of 39 items passed, 349 s
+   PASS  equiv        6 of 6 items passed, 741 s
+   FAIL  record       17 of 20 items passed, 0 s
+   SIGNOFF FAIL npml (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+``record`` failed on three figures that the shift-mode constraints moved:
+timed endpoints (57,498 against 46,452, the 11,042 SE pins that ``scan_en``
+now reaches), exceptions (11 against 12) and excepted endpoints (96 against
+90). A recording run of ``slack``, ``exceptions`` and ``sdc`` alone wrote
+them into ``runs/signoff.csv``, and SO21 ran the release bars again.
+
+============================== =============== ===============
+figure                         SO19 (R11)      SO20 (R12)
+============================== =============== ===============
+setup WNS, func SS             +13.9 ps        +13.9 ps
+hold WNS, FF and SS            +3.1, +20.8 ps  +3.1, +19.2 ps
+setup WNS, shift SS            not recorded    +781.7 ps
+clock skew, slew               30.4, 28.0 ps   30.4, 28.0 ps
+port skew, clk                 13.5 ps         15.2 ps
+static IR drop                 1.84%           1.84%
+power at TT                    50.40 mW        50.40 mW
+DRC markers judged             0               0
+mutants, control               29/30, 19/20    29/30, 20/20
+lines, branches                99.4%, 99.2%    99.4%, 99.2%
+cells synthesized, placed      91,415, 95,077  91,521, 95,095
+registers                      11,046          11,048
+cells added, removed           54, 33          34, 16
+nets rerouted                  133             329
+============================== =============== ===============
+
+The port skew of 15.2 ps is that of the 10,991 ``clk`` registers that
+``scan_en`` now reaches in shift mode, against a 0.5 ns bar there. In
+functional mode it is 13.6 ps at FF. The hold slack at SS is 19.2 ps in both
+modes. ``crossings`` lists the new synchronizer of ``rst_n`` in the ring node
+as one crossing of its own entry. The main draw's survivor is mutant 18, as
+in SO19, and the control draw has none. The figures that rest
+on the typical-only SRAM views are estimates.

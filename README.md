@@ -4,46 +4,46 @@
 
 ![cells by unit](runs/npml_floorplan.png)
 
-The standard cells of run R11's final database (release 1.1.1) are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey (the routed wires are in `runs/npml_routed.png`).
+The standard cells of run R12's final database (release 1.1.2) are coloured by unit, registers by their instance path and gates by their nearest registers, with clock and repair buffers, taps and fill in grey (the routed wires are in `runs/npml_routed.png`).
 
 ## Current release
 
-Release 1.1.1's design and flow are those of commit `18a458b`, and later commits change only records and the hand-off manifest's stage names. It fixes a fault that a bench step found in release 1.1's ring node (design review R47): a READ frame cut short upstream left FETCH answering BUSY, because the node posted the read at the COMMAND byte. It now posts it at the DATA byte. The change stage makes the fix as a functional ECO on release 1.1's routed block, with 54 cells added, 33 removed and every net's wire but 133 kept exactly (`runs/change.rst`). Run R11 built the release by one `make signoff` in a clean clone of `5864db6` from an empty build folder, in 4 hours 1 minute at twelve threads: release 1.0.1 from the reversed patches, releases 1.1 and 1.1.1 by the change stages, then SO19 (SIGNOFF PASS with the release bars and `[frozen]` against release 1.1's database), the own checks, the views and the package (`runs/release.rst`). Release 1.1 is commit `558cf42`, release 1.0.1 `eb4810c` and release 1.0 `3c85354`.
+Release 1.1.2's design and flow are those of commit `115bd1e`, and later commits change only records and the signoff configuration's frozen exceptions. It fixes four faults of release 1.1.1 (design review R66 to R69). With `clk` stopped, the ring node acknowledged WRITE and READ during a core reset and the write was lost, so the node now sees `rst_n` through a synchronizer of `ring_clk` and answers BUSY from the third or fourth `ring_clk` edge of the reset. The zone SRAM enables no longer take the asynchronously asserted reset through logic. Decap cells stood in 4,019 padding sites, which the compliance report did not count, so the fill now puts a filler without transistors in every padding site first and the report counts decaps. Shift mode now times `scan_en` against its 4.0 ns budget. The change stage makes all four as one functional ECO on release 1.1.1's routed block, with 34 cells added, 16 removed and every net's wire but 329 kept exactly (`runs/change.rst`). Run R12 built releases 1.0.1 to 1.1.2 from an empty build folder, the earlier ones with their own inputs and with R11's digests, and SO21 signed off release 1.1.2 (`runs/release.rst`). Release 1.1.1 is commit `18a458b`, release 1.1 `558cf42`, release 1.0.1 `eb4810c` and release 1.0 `3c85354`.
 
-Release 1.2, designed in the specification and not yet built, is release 1.1.1 made for read mode: 48 clock gates by function (the delay memories read once a word), smaller leaf clock buffers and a denser grid over the south SRAMs, with the same outline, pins and macros. Estimated from release 1.1.1's windows, it draws 112.3 mW in read mode (12% less) and 24.1 mW idle (50%), with a read-mode drop of 2.1% per rail (specification, Estimates for release 1.2). The lockstep test (`make lockstep`) will hold it to release 1.1.1 at every port.
+Release 1.2, designed in the specification and not yet built, is release 1.1.2 made for read mode: 48 clock gates by function (the delay memories read once a word), smaller leaf clock buffers and a denser grid over the south SRAMs, with the same outline, pins and macros. Estimated from release 1.1.1's windows, it draws 112.3 mW in read mode (12% less) and 24.1 mW idle (50%), with a read-mode drop of 2.1% per rail (specification, Estimates for release 1.2). The lockstep test (`make lockstep`) will hold it to release 1.1.2 at every port.
 
 ## Targets
 
-Release 1.1.1's figures come from run R11 at `5864db6`. SO19 is its signoff run, and the make targets are its own checks. `runs/runs.rst` lists every run.
+Release 1.1.2's figures come from run R12. SO21 is its signoff run, and the make targets are its own checks. `runs/runs.rst` lists every run.
 
 | target | limit | measured | check, run |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | +13.9 ps at func SS, every endpoint | `slack`, SO19 |
-| hold at SS and FF | 0 ps | +3.1 ps at FF, +20.8 ps at SS, func and shift | `slack`, SO19 |
-| uncertainty | setup 27 ps, hold 8 ps | in the SDC | `sdc`, SO19 |
-| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns | met, port skew 13.5 ps | `sdc`, `constrained`, `clocks`, SO19 |
-| clock insertion delay | 350 ps | 286.3 ps at SS, 191.0 ps at FF, every clock sink | `make check-targets`, R11 |
-| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | `clocks`, SO19 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over in either mode | `electrical`, SO19 |
-| SLVT share | 35% | 10.5% of 95,077 cells | `make check-targets`, R11 |
-| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | `make check-floorplan`, `check-targets`, R11 |
-| pin edges, macro orientation, chains | plan | met, 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R11 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops, each shifts in gate-level simulation | `make check-scan-shift`, R11 |
-| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9 | `routing`, SO19 |
-| static IR drop | 3% per rail | 1.84% (12.9 mV) over the whole workload; **missed in read mode: 6.76% VDD, 6.80% VSS** at the statistics SRAMs; estimates | `ir`, SO19; read window W1 |
-| sample to metric | 17 cycles plus skew | 16 | `bench` run `workload`, SO19 |
-| metric to update | 27 cycles | 21 | `bench` run `workload`, SO19 |
-| throughput | one pair a cycle | 1.000 metrics a cycle | `bench` run `workload`, SO19 |
-| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R11 |
-| rule: cell padding | 0 violations | 0 by the literal reading, 132 padded masters and 6,823 instances by the stricter one | `make check-compliance`, R11 |
-| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R11 |
-| DRC | no class beyond a stock block's | 0 judged in the default draw of 72 of 360 windows; on release 1.1's layout eight more draws read 259 windows in all | `drc`, SO19, D4 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass, equivalence to release 1.1.1's netlist, gate-level runs with every new bench step | `lvs`, `equiv`, `crossings`, `gatesim`, SO19 |
-| planned size | about 48,000 cells | 91,415 synthesized, 95,077 placed | SO19 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; `--seed 2` 30 of 30 and 18 of 20, `--seed 3` 29 of 30 and 19 of 20 | `mutants`, SO19, seed draws in `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | `coverage`, SO19 |
-| power | no limit | 127.7 mW in read mode, 48.0 mW idle, 50.4 mW over the whole workload, at TT, estimates (`runs/power.rst`) | `power`, W1, W3, SO19 |
-| frozen layout | release 1.1's ports, pins, pin order, outline, clock tree and placement | 54 cells added, 33 removed (listed under `except`), 0 moved or resized, 133 nets rerouted | `frozen`, SO19 |
+| core clock, setup | 909 ps at SS | +13.9 ps at func SS, every endpoint | `slack`, SO21 |
+| hold at SS and FF | 0 ps | +3.1 ps at FF, +19.2 ps at SS, func and shift | `slack`, SO21 |
+| uncertainty | setup 27 ps, hold 8 ps | in the SDC | `sdc`, SO21 |
+| port budgets | 410 ps in, 455 and 500 ps out, ring 4.0 ns, 4.0 ns in shift mode | met, `scan_en` timed in shift mode (on release 1.1.1's block +3,328.8 ps setup at SS and +17.4 ps hold at FF at the scan flops), port skew 15.2 ps | `sdc`, `constrained`, `clocks`, SO21; X4 |
+| clock insertion delay | 350 ps | 286.4 ps at SS, 191.1 ps at FF, every clock sink | `make check-targets`, R12 |
+| clock slew and skew | 60 ps slew at TT | 28.0 ps slew, 30.4 ps skew | `clocks`, SO21 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over in either mode | `electrical`, SO21 |
+| SLVT share | 35% | 10.5% of 95,095 cells | `make check-targets`, R12 |
+| outline | 1.6:1, 52% | core 228.5 x 142.8 um, die 232.8 x 147.2 um (frozen), 51.6% at the start, 53.4% routed | `make check-floorplan`, `check-targets`, R12 |
+| pin edges, macro orientation, chains | plan | met, 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R12 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops, each shifts in gate-level simulation; the new synchronizer's two flops are outside them | `make check-scan-shift`, R12 |
+| layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9 | `routing`, SO21 |
+| static IR drop | 3% per rail | 1.84% (12.9 mV) over the whole workload; **missed in read mode on release 1.1.1: 6.76% VDD, 6.80% VSS** at the statistics SRAMs, not run on release 1.1.2; estimates | `ir`, SO21; read window W1 |
+| sample to metric | 17 cycles plus skew | 16 | `bench` run `workload`, SO21 |
+| metric to update | 27 cycles | 21 | `bench` run `workload`, SO21 |
+| throughput | one pair a cycle | 1.000 metrics a cycle | `bench` run `workload`, SO21 |
+| rule: clock trunk on M6 and M7 | 0 violations | 0 | `make check-compliance`, R12 |
+| rule: cell padding | 0 violations | 0 by the literal reading, and 0 by the stricter one (132 padded masters, 6,830 instances) with decaps counted as occupants | `make check-compliance`, R12 |
+| rule: reserved tracks | 0 violations | 0 | `make check-compliance`, R12 |
+| DRC | no class beyond a stock block's | 0 judged in the default draw of 72 of 360 windows; on release 1.1's layout eight more draws read 259 windows in all | `drc`, SO21, D4 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass, equivalence to release 1.1.2's netlist, the new synchronizer listed, gate-level runs with every bench step | `lvs`, `equiv`, `crossings`, `gatesim`, SO21 |
+| planned size | about 48,000 cells | 91,521 synthesized, 95,095 placed | SO21 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `mutants`, SO21, seed draws of release 1.1.1 in `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | `coverage`, SO21 |
+| power | no limit | 50.4 mW over the whole workload at TT; on release 1.1.1 127.7 mW in read mode and 48.0 mW idle; estimates (`runs/power.rst`) | `power`, SO21; W1, W3 |
+| frozen layout | release 1.1.1's ports, pins, pin order, outline, clock tree and placement | 34 cells added, 2 of them registers, and 16 removed (listed under `except`), 0 moved or resized, 329 nets rerouted | `frozen`, SO21 |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown, and the specification's Size section the planned size by unit, in which the metric array alone is 42,000 cells at five taps.
 
@@ -51,14 +51,16 @@ The design is about twice the planned cell count. `runs/synthesis.rst` gives the
 
 Closed:
 
-- Every target above but the IR drop in read mode, on release 1.1.1 built by one `make signoff` from an empty build folder in run R11 (SO19, whose power window is the whole workload, and the own checks).
+- Every target above but the IR drop in read mode, on release 1.1.2 built from an empty build folder in run R12 (SO21, whose power window is the whole workload, and the own checks).
+- The faults of design review R66 to R69, each with a check or bench step that fails on release 1.1.1: `make test-clk-stop-reset`, `make check-reset-enables`, `make check-compliance` (4,019 padding violations on release 1.1.1's block) and signoff's shift-mode `slack`.
 - Every row of the design review names a cover, or why the ports cannot reach its case (`doc/design_review.rst`). The steps for R44 to R49 were run on release 1.1's RTL first, and the one that failed (R47) is fixed in release 1.1.1.
 - The change stage compares every net's wire with the earlier release's and fails on a new wire away from the change (`make test-change-wires`).
 - The ring link comes up at any clock ratio (design review R40, release 1.1).
 
 Open:
 
-- Release 1.1.1 misses the 3% IR limit in read mode. With the sustained read of `workload` at reader offsets of 16 (run W1, 127.7 mW) the static drop is 6.76% on VDD and 6.80% on VSS, at the supply pins of the statistics SRAMs, which reach M9 through one or two single-cut stacks (`runs/power.rst`). Its layout stays as signed off, and release 1.2 carries the fix (specification, Power grid of release 1.2).
+- Release 1.1.1 misses the 3% IR limit in read mode. With the sustained read of `workload` at reader offsets of 16 (run W1, 127.7 mW) the static drop is 6.76% on VDD and 6.80% on VSS, at the supply pins of the statistics SRAMs, which reach M9 through one or two single-cut stacks (`runs/power.rst`). Release 1.1.2 keeps that grid and those SRAMs, and its read window was not run. Release 1.2 carries the fix (specification, Power grid of release 1.2).
+- The new synchronizer's two flops in the ring node are outside the scan chains, since the change stage adds them without stitching the chains again. In test mode their input is held high (specification, Scan and test).
 - Signoff's DRC reads 72 of the die's 360 windows a run and favours busy ones. On release 1.1's layout nine draws read 259, and 26 windows under the SRAMs have never been drawn (`runs/signoff.rst`, `runs/drc_windows_d4.txt`).
 - Timing through the SRAMs, IR drop and power are estimates, since they rest on typical-only SRAM views and the specified SRAM powers.
 - Clean-clone CI took 15.6 minutes (CI14, with the lockstep test) on a quiet machine but up to 27.4 minutes (CI11) on a loaded one, against the 20 aimed at (`runs/ci.rst`).
@@ -77,14 +79,14 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | `make change` | release 1.1.2 by a functional ECO on release 1.1.1's database (`build/flow/results/asap7/npml/change_1_1_2/`), after `make change-1.1` and `make change-1.1.1` have made releases 1.1 and 1.1.1 (`.../change/`, `.../change_1_1_1/`) |
 | `make base-rtl` | release 1.1.1's `rtl/`, `constraints/` and `flow/` in `build/release_1_1_1/`, release 1.1's RTL in `build/rtl_1_1/` and release 1.0.1's in `build/base_rtl/`, each with its patch reversed |
 | `make release-patch` | `flow/release_1_1_2.patch` from git, which `make test-release-patch` holds to the checkout |
-| `make signoff` | the flow, `signoff run signoff/npml_1_1_1.toml --release` held to `runs/signoff.csv`, own checks, views and package |
+| `make signoff` | the flow, `signoff run signoff/npml_1_1_2.toml --release` held to `runs/signoff.csv`, own checks, views and package |
 | `make signoff-record` | a signoff run that rewrites `runs/signoff.csv` |
 | `make views` | abstract with the reserved M6 and M7 tracks free, Liberty, netlist, SPEF and SDC in `build/views/` |
 | `make handoff` | GDS, views, rule lists and compliance report in `build/handoff/` with a manifest |
 | `make power-breakdown` | signoff's power split by unit, clock gate, idle register, buffer origin and threshold voltage into `build/power/` (`runs/power.rst`) |
 | `make power-windows` | signoff's power and IR checks of release 1.1.1 in the read, idle and whole windows, each with its configuration and breakdown (`runs/power.rst`) |
 | `make ir-map`, `gating-estimate`, `grid-trial` | the drop map of a window, release 1.2's clock gates priced on each window, and release 1.2's grid tried on the routed block (`runs/grid_trial.rst`) |
-| `make lockstep` | the RTL against a prefixed copy of release 1.1.1's for 4,000,000 cycles, every port compared (`runs/lockstep.rst`) |
+| `make lockstep` | the RTL against a prefixed copy of itself (`LOCKSTEP_REFERENCE`, `LOCKSTEP_CANDIDATE` for others) for 4,000,000 cycles, every port compared (`runs/lockstep.rst`) |
 | `make picture`, `picture-routed` | the two pictures in `runs/` from `PICTURE_ODB` (the final database by default) |
 
 CI runs `.ci/run`, which checks the tools and runs `make test` (`runs/ci.rst`).
