@@ -913,4 +913,5 @@ Findings
      - On release 1.1.1's routed block (X4, ``runs/scan_enable.rst``) the
        tree met the budget with no repair: setup +3,328.8 ps at SS, hold
        +17.4 ps at FF at the scan flops, every clock gate with over 700 ps.
-       Release 1.1.2: signoff's ``slack`` in shift mode at both corners
+       Release 1.1.2: signoff's ``slack`` in SO21, shift mode +781.7 ps of
+       setup at SS and +3.1 ps of hold at FF, with ``scan_en`` timed

@@ -410,3 +410,29 @@ its second failing case. It passed in 934 s (15.6 minutes)::
 
 The side track took 375 s, so the lockstep test's two failing cases still do
 not lengthen the run. The commit after it changes only the integration notes.
+
+CI15 at commit 69f5383
+----------------------
+
+CI15 ran ``make test`` in a clean clone of 69f5383, the first commit with
+release 1.1.2's Makefile, in which the base stages read release 1.1.1's
+inputs from ``build/release_1_1_1``. It ran with ``TEST_SIDE_JOBS=4`` and
+``NUM_CORES=2`` beside R12's route, so its times are not CI's. It passed in
+739 s::
+
+   step synth: pass, 233 s
+   step floorplan-db: pass, 91 s
+   step test-placed: pass, 415 s
+   step test-release-patch: pass, 0 s
+   step test-function: pass, 270 s
+   step check-reset-x: pass, 2 s
+   step test-check-reset-x: pass, 0 s
+   step check-reset-enables: pass, 3 s
+   step test-check-reset-enables: pass, 5 s
+   step test-clk-stop-reset: pass, 15 s
+   step test-ring-chain: pass, 11 s
+   step test-lockstep: pass, 72 s
+   12 passed, 0 failed of 12 steps, 739 s
+
+The four new side steps took 23 s. The commits after it change the change
+stage, its route and fill, the records and the documents.
