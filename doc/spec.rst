@@ -511,7 +511,7 @@ clocked only in the cycles in which the specification lets it change. Each
 gate is an ICG behind ``npml_clock_gate``, with its test enable on
 ``scan_en``, one for each group of registers that share an enable. Gating
 must change no port in any cycle, reset cycles included, and the lockstep
-test compares release 1.2 with release 1.1.1 at every port in every cycle
+test compares release 1.2 with release 1.1.2 at every port in every cycle
 (``make lockstep``). The table of gates, with each group's registers as the
 netlist names them, is ``flow/clock_gates.tsv``.
 
