@@ -13,7 +13,7 @@ release commit  build                                 signoff run
 1.0.1   eb4810c R7's clone, ECO stage and signoff     SO14, SIGNOFF PASS
 1.1     558cf42 R8, base stages from R7's cache       SO16, SIGNOFF PASS
 1.1.1   18a458b R11, from an empty build folder       SO19, SIGNOFF PASS
-1.1.2   115bd1e R12, from an empty build folder       SO21, see below
+1.1.2   115bd1e R12, from an empty build folder       SO21, SIGNOFF PASS
 ======= ======= ===================================== ==================
 
 Release 1.0 (run R7)

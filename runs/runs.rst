@@ -126,8 +126,8 @@ C3   115bd1e change route, 1.1.2                                       1
 C4   115bd1e change route, 1.1.2                                       stopped
 C5   115bd1e change route, 1.1.2                                       1
 R12  115bd1e change stage, from empty  +13.9          +3.1             0
-SO20 e236277 release signoff, record   +13.9  0       +3.1    0        0       12,990 (95,095)
-SO21 e236277 release signoff           +13.9  0       +3.1    0        0       12,990 (95,095)
+SO20 e236277 release signoff, FAIL     +13.9  0       +3.1    0        0       12,990 (95,095)
+SO21 68ef71f release signoff, PASS     +13.9  0       +3.1    0        0       12,990 (95,095)
 ==== ======= ========================= ====== ======= ======= ======== ======= ===========================
 
 R1 was stopped in its second detailed pass. The R2 and R3 rows give the slack

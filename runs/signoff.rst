@@ -687,7 +687,21 @@ under ``except``. Every check passed but ``record``::
 timed endpoints (57,498 against 46,452, the 11,042 SE pins that ``scan_en``
 now reaches), exceptions (11 against 12) and excepted endpoints (96 against
 90). A recording run of ``slack``, ``exceptions`` and ``sdc`` alone wrote
-them into ``runs/signoff.csv``, and SO21 ran the release bars again.
+them into ``runs/signoff.csv``, with ``constrained`` alone for the timed
+endpoints. SO21 then ran the release bars again on the same database, at
+commit 68ef71f with twelve jobs beside the own checks, and passed in about
+13 minutes::
+
+   PASS  crossings    11 of 11 items passed, 269 s
+   PASS  frozen       7 of 7 items passed, 328 s
+           note: clock_tree: frozen.except allows 2 changes
+           note: placement: frozen.except allows 16 changes
+   PASS  gatesim      24 of 24 items passed, 660 s
+   PASS  drc          3 of 3 items passed, 710 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS npml: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of SO21 equals SO20's, which the table gives.
 
 ============================== =============== ===============
 figure                         SO19 (R11)      SO20 (R12)
