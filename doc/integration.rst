@@ -5,11 +5,11 @@ NPML front end: integration notes
 SoC carries two of them, one for each actuator. These notes give what chip
 integration needs to place, connect, time and test the block. The ports and
 their protocols are in the interface document (NPML front end: interface), and
-the figures below come from the views that ``make signoff`` built in run R11
-at commit 5864db6 (release 1.1.1) from an empty build folder
-(``runs/release.rst``).
-Releases 1.1 and 1.1.1 change the ring node's and the handshake's logic only,
-so only the ring ports' rows moved against release 1.0.1's views. Timing through the SRAMs rests on their
+the figures below come from the views that ``make signoff`` built in run R12
+(release 1.1.2) from an empty build folder (``runs/release.rst``).
+Releases 1.1 to 1.1.2 change the logic of the ring node, the handshake and the
+zone loader only, so against release 1.1.1's views only the ring ports' rows
+and the ``afe_*`` setup moved, by 2 ps at most. Timing through the SRAMs rests on their
 typical-only views, so every timing figure here is an estimate.
 
 Hand-off package
@@ -56,7 +56,9 @@ report again first when the report is older than the database.
 
 The padded cell list holds every master that the stricter reading of the
 padding rule selects, and marks those that the literal reading selects as
-well. On R11 these are 132 and 0. The track list gives each reserved track's
+well. On R12 these are 132 and 0. A padding site holds at most a FILLER or
+FILLERxp5, which have no transistors, and the report counts every other cell
+there, decaps included. The track list gives each reserved track's
 coordinate across its layer from the die's lower left corner, and the trunk
 list the 84 trunk nets of ``clk`` (82) and ``ring_clk`` (2). The compliance
 report can be run again from ``rules/`` in OpenROAD on a routed database, with
@@ -121,7 +123,7 @@ Every fourth track of M6 and M7 is reserved for the SoC's own routing over the
 block. In block coordinates the reserved M6 tracks lie at y = 0.016 + 0.256 k
 um (575 tracks) and the reserved M7 tracks at x = 0.016 + 0.256 k um (910
 tracks). The block must be placed so that these fall on the SoC's reserved
-tracks. No shape of the block lies on them (compliance report on R11). The
+tracks. No shape of the block lies on them (compliance report on R12). The
 stock abstract would obstruct M6 and M7 over the whole outline, so
 ``npml.lef`` obstructs them in strips over the block's own tracks and leaves
 each reserved track free, with one spacing of 32 nm on both sides. M1 to M5,
@@ -158,19 +160,19 @@ figure (timing model, ps)           slow          fast
 =================================== ============= =============
 ``clk`` insertion, latest           239 to 249    170 to 181
 ``clk`` insertion, earliest         186 to 192    125 to 129
-``ring_clk`` insertion              35 to 42      25 to 29
-``afe_*`` setup                     -68 to -42    -77 to -69
+``ring_clk`` insertion              35 to 43      25 to 30
+``afe_*`` setup                     -68 to -43    -78 to -69
 ``afe_*`` hold                      82 to 101     86 to 103
 ``bm_*`` clock to output            313 to 396    202 to 243
 ``tr_*`` clock to output            326 to 427    210 to 256
 ``ring_in*`` setup                  148 to 436    66 to 207
-``ring_out*`` clock to output       160 to 227    89 to 124
+``ring_out*`` clock to output       160 to 229    89 to 125
 =================================== ============= =============
 
 Ranges are over the pins of a group and the first column of each table,
 which for an output is its smallest load, rounded to the nearest ps. The
-table is written by ``scripts/lib_table.py`` from the two models of R11
-(release 1.1.1). The
+table is written by ``scripts/lib_table.py`` from the two models of R12
+(release 1.1.2). The
 sample inputs need about 101 ps of hold after the ``clk`` edge at the pin,
 because the edge reaches the capture registers about 190 ps after the pin.
 The AFE's launching registers must therefore be clocked late by about the
@@ -182,7 +184,7 @@ The block's own constraints budget 410 ps of input delay on the samples,
 and 4.0 ns on the ring ports, each against a BUFx4 driver and a 10 fF load.
 The SoC's paths to and from the block must fit in what is left of the period.
 The project's check of insertion delay to every sink, SRAM clock pins too,
-read 286.3 ps at SS and 191.0 ps at the fast corner on R11, with the SDC's
+read 286.4 ps at SS and 191.1 ps at the fast corner on R12, with the SDC's
 derates and the port's driving cell counted.
 
 Two instances
