@@ -56,9 +56,7 @@ report again first when the report is older than the database.
 
 The padded cell list holds every master that the stricter reading of the
 padding rule selects, and marks those that the literal reading selects as
-well. On R12 these are 132 and 0. A padding site holds at most a FILLER or
-FILLERxp5, which have no transistors, and the report counts every other cell
-there, decaps included. The track list gives each reserved track's
+well. On R12 these are 132 and 0. The track list gives each reserved track's
 coordinate across its layer from the die's lower left corner, and the trunk
 list the 84 trunk nets of ``clk`` (82) and ``ring_clk`` (2). The compliance
 report can be run again from ``rules/`` in OpenROAD on a routed database, with
