@@ -84,6 +84,10 @@ drop VSS, %          6.799   6.823   1.209   1.209   1.209
 The first eight rows are signoff's own figures, and the unit rows come from
 ``make power-breakdown`` on each folder (units as in Power by unit below).
 W5 equals SO19 to the microwatt. Read mode costs 2.5 times the whole run.
+W6 ran W1's window on release 1.1.2's final database (R12, configuration
+``signoff/npml_1_1_2_read.toml``) and read 127.69 mW and a drop of 6.757% on
+VDD and 6.799% on VSS, W1's figures, since release 1.1.2 changed a few
+ring-node and zone-loader cells and kept the grid and the SRAMs.
 Adaptation grows from 10.7 to 67.9 mW, because the seven statistics SRAMs and
 the LMS SRAM are read and written on every decided pair instead of in 3.5% of
 the cycles. Their views then take 46.7 mW of internal power, against 1.6 mW

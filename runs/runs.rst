@@ -122,6 +122,7 @@ X2   d3348db shift timing, 1.0.1                      +3.1
 X3   d3348db shift timing, 1.1                        +3.1
 X4   d3348db shift timing, 1.1.1                      +3.1
 CI15 69f5383 CI, global placement
+W6   47aa82b power, ir, read, 1.1.2
 C3   115bd1e change route, 1.1.2                                       1
 C4   115bd1e change route, 1.1.2                                       stopped
 C5   115bd1e change route, 1.1.2                                       1
@@ -270,7 +271,8 @@ hold column gives the worst at FF, and X1's is at the ``scan_en`` pins
 (``scan_enable.rst``). C3 to C5 are the change route tries of release 1.1.2
 that stopped, C3 and C5 on one short and C4 on a pin without access, and R12
 is release 1.1.2's build from an empty build folder, with C6 as its route
-(``change.rst``, ``release.rst``). SO20 failed only ``record``, whose figures
+(``change.rst``, ``release.rst``). W6 repeats W1 on release 1.1.2's final database
+(``signoff/npml_1_1_2_read.toml``). SO20 failed only ``record``, whose figures
 moved with the shift-mode constraints, and SO21 is the release run after
 they were recorded (``signoff.rst``).
 

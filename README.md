@@ -30,7 +30,7 @@ Release 1.1.2's figures come from run R12. SO21 is its signoff run, and the make
 | pin edges, macro orientation, chains | plan | met, 0 of 267 ports misplaced | `make check-floorplan`, `check-targets`, R12 |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 689 or 690 flops, each shifts in gate-level simulation; the new synchronizer's two flops are outside them | `make check-scan-shift`, R12 |
 | layers | signals M1 to M7, power M8 and M9 | top signal layer M7, supplies to M9 | `routing`, SO21 |
-| static IR drop | 3% per rail | 1.84% (12.9 mV) over the whole workload; **missed in read mode on release 1.1.1: 6.76% VDD, 6.80% VSS** at the statistics SRAMs, not run on release 1.1.2; estimates | `ir`, SO21; read window W1 |
+| static IR drop | 3% per rail | 1.84% (12.9 mV) over the whole workload; **missed in read mode: 6.76% VDD, 6.80% VSS** at the statistics SRAMs; estimates | `ir`, SO21; read window W6 |
 | sample to metric | 17 cycles plus skew | 16 | `bench` run `workload`, SO21 |
 | metric to update | 27 cycles | 21 | `bench` run `workload`, SO21 |
 | throughput | one pair a cycle | 1.000 metrics a cycle | `bench` run `workload`, SO21 |
@@ -42,7 +42,7 @@ Release 1.1.2's figures come from run R12. SO21 is its signoff run, and the make
 | planned size | about 48,000 cells | 91,521 synthesized, 95,095 placed | SO21 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `mutants`, SO21, seed draws of release 1.1.1 in `runs/mutants.rst` |
 | coverage | 90% of lines and branches | 99.4% and 99.2% | `coverage`, SO21 |
-| power | no limit | 50.4 mW over the whole workload at TT; on release 1.1.1 127.7 mW in read mode and 48.0 mW idle; estimates (`runs/power.rst`) | `power`, SO21; W1, W3 |
+| power | no limit | 50.4 mW over the whole workload and 127.7 mW in read mode at TT, and on release 1.1.1 48.0 mW idle; estimates (`runs/power.rst`) | `power`, SO21, W6; W3 |
 | frozen layout | release 1.1.1's ports, pins, pin order, outline, clock tree and placement | 34 cells added, 2 of them registers, and 16 removed (listed under `except`), 0 moved or resized, 329 nets rerouted | `frozen`, SO21 |
 
 The design is about twice the planned cell count. `runs/synthesis.rst` gives the breakdown, and the specification's Size section the planned size by unit, in which the metric array alone is 42,000 cells at five taps.
@@ -59,7 +59,7 @@ Closed:
 
 Open:
 
-- Release 1.1.1 misses the 3% IR limit in read mode. With the sustained read of `workload` at reader offsets of 16 (run W1, 127.7 mW) the static drop is 6.76% on VDD and 6.80% on VSS, at the supply pins of the statistics SRAMs, which reach M9 through one or two single-cut stacks (`runs/power.rst`). Release 1.1.2 keeps that grid and those SRAMs, and its read window was not run. Release 1.2 carries the fix (specification, Power grid of release 1.2).
+- Releases 1.1.1 and 1.1.2 miss the 3% IR limit in read mode. With the sustained read of `workload` at reader offsets of 16 (runs W1 and W6, 127.7 mW) the static drop is 6.76% on VDD and 6.80% on VSS, at the supply pins of the statistics SRAMs, which reach M9 through one or two single-cut stacks (`runs/power.rst`). Release 1.2 carries the fix (specification, Power grid of release 1.2).
 - The new synchronizer's two flops in the ring node are outside the scan chains, since the change stage adds them without stitching the chains again. In test mode their input is held high (specification, Scan and test).
 - Signoff's DRC reads 72 of the die's 360 windows a run and favours busy ones. On release 1.1's layout nine draws read 259, and 26 windows under the SRAMs have never been drawn (`runs/signoff.rst`, `runs/drc_windows_d4.txt`).
 - Timing through the SRAMs, IR drop and power are estimates, since they rest on typical-only SRAM views and the specified SRAM powers.
