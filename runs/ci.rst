@@ -436,3 +436,28 @@ inputs from ``build/release_1_1_1``. It ran with ``TEST_SIDE_JOBS=4`` and
 
 The four new side steps took 23 s. The commits after it change the change
 stage, its route and fill, the records and the documents.
+
+CI16 at commit 47aa82b
+----------------------
+
+CI16 ran ``.ci/run`` in a clean clone of 47aa82b, release 1.1.2's records
+commit, with an empty ``HOME`` and the shared folder beside it, on a machine
+where only one signoff power run of two jobs ran beside it. It passed in
+695 s (11.6 minutes)::
+
+   step synth: pass, 233 s
+   step floorplan-db: pass, 90 s
+   step test-placed: pass, 372 s
+   step test-release-patch: pass, 0 s
+   step test-function: pass, 180 s
+   step check-reset-x: pass, 1 s
+   step test-check-reset-x: pass, 1 s
+   step check-reset-enables: pass, 2 s
+   step test-check-reset-enables: pass, 7 s
+   step test-clk-stop-reset: pass, 18 s
+   step test-ring-chain: pass, 13 s
+   step test-lockstep: pass, 75 s
+   12 passed, 0 failed of 12 steps, 695 s
+
+The side track took 297 s against the flow's 695 s. The commits after it
+change records, the README and one signoff configuration for a power window.

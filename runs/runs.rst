@@ -123,6 +123,7 @@ X3   d3348db shift timing, 1.1                        +3.1
 X4   d3348db shift timing, 1.1.1                      +3.1
 CI15 69f5383 CI, global placement
 W6   47aa82b power, ir, read, 1.1.2
+CI16 47aa82b CI, global placement
 C3   115bd1e change route, 1.1.2                                       1
 C4   115bd1e change route, 1.1.2                                       stopped
 C5   115bd1e change route, 1.1.2                                       1

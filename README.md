@@ -63,7 +63,7 @@ Open:
 - The new synchronizer's two flops in the ring node are outside the scan chains, since the change stage adds them without stitching the chains again. In test mode their input is held high (specification, Scan and test).
 - Signoff's DRC reads 72 of the die's 360 windows a run and favours busy ones. On release 1.1's layout nine draws read 259, and 26 windows under the SRAMs have never been drawn (`runs/signoff.rst`, `runs/drc_windows_d4.txt`).
 - Timing through the SRAMs, IR drop and power are estimates, since they rest on typical-only SRAM views and the specified SRAM powers.
-- Clean-clone CI took 15.6 minutes (CI14, with the lockstep test) on a quiet machine but up to 27.4 minutes (CI11) on a loaded one, against the 20 aimed at (`runs/ci.rst`).
+- Clean-clone CI took 11.6 minutes (CI16) on a quiet machine but up to 27.4 minutes (CI11) on a loaded one, against the 20 aimed at (`runs/ci.rst`).
 - Mutant survivors are argued, not proved equivalent (`runs/mutants.rst`).
 
 ## Use
