@@ -373,7 +373,7 @@ CI13 at commit 055d98f
 
 ``make test`` now runs the lockstep test on its side track
 (``lockstep.rst``). CI13 ran ``.ci/run`` in a clean clone of 055d98f with an
-empty build folder and home folder, with only two helper jobs of a few
+empty build folder and home folder, with only two other jobs of a few
 threads on the machine part of the time. It passed in 948 s (15.8 minutes)::
 
    step synth: pass, 327 s
@@ -441,7 +441,7 @@ CI16 at commit 47aa82b
 ----------------------
 
 CI16 ran ``.ci/run`` in a clean clone of 47aa82b, release 1.1.2's records
-commit, with an empty ``HOME`` and the shared folder beside it, on a machine
+commit, with an empty ``HOME``, on a machine
 where only one signoff power run of two jobs ran beside it. It passed in
 695 s (11.6 minutes)::
 
